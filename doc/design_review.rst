@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was broken against concrete cases before the RTL was written, in
+three passes: ordinary operation, limits and mode changes, and the budgets. A
+second pass of cases on the RS framer, the erasure threshold and the
+correction list followed. Each row gives the failing case, its severity, the
+fix now in the specification, and the test or run that covers it. A row whose
+cover has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - An RS codeword with 16 symbol errors gives a degree-15 locator. The
+       root count fails only at beat 67, after 67 beats sent corrected wrongly
+       with dec_uncorrectable low.
+     - blocking
+     - Chien search and Forney run over all 544 positions before readout
+       (6 a cycle, 91 cycles) into a correction list, so the decision is known
+       before the first beat.
+     - bench run erasures (15 errors decode, 16, 17 and 20 fail: flag on every
+       beat, data uncorrected)
+   * - DR-2
+     - The RS decoder as first sized (8-wide Chien during readout, 60-cycle
+       key equation) counts about 36,000 cells and puts CORES = 6 near the
+       machine's 110,000-cell limit.
+     - blocking
+     - 31-multiplier key equation at two cycles a step, 6-wide Chien and
+       Forney ahead of readout, about 22,000 cells. CORES is set from the
+       first synthesis.
+     - first synthesis cell count per unit (runs/)
+   * - DR-3
+     - After a core reset at superframe phase 1 every RS boundary is 528 bits
+       off and every RS codeword fails for ever.
+     - serious
+     - RS frame lock (specification, RS frame lock): three failures drop lock,
+       trials move the phase, two good codewords relock, output flagged out
+       of lock, lock state and slips in registers.
+     - bench run framelock (start at superframe phase 2)
+   * - DR-4
+     - llr_start every 3 to 5 cycles completes up to four zero-filled
+       codewords a window against one dealt, overflows the four deinterleaver
+       banks and moves L.
+     - serious
+     - A frame is exactly 12 cycles from an accepted start, missing beats
+       read as zero, a start inside a frame discards the cut codeword and
+       restarts in the same bank, each counted.
+     - bench run malformed
+   * - DR-5
+     - A core reset during idle leaves the RS decoder's root gate closed, so
+       its synchronous reset never acts and the next RS codeword is
+       misframed. At power-up dec_valid keeps a random value.
+     - serious
+     - Every clock-gate enable is forced on while its domain's internal reset
+       is active.
+     - bench run resets (core reset during idle after a partial RS codeword),
+       four-state reset simulation, gate simulation from random starts
+   * - DR-6
+     - A 620 ps stage budget assumed 70 ps of flop overhead. LVT SDFHx1 at SS
+       takes 98 ps, OCV 40 to 56 ps and skew up to 30 ps. SLVT flops would
+       break the 25% cap on their own.
+     - serious
+     - Flops are LVT. The RTL is pipelined to 550 ps of logic and wire inside
+       a tile and 525 ps between regions.
+     - placed timing at SS with scan flops, gates, OCV and uncertainty
+       (runs/)
+   * - DR-7
+     - The banks' 50 ps hold holds at every corner. A 50 ps early macro clock
+       built from buffers at SS is about 28 ps at FF, giving -8 ps on some
+       9,400 macro inputs.
+     - serious
+     - The early macro clock offset is specified at FF (at least 45 ps), and
+       the write and address paths keep about 480 ps at SS.
+     - hold at FF in sign-off, with the hold-buffer count at the banks per
+       run (not run yet)
+   * - DR-8
+     - Back to back, the marker's count pass of codeword n and its syndrome
+       pass of codeword n + 1 both need nine rotations a cycle. Nine rotators
+       give one codeword per 24 cycles.
+     - minor
+     - 18 rotators.
+     - bench run sustained (one codeword per 12 cycles with erasures on)
+   * - DR-9
+     - In window N1 stage A was needed for the departing codeword's final
+       posterior and for the arriving codeword's LLRs in one cycle.
+     - minor
+     - Arriving LLRs bypass stage A into S, since their R_new is zero.
+     - every bench run
+   * - DR-10
+     - ASAP7 scan flops have no asynchronous clear and the flop with one has
+       no scan input, so an asynchronous-assert reset synchronizer can't be
+       a scan flop.
+     - minor
+     - Resets are sampled by two plain scan flops and act synchronously with
+       the clocks running. Both reset pins are held inactive in shift mode.
+     - scan shift simulation through every chain, crossings check
+   * - DR-11
+     - The last RS codeword before idle fails, its count register keeps 1
+       behind a closed gate, and the counter adds it every cfg cycle through
+       idle.
+     - minor
+     - Core-side event sums are cleared whenever they are not loaded and sit
+       on the ungated clock.
+     - bench run registers (counters read before and after a long idle)
+   * - DR-12
+     - The budget pass counted the East output delay from the clock pin and
+       found the insertion delay eating it.
+     - rejected in part
+     - Port budgets count from the mean clock arrival at the registers, so
+       insertion does not count. Port registers must still arrive within
+       30 ps of that mean, so they get no early or late branch.
+     - clocks check (port skew) in sign-off (not run yet)
+   * - RV-1
+     - After a core reset the frame search starts, but results come about
+       179 cycles after a codeword's last bits while codewords arrive every
+       124 cycles. Results of codewords framed at an old phase keep moving the
+       boundary, so two good codewords in a row never occur.
+     - serious
+     - Results are applied at the start of codeword k + 3 in stream terms,
+       and the results of codewords that started before the last phase change
+       are stale and ignored. The acquisition bound is restated (168,000
+       cycles at full rate).
+     - bench run framelock
+   * - RV-2
+     - With THRESH reset to 1, a lone wrong bit gives itself count 3 and
+       about four neighbours count 2, so one residual error marks about five
+       symbols. Six lone errors and one pair give 2e + f = 32 and half of such
+       words decode to wrong data marked good.
+     - serious
+     - THRESH resets to 2, so a lone error marks only its own symbol.
+     - bench run threshold (THRESH 2 decodes, THRESH 1 shown beside it)
+   * - RV-3
+     - At full rate the Chien search of codeword n + 1 starts while codeword n
+       still needs its correction list. n with 30 corrections in its last 100
+       symbols and n + 1 with 20 in its first 100 need 50 entries of a
+       30-entry list.
+     - serious
+     - Two correction lists, used by alternate RS codewords.
+     - bench run corrlist
+   * - RV-4
+     - A short noise burst fails ten RS codewords, drops lock and moves a
+       correct boundary about seven inner codewords on. Slips only go later,
+       so about 333 more are needed. A discarded inner codeword gives the same
+       with 339.
+     - serious
+     - While searching, the last locked phase and the phase one inner
+       codeword earlier are tried first and again every eighth trial.
+     - bench run framelock (discarded codeword, then a noise burst)
