@@ -1,0 +1,56 @@
+// One event counter with its core-side pair collector.
+module fec_registers_counter #(
+    parameter WIDTH = 1
+) (
+    input  wire             core_clk,
+    input  wire             cfg_clk,
+    input  wire             cfg_rst,
+    input  wire             pair_first,     // core cycle starts at a cfg_clk edge
+    input  wire [WIDTH-1:0] event_count,
+    input  wire             clear,
+    output reg  [31:0]      count
+);
+
+    // CORE SIDE
+
+    reg [WIDTH-1:0] event_q;
+    reg [WIDTH-1:0] first_half;
+    reg [WIDTH:0]   pair_sum;
+
+    // Both sums are zero in every cycle in which they are not loaded, so an
+    // event source that stops or is gated can never be added twice.
+    always @(posedge core_clk) begin
+        event_q <= event_count;
+        if (pair_first) begin
+            first_half <= {WIDTH{1'b0}};
+            pair_sum <= {1'b0, first_half} + {1'b0, event_q};
+        end else begin
+            first_half <= event_q;
+            pair_sum <= {(WIDTH + 1){1'b0}};
+        end
+    end
+
+    // CFG SIDE
+
+    reg  [WIDTH:0] increment;
+    wire [32:0]    total;
+
+    assign total = {1'b0, count} + {{(32 - WIDTH){1'b0}}, increment};
+
+    always @(posedge cfg_clk) begin
+        if (cfg_rst) begin
+            increment <= {(WIDTH + 1){1'b0}};
+            count <= 32'd0;
+        end else begin
+            increment <= pair_sum;
+            if (clear) begin
+                count <= {{(31 - WIDTH){1'b0}}, increment};
+            end else if (total[32]) begin
+                count <= 32'hFFFF_FFFF;
+            end else begin
+                count <= total[31:0];
+            end
+        end
+    end
+
+endmodule
