@@ -87,18 +87,21 @@ class Encoder:
         self.free = [col for col in range(PARITY_BITS) if col not in pivots]
         self.transform = work[:, PARITY_BITS:]
 
+    def parity_for(self, checks):
+        """Parity bits whose part of the syndrome is `checks` (48 values)."""
+        reduced = self.transform.astype(np.int64) @ (np.asarray(checks, dtype=np.int64) & 1) % 2
+        if reduced[self.rank:].any():
+            raise ValueError("syndrome is outside the column space of H_p")
+        parity = np.zeros(PARITY_BITS, dtype=np.uint8)
+        for row, col in enumerate(self.pivots):
+            parity[col] = reduced[row]
+        return parity
+
     def encode(self, data):
         data = np.asarray(data, dtype=np.uint8) & 1
         if data.shape != (DATA_BITS,):
             raise ValueError("encoder takes 528 data bits")
-        syndrome = self.h_data.astype(np.int64) @ data % 2
-        reduced = self.transform.astype(np.int64) @ syndrome % 2
-        if reduced[self.rank:].any():
-            raise ValueError("data syndrome is outside the column space of H_p")
-        parity = np.zeros(PARITY_BITS, dtype=np.uint8)
-        for row, col in enumerate(self.pivots):
-            parity[col] = reduced[row]
-        return np.concatenate([data, parity])
+        return np.concatenate([data, self.parity_for(self.h_data.astype(np.int64) @ data % 2)])
 
 
 def syndrome(bits, shift=SHIFT):

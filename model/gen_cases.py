@@ -1,0 +1,505 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from fec_model import channel, code, marker, receiver, rs  # noqa: E402
+from fec_model.code import DATA_BITS, LAYERS, Z  # noqa: E402
+
+LIGHT_SIGMA = 0.33
+NOISY_SIGMA = 0.42
+WEAK = 1                     # |LLR| that the normalized messages floor to zero
+CONTROL_DEFAULT = 0x122
+CONTROL_THRESH1 = 0x112
+ENCODER = code.Encoder()
+
+
+# TRANSMITTER
+
+class Transmitter:
+    """RS codewords as one payload stream, cut into inner codewords from `offset` on."""
+
+    def __init__(self, rng, rs_codewords, offset=0):
+        self.rng = rng
+        self.offset = offset
+        self.sent = [rs.encode(rng.integers(0, rs.FIELD, rs.K)) for _ in range(rs_codewords)]
+        self.parity_errors = {}      # inner codeword -> parity error pattern
+        self.bit_errors = {}         # inner codeword -> 576-bit error pattern after the encoder
+        self.mode = {}               # inner codeword -> "weak" or "garbage", else noise
+
+    def corrupt(self, codeword, symbols):
+        for symbol in symbols:
+            self.sent[codeword][symbol] ^= int(self.rng.integers(1, rs.FIELD))
+
+    def stream_bits(self):
+        return np.concatenate([rs.symbols_to_bits(word) for word in self.sent])
+
+    def inner_word(self, n, stream):
+        start = self.offset + DATA_BITS * n
+        word = ENCODER.encode(stream[start:start + DATA_BITS]).astype(np.int64)
+        if n in self.parity_errors:
+            word[DATA_BITS:] ^= self.parity_errors[n]
+        if n in self.bit_errors:
+            word ^= self.bit_errors[n]
+        return word
+
+    def llrs(self, n, stream, sigma):
+        mode = self.mode.get(n)
+        if mode == "garbage":
+            return self.rng.integers(channel.LLR_MIN, channel.LLR_MAX + 1, code.BITS)
+        word = self.inner_word(n, stream)
+        if mode == "weak":
+            return channel.hard_llr(word, WEAK)
+        return channel.bpsk_awgn(word, sigma, self.rng)
+
+
+def symbol_of(transmitter, inner, bit):
+    """(RS codeword, symbol) of data bit `bit` of inner codeword `inner`."""
+    position = transmitter.offset + DATA_BITS * inner + bit
+    return position // rs.CODEWORD_BITS, position % rs.CODEWORD_BITS // rs.M
+
+
+# FLAG DESIGN
+
+def bit_checks(bit):
+    column, row = divmod(bit, Z)
+    return [(layer, (row - code.SHIFT[layer][column]) % Z) for layer in range(LAYERS)]
+
+
+def checks_vector(checks):
+    vector = np.zeros(LAYERS * Z, dtype=np.int64)
+    for layer, row in checks:
+        vector[Z * layer + row] ^= 1
+    return vector
+
+
+def flagged_bits(checks, thresh=2):
+    word = np.zeros(code.BITS, dtype=np.uint8)
+    word[DATA_BITS:] = ENCODER.parity_for(checks)
+    flags, _ = marker.mark(word, thresh, 1)
+    return np.nonzero(flags)[0]
+
+
+def design_flags(rng, transmitter, regions, codeword, wanted, restarts=100, attempts=2000):
+    """Parity errors in the inner codewords of `regions` that flag exactly `wanted`
+    symbols of RS codeword `codeword`, and none outside the regions."""
+    assert all(symbol_of(transmitter, inner, low)[0] == codeword for inner, (low, _) in regions.items())
+    inners = [inner for inner in regions if inner not in transmitter.parity_errors]
+    for _ in range(restarts):
+        state = {inner: np.zeros(LAYERS * Z, dtype=np.int64) for inner in inners}
+        symbols = {inner: set() for inner in inners}
+        total = 0
+        for _ in range(attempts):
+            if total == wanted:
+                break
+            inner = inners[int(rng.integers(len(inners)))]
+            low, high = regions[inner]
+            added = checks_vector(bit_checks(int(rng.integers(low, high))))
+            if (added & state[inner]).any():
+                continue
+            flagged = flagged_bits(state[inner] | added)
+            if flagged.min() < low or flagged.max() >= high:
+                continue
+            mine = {symbol_of(transmitter, inner, b)[1] for b in flagged}
+            others = set().union(*(symbols[other] for other in inners if other != inner))
+            if len(others | mine) > wanted:
+                continue
+            state[inner] |= added
+            symbols[inner] = mine
+            total = len(others | mine)
+        if total == wanted:
+            for inner, checks in state.items():
+                if checks.any():
+                    transmitter.parity_errors[inner] = ENCODER.parity_for(checks)
+                    transmitter.mode[inner] = "weak"
+            return sorted(set().union(*symbols.values()))
+    raise RuntimeError("flag design did not reach %d symbols" % wanted)
+
+
+def inner_span(transmitter, codeword, first_symbol, last_symbol):
+    """Inner codewords and data-bit ranges that hold symbols first..last of an RS codeword."""
+    begin = codeword * rs.CODEWORD_BITS + first_symbol * rs.M - transmitter.offset
+    end = codeword * rs.CODEWORD_BITS + (last_symbol + 1) * rs.M - transmitter.offset
+    regions = {}
+    for inner in range(begin // DATA_BITS, (end - 1) // DATA_BITS + 1):
+        low = max(begin - DATA_BITS * inner, 0)
+        high = min(end - DATA_BITS * inner, DATA_BITS)
+        regions[inner] = (low, high)
+    return regions
+
+
+def plan_codeword(rng, transmitter, codeword, wrong_flagged, right_flagged, errors,
+                  first_symbol=0, last_symbol=rs.N - 1):
+    """Flags and symbol errors for one RS codeword, all inside the given symbol range."""
+    regions = inner_span(transmitter, codeword, first_symbol, last_symbol)
+    flagged = []
+    if wrong_flagged + right_flagged:
+        flagged = design_flags(rng, transmitter, regions, codeword, wrong_flagged + right_flagged)
+    order = rng.permutation(flagged)
+    transmitter.corrupt(codeword, order[:wrong_flagged])
+    free = [s for s in range(first_symbol, last_symbol + 1) if s not in flagged]
+    transmitter.corrupt(codeword, rng.choice(free, errors, replace=False))
+
+
+# STIMULUS
+
+class Stimulus:
+    def __init__(self):
+        self.cycles = []
+
+    def idle(self, count):
+        self.cycles.extend([(0, 0, 0)] * count)
+
+    def codeword(self, llr, missing=(), beats=channel.BEATS):
+        for beat, word in enumerate(channel.interleave(llr)[:beats]):
+            if beat in missing:
+                self.cycles.append((0, 0, 0))
+            else:
+                self.cycles.append((1, int(beat == 0), word))
+
+
+def send(stimulus, transmitter, count, sigma=LIGHT_SIGMA, gaps=None, first=0):
+    stream = transmitter.stream_bits()
+    for n in range(first, first + count):
+        stimulus.codeword(transmitter.llrs(n, stream, sigma))
+        if gaps:
+            stimulus.idle(gaps(n))
+
+
+# CASES
+
+def stream_case(inner, sigma=LIGHT_SIGMA, gaps=None):
+    def build(rng, cores):
+        transmitter = Transmitter(rng, -(-inner * DATA_BITS // rs.CODEWORD_BITS))
+        stimulus = Stimulus()
+        send(stimulus, transmitter, inner, sigma=sigma, gaps=gaps)
+        return stimulus, CONTROL_DEFAULT
+    return build
+
+
+ERASURE_PLAN = (
+    # wrong flagged, right flagged, unflagged errors
+    (0, 0, 0),
+    (20, 0, 5),
+    (24, 6, 0),
+    (10, 0, 10),
+    None,            # erasure overflow, see below
+    (0, 0, 15),
+    (0, 0, 16),
+    (0, 0, 0),
+    (0, 0, 17),
+    (0, 0, 0),
+    (0, 0, 20),
+    (0, 0, 0),
+    (11, 0, 10),     # 2e + f = 31
+    (0, 0, 0),
+)
+OVERFLOW_ERRORS = 8
+
+
+def case_erasures(rng, cores):
+    transmitter = Transmitter(rng, len(ERASURE_PLAN) + 1)
+    for codeword, plan in enumerate(ERASURE_PLAN):
+        if plan is None:
+            # every check of one inner codeword unsatisfied flags all its data bits
+            inner = codeword * rs.CODEWORD_BITS // DATA_BITS + 2
+            transmitter.parity_errors[inner] = ENCODER.parity_for(np.ones(LAYERS * Z, dtype=np.int64))
+            transmitter.mode[inner] = "weak"
+            transmitter.corrupt(codeword, rng.choice(rs.N, OVERFLOW_ERRORS, replace=False))
+        else:
+            plan_codeword(rng, transmitter, codeword, *plan)
+    stimulus = Stimulus()
+    send(stimulus, transmitter, -(-len(ERASURE_PLAN) * rs.CODEWORD_BITS // DATA_BITS))
+    return stimulus, CONTROL_DEFAULT
+
+
+def case_corrlist(rng, cores):
+    transmitter = Transmitter(rng, 3)
+    plan_codeword(rng, transmitter, 0, 30, 0, 0, first_symbol=rs.N - 100)
+    plan_codeword(rng, transmitter, 1, 10, 0, 10, last_symbol=99)
+    stimulus = Stimulus()
+    send(stimulus, transmitter, -(-2 * rs.CODEWORD_BITS // DATA_BITS))
+    return stimulus, CONTROL_DEFAULT
+
+
+def pair_sharing_two_checks(rng):
+    """Two data bits that share their checks in two layers (a 4-cycle)."""
+    pairs = []
+    for a, b in ((0, 1), (0, 2), (1, 2)):
+        for j1 in range(code.DATA_COLUMNS):
+            for j2 in range(j1 + 1, code.DATA_COLUMNS):
+                da = (code.SHIFT[a][j1] - code.SHIFT[a][j2]) % Z
+                db = (code.SHIFT[b][j1] - code.SHIFT[b][j2]) % Z
+                third = 3 - a - b
+                dc = (code.SHIFT[third][j1] - code.SHIFT[third][j2]) % Z
+                if da == db and dc != da:
+                    pairs.append((j1, j2, da))
+    j1, j2, difference = pairs[int(rng.integers(len(pairs)))]
+    row = int(rng.integers(Z))
+    return Z * j1 + row, Z * j2 + (row - difference) % Z
+
+
+def threshold_stimulus(rng):
+    transmitter = Transmitter(rng, 2)
+    for inner in range(6):
+        error = np.zeros(code.BITS, dtype=np.int64)
+        error[int(rng.integers(DATA_BITS))] = 1
+        transmitter.bit_errors[inner] = error
+        transmitter.mode[inner] = "weak"
+    error = np.zeros(code.BITS, dtype=np.int64)
+    error[list(pair_sharing_two_checks(rng))] = 1
+    transmitter.bit_errors[6] = error
+    transmitter.mode[6] = "weak"
+    stimulus = Stimulus()
+    send(stimulus, transmitter, -(-rs.CODEWORD_BITS // DATA_BITS))
+    return stimulus
+
+
+def case_threshold(rng, cores):
+    return threshold_stimulus(rng), CONTROL_DEFAULT
+
+
+def case_threshold1(rng, cores):
+    return threshold_stimulus(rng), CONTROL_THRESH1
+
+
+def case_malformed(rng, cores):
+    transmitter = Transmitter(rng, 7)
+    stream = transmitter.stream_bits()
+    stimulus = Stimulus()
+
+    # starts every 3 cycles, each cutting the one before
+    for _ in range(10):
+        junk = rng.integers(channel.LLR_MIN, channel.LLR_MAX + 1, code.BITS)
+        stimulus.codeword(junk, beats=3)
+
+    # frames with missing beats, stray beats and a start without valid
+    stimulus.codeword(transmitter.llrs(0, stream, LIGHT_SIGMA))
+    stimulus.codeword(transmitter.llrs(1, stream, LIGHT_SIGMA), missing=(7,))
+    stimulus.idle(2)
+    stimulus.cycles.append((1, 0, channel.pack_lanes(rng.integers(-16, 16, channel.LANES))))
+    stimulus.idle(1)
+    stimulus.cycles.append((0, 1, 0))
+    stimulus.cycles.append((1, 0, channel.pack_lanes(rng.integers(-16, 16, channel.LANES))))
+    stimulus.codeword(transmitter.llrs(2, stream, LIGHT_SIGMA), missing=(5,))
+    llr = transmitter.llrs(3, stream, LIGHT_SIGMA)
+    beats = channel.interleave(llr)
+    for beat, word in enumerate(beats):
+        if beat == 6:
+            stimulus.cycles.append((0, 1, 0))
+        else:
+            stimulus.cycles.append((1, int(beat == 0), word))
+
+    # clean traffic
+    send(stimulus, transmitter, 60, first=4)
+    return stimulus, CONTROL_DEFAULT
+
+
+FRAMELOCK_PHASE = 2          # the true RS boundary lies two inner codewords ahead
+
+
+def framelock_stimulus(rng, cut_at, burst, total):
+    transmitter = Transmitter(rng, total * DATA_BITS // rs.CODEWORD_BITS + 3,
+                              offset=rs.CODEWORD_BITS - FRAMELOCK_PHASE * DATA_BITS)
+    for inner in burst:
+        transmitter.mode[inner] = "garbage"
+    stream = transmitter.stream_bits()
+    stimulus = Stimulus()
+    for n in range(total):
+        llr = transmitter.llrs(n, stream, LIGHT_SIGMA)
+        stimulus.codeword(llr, beats=7 if n == cut_at else channel.BEATS)
+    return stimulus
+
+
+def relock_point(outcome, after_codeword):
+    """First RS codeword framed in lock after the framer has been out of lock."""
+    searching = False
+    for codeword in outcome.framed[after_codeword:]:
+        if not codeword.locked:
+            searching = True
+        elif searching:
+            return codeword
+    raise RuntimeError("framer did not lock again")
+
+
+def case_framelock(rng, cores):
+    seed = int(rng.integers(1 << 30))
+    control = CONTROL_DEFAULT
+
+    def build(cut_at, burst, total):
+        stimulus = framelock_stimulus(np.random.default_rng(seed), cut_at, burst, total)
+        return receiver.run(stimulus.cycles, control, cores)
+
+    # acquisition from phase 2
+    outcome = build(None, (), 400)
+    locked = relock_point(outcome, 0)
+    cut_at = locked.start // DATA_BITS + 2 * rs.CODEWORD_BITS // DATA_BITS
+
+    # cut codeword
+    outcome = build(cut_at, (), cut_at + 300)
+    cut_codeword = next(c.index for c in outcome.framed if c.start + rs.CODEWORD_BITS > cut_at * DATA_BITS)
+    relocked = relock_point(outcome, cut_codeword)
+
+    # noise burst over four RS codewords at the new phase
+    first = relocked.index + 2
+    begin = outcome.framed[first].start
+    end = begin + 4 * rs.CODEWORD_BITS
+    # Stimulus numbering runs one ahead of the stream after the cut codeword.
+    burst = tuple(range(-(-begin // DATA_BITS) + 1, end // DATA_BITS + 1))
+    outcome = build(cut_at, burst, cut_at + 700)
+    recovered = relock_point(outcome, first)
+    last = outcome.framed[recovered.index + 2]
+    total = (last.start + rs.CODEWORD_BITS - 1) // DATA_BITS + 2
+    return framelock_stimulus(np.random.default_rng(seed), cut_at, burst, total), control
+
+
+# CASE CHECKS
+
+def require(condition, message):
+    if not condition:
+        raise RuntimeError(message)
+
+
+def results(outcome):
+    return [(int(c.result.failed), c.result.corrected, c.result.flagged, int(c.result.overflow))
+            for c in outcome.framed]
+
+
+def check_light(outcome):
+    require(outcome.counts["CNT_UNSAT"] == 0, "light noise left unsatisfied checks")
+    require(outcome.counts["CNT_FAILED"] == 0, "light noise failed an RS codeword")
+
+
+def check_noisy(outcome):
+    corrected = sum(1 for c in outcome.framed if c.result.corrected and not c.uncorrectable)
+    require(outcome.counts["CNT_UNSAT"] > 0, "noisy case left no unsatisfied checks")
+    require(2 * corrected > len(outcome.framed), "noisy case corrects too few RS codewords")
+    require(all(c.locked for c in outcome.framed), "noisy case lost the frame lock")
+
+
+def check_erasures(outcome):
+    expected = []
+    for plan in ERASURE_PLAN:
+        if plan is None:
+            expected.append(None)
+        else:
+            wrong, right, errors = plan
+            fails = 2 * errors + wrong + right > rs.PARITY
+            expected.append((int(fails), 0 if fails else wrong + errors, wrong + right, 0))
+    for got, want in zip(results(outcome), expected):
+        if want is None:
+            require(got[0] == 0 and got[1] == OVERFLOW_ERRORS and got[2] > rs.PARITY and got[3] == 1,
+                    "overflow codeword decoded as %s" % (got,))
+        else:
+            require(got == want, "erasure codeword decoded as %s, planned %s" % (got, want))
+    require(len(outcome.framed) == len(ERASURE_PLAN), "erasure case lost a codeword")
+
+
+def check_framelock(outcome):
+    framed = outcome.framed
+    locks = [c.index for c in framed[1:] if c.locked and not framed[c.index - 1].locked]
+    require(len(locks) == 3, "framelock case locks %d times, planned 3" % len(locks))
+    phases = [framed[i].start % rs.CODEWORD_BITS for i in locks]
+    require(phases[0] == FRAMELOCK_PHASE * DATA_BITS, "acquisition phase %d" % phases[0])
+    require(phases[1] == phases[0] - DATA_BITS, "phase after the cut %d" % phases[1])
+    require(phases[2] == phases[1], "phase after the burst %d" % phases[2])
+    require(framed[-1].locked and not framed[-1].result.failed, "framelock case ends out of lock")
+
+
+def check_malformed(outcome):
+    require(outcome.counts["CNT_FRAMING"] == 15, "malformed case counts %d framing errors"
+            % outcome.counts["CNT_FRAMING"])
+    require(outcome.counts["CNT_FAILED"] == 0, "malformed case failed an RS codeword")
+
+
+def check_threshold(outcome):
+    require(results(outcome) == [(0, 8, 6, 0)], "threshold case decoded as %s" % results(outcome))
+
+
+def check_threshold1(outcome):
+    require(outcome.counts["CNT_ERASED"] > 6, "THRESH = 1 flags no more than THRESH = 2")
+
+
+def check_corrlist(outcome):
+    require(results(outcome) == [(0, 30, 30, 0), (0, 20, 10, 0)], "corrlist decoded as %s" % results(outcome))
+
+
+CASES = {
+    "sustained": (stream_case(230), 101, check_light),
+    "idle": (stream_case(45), 102, check_light),
+    "gaps": (stream_case(130, gaps=lambda n: n % 30), 103, check_light),
+    "noisy": (stream_case(120, sigma=NOISY_SIGMA), 104, check_noisy),
+    "erasures": (case_erasures, 105, check_erasures),
+    "framelock": (case_framelock, 106, check_framelock),
+    "malformed": (case_malformed, 107, check_malformed),
+    "threshold": (case_threshold, 108, check_threshold),
+    "threshold1": (case_threshold1, 108, check_threshold1),
+    "corrlist": (case_corrlist, 109, check_corrlist),
+    "short": (stream_case(25), 110, check_light),
+}
+
+
+# OUTPUT FILES
+
+def write_case(folder, name, stimulus, control, outcome):
+    with open(os.path.join(folder, name + ".stim.hex"), "w") as out:
+        for valid, start, data in stimulus.cycles:
+            out.write("%061x\n" % ((start << 241) | (valid << 240) | data))
+    with open(os.path.join(folder, name + ".out.hex"), "w") as out:
+        for uncorrectable, start, data in outcome.beats:
+            out.write("%021x\n" % ((uncorrectable << 81) | (start << 80) | data))
+    with open(os.path.join(folder, name + ".anchor.hex"), "w") as out:
+        for anchor in outcome.anchors:
+            out.write("%08x\n" % anchor)
+    with open(os.path.join(folder, name + ".counts.hex"), "w") as out:
+        for counter in receiver.COUNTERS:
+            out.write("%08x\n" % outcome.counts[counter])
+    with open(os.path.join(folder, name + ".cfg.hex"), "w") as out:
+        out.write("%08x\n" % control)
+
+
+def first_lock_slips(outcome):
+    """Trials the framer needed before its first relock (0 when it never lost lock)."""
+    phases = set()
+    for codeword in outcome.framed:
+        if not codeword.locked:
+            phases.add(codeword.start % rs.CODEWORD_BITS)
+        elif phases:
+            return len(phases) - 1
+    return 0
+
+
+def summary(name, stimulus, outcome):
+    counts = outcome.counts
+    return ("%-11s lines %5d  inner %3d  rs %3d  failed %2d  corrected %3d  erased %4d  "
+            "overflow %d  framing %2d  slips %2d  trials to first lock %d"
+            % (name, len(stimulus.cycles), counts["CNT_INNER"], counts["CNT_RS"],
+               counts["CNT_FAILED"], counts["CNT_CORRECTED"], counts["CNT_ERASED"],
+               counts["CNT_OVERFLOW"], counts["CNT_FRAMING"], counts["CNT_SLIPS"],
+               first_lock_slips(outcome)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the top-level testbench vectors.")
+    parser.add_argument("--cores", type=int, default=6, choices=range(3, 7))
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("--only", nargs="*", default=None)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name, (build, seed, check) in CASES.items():
+        if args.only and name not in args.only:
+            continue
+        stimulus, control = build(np.random.default_rng(seed), args.cores)
+        outcome = receiver.run(stimulus.cycles, control, args.cores)
+        check(outcome)
+        write_case(args.out, name, stimulus, control, outcome)
+        print(summary(name, stimulus, outcome))
+
+
+if __name__ == "__main__":
+    main()
