@@ -1,0 +1,225 @@
+// Inner syndromes and per-bit unsatisfied-check counts of each collected codeword.
+module erasure_marker (
+    input  wire        clk,
+    input  wire        gated_clk,
+    input  wire        rst,
+
+    input  wire        col_valid,
+    input  wire        col_first,
+    input  wire [47:0] col_data,
+    input  wire [1:0]  col_thresh,
+    input  wire        col_erase_en,
+
+    output wire        mk_valid,
+    output wire        mk_first,
+    output wire [47:0] mk_erase,
+    output wire        ev_inner_decoded,
+    output wire        ev_inner_unsat,
+    output wire        clock_enable
+);
+
+    localparam MARKER_DELAY = 14;                  // col_first to mk_first, cycles
+
+    // Nibble j of layer l holds s(l,j).
+    localparam [143:0] SHIFT_LAYER0 = 144'h3b635934d94171c1731d272dd2161b321c4a;
+    localparam [143:0] SHIFT_LAYER1 = 144'hdcef324fceadeeb71e342aaa16a9f23fcd9c;
+    localparam [143:0] SHIFT_LAYER2 = 144'h6d2d5abf929dc8a891eeff3162c55e967bc4;
+    localparam [431:0] SHIFT = {SHIFT_LAYER2, SHIFT_LAYER1, SHIFT_LAYER0};
+
+    function [3:0] shift_of;
+        input integer layer;
+        input integer lane;
+        input [3:0]   group;
+        begin
+            shift_of = SHIFT[4*(36*layer + 3*group + lane) +: 4];
+        end
+    endfunction
+
+    // INPUT REGISTERS
+    reg        in_valid;
+    reg        in_first;
+    reg        in_last;
+    reg [3:0]  group_count;                        // group of the next beat
+    reg [47:0] in_data;
+    reg [35:0] in_shift;                           // 4 bits for each layer and lane
+    reg [1:0]  first_thresh;
+    reg        first_erase_en;
+
+    wire [3:0] col_group = col_first ? 4'd0 : group_count;
+
+    always @(posedge gated_clk) begin
+        if (rst) begin
+            in_valid <= 1'b0;
+            in_first <= 1'b0;
+            in_last <= 1'b0;
+            group_count <= 4'd0;
+        end else begin
+            in_valid <= col_valid;
+            in_first <= col_valid & col_first;
+            in_last <= col_valid & (col_group == 4'd11);
+            if (col_valid) begin
+                group_count <= col_group + 4'd1;
+            end
+        end
+        if (col_valid) begin
+            in_data <= col_data;
+        end
+        if (col_valid & col_first) begin
+            first_thresh <= col_thresh;
+            first_erase_en <= col_erase_en;
+        end
+    end
+
+    genvar l;
+    genvar i;
+    generate
+        for (l = 0; l < 3; l = l + 1) begin : gen_in_layer
+            for (i = 0; i < 3; i = i + 1) begin : gen_in_lane
+                always @(posedge gated_clk) begin
+                    if (col_valid) begin
+                        in_shift[4*(3*l+i) +: 4] <= shift_of(l, i, col_group);
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // SYNDROME PASS
+    // Row r of the rotated column holds bit (r + s) mod 16, the bit that
+    // check r of the layer covers.
+    reg  [47:0] syndrome_sum;
+    reg  [47:0] syndrome_hold;
+    wire [47:0] syndrome_next;
+
+    generate
+        for (l = 0; l < 3; l = l + 1) begin : gen_check_layer
+            wire [15:0] rotated [0:2];
+
+            for (i = 0; i < 3; i = i + 1) begin : gen_check_lane
+                wire [31:0] doubled = {in_data[16*i +: 16], in_data[16*i +: 16]};
+                wire [4:0]  low = {1'b0, in_shift[4*(3*l+i) +: 4]};
+
+                assign rotated[i] = doubled[low +: 16];
+            end
+
+            assign syndrome_next[16*l +: 16] = (syndrome_sum[16*l +: 16] & {16{~in_first}}) ^ rotated[0] ^ rotated[1] ^ rotated[2];
+        end
+    endgenerate
+
+    always @(posedge gated_clk) begin
+        if (in_valid) begin
+            syndrome_sum <= syndrome_next;
+        end
+        if (in_valid & in_last) begin
+            syndrome_hold <= syndrome_next;
+        end
+    end
+
+    // COUNT PASS CONTROL
+    // The count pass covers data groups 0 to 10 only.
+    reg        count_active;
+    reg [3:0]  count_group;
+    reg [35:0] count_shift;
+    reg [2:0]  count_mode;                         // count above 0, above 1, above 2
+
+    wire count_begin = in_valid & in_last;
+    wire count_end = count_active & (count_group == 4'd10);
+    wire [3:0] count_group_next = count_begin ? 4'd0 : count_group + 4'd1;
+
+    always @(posedge gated_clk) begin
+        if (rst) begin
+            count_active <= 1'b0;
+            count_group <= 4'd0;
+        end else begin
+            if (count_begin) begin
+                count_active <= 1'b1;
+            end else if (count_end) begin
+                count_active <= 1'b0;
+            end
+            if (count_begin | count_active) begin
+                count_group <= count_group_next;
+            end
+        end
+        if (count_begin) begin
+            count_mode[0] <= first_erase_en & (first_thresh == 2'd0);
+            count_mode[1] <= first_erase_en & (first_thresh == 2'd1);
+            count_mode[2] <= first_erase_en & (first_thresh == 2'd2);
+        end
+    end
+
+    generate
+        for (l = 0; l < 3; l = l + 1) begin : gen_count_shift_layer
+            for (i = 0; i < 3; i = i + 1) begin : gen_count_shift_lane
+                always @(posedge gated_clk) begin
+                    if (count_begin | count_active) begin
+                        count_shift[4*(3*l+i) +: 4] <= shift_of(l, i, count_group_next);
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // COUNT PASS
+    // Row c of column j sees check (c - s) mod 16 of each layer, and the top
+    // index 31 - s is written out as {1, ~s} to keep a subtractor out of it.
+    wire [47:0] mark;
+
+    generate
+        for (i = 0; i < 3; i = i + 1) begin : gen_mark_lane
+            wire [15:0] unsat [0:2];
+
+            for (l = 0; l < 3; l = l + 1) begin : gen_mark_layer
+                wire [31:0] doubled = {syndrome_hold[16*l +: 16], syndrome_hold[16*l +: 16]};
+                wire [4:0]  high = {1'b1, ~count_shift[4*(3*l+i) +: 4]};
+
+                assign unsat[l] = doubled[high -: 16];
+            end
+
+            assign mark[16*i +: 16] = ({16{count_mode[0]}} & (unsat[0] | unsat[1] | unsat[2]))
+                                    | ({16{count_mode[1]}} & ((unsat[0] & unsat[1]) | (unsat[0] & unsat[2]) | (unsat[1] & unsat[2])))
+                                    | ({16{count_mode[2]}} & (unsat[0] & unsat[1] & unsat[2]));
+        end
+    endgenerate
+
+    // OUTPUT REGISTERS
+    reg        out_valid;
+    reg        out_first;
+    reg [47:0] out_erase;
+    reg        out_unsat;
+
+    always @(posedge gated_clk) begin
+        if (rst) begin
+            out_valid <= 1'b0;
+            out_first <= 1'b0;
+            out_unsat <= 1'b0;
+        end else begin
+            out_valid <= count_active;
+            out_first <= count_active & (count_group == 4'd0);
+            out_unsat <= count_active & (count_group == 4'd0) & (|syndrome_hold);
+        end
+        if (count_active) begin
+            out_erase <= mark;
+        end
+    end
+
+    assign mk_valid = out_valid;
+    assign mk_first = out_first;
+    assign mk_erase = out_erase;
+    assign ev_inner_decoded = out_first;
+    assign ev_inner_unsat = out_unsat;
+
+    // CLOCK ENABLE
+    // The events rise only with mk_first, so mk_valid keeps the gate open
+    // for their falling edge as well.
+    assign clock_enable = col_valid | in_valid | count_active | out_valid;
+
+    // ASSERTIONS
+    // Codewords must arrive at least 12 cycles apart, or the count pass of
+    // one would be cut by the next.
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(count_begin & count_active & ~count_end));
+        end
+    end
+
+endmodule
