@@ -1,0 +1,4 @@
++libext+.v
+-y rtl
+-y rtl/macros
+scripts/xprop/xprop_tb.sv
