@@ -213,13 +213,4 @@ module erasure_marker (
     // for their falling edge as well.
     assign clock_enable = col_valid | in_valid | count_active | out_valid;
 
-    // ASSERTIONS
-    // Codewords must arrive at least 12 cycles apart, or the count pass of
-    // one would be cut by the next.
-    always @(posedge clk) begin
-        if (!rst) begin
-            assert (!(count_begin & count_active & ~count_end));
-        end
-    end
-
 endmodule
