@@ -1,0 +1,102 @@
+# Seedsnipe-FEC build: synthesis, floorplan and placement
+
+include tools/tools.mk
+
+BUILD ?= build
+CORES ?= 6
+THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+export CORES THREADS FLOW_HOME
+
+RTL ?= $(sort $(wildcard rtl/*.v))
+KIT = flow/kit.tcl flow/settings.tcl tools/tools.mk
+
+SYNTH = $(BUILD)/synth
+FLOORPLAN = $(BUILD)/floorplan
+PLACE = $(BUILD)/place
+
+.PHONY: all synth floorplan place clean FORCE
+all: place
+
+# A stage runs again only when the content of its inputs changes. Its stamp holds the hashes of
+# those files and the settings named on the line, and keeps its date otherwise.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+
+synth: $(SYNTH)/seedsnipe_fec.v $(SYNTH)/cell_counts.txt
+
+$(SYNTH)/inputs.sha: FORCE
+	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc $(KIT),CORES=$(CORES) $(TOOL_VERSIONS))
+
+$(SYNTH)/seedsnipe_fec.v: $(SYNTH)/inputs.sha
+	rm -rf $(SYNTH)/stages
+	$(call synthesize,$(SYNTH),$(RTL))
+	cp constraints/func.sdc $(SYNTH)/seedsnipe_fec.sdc
+
+$(SYNTH)/cell_counts.txt: $(SYNTH)/seedsnipe_fec.v flow/cell_counts.py
+	python3 flow/cell_counts.py $< $(shell tclsh flow/libraries.tcl) > $@
+
+# FLOORPLAN, SCAN SWAP, POWER GRID
+
+floorplan: $(FLOORPLAN)/3_pdn.odb
+
+$(FLOORPLAN)/1_floorplan.sha: $(SYNTH)/seedsnipe_fec.v FORCE
+	$(call stamp,$(SYNTH)/seedsnipe_fec.v $(SYNTH)/seedsnipe_fec.sdc flow/floorplan.tcl $(KIT),CORES=$(CORES))
+
+$(FLOORPLAN)/1_floorplan.odb: $(FLOORPLAN)/1_floorplan.sha
+	NETLIST=$(SYNTH)/seedsnipe_fec.v SDC=$(SYNTH)/seedsnipe_fec.sdc OUTPUT_DB=$@ REPORT_DIR=$(FLOORPLAN) \
+	    $(call layout,flow/floorplan.tcl,$(FLOORPLAN)/1_floorplan.log)
+
+$(FLOORPLAN)/2_scan_swap.sha: $(FLOORPLAN)/1_floorplan.odb FORCE
+	$(call stamp,$(FLOORPLAN)/1_floorplan.odb flow/hook.tcl flow/open.tcl $(wildcard flow/scan_swap.tcl) $(KIT),scan_swap)
+
+$(FLOORPLAN)/2_scan_swap.odb: $(FLOORPLAN)/2_scan_swap.sha
+	INPUT_DB=$(FLOORPLAN)/1_floorplan.odb SDC=$(SYNTH)/seedsnipe_fec.sdc OUTPUT_DB=$@ REPORT_DIR=$(FLOORPLAN) \
+	    HOOK=flow/scan_swap.tcl $(call layout,flow/hook.tcl,$(FLOORPLAN)/2_scan_swap.log)
+	@grep -h '^SKIPPED' $(FLOORPLAN)/2_scan_swap.log || true
+
+$(FLOORPLAN)/3_pdn.sha: $(FLOORPLAN)/2_scan_swap.odb FORCE
+	$(call stamp,$(FLOORPLAN)/2_scan_swap.odb flow/pdn.tcl flow/open.tcl $(KIT),pdn)
+
+$(FLOORPLAN)/3_pdn.odb: $(FLOORPLAN)/3_pdn.sha
+	INPUT_DB=$(FLOORPLAN)/2_scan_swap.odb SDC=$(SYNTH)/seedsnipe_fec.sdc OUTPUT_DB=$@ REPORT_DIR=$(FLOORPLAN) \
+	    $(call layout,flow/pdn.tcl,$(FLOORPLAN)/3_pdn.log)
+
+# PLACEMENT, SCAN STITCH, DETAILED PLACEMENT
+
+place: $(PLACE)/6_detail_place.odb
+
+$(PLACE)/4_global_place.sha: $(FLOORPLAN)/3_pdn.odb FORCE
+	$(call stamp,$(FLOORPLAN)/3_pdn.odb flow/global_place.tcl flow/open.tcl $(KIT),global_place)
+
+$(PLACE)/4_global_place.odb: $(PLACE)/4_global_place.sha
+	INPUT_DB=$(FLOORPLAN)/3_pdn.odb SDC=$(SYNTH)/seedsnipe_fec.sdc OUTPUT_DB=$@ REPORT_DIR=$(PLACE) \
+	    $(call layout,flow/global_place.tcl,$(PLACE)/4_global_place.log)
+
+$(PLACE)/5_scan_stitch.sha: $(PLACE)/4_global_place.odb FORCE
+	$(call stamp,$(PLACE)/4_global_place.odb flow/hook.tcl flow/open.tcl $(wildcard flow/scan_stitch.tcl) $(KIT),scan_stitch)
+
+$(PLACE)/5_scan_stitch.odb: $(PLACE)/5_scan_stitch.sha
+	INPUT_DB=$(PLACE)/4_global_place.odb SDC=$(SYNTH)/seedsnipe_fec.sdc OUTPUT_DB=$@ REPORT_DIR=$(PLACE) \
+	    HOOK=flow/scan_stitch.tcl SCAN_CHAIN_MAP=$(PLACE)/scan_chains.txt \
+	    $(call layout,flow/hook.tcl,$(PLACE)/5_scan_stitch.log)
+	@grep -h '^SKIPPED' $(PLACE)/5_scan_stitch.log || true
+
+$(PLACE)/6_detail_place.sha: $(PLACE)/5_scan_stitch.odb FORCE
+	$(call stamp,$(PLACE)/5_scan_stitch.odb flow/detail_place.tcl flow/open.tcl $(KIT),detail_place)
+
+$(PLACE)/6_detail_place.odb: $(PLACE)/6_detail_place.sha
+	@mkdir -p $(PLACE)/reports
+	INPUT_DB=$(PLACE)/5_scan_stitch.odb SDC=$(SYNTH)/seedsnipe_fec.sdc OUTPUT_DB=$@ REPORT_DIR=$(PLACE)/reports \
+	    $(call layout,flow/detail_place.tcl,$(PLACE)/6_detail_place.log)
+
+clean:
+	rm -rf $(SYNTH) $(FLOORPLAN) $(PLACE)
+
+FORCE:

@@ -1,0 +1,297 @@
+source flow/kit.tcl
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+
+# READ
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+read_verilog $::env(NETLIST)
+link_design seedsnipe_fec
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# OUTLINE FROM AREA
+
+# Each flop grows by its scan twin, which the swap after this stage puts in.
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set twin_name [regsub {^DFF([HL])QN} [$master getName] {SDF\1}]
+    if {$twin_name ne [$master getName]} {
+        set twin [$db findMaster $twin_name]
+        if {$twin ne "NULL"} {
+            set scan_growth [expr {$scan_growth + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu - $area}]
+        }
+    }
+}
+
+set aspect [expr {$plan_height / $plan_width}]
+set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
+set width [expr {sqrt($core_area / $aspect)}]
+set height [expr {$width * $aspect}]
+
+# The bank plan sets a floor under the outline.
+set bank [$db findMaster fakeram7_64x256]
+set bank_width [expr {double([$bank getWidth]) / $dbu}]
+set bank_height [expr {double([$bank getHeight]) / $dbu}]
+set tile_width [expr {2 * $bank_width + $tile_channel}]
+# Stacked banks repeat at a pitch on the M4 track step, so every gap between them is the same.
+set slot_pitch [expr {ceil(($bank_height + $bank_gap) / $macro_y_grid) * $macro_y_grid}]
+set tile_height [expr {4 * $bank_height + 3 * ($slot_pitch - $bank_height)}]
+set west_width [expr {$west_channel + $bank_width}]
+set min_width [expr {$west_width + 3 * $tile_width + $east_min}]
+set min_height [expr {2 * $tile_height + $spine_min}]
+if {$width < $min_width} { set width $min_width }
+if {$height < $min_height} { set height $min_height }
+
+set width [expr {ceil($width / $outline_grid) * $outline_grid}]
+set height [expr {ceil($height / $outline_grid) * $outline_grid}]
+if {$height / $width > $max_aspect || $width / $height > $max_aspect} {
+    error "outline $width x $height breaks the aspect limit of $max_aspect"
+}
+
+set report [open $::env(REPORT_DIR)/outline.txt w]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "scan_growth_um2 %.1f" $scan_growth]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "core_um %.2f %.2f" $width $height]
+puts $report [format "utilization %.3f" [expr {($cell_area + $scan_growth + $macro_area) / $width / $height}]]
+close $report
+
+# DIE AND ROWS
+
+set die_width [expr {$width + 2 * $core_margin}]
+set die_height [expr {$height + 2 * $core_margin}]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
+
+# TRACKS
+
+# M1 and M3 to M9 follow their layer pitch. M2 takes the cells' own pin grid, seven tracks in each
+# 0.27 um row, because 0.036 does not divide the row height.
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+    make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
+}
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
+make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
+make_tracks M8 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+
+# MACRO PLAN
+
+proc snap {value step} {
+    expr {floor($value / $step + 1e-6) * $step}
+}
+
+# Tiles stand flush with the North and South core edges, and the spine takes the height between them.
+# Extra width widens the tile channels and the East column alike.
+set extra_width [expr {$width - $min_width}]
+set tile_channel [expr {$tile_channel + $extra_width / 4}]
+set tile_width [expr {2 * $bank_width + $tile_channel}]
+set core_top [expr {$core_margin + $height}]
+set spine_bottom [expr {$core_margin + $tile_height}]
+set spine_top [expr {floor(($core_top - $tile_height) / $macro_y_grid) * $macro_y_grid}]
+set west_x [expr {$core_margin + $west_channel}]
+set tiles_x [expr {$core_margin + $west_width}]
+
+# Places one macro by the lower-left corner of its outline after the turn. The placer moves
+# mirrored macros onto the M4 tracks by a fraction of a track.
+proc put_macro {name x y orientation} {
+    global macro_x_grid macro_y_grid
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "macro $name is not in the netlist"
+    }
+    place_macro -macro_name $name -location [list [snap $x $macro_x_grid] [snap $y $macro_y_grid]] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+# Slot 0 of a column is next to the spine. Upper rows grow North, lower rows grow South.
+proc slot_y {row slot} {
+    global spine_bottom spine_top bank_height slot_pitch
+    if {$row eq "upper"} {
+        return [expr {$spine_top + $slot * $slot_pitch}]
+    }
+    return [expr {$spine_bottom - $bank_height - $slot * $slot_pitch}]
+}
+
+# Core tiles: set 0 and the message bank in the West column with pins East, set 1 in the East column
+# with pins West, so that both face the lane channel. Lower tiles are the mirror image about the spine.
+set core_macros [get_cells -hierarchical *gen_core*u_core*u_macro]
+foreach cell $core_macros {
+    set name [get_full_name $cell]
+    if {![regexp {gen_core\[(\d+)\]} $name -> core]} {
+        error "no core index in $name"
+    }
+    set row [expr {$core < 3 ? "upper" : "lower"}]
+    set tile_x [expr {$tiles_x + ($core % 3) * $tile_width}]
+    if {[regexp {gen_set\[(\d)\]\.gen_lane\[(\d)\]\.u_post_bank} $name -> set lane]} {
+        set column $set
+        set slot $lane
+    } elseif {[regexp {u_msg_bank} $name]} {
+        set column 0
+        set slot 3
+    } else {
+        error "no bank slot for $name"
+    }
+    if {$column == 0} {
+        set x $tile_x
+        set orientation [expr {$row eq "upper" ? "MY" : "R180"}]
+    } else {
+        set x [expr {$tile_x + $bank_width + $tile_channel}]
+        set orientation [expr {$row eq "upper" ? "R0" : "MX"}]
+    }
+    put_macro $name $x [slot_y $row $slot] $orientation
+}
+
+# Deinterleaver banks, pins West toward their logic channel, two above and two below the spine.
+set deinterleaver_macros [get_cells -hierarchical *u_deinterleaver*gen_bank*u_macro]
+foreach cell $deinterleaver_macros {
+    set name [get_full_name $cell]
+    if {![regexp {gen_bank\[(\d)\]} $name -> bank]} {
+        error "no bank index in $name"
+    }
+    set row [expr {$bank < 2 ? "upper" : "lower"}]
+    set orientation [expr {$row eq "upper" ? "R0" : "MX"}]
+    put_macro $name $west_x [slot_y $row [expr {$bank % 2}]] $orientation
+}
+
+# RS buffer at the East edge beside the spine, pins West toward the decoder logic.
+set buffer_macros [get_cells -hierarchical *u_rs*u_buffer_*u_macro]
+foreach cell $buffer_macros {
+    set name [get_full_name $cell]
+    set master [[$block findInst $name] getMaster]
+    set buffer_width [expr {double([$master getWidth]) / $dbu}]
+    set buffer_height [expr {double([$master getHeight]) / $dbu}]
+    set x [expr {$core_margin + $width - $buffer_width}]
+    if {[string match *u_buffer_even* $name]} {
+        put_macro $name $x $spine_top R0
+    } else {
+        put_macro $name $x [expr {$spine_bottom - $buffer_height}] MX
+    }
+}
+
+set placed_macros [expr {[llength $core_macros] + [llength $deinterleaver_macros] + [llength $buffer_macros]}]
+set all_macros 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { incr all_macros }
+}
+if {$placed_macros != $all_macros} {
+    error "placed $placed_macros of $all_macros macros"
+}
+
+# BLOCKAGES BETWEEN BANKS
+
+# The gaps between stacked banks are closed to cells, because nothing there could reach a pin.
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set gap_limit [expr {round(2 * $bank_gap * $dbu)}]
+set blocked_gaps 0
+foreach lower $boxes {
+    lassign $lower lx1 ly1 lx2 ly2
+    foreach upper $boxes {
+        lassign $upper ux1 uy1 ux2 uy2
+        set gap [expr {$uy1 - $ly2}]
+        set x1 [expr {max($lx1, $ux1)}]
+        set x2 [expr {min($lx2, $ux2)}]
+        if {$gap > 0 && $gap <= $gap_limit && $x2 > $x1} {
+            odb::dbBlockage_create $block $x1 $ly2 $x2 $uy1
+            incr blocked_gaps
+        }
+    }
+}
+puts "blocked $blocked_gaps gaps between stacked macros"
+
+# PINS
+
+proc port_names {pattern} {
+    lmap port [get_ports $pattern] { get_name $port }
+}
+
+set llr_pins [port_names llr_*]
+set dec_pins [port_names dec_*]
+set axi_pins [port_names s_axi_*]
+set test_pins [concat [port_names {core_clk cfg_clk core_rst_n cfg_rst_n scan_en}] [port_names scan_*]]
+set test_pins [lsort -unique $test_pins]
+
+# Clock, reset and scan pins meet the clock trunk in the channel of the middle lower tile.
+set middle_channel [expr {$tiles_x + $tile_width + $bank_width + $tile_channel / 2}]
+set test_begin [expr {$middle_channel - $test_pin_span / 2}]
+set test_end [expr {$middle_channel + $test_pin_span / 2}]
+
+set_io_pin_constraint -pin_names $llr_pins -region left:*
+set_io_pin_constraint -pin_names $dec_pins -region right:*
+set_io_pin_constraint -pin_names $axi_pins -region bottom:$pin_corner_keepout-$axi_pin_span
+set_io_pin_constraint -pin_names $test_pins -region bottom:$test_begin-$test_end
+
+# The RS buffer stands at the East edge, so no output pin lands in front of it.
+set buffer [$db findMaster fakeregfile_128x64]
+set buffer_height [expr {double([$buffer getHeight]) / $dbu}]
+set buffer_top [expr {$spine_top + $buffer_height + $pin_corner_keepout}]
+set buffer_bottom [expr {$spine_bottom - $buffer_height - $pin_corner_keepout}]
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
+    -corner_avoidance $pin_corner_keepout \
+    -exclude right:$buffer_bottom-$buffer_top
+
+# TAPS
+
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Every row must hold a tap. A short row beside a macro that the tapcell step left bare gets one
+# at its middle.
+set tap_master [$db findMaster $tap_cell]
+set tapped {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        lassign [$inst getLocation] x y
+        dict lappend tapped $y $x
+    }
+}
+set added_taps 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set has_tap 0
+    if {[dict exists $tapped $y]} {
+        foreach x [dict get $tapped $y] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} { set has_tap 1; break }
+        }
+    }
+    if {$has_tap} continue
+    set site_width [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + (([$box xMax] - [$box xMin]) / 2 / $site_width) * $site_width}]
+    set inst [odb::dbInst_create $block $tap_master "TAP_ROW_[incr added_taps]"]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+}
+puts "added $added_taps taps to rows that had none"
+
+# SAVE
+
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def

@@ -1,0 +1,2 @@
+source flow/kit.tcl
+puts [concat $slow_libs $macro_libs]

@@ -1,0 +1,55 @@
+# FLOORPLAN
+
+set target_utilization 0.62     ;# cells after scan and macros over the core
+set plan_width 360.0            ;# first pick of the core, which sets the aspect
+set plan_height 405.0
+set max_aspect 1.6
+set core_margin 2.16            ;# core to die, on the row and M4 track grid
+set outline_grid 2.16           ;# common step of rows (0.27) and M4 tracks (0.048)
+set site_name asap7sc7p5t
+
+# MACROS
+
+set bank_gap 2.0                ;# between stacked banks, blocked for cells
+set tile_channel 25.0           ;# lane logic between the two bank columns of a tile
+set west_channel 16.75          ;# deinterleaver logic at the West edge
+set spine_min 20.0              ;# crossbar spine between the two rows of tiles
+set east_min 35.0               ;# erasure marker, RS decoder and RS buffer
+set macro_halo 1.0              ;# rows kept off every macro edge
+set macro_x_grid 0.432          ;# common step of sites (0.054) and M5 tracks (0.048)
+set macro_y_grid 0.048           ;# M4 track step
+
+# PINS
+
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set axi_pin_span 120.0          ;# South edge from the West corner
+set test_pin_span 30.0          ;# South edge around the middle tile channel
+set pin_corner_keepout 5.0
+
+# TAPS
+
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER
+
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 21.6
+set mesh_width 1.6              ;# M8 and M9
+set mesh_pitch 21.6
+
+# ROUTING LAYERS
+
+set signal_layers M1-M7
+set supply_top_layer M9
+
+# PLACEMENT
+
+set place_density 0.60
+set place_seed 1
