@@ -1,0 +1,395 @@
+// Window schedule, memory control and readout control of the decoder core.
+module ldpc_control #(
+    parameter CORES = 6
+) (
+    input  wire       clk,
+    input  wire       rst,
+    input  wire       xb_sync,
+    input  wire       xb_valid,
+    input  wire       xb_first,
+    input  wire [2:0] xb_norm,
+    input  wire [1:0] xb_thresh,
+    input  wire       xb_erase_en,
+    input  wire [8:0] xb_anchor,
+    output reg  [1:0] bank_ce,            // set 0 (even groups), set 1 (odd groups)
+    output reg  [1:0] bank_we,
+    output reg  [5:0] even_addr,
+    output reg  [5:0] odd_addr,
+    output reg        message_ce,
+    output reg        message_we,
+    output reg  [5:0] message_addr,
+    output wire       load_new,
+    output wire       load_old_idx,
+    output wire       load_old_value,
+    output wire       read_odd,
+    output wire [1:0] new_layer,
+    output wire [3:0] add_group,
+    output wire       take_llr,
+    output reg  [1:0] next_shift_mode,
+    output reg  [3:0] next_shift_group,
+    output wire [3:0] rotate_group,
+    output wire [1:0] layer,
+    output wire       no_old,
+    output wire       out_load,
+    output wire [3:0] out_group,
+    output wire       tree_start,
+    output wire [3:0] tree_group,
+    output wire [2:0] tree_norm,
+    output wire       tree_store,
+    output reg        cr_valid,
+    output reg        cr_first,
+    output reg  [1:0] cr_thresh,
+    output reg        cr_erase_en,
+    output reg  [8:0] cr_anchor,
+    output wire       clock_enable
+);
+
+    localparam [1:0] FIRST      = 2'd3;
+    localparam integer LAST_PASS_LAYER = (CORES - 1) % 3;
+    localparam [1:0]   LAST_LAYER = LAST_PASS_LAYER[1:0];
+    localparam integer LAST_WINDOW_INDEX = CORES - 1;
+    localparam [2:0]   LAST_WINDOW = LAST_WINDOW_INDEX[2:0];
+
+    // The issue stage runs one cycle ahead of the bank read and xb_sync is seen
+    // with group 4 there, so the bank reads of window N1 start 3 cycles before it.
+    localparam [3:0] SYNC_GROUP = 4'd4;
+
+    // CONTROL WORD FIELDS
+    localparam GROUP   = 0;    // [3:0]
+    localparam REGION  = 4;    // [5:4]
+    localparam LAYER   = 6;    // [7:6]
+    localparam EARLY   = 8;    // pass k <= 3, R(k-3) is zero
+    localparam PASS    = 9;    // pass of a held codeword, banks and record written
+    localparam PREV    = 10;   // [11:10] layer of R(k-1), or of R(C) in a readout
+    localparam READOUT = 12;
+    localparam WIDE    = 13;
+    localparam NARROW  = 10;
+
+    // WINDOW TABLES, {age, pass}
+    function [4:0] plan_of;
+        input [2:0] window;
+        begin
+            plan_of = {2'd0, 3'd1};
+            case (CORES)
+                3: case (window)
+                       3'd1:    plan_of = {2'd2, 3'd3};
+                       3'd2:    plan_of = {2'd1, 3'd2};
+                       default: plan_of = {2'd0, 3'd1};
+                   endcase
+                4: case (window)
+                       3'd1:    plan_of = {2'd2, 3'd4};
+                       3'd2:    plan_of = {2'd1, 3'd3};
+                       3'd3:    plan_of = {2'd0, 3'd2};
+                       default: plan_of = {2'd0, 3'd1};
+                   endcase
+                5: case (window)
+                       3'd1:    plan_of = {2'd1, 3'd3};
+                       3'd2:    plan_of = {2'd2, 3'd5};
+                       3'd3:    plan_of = {2'd0, 3'd2};
+                       3'd4:    plan_of = {2'd1, 3'd4};
+                       default: plan_of = {2'd0, 3'd1};
+                   endcase
+                default: case (window)
+                       3'd1:    plan_of = {2'd2, 3'd5};
+                       3'd2:    plan_of = {2'd1, 3'd3};
+                       3'd3:    plan_of = {2'd0, 3'd2};
+                       3'd4:    plan_of = {2'd2, 3'd6};
+                       3'd5:    plan_of = {2'd1, 3'd4};
+                       default: plan_of = {2'd0, 3'd1};
+                   endcase
+            endcase
+        end
+    endfunction
+
+    function [1:0] layer_of;
+        input [2:0] pass;
+        begin
+            case (pass)
+                3'd2, 3'd5: layer_of = 2'd1;
+                3'd3, 3'd6: layer_of = 2'd2;
+                default:    layer_of = 2'd0;
+            endcase
+        end
+    endfunction
+
+    function [1:0] region_of;
+        input [1:0] round_region;
+        input [1:0] age;
+        reg   [2:0] sum;
+        begin
+            sum = {1'b0, round_region} + 3'd3 - {1'b0, age};
+            region_of = (sum >= 3'd3) ? sum[1:0] - 2'd3 : sum[1:0];
+        end
+    endfunction
+
+    function [5:0] bank_address;
+        input [1:0] region;
+        input [3:0] group;
+        begin
+            bank_address = {2'd0, region, 2'd0} + {3'd0, region, 1'd0} + {3'd0, group[3:1]};
+        end
+    endfunction
+
+    function [5:0] record_address;
+        input [1:0] region;
+        input [1:0] record_layer;
+        begin
+            record_address = {3'd0, region, 1'b0} + {4'd0, region} + {4'd0, record_layer};
+        end
+    endfunction
+
+    // REGION STATE
+    reg  [2:0] region_valid;
+    reg  [8:0] region_norm;
+    reg  [5:0] region_thresh;
+    reg  [2:0] region_erase_en;
+    reg  [26:0] region_anchor;
+    reg  [1:0] round_region;
+    wire       arrival = xb_sync & xb_valid & xb_first;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            region_valid <= 3'd0;
+        end else if (xb_sync) begin
+            region_valid[round_region] <= arrival;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (arrival) begin
+            region_norm[3*round_region +: 3]   <= xb_norm;
+            region_thresh[2*round_region +: 2] <= xb_thresh;
+            region_erase_en[round_region]      <= xb_erase_en;
+            region_anchor[9*round_region +: 9] <= xb_anchor;
+        end
+    end
+
+    // ISSUE COUNTER
+    reg  [3:0] issue_group;
+    reg  [2:0] issue_window;
+    wire       window_end = (issue_group == 4'd11);
+    wire       round_end  = window_end && (issue_window == LAST_WINDOW);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            issue_group  <= 4'd0;
+            issue_window <= 3'd0;
+            round_region <= 2'd0;
+        end else if (xb_sync) begin
+            issue_group  <= SYNC_GROUP + 4'd1;
+            issue_window <= 3'd0;
+        end else begin
+            issue_group <= window_end ? 4'd0 : issue_group + 4'd1;
+            if (round_end) begin
+                issue_window <= 3'd0;
+                round_region <= (round_region == 2'd2) ? 2'd0 : round_region + 2'd1;
+            end else if (window_end) begin
+                issue_window <= issue_window + 3'd1;
+            end
+        end
+    end
+
+    // WINDOW CONTEXT, taken at group 0 and held for the window
+    wire [4:0]      plan       = plan_of(issue_window);
+    wire [2:0]      plan_pass  = plan[2:0];
+    wire [1:0]      plan_region = region_of(round_region, plan[4:3]);
+    wire            plan_first = (plan_pass == 3'd1);
+    wire            plan_held  = region_valid[plan_region];
+    wire [WIDE-1:0] plan_word;
+    reg  [WIDE-1:0] window_word;
+    wire [WIDE-1:0] issue_word;
+
+    assign plan_word[GROUP +: 4]  = 4'd0;
+    assign plan_word[REGION +: 2] = plan_region;
+    assign plan_word[LAYER +: 2]  = layer_of(plan_pass);
+    assign plan_word[EARLY]       = (plan_pass <= 3'd3);
+    assign plan_word[PASS]        = ~plan_first & plan_held;
+    assign plan_word[PREV +: 2]   = plan_first ? LAST_LAYER : layer_of(plan_pass - 3'd1);
+    assign plan_word[READOUT]     = plan_first & plan_held;
+
+    assign issue_word = (issue_group == 4'd0) ? plan_word : {window_word[WIDE-1:REGION], issue_group};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            window_word <= {WIDE{1'b0}};
+        end else begin
+            window_word <= issue_word;
+        end
+    end
+
+    // FIRST PASS SEQUENCER
+    // The arriving codeword is followed from xb_sync itself, so its pass is
+    // right even when the issue counter was stopped behind a closed clock gate.
+    reg        first_busy;
+    reg  [3:0] first_group;
+    wire [3:0] first_now_group = xb_sync ? 4'd0 : first_group;
+    wire       first_now_valid = xb_sync ? arrival : first_busy;
+    wire       first_next = arrival | (first_busy & (first_group != 4'd11));
+
+    assign take_llr = xb_sync | first_busy;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            first_busy  <= 1'b0;
+            first_group <= 4'd0;
+        end else if (xb_sync) begin
+            first_busy  <= arrival;
+            first_group <= 4'd1;
+        end else if (first_busy) begin
+            first_busy  <= (first_group != 4'd11);
+            first_group <= first_group + 4'd1;
+        end
+    end
+
+    // STAGE PIPELINE
+    reg  [WIDE-1:0]   read_word;
+    reg  [WIDE-1:0]   lane_word;
+    reg  [WIDE-1:0]   add_word;
+    reg  [WIDE-1:0]   rotate_word;
+    reg  [NARROW-1:0] update_word;
+    reg  [NARROW-1:0] tree_word;
+    reg  [NARROW-1:0] merge_word;
+    reg  [NARROW-1:0] store_word;
+    wire [NARROW-1:0] first_word = {first_now_valid, 1'b1, 2'd0, round_region, first_now_group};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_word   <= {WIDE{1'b0}};
+            lane_word   <= {WIDE{1'b0}};
+            add_word    <= {WIDE{1'b0}};
+            rotate_word <= {WIDE{1'b0}};
+            update_word <= {NARROW{1'b0}};
+            tree_word   <= {NARROW{1'b0}};
+            merge_word  <= {NARROW{1'b0}};
+            store_word  <= {NARROW{1'b0}};
+        end else begin
+            read_word   <= issue_word;
+            lane_word   <= read_word;
+            add_word    <= lane_word;
+            rotate_word <= add_word;
+            update_word <= take_llr ? first_word : rotate_word[NARROW-1:0];
+            tree_word   <= update_word;
+            merge_word  <= tree_word;
+            store_word  <= merge_word;
+        end
+    end
+
+    // POSTERIOR BANKS
+    // Reads come from the issue stage and writes from stage B, five groups
+    // apart, so the two requests always fall on different sets.
+    wire       read_request  = issue_word[PASS] | issue_word[READOUT];
+    wire [5:0] read_address  = bank_address(issue_word[REGION +: 2], issue_group);
+    wire       write_request = update_word[PASS];
+    wire [5:0] write_address = bank_address(update_word[REGION +: 2], update_word[GROUP +: 4]);
+    wire [1:0] read_set;
+    wire [1:0] write_set;
+
+    assign read_set  = {read_request & issue_group[0], read_request & ~issue_group[0]};
+    assign write_set = {write_request & update_word[GROUP], write_request & ~update_word[GROUP]};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            bank_ce <= 2'd0;
+            bank_we <= 2'd0;
+        end else begin
+            bank_ce <= read_set | write_set;
+            bank_we <= write_set;
+        end
+    end
+
+    always @(posedge clk) begin
+        even_addr <= write_set[0] ? write_address : read_address;
+        odd_addr  <= write_set[1] ? write_address : read_address;
+    end
+
+    // MESSAGE BANK
+    // R(k-1) is read at cycle 0 and R(k-3) at cycle 1 of the window, and the
+    // record of the previous window is written at cycle 7. Cycle 2 stays free
+    // so that R(k-3) is still on the macro output when its values are taken.
+    wire store_now = store_word[PASS] & (store_word[GROUP +: 4] == 4'd11);
+    wire read_new  = read_request & (issue_group == 4'd0);
+    wire read_old  = issue_word[PASS] & ~issue_word[EARLY] & (issue_group == 4'd1);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            message_ce <= 1'b0;
+            message_we <= 1'b0;
+        end else begin
+            message_ce <= store_now | read_new | read_old;
+            message_we <= store_now;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (store_now) begin
+            message_addr <= record_address(store_word[REGION +: 2], store_word[LAYER +: 2]);
+        end else if (read_new) begin
+            message_addr <= record_address(issue_word[REGION +: 2], issue_word[PREV +: 2]);
+        end else begin
+            message_addr <= record_address(issue_word[REGION +: 2], issue_word[LAYER +: 2]);
+        end
+    end
+
+    assign load_new       = (lane_word[GROUP +: 4] == 4'd0);
+    assign load_old_idx   = (lane_word[GROUP +: 4] == 4'd1);
+    assign load_old_value = (lane_word[GROUP +: 4] == 4'd2);
+
+    // LANE CONTROLS
+    assign read_odd     = lane_word[GROUP];
+    assign new_layer    = add_word[PREV +: 2];
+    assign add_group    = add_word[GROUP +: 4];
+    assign rotate_group = rotate_word[GROUP +: 4];
+    assign layer        = update_word[LAYER +: 2];
+    assign no_old       = update_word[EARLY];
+    assign out_load     = rotate_word[READOUT];
+    assign out_group    = rotate_word[GROUP +: 4];
+
+    // The rotator amount is registered in the lanes. When stage S has no pass
+    // next, it is set for group 0 of a first pass, which an unexpected xb_sync
+    // after a closed gate will need.
+    always @(*) begin
+        if (first_next) begin
+            next_shift_mode  = FIRST;
+            next_shift_group = arrival ? 4'd1 : first_group + 4'd1;
+        end else if (add_word[PASS]) begin
+            next_shift_mode  = add_word[LAYER +: 2];
+            next_shift_group = add_word[GROUP +: 4];
+        end else begin
+            next_shift_mode  = FIRST;
+            next_shift_group = 4'd0;
+        end
+    end
+
+    // MIN TREE CONTROLS
+    assign tree_start = (merge_word[GROUP +: 4] == 4'd0);
+    assign tree_group = merge_word[GROUP +: 4];
+    assign tree_norm  = region_norm[3*store_word[REGION +: 2] +: 3];
+    assign tree_store = store_now;
+
+    // READOUT SIDE FIELDS
+    wire out_start = rotate_word[READOUT] & (rotate_word[GROUP +: 4] == 4'd0);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cr_valid    <= 1'b0;
+            cr_first    <= 1'b0;
+            cr_thresh   <= 2'd0;
+            cr_erase_en <= 1'b0;
+            cr_anchor   <= 9'd0;
+        end else begin
+            cr_valid <= rotate_word[READOUT];
+            cr_first <= out_start;
+            if (out_start) begin
+                cr_thresh   <= region_thresh[2*rotate_word[REGION +: 2] +: 2];
+                cr_erase_en <= region_erase_en[rotate_word[REGION +: 2]];
+                cr_anchor   <= region_anchor[9*rotate_word[REGION +: 2] +: 9];
+            end
+        end
+    end
+
+    // CLOCK ENABLE
+    assign clock_enable = rst | xb_sync | xb_valid | (|region_valid) | window_word[READOUT]
+                        | read_word[READOUT] | lane_word[READOUT] | add_word[READOUT]
+                        | rotate_word[READOUT] | cr_valid;
+
+endmodule
