@@ -102,7 +102,7 @@ def design_flags(rng, transmitter, regions, codeword, wanted, restarts=100, atte
             if (added & state[inner]).any():
                 continue
             flagged = flagged_bits(state[inner] | added)
-            if flagged.min() < low or flagged.max() >= high:
+            if flagged.size == 0 or flagged.min() < low or flagged.max() >= high:
                 continue
             mine = {symbol_of(transmitter, inner, b)[1] for b in flagged}
             others = set().union(*(symbols[other] for other in inners if other != inner))
@@ -445,21 +445,21 @@ CASES = {
 
 # OUTPUT FILES
 
-def write_case(folder, name, stimulus, control, outcome):
-    with open(os.path.join(folder, name + ".stim.hex"), "w") as out:
-        for valid, start, data in stimulus.cycles:
-            out.write("%061x\n" % ((start << 241) | (valid << 240) | data))
-    with open(os.path.join(folder, name + ".out.hex"), "w") as out:
-        for uncorrectable, start, data in outcome.beats:
-            out.write("%021x\n" % ((uncorrectable << 81) | (start << 80) | data))
-    with open(os.path.join(folder, name + ".anchor.hex"), "w") as out:
-        for anchor in outcome.anchors:
-            out.write("%08x\n" % anchor)
-    with open(os.path.join(folder, name + ".counts.hex"), "w") as out:
-        for counter in receiver.COUNTERS:
-            out.write("%08x\n" % outcome.counts[counter])
-    with open(os.path.join(folder, name + ".cfg.hex"), "w") as out:
-        out.write("%08x\n" % control)
+def case_lines(stimulus, control, outcome):
+    """Contents of the five files of a case, by file kind."""
+    return {
+        "stim": ["%061x" % ((start << 241) | (valid << 240) | data) for valid, start, data in stimulus.cycles],
+        "out": ["%021x" % ((flag << 81) | (start << 80) | data) for flag, start, data in outcome.beats],
+        "anchor": ["%08x" % anchor for anchor in outcome.anchors],
+        "counts": ["%08x" % outcome.counts[counter] for counter in receiver.COUNTERS],
+        "cfg": ["%08x" % control],
+    }
+
+
+def write_case(folder, name, lines):
+    for kind, values in lines.items():
+        with open(os.path.join(folder, "%s.%s.hex" % (name, kind)), "w") as out:
+            out.write("".join(value + "\n" for value in values))
 
 
 def first_lock_slips(outcome):
@@ -497,7 +497,7 @@ def main():
         stimulus, control = build(np.random.default_rng(seed), args.cores)
         outcome = receiver.run(stimulus.cycles, control, args.cores)
         check(outcome)
-        write_case(args.out, name, stimulus, control, outcome)
+        write_case(args.out, name, case_lines(stimulus, control, outcome))
         print(summary(name, stimulus, outcome))
 
 
