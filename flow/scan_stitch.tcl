@@ -9,8 +9,10 @@ if {[info exists ::scan_chain_map]} {
     set map_file $::scan_chain_map
 } elseif {[info exists ::env(SCAN_CHAIN_MAP)]} {
     set map_file $::env(SCAN_CHAIN_MAP)
+} elseif {[info exists ::env(OUTPUT_DB)]} {
+    set map_file [file join [file dirname $::env(OUTPUT_DB)] scan_chains.txt]
 } else {
-    error "scan_stitch: set scan_chain_map or SCAN_CHAIN_MAP to the chain map's path"
+    error "scan_stitch: set scan_chain_map, SCAN_CHAIN_MAP or OUTPUT_DB to say where the chain map goes"
 }
 
 set core_chains 15
@@ -259,6 +261,33 @@ proc scan_port_net {block name} {
     return $net
 }
 
+proc scan_prune {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                return
+            }
+        }
+        set driver [scan_driver $net]
+        set upstream NULL
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            set cell [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB)} $cell]} {
+                set upstream [[$inst findITerm A] getNet]
+            } elseif {![string match TIE* $cell]} {
+                return
+            }
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
 proc scan_qn_net {block inst} {
     set pin [$inst findITerm QN]
     set net [$pin getNet]
@@ -280,26 +309,13 @@ for {set k 0} {$k < 16} {incr k} {
         set previous [scan_qn_net $block $inst]
     }
 
-    # The RTL ties scan_out low. The tie cell goes once nothing else uses it.
+    # The RTL ties scan_out low. The tie and any buffer behind it go once
+    # nothing else uses them.
     set port [scan_find_port $block "scan_out\[$k\]"]
     set old_net [$port getNet]
     if {$old_net ne "NULL"} {
         $port disconnect
-        if {[llength [$old_net getBTerms]] == 0} {
-            set others {}
-            foreach iterm [$old_net getITerms] {
-                if {![$iterm isOutputSignal]} {
-                    lappend others $iterm
-                }
-            }
-            set driver [scan_driver $old_net]
-            if {[llength $others] == 0 && ($driver eq "NULL" || [string match TIE* [[$driver getInst] getMaster] getName]])} {
-                if {$driver ne "NULL"} {
-                    odb::dbInst_destroy [$driver getInst]
-                }
-                odb::dbNet_destroy $old_net
-            }
-        }
+        scan_prune $old_net
     }
     $port connect $previous
 }

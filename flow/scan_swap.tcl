@@ -104,4 +104,60 @@ foreach entry $flops {
     [$new findITerm SI] connect $qn_net
 }
 
+# CLOCK GATE TEST ENABLE
+
+# Gates that synthesis infers come with SE tied low, which would hold their
+# flops still during shift. Every gate's SE must reach scan_en, through
+# buffers at most, or be tied and is then moved onto scan_en.
+proc scan_reaches_port {net port} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {[lsearch -exact [$net getBTerms] $port] >= 0} {
+            return 1
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+set retied_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set se [$inst findITerm SE]
+    set net [$se getNet]
+    if {$net ne "NULL" && [scan_reaches_port $net $scan_en_port]} {
+        continue
+    }
+    set tied 1
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 0
+            }
+        }
+    }
+    if {!$tied} {
+        error "scan_swap: clock gate [$inst getName] has SE on [$net getName], which is neither scan_en nor tied low"
+    }
+    if {$net ne "NULL"} {
+        $se disconnect
+    }
+    $se connect $scan_en_net
+    incr retied_gates
+}
+
+puts "scan_swap: $retied_gates clock gates had SE tied low and now take scan_en"
 puts "scan_swap: $swapped flops swapped to scan flops, $already_scan were scan flops already, SE on scan_en"
