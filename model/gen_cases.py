@@ -491,15 +491,27 @@ def main():
     parser.add_argument("--only", nargs="*", default=None)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    misses = []
     for name, (build, seed, check) in CASES.items():
         if args.only and name not in args.only:
             continue
-        stimulus, control = build(np.random.default_rng(seed), args.cores)
+        try:
+            stimulus, control = build(np.random.default_rng(seed), args.cores)
+        except RuntimeError as error:
+            misses.append("%s not written: %s" % (name, error))
+            continue
         outcome = receiver.run(stimulus.cycles, control, args.cores)
-        check(outcome)
         write_case(args.out, name, case_lines(stimulus, control, outcome))
         print(summary(name, stimulus, outcome))
+        try:
+            check(outcome)
+        except RuntimeError as error:
+            misses.append("%s written, but %s" % (name, error))
 
+    # A case that misses its plan is still the model's answer, but it no longer shows its point.
+    for text in misses:
+        print("PLAN MISS " + text)
+    sys.exit(1 if misses else 0)
 
 if __name__ == "__main__":
     main()
