@@ -5,6 +5,10 @@ source flow/open.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 improve_placement
 check_placement -verbose
 
