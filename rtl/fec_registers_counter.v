@@ -17,15 +17,17 @@ module fec_registers_counter #(
     reg [WIDTH-1:0] first_half;
     reg [WIDTH:0]   pair_sum;
 
-    // Both sums are zero in every cycle in which they are not loaded, so an
-    // event source that stops or is gated can never be added twice.
     always @(posedge core_clk) begin
         event_q <= event_count;
+        first_half <= event_q;
+    end
+
+    // The pair sum is zero in every cycle in which it is not loaded, so an
+    // event source that stops or is gated can never be added twice.
+    always @(posedge core_clk) begin
         if (pair_first) begin
-            first_half <= {WIDTH{1'b0}};
             pair_sum <= {1'b0, first_half} + {1'b0, event_q};
         end else begin
-            first_half <= event_q;
             pair_sum <= {(WIDTH + 1){1'b0}};
         end
     end

@@ -1,0 +1,159 @@
+Clocks, resets and modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has two clocks from one source and one reset pin for each. The top
+module seedsnipe_fec holds the two reset synchronizers, the register that
+distributes the core reset and the root clock gates of the core units. Every
+other flop is inside a unit.
+
+Clocks
+^^^^^^
+
+========  ==========  =========  ===================================================
+clock     period      frequency  relation
+========  ==========  =========  ===================================================
+core_clk  740.7 ps    1.35 GHz   decoder clock, root of every gated branch
+cfg_clk   1,481.4 ps  675 MHz    core_clk divided by two, same source, rising edges
+                                 coincide, timed as synchronous to core_clk
+========  ==========  =========  ===================================================
+
+The two clocks are timed together, with no clock groups. A path from one to
+the other is checked over one core_clk period, the shortest distance between a
+launching and a capturing edge. The paths between them are the CONTROL
+settings to the deinterleaver, the event collector of fec_registers and the
+rs_locked status read (Registers, section Event path). None of them needs an
+exception.
+
+Resets
+^^^^^^
+
+Both reset pins are asynchronous and active low. Each is sampled by a
+fec_sync2, two plain scan flops in series, because ASAP7 scan flops have no
+asynchronous clear (DR-10). Inside, both resets act synchronously with the
+clocks running.
+
+- core_rst_n goes through u_core_rst_sync on core_clk. Its output is inverted
+  and registered once more in core_rst_q, which is the rst input of every core
+  unit, so that every unit sees the reset in the same cycle and the flow can
+  buffer one register output across the die.
+- cfg_rst_n goes through u_cfg_rst_sync on cfg_clk. Its inverted output is
+  cfg_rst, which only fec_registers uses.
+
+With the pin rising before edge E of its clock, the first stage takes the new
+level at E and the second at E + 1.
+
+==========  ===============================  ======================================
+reset       internal reset low from          first accepted transfer
+==========  ===============================  ======================================
+core_rst_n  cycle after core_clk edge E + 2  llr_start sampled at core_clk edge
+            (core_rst_q)                     E + 3
+cfg_rst_n   cycle after cfg_clk edge E + 1   AXI handshake at cfg_clk edge E + 3,
+            (cfg_rst)                        with the readies high from the cycle
+                                             after E + 2
+==========  ===============================  ======================================
+
+Asserting a reset takes as long. With the pin falling before edge F,
+core_rst_q is high from the cycle after F + 2 and the units clear at F + 3.
+cfg_rst is high from the cycle after F + 1 and the AXI port clears at F + 2,
+so a handshake can still complete in the two cfg_clk cycles after the pin
+falls. Its response is then dropped by the reset.
+
+A reset of one domain alone acts on that domain only:
+
+==========  ================================================================
+reset       effect
+==========  ================================================================
+core_rst_n  Every core unit clears, with its root clock gate forced open. The
+            codewords in flight and the RS framer state are lost and the output
+            is idle. The registers, the AXI port and the pair alignment of the
+            event path go on. The event collector empties itself, and events
+            registered before the reset still reach the counters.
+cfg_rst_n   fec_registers clears its cfg side: the AXI port, CONTROL and the
+            counters. Decoding goes on, and codewords whose llr_start is
+            accepted after the reset use the reset settings. Events are counted
+            again from the first cfg_clk cycle in which cfg_rst is low.
+==========  ================================================================
+
+Minimum lengths
+^^^^^^^^^^^^^^^
+
+The minimum lengths are 8 core_clk cycles for core_rst_n and 8 cfg_clk
+cycles for cfg_rst_n. A pin held low for N cycles of its clock gives an
+internal reset of at least N - 1 cycles, since the pin is not aligned to the
+clock. What each reset must clear needs far less:
+
+- Every flop with a reset clears at the first edge of the internal reset.
+- A gated flop sees that same edge, because the gate's latch takes the
+  forced enable in the low phase of the first reset cycle.
+- The event collector of fec_registers has no reset and is empty three edges
+  after the units' event registers clear.
+- The cfg side needs two cycles of cfg_rst for its counting rule (Registers,
+  section Resets), and one for the AXI port.
+
+Seven cycles of internal reset cover these with a margin of at least four
+cycles. Data pipelines without a reset are qualified by valid flops that have
+one, so they need no cycles of their own.
+
+Clock gates
+^^^^^^^^^^^
+
+Each core unit has one root gate (fec_clock_gate on the kit's integrated clock
+gate) in the top. The gates are placed together at the clock root and each
+drives the balanced branch of its unit.
+
+==================================  ==================
+instance                            unit
+==================================  ==================
+gen_core[c].u_clock_gate            ldpc_core c
+u_clock_gate_deinterleaver          fec_deinterleaver
+u_clock_gate_crossbar               fec_crossbar
+u_clock_gate_marker                 erasure_marker
+u_clock_gate_rs                     rs_decoder
+==================================  ==================
+
+The enable of every gate is the unit's clock_enable OR core_rst_q, so that a
+unit whose gate is closed in idle still takes its reset (DR-5). The test
+enable of every gate is scan_en. A unit may keep a few control flops on the
+ungated core_clk. fec_registers runs on core_clk and cfg_clk without a gate
+of its own. Synthesis infers further gates inside the units.
+
+Modes
+^^^^^
+
+=====  ==========================  =======  ==============================
+mode   clocks                      scan_en  resets
+=====  ==========================  =======  ==============================
+func   core_clk 1.35 GHz,          0        functional
+       cfg_clk 675 MHz
+shift  both clock pins at 200 MHz  1        both pins held at 1 by case
+                                            analysis
+=====  ==========================  =======  ==============================
+
+In shift mode both reset pins are constant, so the synchronizer flops and
+core_rst_q shift like any others and no internal reset is active. scan_en
+opens every root gate through its test enable.
+
+Scan chains
+^^^^^^^^^^^
+
+The flow replaces every flop with its scan twin and stitches 16 chains by
+location, from scan_in[k] to scan_out[k]. In the RTL scan_out is tied to 0
+and scan_in is unread. Chain 15 holds the cfg_clk flops and chains 0 to 14
+the core_clk flops, at most 2,400 flops each, and no chain ends on the first
+stage of a synchronizer. The cfg_clk domain has 368 flops in the RTL (366 in
+fec_registers and the two of u_cfg_rst_sync), so chain 15 is short. The
+planned 30,000 core flops give about 2,000 a chain.
+
+Four-state reset check
+^^^^^^^^^^^^^^^^^^^^^^
+
+scripts/xprop/ holds a short four-state simulation of the whole design
+(xprop_tb.sv and its file list). It starts from unknown state, holds both
+reset pins low for their minimum lengths and drives every input, with LLR
+traffic and an AXI master that raises bready and rready only after the
+response is valid. After each reset ends it checks in every core_clk cycle,
+for 400 cycles, that dec_valid, dec_start, dec_uncorrectable,
+s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready and s_axi_rvalid
+are neither X nor Z. It passes only on its own pass line. `make xprop` runs
+it, and `make xprop-bad` runs it on a copy of fec_registers.v without the
+reset of s_axi_bvalid, which must fail on an unknown output.
