@@ -1,34 +1,42 @@
 {
   "top": "seedsnipe_fec",
   "files": [
-    "rtl/fec_clock_gate.v",
-    "rtl/fec_sync2.v",
-    "rtl/sram_64x256_sp.v",
-    "rtl/regfile_128x64_1r1w.v",
-    "rtl/fec_deinterleaver.v",
-    "rtl/fec_crossbar.v",
-    "rtl/ldpc_rotator.v",
-    "rtl/ldpc_core.v",
-    "rtl/erasure_marker.v",
-    "rtl/rs_decoder.v",
-    "rtl/fec_registers_counter.v",
-    "rtl/fec_registers.v",
-    "rtl/seedsnipe_fec.v"
+    "rtl/*.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.7407, "target_ns": 0.7407},
-    {"port": "cfg_clk", "period_ns": 1.4814, "target_ns": 1.4814}
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.4814,
+      "target_ns": 1.4814
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "seedsnipe_fec_tb",
-    "files": ["tb/seedsnipe_fec_tb.sv"],
+    "files": [
+      "tb/seedsnipe_fec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -47,9 +55,20 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/fec_model/receiver.py",
-  "macros": ["fakeram7_64x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
