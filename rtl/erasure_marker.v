@@ -35,35 +35,48 @@ module erasure_marker (
         end
     endfunction
 
+    function [3:0] shift_of_hot;
+        input integer layer;
+        input integer lane;
+        input [11:0]  hot;
+        integer       group;
+        begin
+            shift_of_hot = 4'd0;
+            for (group = 0; group < 12; group = group + 1) begin
+                shift_of_hot = shift_of_hot | ({4{hot[group]}} & shift_of(layer, lane, group[3:0]));
+            end
+        end
+    endfunction
+
     // INPUT REGISTERS
     reg        in_valid;
     reg        in_first;
     reg        in_last;
-    reg [3:0]  group_count;                        // group of the next beat
+    reg [11:0] group_hot;                          // group of the next beat, one-hot
     reg [47:0] in_data;
     reg [35:0] in_shift;                           // 4 bits for each layer and lane
     reg [1:0]  first_thresh;
     reg        first_erase_en;
 
-    wire [3:0] col_group = col_first ? 4'd0 : group_count;
+    // The group of the arriving beat is kept one-hot, so the shift lookup is
+    // one OR tree and col_first enters it only at bit 0.
+    wire [11:0] beat_hot = col_first ? 12'd1 : group_hot;
 
     always @(posedge gated_clk) begin
         if (rst) begin
             in_valid <= 1'b0;
             in_first <= 1'b0;
             in_last <= 1'b0;
-            group_count <= 4'd0;
+            group_hot <= 12'd1;
         end else begin
             in_valid <= col_valid;
             in_first <= col_valid & col_first;
-            in_last <= col_valid & (col_group == 4'd11);
+            in_last <= col_valid & beat_hot[11];
             if (col_valid) begin
-                group_count <= col_group + 4'd1;
+                group_hot <= {beat_hot[10:0], beat_hot[11]};
             end
         end
-        if (col_valid) begin
-            in_data <= col_data;
-        end
+        in_data <= col_data;
         if (col_valid & col_first) begin
             first_thresh <= col_thresh;
             first_erase_en <= col_erase_en;
@@ -76,9 +89,7 @@ module erasure_marker (
         for (l = 0; l < 3; l = l + 1) begin : gen_in_layer
             for (i = 0; i < 3; i = i + 1) begin : gen_in_lane
                 always @(posedge gated_clk) begin
-                    if (col_valid) begin
-                        in_shift[4*(3*l+i) +: 4] <= shift_of(l, i, col_group);
-                    end
+                    in_shift[4*(3*l+i) +: 4] <= shift_of_hot(l, i, beat_hot);
                 end
             end
         end
@@ -151,9 +162,7 @@ module erasure_marker (
         for (l = 0; l < 3; l = l + 1) begin : gen_count_shift_layer
             for (i = 0; i < 3; i = i + 1) begin : gen_count_shift_lane
                 always @(posedge gated_clk) begin
-                    if (count_begin | count_active) begin
-                        count_shift[4*(3*l+i) +: 4] <= shift_of(l, i, count_group_next);
-                    end
+                    count_shift[4*(3*l+i) +: 4] <= shift_of(l, i, count_group_next);
                 end
             end
         end
@@ -197,9 +206,7 @@ module erasure_marker (
             out_first <= count_active & (count_group == 4'd0);
             out_unsat <= count_active & (count_group == 4'd0) & (|syndrome_hold);
         end
-        if (count_active) begin
-            out_erase <= mark;
-        end
+        out_erase <= mark;
     end
 
     assign mk_valid = out_valid;

@@ -116,10 +116,10 @@ module fec_crossbar #(
         end
     end
 
+    // The deinterleaver holds dl_* between codewords, so the deal registers
+    // load without an enable and still toggle only with the beats.
     always @(posedge gated_clk) begin
-        if (dl_valid) begin
-            deal1_bus <= deal_in;
-        end
+        deal1_bus <= deal_in;
     end
 
     // DEAL STAGE 2
@@ -138,9 +138,7 @@ module fec_crossbar #(
     end
 
     always @(posedge gated_clk) begin
-        if (|deal1_select) begin
-            deal2_bus <= deal1_bus;
-        end
+        deal2_bus <= deal1_bus;
     end
 
     // DEAL STAGE 3, ONE COPY A ROW
@@ -239,13 +237,10 @@ module fec_crossbar #(
         end
     end
 
+    // Between codewords the merge gives zeros, so stages 2 and 3 need no enable.
     always @(posedge gated_clk) begin
-        if (|collect1_valid) begin
-            collect2_bus <= collect1_merged[CORES];
-        end
-        if (collect2_valid) begin
-            collect3_bus <= collect2_bus;
-        end
+        collect2_bus <= collect1_merged[CORES];
+        collect3_bus <= collect2_bus;
     end
 
     assign col_valid = collect3_valid;
