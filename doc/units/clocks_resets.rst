@@ -154,6 +154,6 @@ traffic and an AXI master that raises bready and rready only after the
 response is valid. After each reset ends it checks in every core_clk cycle,
 for 400 cycles, that dec_valid, dec_start, dec_uncorrectable,
 s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready and s_axi_rvalid
-are neither X nor Z. It passes only on its own pass line. `make xprop` runs
-it, and `make xprop-bad` runs it on a copy of fec_registers.v without the
-reset of s_axi_bvalid, which must fail on an unknown output.
+are neither X nor Z. It passes only on its own pass line. The make targets xprop and xprop-bad
+(tools/xprop.mk) run it on the design and on a copy of fec_registers.v
+without the reset of s_axi_bvalid, which must fail on an unknown output.

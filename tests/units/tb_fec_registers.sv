@@ -434,7 +434,7 @@ module tb_fec_registers;
         if (errors == 0) begin
             $display("PASS tb_fec_registers");
         end else begin
-            $display("FAIL tb_fec_registers: %0d errors", errors);
+            $error("FAIL tb_fec_registers: %0d errors", errors);
         end
         $finish;
     end
