@@ -127,7 +127,9 @@ A cfg reset clears the AXI port, CONTROL, the increments and the counters,
 and holds cfg_toggle at 0. pair_first then stays low, so the collector keeps
 running but never loads pair_sum. After the reset the toggle starts again
 and pair_first is right from the second core cycle on. The first events that
-are counted are those of the first cfg_clk cycle in which cfg_rst is low. In
+are counted are those of the first cfg_clk cycle in which cfg_rst is low,
+which with cfg_rst_n rising before cfg_clk edge E is the cycle that starts at
+edge E + 1. In
 general an event is counted when cfg_rst is low in its own cfg_clk cycle and
 in the two that follow. This rule needs a reset of at least two cfg_clk
 cycles, which the minimum length gives with margin. Events in the last two
