@@ -71,6 +71,7 @@ def check_code():
     failures, _ = shift_search.report("shift table", code.SHIFT)
     assert not failures, "; ".join(failures)
     assert code.SHIFT == spec_shift_table(), "shift table differs from the specification"
+    assert shift_search.search(1, 20000, 7) == code.SHIFT, "the seeded search does not give the shift table"
     encoder = code.Encoder()
     assert encoder.free == [31, 47], "free parity bits %s" % encoder.free
     rng = np.random.default_rng(11)

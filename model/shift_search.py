@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import random
 import sys
-
-import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -25,44 +24,40 @@ def identical_columns(shift):
             if len({(shift[layer][a] - shift[layer][b]) % Z for layer in range(LAYERS)}) == 1]
 
 
-def parity_rank(shift):
-    return code.gf2_rank(code.parity_check_matrix(shift)[:, DATA_BITS:])
+def cost(table, avoid_twins):
+    total = sum(code.four_cycle_pairs(table))
+    if avoid_twins:
+        total = total * COLUMNS + len(identical_columns(table))
+    return total
 
 
-def cost(shift):
-    """4-cycle pairs first, then weight-2 pairs, then the rank of H_p once both are at their least."""
-    pairs = sum(code.four_cycle_pairs(shift))
-    twins = len(identical_columns(shift))
-    deficit = 46
-    if pairs == pair_bound() * len(LAYER_PAIRS) and twins == 0:
-        deficit = 46 - parity_rank(shift)
-    return (pairs * COLUMNS + twins) * 64 + deficit
-
-
-def search(seed, steps):
-    """Local search over layers 1 and 2 with layer 0 at zero, then a random offset per column."""
-    rng = np.random.default_rng(seed)
-    table = np.zeros((LAYERS, COLUMNS), dtype=np.int64)
-    table[1:] = rng.integers(0, Z, (LAYERS - 1, COLUMNS))
-    best = cost(table.tolist())
+def search(seed, steps, offset_seed, avoid_twins=False):
+    """Layer 0 at zero, layers 1 and 2 random, non-worsening single changes, then a column offset."""
+    rng = random.Random(seed)
+    table = [[0] * COLUMNS]
+    for _ in range(1, LAYERS):
+        table.append([rng.randrange(Z) for _ in range(COLUMNS)])
+    current = cost(table, avoid_twins)
     for _ in range(steps):
-        layer = int(rng.integers(1, LAYERS))
-        column = int(rng.integers(COLUMNS))
-        old = table[layer, column]
-        table[layer, column] = rng.integers(Z)
-        trial = cost(table.tolist())
-        if trial <= best:
-            best = trial
+        layer = rng.randrange(LAYERS - 1) + 1
+        column = rng.randrange(COLUMNS)
+        value = rng.randrange(Z)
+        old = table[layer][column]
+        table[layer][column] = value
+        trial = cost(table, avoid_twins)
+        if trial <= current:
+            current = trial
         else:
-            table[layer, column] = old
-    offset = rng.integers(0, Z, COLUMNS)
-    return ((table + offset) % Z).tolist()
+            table[layer][column] = old
+    offset_rng = random.Random(offset_seed)
+    offset = [offset_rng.randrange(Z) for _ in range(COLUMNS)]
+    return tuple(tuple((row[j] + offset[j]) % Z for j in range(COLUMNS)) for row in table)
 
 
 def report(name, shift):
     pairs = code.four_cycle_pairs(shift)
     rank_h = code.gf2_rank(code.parity_check_matrix(shift))
-    rank_p = parity_rank(shift)
+    rank_p = code.gf2_rank(code.parity_check_matrix(shift)[:, DATA_BITS:])
     twins = identical_columns(shift)
     print("%s: 4-cycle column pairs %s (bound %d each), rank H %d, rank H_p %d, "
           "columns sharing all three classes %s" % (name, pairs, pair_bound(), rank_h, rank_p, twins))
@@ -78,20 +73,22 @@ def main():
     parser = argparse.ArgumentParser(description="Shift table search and check.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--steps", type=int, default=20000)
-    parser.add_argument("--check-only", action="store_true")
+    parser.add_argument("--offset-seed", type=int, default=7)
+    parser.add_argument("--avoid-twins", action="store_true",
+                        help="also count column pairs that share all three classes")
     args = parser.parse_args()
 
-    failures, twins = report("specification table", code.SHIFT)
+    found = search(args.seed, args.steps, args.offset_seed, args.avoid_twins)
+    for layer in range(LAYERS):
+        print("layer %d: %s" % (layer, " ".join("%2d" % s for s in found[layer])))
+    failures, twins = report("search", found)
     if twins:
-        print("note: each such pair gives codewords of weight 2 in the inner code")
-    if not args.check_only:
-        found = search(args.seed, args.steps)
-        for layer in range(LAYERS):
-            print("layer %d: %s" % (layer, " ".join("%2d" % s for s in found[layer])))
-        search_failures, _ = report("search seed %d" % args.seed, found)
-        failures += ["search: " + text for text in search_failures]
-        if found != [list(row) for row in code.SHIFT]:
-            print("the search does not reproduce the specification table")
+        print("note: each such pair gives inner codewords of weight 2")
+    if args.avoid_twins:
+        print("search table differs from the specification" if found != code.SHIFT else
+              "search table equals the specification")
+    elif found != code.SHIFT:
+        failures.append("the search does not reproduce the specification table")
     for text in failures:
         print("FAIL " + text)
     sys.exit(1 if failures else 0)
