@@ -27,3 +27,23 @@ def mark(decisions, thresh, erase_en):
     counts = unsatisfied_counts(decisions)
     flags = (counts[:DATA_BITS] > thresh) & bool(erase_en)
     return flags.astype(np.uint8), bool(checks.any())
+
+
+def group_word(bits, group):
+    """48 bits of one group as an integer, bit 16i + r = row r of block column 3g + i."""
+    word = 0
+    for i in range(3):
+        for row in range(Z):
+            if bits[Z * (3 * group + i) + row]:
+                word |= 1 << (Z * i + row)
+    return word
+
+
+def decision_beats(decisions):
+    """cr_data / col_data of the 12 groups of one inner codeword."""
+    return [group_word(decisions, group) for group in range(12)]
+
+
+def erase_beats(flags):
+    """mk_erase of the 11 data groups of one inner codeword."""
+    return [group_word(flags, group) for group in range(11)]
