@@ -178,6 +178,14 @@ def check_framer():
     assert [c.locked for c in framed[:6]] == [True] * 5 + [False], "lock drop after three failures"
     assert state.slips == 3 and state.locked, "slips %d" % state.slips
 
+    # Worst acquisition: the true phase is the last one that the sweep visits.
+    truth = -2 * framer.INNER_PAYLOAD % framer.PHASES
+    framed, state = framer.frame(2000 * rs.CODEWORD_BITS, lambda start: Good(start % framer.PHASES != truth))
+    relock = next(c for c in framed[1:] if c.locked and not framed[c.index - 1].locked)
+    assert state.slips == 451, "worst acquisition takes %d slips, want 451" % state.slips
+    print("      worst acquisition: %d slips, relock at stream bit %d, %d cycles at full rate"
+          % (state.slips, relock.start, relock.start * 12 // framer.INNER_PAYLOAD))
+
 
 def check_vectors():
     folder = os.path.join(ROOT, "tests", "cases")
