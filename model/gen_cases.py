@@ -491,6 +491,8 @@ def main():
     parser.add_argument("--only", nargs="*", default=None)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    print("CORES %d, L = %d with LATENCY_BASE %d (anchors do not depend on L)"
+          % (args.cores, receiver.latency(args.cores), receiver.LATENCY_BASE))
     misses = []
     for name, (build, seed, check) in CASES.items():
         if args.only and name not in args.only:
