@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+SCRIPT_DIR = Path(__file__).resolve().parent
+REPOSITORY = SCRIPT_DIR.parent.parent
+CASES = REPOSITORY / "tests" / "cases" / "bad_floorplan"
+INPUTS = ("placed.def", "floorplan.def", "scan_chains.txt", "settings.tcl")
+
+
+def run_checker(folder, lefs, missing=None):
+    files = {name: folder / name if (folder / name).exists() else CASES / "reference" / name for name in INPUTS}
+    if missing is not None:
+        files[missing] = folder / "absent" / missing
+    command = [sys.executable, str(SCRIPT_DIR / "check_floorplan.py"),
+               "--placed-def", str(files["placed.def"]), "--floorplan-def", str(files["floorplan.def"]),
+               "--chains", str(files["scan_chains.txt"]), "--settings", str(files["settings.tcl"]),
+               "--limits", str(REPOSITORY / "signoff" / "seedsnipe_fec.limits.toml")]
+    for lef in lefs:
+        command += ["--lef", str(lef)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    failed = set(re.findall(r"^FAIL (\w+):", result.stdout, re.M))
+    return result.returncode, failed, result.stdout + result.stderr
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the floorplan checker on its reference and on every bad input.")
+    parser.add_argument("--work", required=True, type=Path, help="build folder for the generated long-chain case")
+    options = parser.parse_args()
+
+    if "FLOW_HOME" not in os.environ:
+        print("FAIL: FLOW_HOME is not set")
+        sys.exit(1)
+    lef_dir = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
+    lefs = [lef_dir / "asap7_tech_1x_201209.lef", lef_dir / "asap7sc7p5t_28_L_1x_220121a.lef",
+            lef_dir / "asap7sc7p5t_28_R_1x_220121a.lef", lef_dir / "fakeram7_64x256.lef"]
+
+    long_chain = options.work / "long_chain"
+    subprocess.run([sys.executable, str(CASES / "make_cases.py"), "--long-chain", str(long_chain)], check=True)
+    folders = sorted(path for path in CASES.iterdir() if path.is_dir() and path.name != "reference") + [long_chain]
+
+    misses = 0
+    code, failed, log = run_checker(CASES / "reference", lefs)
+    if code != 0 or failed:
+        print(f"MISS reference: exit {code}, failing {sorted(failed)}")
+        print(log)
+        misses += 1
+    else:
+        print("PASS reference: every check passes")
+
+    for folder in folders:
+        expected = set((folder / "expect.txt").read_text().split())
+        code, failed, log = run_checker(folder, lefs)
+        if code == 1 and failed == expected:
+            print(f"PASS {folder.name}: rejected by {' '.join(sorted(failed))}")
+        else:
+            print(f"MISS {folder.name}: exit {code}, failing {sorted(failed)}, expected {sorted(expected)}")
+            print(log)
+            misses += 1
+
+    for name in INPUTS:
+        code, _, log = run_checker(CASES / "reference", lefs, missing=name)
+        if code == 2 and "does not exist" in log:
+            print(f"PASS missing {name}: exit {code}")
+        else:
+            print(f"MISS missing {name}: exit {code}")
+            print(log)
+            misses += 1
+
+    print(f"test_bad_inputs: {len(folders) + 1 + len(INPUTS)} runs, {misses} missed")
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
