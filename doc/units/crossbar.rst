@@ -134,3 +134,7 @@ four at random, and the collect stream has 12-beat bursts from random cores
 at random start cycles. tests/units/run_units.sh runs it at CORES = 3, 4, 5
 and 6 with two seeds each. A run with two cores valid in one cycle must fail,
 and does, on the assertion and on the collected data.
+
+tests/units/unit_mutants.py applies 12 single edits to the unit (timebase
+decode, slot wrap, row mapping, first flags, merge mask, field order and
+gating terms), and each must fail a testbench run. All 12 do.

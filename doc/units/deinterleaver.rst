@@ -162,3 +162,9 @@ tests/units/run_units.sh runs it with seeds 1 to 4, with 3,000 random
 segments each. In those runs the anchor-to-dl_first figure was 14 at least
 and 25 at most. A run with a window start only in every fifth window must
 fail, and does, on the bank assertion and on the data checks.
+
+tests/units/unit_mutants.py applies 16 single edits to the unit (frame
+rules, group order, -16 fix, read timing, anchor and gating terms), and each
+must fail a testbench run. All 16 do. Loading in_settings on llr_start
+instead of llr_valid gives the same value at every accepted start, so that
+edit is kept as an equivalent mutant that must survive.

@@ -120,5 +120,12 @@ and checks every output cycle, mk_first exactly MARKER_DELAY cycles after
 col_first, each mk_erase beat and both events.
 
 tests/units/run_units.sh runs it on two vector sets of 600 codewords (seeds
-1 and 2). A run on vectors with one flipped expected bit must fail, and does.
-A core reset in the middle of a codeword is not exercised by this testbench.
+1 and 2), and once more on the first set with rst pulsed for three cycles in
+group 5 of every 37th codeword. After each pulse the outputs must stay idle
+until the next codeword that starts after it. A run on vectors with one
+flipped expected bit must fail, and does.
+
+tests/units/unit_mutants.py applies 15 single edits to the unit (shift
+table entries, rotation directions, count modes, group counts, the unsat
+event, accumulator start, hold load, side field capture, reset and gating
+terms), and each must fail a testbench run. All 15 do.

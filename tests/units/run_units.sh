@@ -72,12 +72,21 @@ done
 for seed in 1 2; do
     run pass marker_$seed tb_erasure_marker -f "$out/marker.f" --seed $seed +vectors="$out/marker_$seed"
 done
+run pass marker_resets tb_erasure_marker -f "$out/marker.f" +vectors="$out/marker_1" +resets
 
 # RUNS ON BROKEN INPUTS
 run fail deinterleaver_bad_window tb_fec_deinterleaver -f "$out/deinterleaver.f" +bad_window
 run fail crossbar_overlap tb_fec_crossbar -f "$out/crossbar.f" +overlap=1
 run fail marker_bad_expectation tb_erasure_marker -f "$out/marker.f" +vectors="$out/marker_bad"
 run fail marker_no_vectors tb_erasure_marker -f "$out/marker.f" +vectors="$out/missing"
+
+# MUTANTS
+if ! python3 "$units/unit_mutants.py" --out "$out/mutants" > "$out/mutants.log" 2>&1; then
+    echo "FAIL unit mutants, see $out/mutants.log"
+    failures=$((failures + 1))
+else
+    echo "ok   unit mutants ($(grep -c '^ok' "$out/mutants.log") of $(grep -c '^\(ok\|FAIL\) ' "$out/mutants.log") as expected)"
+fi
 
 grep -h "^FIGURE" "$out"/deinterleaver_[0-9].log | sort | uniq -c
 if [ $failures -ne 0 ]; then

@@ -62,6 +62,7 @@ module tb_erasure_marker;
     // col_first.
     integer cycle = 0;
     integer first_cycle [0:MAX_CODEWORDS-1];
+    integer first_index [0:MAX_CODEWORDS-1];      // codeword in the vector file
     integer sent = 0;
     integer checked = 0;
     integer marked_bits = 0;
@@ -85,10 +86,10 @@ module tb_erasure_marker;
                 if (mk_first !== (beat == 0) || ev_inner_decoded !== (beat == 0)) begin
                     fail("mk_first or ev_inner_decoded");
                 end
-                if (ev_inner_unsat !== (beat == 0 && expected[12*checked + 11][0])) begin
+                if (ev_inner_unsat !== (beat == 0 && expected[12*first_index[checked] + 11][0])) begin
                     fail("ev_inner_unsat");
                 end
-                if (mk_erase !== expected[12*checked + beat]) begin
+                if (mk_erase !== expected[12*first_index[checked] + beat]) begin
                     fail("mk_erase");
                 end
                 for (start = 0; start < 48; start = start + 1) begin
@@ -105,7 +106,14 @@ module tb_erasure_marker;
     end
 
     // STIMULUS
+    // With +resets, rst is pulsed in group 5 of every 37th codeword. The
+    // codewords in flight are lost, and the stimulus resumes at the next
+    // group 0, as the collect path gives after a core reset.
     integer n;
+    integer file_index = 0;
+    integer countdown = -1;
+    integer lost = 0;
+    reg     resets = 1'b0;
 
     initial begin
         if (!$value$plusargs("vectors=%s", folder)) begin
@@ -122,6 +130,8 @@ module tb_erasure_marker;
         $readmemh({folder, "/marker_stimulus.hex"}, stimulus, 0, cycles - 1);
         $readmemh({folder, "/marker_expected.hex"}, expected, 0, 12 * codewords - 1);
 
+        resets = $test$plusargs("resets");
+
         repeat (4) @(negedge clk);
         rst = 1'b0;
         for (n = 0; n < cycles; n = n + 1) begin
@@ -130,13 +140,33 @@ module tb_erasure_marker;
             // driven after edge n, so counted as visible in cycle n
             if (col_valid && col_first) begin
                 first_cycle[sent] = cycle;
+                first_index[sent] = file_index;
+                if (resets && (file_index % 37) == 36) begin
+                    countdown = 5;
+                end
                 sent = sent + 1;
+                file_index = file_index + 1;
+            end
+            if (countdown == 0) begin
+                rst = 1'b1;
+                col_valid = 1'b0;
+                col_first = 1'b0;
+                repeat (3) @(negedge clk);
+                lost = lost + sent - checked;
+                checked = sent;
+                rst = 1'b0;
+                while (n + 1 < cycles && stimulus[n+1][51] == 1'b0) begin
+                    n = n + 1;
+                end
+            end
+            if (countdown >= 0) begin
+                countdown = countdown - 1;
             end
         end
         @(negedge clk);
 
-        $display("codewords sent %0d checked %0d, marked bits %0d, unsatisfied codewords %0d", sent, checked, marked_bits, unsat_seen);
-        if (sent != codewords || checked != codewords) begin
+        $display("codewords sent %0d checked %0d lost to resets %0d, marked bits %0d, unsatisfied codewords %0d", sent, checked - lost, lost, marked_bits, unsat_seen);
+        if (file_index != codewords || checked != sent) begin
             fail("codeword count");
         end
         if (errors == 0) begin
