@@ -14,7 +14,7 @@ import shift_search  # noqa: E402
 from fec_model import channel, code, deinterleaver, framer, ldpc, marker, receiver, rs  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
-CORRUPTIONS = ("shift", "field", "magnitude", "candidate", "vectors")
+CORRUPTIONS = ("shift", "field", "magnitude", "candidate", "settings", "vectors")
 
 
 # INDEPENDENT DECODER
@@ -200,12 +200,27 @@ def check_vectors():
             assert got == want, "%s differs from the model" % os.path.relpath(path, ROOT)
 
 
+def check_settings():
+    build, seed, _ = gen_cases.CASES["threshold"]
+    stimulus, control = build(np.random.default_rng(seed), 6)
+    lines = len(stimulus.cycles)
+    fixed = receiver.run(stimulus.cycles, [control] * lines).counts["CNT_ERASED"]
+    assert fixed == receiver.run(stimulus.cycles, control).counts["CNT_ERASED"], "per-line CONTROL"
+    # THRESH 1 from the start line of inner codeword 3 on
+    switched = [control] * 36 + [gen_cases.CONTROL_THRESH1] * (lines - 36)
+    erased = receiver.run(stimulus.cycles, switched).counts["CNT_ERASED"]
+    low = receiver.run(stimulus.cycles, control).counts["CNT_ERASED"]
+    high = receiver.run(stimulus.cycles, gen_cases.CONTROL_THRESH1).counts["CNT_ERASED"]
+    assert low < erased < high, "settings do not travel with the codeword (%d, %d, %d)" % (low, erased, high)
+
+
 CHECKS = (
     ("code", check_code),
     ("ldpc", check_ldpc),
     ("rs", check_rs),
     ("frame rules and marker", check_frame_rules),
     ("framer", check_framer),
+    ("settings per codeword", check_settings),
     ("committed vectors", check_vectors),
 )
 
@@ -225,6 +240,10 @@ def corrupt(name):
     elif name == "candidate":
         framer.SWEEP_LENGTH = 337
         framer.INNER_PAYLOAD = 512
+    elif name == "settings":
+        whole_case = receiver.run
+        receiver.run = lambda cycles, control=receiver.CONTROL_RESET, cores=6: whole_case(
+            cycles, control if isinstance(control, int) else control[0], cores)
     elif name == "vectors":
         gen_cases.CASES["short"] = (gen_cases.stream_case(25, sigma=0.34), 110, gen_cases.check_light)
 

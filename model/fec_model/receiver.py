@@ -29,8 +29,11 @@ class Outcome:
 
 
 def run(cycles, control=CONTROL_RESET, cores=6):
-    """Whole receive path over (valid, start, llr_data) per core_clk cycle."""
-    norm, thresh, erase_en = control_fields(control)
+    """Whole receive path over (valid, start, llr_data) per core_clk cycle.
+
+    `control` is one CONTROL value, or a sequence with the value in force at
+    each stimulus line. A codeword takes the value of its accepted start line.
+    """
     outcome = Outcome()
     completed, framing_errors = deinterleave(cycles)
 
@@ -38,6 +41,8 @@ def run(cycles, control=CONTROL_RESET, cores=6):
     payload = np.zeros(DATA_BITS * len(completed), dtype=np.uint8)
     flags = np.zeros_like(payload)
     for n, codeword in enumerate(completed):
+        setting = control if isinstance(control, int) else control[codeword.start_line]
+        norm, thresh, erase_en = control_fields(setting)
         codeword.decisions = ldpc.decode(codeword.llr, cores, norm)
         codeword.flags, codeword.unsatisfied = marker.mark(codeword.decisions, thresh, erase_en)
         payload[DATA_BITS * n:DATA_BITS * (n + 1)] = codeword.decisions[:DATA_BITS]
