@@ -41,9 +41,10 @@ adds nine rotated 16-bit words into three 16-bit accumulators. With x(j) the
 
 The accumulators start from zero at group 0. The shift table s(l,j) is the
 localparam SHIFT, with nibble 36l + j holding s(l,j). The nine shift amounts
-of a group are looked up one cycle ahead and registered beside the decisions
-(in_shift). The group of the arriving beat is kept one-hot (group_hot), so the
-lookup is one OR tree, and col_first only forces bit 0 of it. After group 11
+of a group are looked up while the beat arrives and registered beside its
+decisions (in_shift), so the rotators start from flops. The group of the
+arriving beat is kept one-hot (group_hot), so the lookup is one OR tree, and
+col_first only replaces the one-hot word by group 0. After group 11
 the final sums are copied into syndrome_hold, which frees the accumulators
 for the next codeword.
 
@@ -65,7 +66,7 @@ THRESH T     mk_erase bit (with ERASE_EN = 1)
 ===========  ===================================
 
 T and ERASE_EN are taken at col_first and decoded into three mode flags
-(count_mode) when the count pass starts, so the compare is one AND-OR level
+(count_mode) when the count pass starts, so the compare is a small AND-OR
 per bit. The count pass covers data groups 0 to 10 only, because the
 parity group carries no payload. It runs on its own group counter and shift
 registers, so it does not depend on where the next codeword starts. With
