@@ -214,6 +214,22 @@ def check_settings():
     assert low < erased < high, "settings do not travel with the codeword (%d, %d, %d)" % (low, erased, high)
 
 
+def check_case_notes():
+    """The case table of tests/cases/README.rst against the committed files."""
+    folder = os.path.join(ROOT, "tests", "cases")
+    text = open(os.path.join(folder, "README.rst")).read()
+    rows = re.findall(r"^([a-z0-9]+)\s+(0x[0-9a-f]+)((?:\s+\d+){8})\s*$", text, re.M)
+    assert sorted(row[0] for row in rows) == sorted(gen_cases.CASES), "case table rows %s" % [r[0] for r in rows]
+    for name, control, numbers in rows:
+        lines, codewords, failed, corrected, erased, overflow, framing, slips = (int(n) for n in numbers.split())
+        counts = [int(v, 16) for v in open(os.path.join(folder, name + ".counts.hex")).read().split()]
+        got = (int(open(os.path.join(folder, name + ".cfg.hex")).read(), 16),
+               len(open(os.path.join(folder, name + ".stim.hex")).read().split()),
+               counts[3], counts[5], counts[4], counts[2], counts[6], counts[7], counts[8])
+        want = (int(control, 16), lines, codewords, failed, corrected, erased, overflow, framing, slips)
+        assert got == want, "%s: notes give %s, files give %s" % (name, want, got)
+
+
 CHECKS = (
     ("code", check_code),
     ("ldpc", check_ldpc),
@@ -222,6 +238,7 @@ CHECKS = (
     ("framer", check_framer),
     ("settings per codeword", check_settings),
     ("committed vectors", check_vectors),
+    ("case notes", check_case_notes),
 )
 
 
