@@ -15,8 +15,8 @@ if {[info exists ::scan_chain_map]} {
     error "scan_stitch: set scan_chain_map, SCAN_CHAIN_MAP or OUTPUT_DB to say where the chain map goes"
 }
 
-set core_chains 15
-set cfg_chain 15
+set columns 3                   ;# core_clk chains 0 to 14 in 3 x 5 regions, cfg_clk on chain 15
+set regions_per_column 5
 set chain_limit 2400
 set band_height [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
 set tree_fanout 24
@@ -31,6 +31,7 @@ proc scan_driver {net} {
 }
 
 # Follows a clock pin back through buffers and clock gates to its port.
+array unset ::scan_root_cache
 proc scan_clock_root {net} {
     global scan_root_cache
     set start $net
@@ -117,6 +118,7 @@ proc scan_split {items parts} {
 
 # SCAN FLOPS BY DOMAIN
 
+set scan_flops {}
 set core_items {}
 set cfg_items {}
 set followers [dict create]
@@ -141,7 +143,7 @@ foreach inst [$block getInsts] {
 if {[llength $unswapped] > 0} {
     error "scan_stitch: [llength $unswapped] sequential cells are no scan flops, first [lindex $unswapped 0]"
 }
-if {![info exists scan_flops]} {
+if {[llength $scan_flops] == 0} {
     error "scan_stitch: the design has no scan flops"
 }
 
@@ -177,11 +179,11 @@ dict for {first second} $followers {
 }
 
 foreach inst $scan_flops {
-    if {[dict exists $following $inst]} {
-        continue
-    }
     if {![$inst isPlaced]} {
         lappend unplaced [$inst getName]
+        continue
+    }
+    if {[dict exists $following $inst]} {
         continue
     }
     set box [$inst getBBox]
@@ -200,11 +202,11 @@ if {[llength $unplaced] > 0} {
 
 # REGIONS AND ORDER
 
-# The core flops are cut into three columns of five regions of equal count,
-# and each region is walked as a serpentine.
+# The core flops are cut into columns and then regions of equal count, and
+# each region is walked as a serpentine.
 set core_groups {}
-foreach column [scan_split [lsort -integer -index 1 $core_items] 3] {
-    foreach region [scan_split [lsort -integer -index 2 $column] 5] {
+foreach column [scan_split [lsort -integer -index 1 $core_items] $columns] {
+    foreach region [scan_split [lsort -integer -index 2 $column] $regions_per_column] {
         lappend core_groups $region
     }
 }
@@ -223,7 +225,7 @@ foreach group $groups {
     lappend chains $chain
 }
 
-for {set k 0} {$k < 16} {incr k} {
+for {set k 0} {$k < [llength $chains]} {incr k} {
     set chain [lindex $chains $k]
     if {[llength $chain] == 0} {
         error "scan_stitch: chain $k is empty"
@@ -298,7 +300,7 @@ proc scan_qn_net {block inst} {
     return $net
 }
 
-for {set k 0} {$k < 16} {incr k} {
+for {set k 0} {$k < [llength $chains]} {incr k} {
     set previous [scan_port_net $block "scan_in\[$k\]"]
     foreach inst [lindex $chains $k] {
         set si [$inst findITerm SI]
@@ -328,7 +330,7 @@ for {set k 0} {$k < 16} {incr k} {
 set map [open $map_file w]
 puts $map "# scan chain map written by flow/scan_stitch.tcl"
 puts $map "# chain position instance inverted"
-for {set k 0} {$k < 16} {incr k} {
+for {set k 0} {$k < [llength $chains]} {incr k} {
     set position 0
     foreach inst [lindex $chains $k] {
         puts $map "$k $position [$inst getName] [expr {$position % 2}]"
@@ -348,7 +350,10 @@ if {$buffer_master eq "NULL"} {
 }
 set loads {}
 foreach inst [concat {*}$chains] {
-    lappend loads [$inst findITerm SE]
+    set se [$inst findITerm SE]
+    if {[$se getNet] eq $scan_en_net} {
+        lappend loads $se
+    }
 }
 set chained [dict create]
 foreach iterm $loads {

@@ -1,0 +1,25 @@
+# SCAN AND FLOORPLAN CHECKS
+
+# Included by the Makefile after SYNTH, FLOORPLAN and PLACE are set.
+SCAN_SHIFT = $(BUILD)/scan_shift
+KIT_LEFS = $(shell echo 'source flow/kit.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+
+.PHONY: check-floorplan check-floorplan-cases scan-shift
+
+check-floorplan: $(PLACE)/6_detail_place.odb
+	python3 scripts/check_floorplan/check_floorplan.py \
+	    --placed-def $(PLACE)/6_detail_place.def --floorplan-def $(FLOORPLAN)/1_floorplan.def \
+	    --chains $(PLACE)/scan_chains.txt --settings flow/settings.tcl \
+	    --limits signoff/seedsnipe_fec.limits.toml $(addprefix --lef ,$(KIT_LEFS))
+
+check-floorplan-cases:
+	python3 scripts/check_floorplan/test_bad_inputs.py --work $(BUILD)/check_floorplan
+
+$(SCAN_SHIFT)/seedsnipe_fec.v: $(PLACE)/6_detail_place.odb
+	@mkdir -p $(SCAN_SHIFT)
+	INPUT_DB=$< OUTPUT_NETLIST=$@ $(call layout,scripts/scan_shift/write_netlist.tcl,$(SCAN_SHIFT)/write_netlist.log)
+
+# The second run breaks one chain in a copy and passes only if the flush then fails.
+scan-shift: $(SCAN_SHIFT)/seedsnipe_fec.v
+	python3 scripts/scan_shift/run_scan_shift.py --netlist $< --chains $(PLACE)/scan_chains.txt --work $(SCAN_SHIFT)/flush
+	python3 scripts/scan_shift/run_scan_shift.py --netlist $< --chains $(PLACE)/scan_chains.txt --work $(SCAN_SHIFT)/broken --break 7
