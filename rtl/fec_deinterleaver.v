@@ -190,8 +190,11 @@ module fec_deinterleaver (
     assign clock_enable = in_valid | frame_open | framing_error | read_pending | read_active | fetch_valid | out_valid;
 
     // ASSERTIONS
+    // A second frame closing while one is still pending would be lost, and a
+    // bank must never be read and written in one cycle.
     always @(posedge clk) begin
         if (!rst) begin
+            assert (!(frame_done & read_pending));
             assert (!(write_now & read_active & (write_bank == read_bank)));
         end
     end

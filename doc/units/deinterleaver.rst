@@ -103,8 +103,7 @@ The read mux in front of the output register takes the rdata of the bank
 being read. A bank is written only while its frame is open and read only
 after the frame has closed, and the next write to it follows three further
 complete frames (36 cycles at least), while its read ends at most 24 cycles
-after its frame closed. So no bank is read and written in one cycle. An
-assertion in the RTL checks this.
+after its frame closed. So no bank is read and written in one cycle.
 
 Read timing
 ^^^^^^^^^^^
@@ -135,6 +134,13 @@ one is read in the first window that follows, so a codeword is pending for at
 most 11 cycles and one pending flag suffices. Its read always ends before the
 next codeword's read begins.
 
+Two assertions in the RTL state these rules: no frame closes while another
+codeword is pending, and no bank is read and written in one cycle. A proof
+(tests/units/formal/deinterleaver.sby, task prove) shows that both hold for
+every input sequence and every pattern of resets, with dl_window_start at
+phase 9 of a timebase that restarts with rst. The proof runs the gated flops
+on the free clock, so it covers the logic and not the gating terms.
+
 Clock gating
 ^^^^^^^^^^^^
 
@@ -161,7 +167,9 @@ the data of every group, the side fields and every ev_framing cycle.
 tests/units/run_units.sh runs it with seeds 1 to 4, with 3,000 random
 segments each. In those runs the anchor-to-dl_first figure was 14 at least
 and 25 at most. A run with a window start only in every fifth window must
-fail, and does, on the bank assertion and on the data checks.
+fail, and does, on both assertions and on the data checks. The proof's task
+sparse uses the same broken window rule and must find a counterexample,
+which it does.
 
 tests/units/unit_mutants.py applies 16 single edits to the unit (frame
 rules, group order, -16 fix, read timing, anchor and gating terms), and each

@@ -80,6 +80,26 @@ run fail crossbar_overlap tb_fec_crossbar -f "$out/crossbar.f" +overlap=1
 run fail marker_bad_expectation tb_erasure_marker -f "$out/marker.f" +vectors="$out/marker_bad"
 run fail marker_no_vectors tb_erasure_marker -f "$out/marker.f" +vectors="$out/missing"
 
+# PROOF OF THE DEINTERLEAVER ASSERTIONS
+# The proof must pass with the real window rule and fail with a sparse one.
+if ! command -v sby > /dev/null; then
+    echo "FAIL formal tool not found"
+    failures=$((failures + 1))
+else
+    for task in prove sparse; do
+        (cd "$units/formal" && timeout 900 sby -f deinterleaver.sby -d "$out/formal_$task" $task) > "$out/formal_$task.log" 2>&1
+        status=$?
+        if [ $task = prove ] && [ $status -eq 0 ] && grep -q "DONE (PASS" "$out/formal_$task.log"; then
+            echo "ok   formal $task (expected pass)"
+        elif [ $task = sparse ] && grep -q "DONE (FAIL" "$out/formal_$task.log" && grep -q "Assert failed" "$out/formal_$task.log"; then
+            echo "ok   formal $task (expected fail)"
+        else
+            echo "FAIL formal $task, see $out/formal_$task.log"
+            failures=$((failures + 1))
+        fi
+    done
+fi
+
 # MUTANTS
 if ! python3 "$units/unit_mutants.py" --out "$out/mutants" > "$out/mutants.log" 2>&1; then
     echo "FAIL unit mutants, see $out/mutants.log"
