@@ -22,20 +22,22 @@ module ldpc_control #(
     output wire       load_old_idx,
     output wire       load_old_value,
     output wire       read_odd,
-    output wire [1:0] new_layer,
-    output wire [3:0] add_group,
+    output wire [1:0] next_new_layer,
+    output wire [3:0] next_add_group,
     output wire       take_llr,
-    output reg  [1:0] next_shift_mode,
-    output reg  [3:0] next_shift_group,
+    output wire       shift_first,
+    output wire       shift_follow,
+    output wire [3:0] follow_group,
+    output wire       shift_pass,
+    output wire [1:0] pass_layer,
+    output wire [3:0] pass_group,
     output wire [3:0] rotate_group,
-    output wire [1:0] layer,
+    output wire [1:0] next_layer,
     output wire       no_old,
-    output wire       out_load,
-    output wire [3:0] out_group,
+    output wire [3:0] next_out_group,
     output wire       tree_start,
     output wire [3:0] tree_group,
     output wire [2:0] tree_norm,
-    output wire       tree_store,
     output reg        cr_valid,
     output reg        cr_first,
     output reg  [1:0] cr_thresh,
@@ -44,7 +46,6 @@ module ldpc_control #(
     output wire       clock_enable
 );
 
-    localparam [1:0] FIRST      = 2'd3;
     localparam integer LAST_PASS_LAYER = (CORES - 1) % 3;
     localparam [1:0]   LAST_LAYER = LAST_PASS_LAYER[1:0];
     localparam integer LAST_WINDOW_INDEX = CORES - 1;
@@ -130,11 +131,11 @@ module ldpc_control #(
         end
     endfunction
 
-    function [5:0] record_address;
+    function [3:0] record_address;
         input [1:0] region;
         input [1:0] record_layer;
         begin
-            record_address = {3'd0, region, 1'b0} + {4'd0, region} + {4'd0, record_layer};
+            record_address = {1'b0, region, 1'b0} + {2'd0, region} + {2'd0, record_layer};
         end
     endfunction
 
@@ -189,31 +190,50 @@ module ldpc_control #(
         end
     end
 
-    // WINDOW CONTEXT, taken at group 0 and held for the window
-    wire [4:0]      plan       = plan_of(issue_window);
-    wire [2:0]      plan_pass  = plan[2:0];
-    wire [1:0]      plan_region = region_of(round_region, plan[4:3]);
-    wire            plan_first = (plan_pass == 3'd1);
-    wire            plan_held  = region_valid[plan_region];
-    wire [WIDE-1:0] plan_word;
+    // WINDOW CONTEXT
+    // The context of the next window is prepared in every cycle and taken at
+    // its group 0, then held for the window.
+    wire            last_window  = (issue_window == LAST_WINDOW);
+    wire [2:0]      ahead_window = last_window ? 3'd0 : issue_window + 3'd1;
+    wire [1:0]      ahead_round  = ~last_window ? round_region : ((round_region == 2'd2) ? 2'd0 : round_region + 2'd1);
+    wire [4:0]      plan         = plan_of(ahead_window);
+    wire [2:0]      plan_pass    = plan[2:0];
+    wire [1:0]      plan_region  = region_of(ahead_round, plan[4:3]);
+    wire            plan_first   = (plan_pass == 3'd1);
+    wire            plan_held    = region_valid[plan_region];
+    wire [WIDE-1:0] plan_next;
+    reg  [WIDE-1:0] plan_word;
     reg  [WIDE-1:0] window_word;
     wire [WIDE-1:0] issue_word;
+    reg  [3:0]      plan_new_address;   // record addresses of the next window
+    reg  [3:0]      plan_old_address;
+    reg  [3:0]      window_old_address;
 
-    assign plan_word[GROUP +: 4]  = 4'd0;
-    assign plan_word[REGION +: 2] = plan_region;
-    assign plan_word[LAYER +: 2]  = layer_of(plan_pass);
-    assign plan_word[EARLY]       = (plan_pass <= 3'd3);
-    assign plan_word[PASS]        = ~plan_first & plan_held;
-    assign plan_word[PREV +: 2]   = plan_first ? LAST_LAYER : layer_of(plan_pass - 3'd1);
-    assign plan_word[READOUT]     = plan_first & plan_held;
+    assign plan_next[GROUP +: 4]  = 4'd0;
+    assign plan_next[REGION +: 2] = plan_region;
+    assign plan_next[LAYER +: 2]  = layer_of(plan_pass);
+    assign plan_next[EARLY]       = (plan_pass <= 3'd3);
+    assign plan_next[PASS]        = ~plan_first & plan_held;
+    assign plan_next[PREV +: 2]   = plan_first ? LAST_LAYER : layer_of(plan_pass - 3'd1);
+    assign plan_next[READOUT]     = plan_first & plan_held;
 
     assign issue_word = (issue_group == 4'd0) ? plan_word : {window_word[WIDE-1:REGION], issue_group};
 
     always @(posedge clk) begin
         if (rst) begin
+            plan_word   <= {WIDE{1'b0}};
             window_word <= {WIDE{1'b0}};
         end else begin
+            plan_word   <= plan_next;
             window_word <= issue_word;
+        end
+    end
+
+    always @(posedge clk) begin
+        plan_new_address <= record_address(plan_region, plan_next[PREV +: 2]);
+        plan_old_address <= record_address(plan_region, plan_next[LAYER +: 2]);
+        if (issue_group == 4'd0) begin
+            window_old_address <= plan_old_address;
         end
     end
 
@@ -224,9 +244,7 @@ module ldpc_control #(
     reg  [3:0] first_group;
     wire [3:0] first_now_group = xb_sync ? 4'd0 : first_group;
     wire       first_now_valid = xb_sync ? arrival : first_busy;
-    wire       first_next = arrival | (first_busy & (first_group != 4'd11));
-
-    assign take_llr = xb_sync | first_busy;
+    assign take_llr    = xb_sync | first_busy;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -248,6 +266,7 @@ module ldpc_control #(
     reg  [WIDE-1:0]   rotate_word;
     reg  [NARROW-1:0] update_word;
     reg  [NARROW-1:0] tree_word;
+    reg  [NARROW-1:0] sort_word;
     reg  [NARROW-1:0] merge_word;
     reg  [NARROW-1:0] store_word;
     wire [NARROW-1:0] first_word = {first_now_valid, 1'b1, 2'd0, round_region, first_now_group};
@@ -260,6 +279,7 @@ module ldpc_control #(
             rotate_word <= {WIDE{1'b0}};
             update_word <= {NARROW{1'b0}};
             tree_word   <= {NARROW{1'b0}};
+            sort_word   <= {NARROW{1'b0}};
             merge_word  <= {NARROW{1'b0}};
             store_word  <= {NARROW{1'b0}};
         end else begin
@@ -269,7 +289,8 @@ module ldpc_control #(
             rotate_word <= add_word;
             update_word <= take_llr ? first_word : rotate_word[NARROW-1:0];
             tree_word   <= update_word;
-            merge_word  <= tree_word;
+            sort_word   <= tree_word;
+            merge_word  <= sort_word;
             store_word  <= merge_word;
         end
     end
@@ -304,7 +325,7 @@ module ldpc_control #(
 
     // MESSAGE BANK
     // R(k-1) is read at cycle 0 and R(k-3) at cycle 1 of the window, and the
-    // record of the previous window is written at cycle 7. Cycle 2 stays free
+    // record of the previous window is written at cycle 8. Cycle 2 stays free
     // so that R(k-3) is still on the macro output when its values are taken.
     wire store_now = store_word[PASS] & (store_word[GROUP +: 4] == 4'd11);
     wire read_new  = read_request & (issue_group == 4'd0);
@@ -320,13 +341,16 @@ module ldpc_control #(
         end
     end
 
+    reg [3:0] store_address;
+
     always @(posedge clk) begin
+        store_address <= record_address(merge_word[REGION +: 2], merge_word[LAYER +: 2]);
         if (store_now) begin
-            message_addr <= record_address(store_word[REGION +: 2], store_word[LAYER +: 2]);
-        end else if (read_new) begin
-            message_addr <= record_address(issue_word[REGION +: 2], issue_word[PREV +: 2]);
+            message_addr <= {2'd0, store_address};
+        end else if (issue_group == 4'd0) begin
+            message_addr <= {2'd0, plan_new_address};
         end else begin
-            message_addr <= record_address(issue_word[REGION +: 2], issue_word[LAYER +: 2]);
+            message_addr <= {2'd0, window_old_address};
         end
     end
 
@@ -335,39 +359,43 @@ module ldpc_control #(
     assign load_old_value = (lane_word[GROUP +: 4] == 4'd2);
 
     // LANE CONTROLS
-    assign read_odd     = lane_word[GROUP];
-    assign new_layer    = add_word[PREV +: 2];
-    assign add_group    = add_word[GROUP +: 4];
-    assign rotate_group = rotate_word[GROUP +: 4];
-    assign layer        = update_word[LAYER +: 2];
-    assign no_old       = update_word[EARLY];
-    assign out_load     = rotate_word[READOUT];
-    assign out_group    = rotate_word[GROUP +: 4];
+    assign read_odd       = lane_word[GROUP];
+    assign next_new_layer = lane_word[PREV +: 2];
+    assign next_add_group = lane_word[GROUP +: 4];
+    assign rotate_group   = rotate_word[GROUP +: 4];
+    assign next_layer     = take_llr ? 2'd0 : rotate_word[LAYER +: 2];
+    assign no_old         = update_word[EARLY];
+    assign next_out_group = add_word[GROUP +: 4];
 
     // The rotator amount is registered in the lanes. When stage S has no pass
     // next, it is set for group 0 of a first pass, which an unexpected xb_sync
     // after a closed gate will need.
-    always @(*) begin
-        if (first_next) begin
-            next_shift_mode  = FIRST;
-            next_shift_group = arrival ? 4'd1 : first_group + 4'd1;
-        end else if (add_word[PASS]) begin
-            next_shift_mode  = add_word[LAYER +: 2];
-            next_shift_group = add_word[GROUP +: 4];
-        end else begin
-            next_shift_mode  = FIRST;
-            next_shift_group = 4'd0;
-        end
-    end
+    assign shift_first  = arrival;
+    assign shift_follow = first_busy & (first_group != 4'd11);
+    assign follow_group = first_group;
+    assign shift_pass   = add_word[PASS];
+    assign pass_layer   = add_word[LAYER +: 2];
+    assign pass_group   = add_word[GROUP +: 4];
 
     // MIN TREE CONTROLS
-    assign tree_start = (merge_word[GROUP +: 4] == 4'd0);
+    assign tree_start = (sort_word[GROUP +: 4] == 4'd0);
     assign tree_group = merge_word[GROUP +: 4];
-    assign tree_norm  = region_norm[3*store_word[REGION +: 2] +: 3];
-    assign tree_store = store_now;
+    assign tree_norm  = region_norm[3*merge_word[REGION +: 2] +: 3];
 
     // READOUT SIDE FIELDS
-    wire out_start = rotate_word[READOUT] & (rotate_word[GROUP +: 4] == 4'd0);
+    // They are taken at cycle 2, before the arriving codeword replaces them at
+    // the xb_sync edge, and held through cr_first.
+    reg       side_load;
+    reg [1:0] side_region;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            side_load <= 1'b0;
+        end else begin
+            side_load <= lane_word[READOUT] & (lane_word[GROUP +: 4] == 4'd0);
+        end
+        side_region <= lane_word[REGION +: 2];
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -378,11 +406,11 @@ module ldpc_control #(
             cr_anchor   <= 9'd0;
         end else begin
             cr_valid <= rotate_word[READOUT];
-            cr_first <= out_start;
-            if (out_start) begin
-                cr_thresh   <= region_thresh[2*rotate_word[REGION +: 2] +: 2];
-                cr_erase_en <= region_erase_en[rotate_word[REGION +: 2]];
-                cr_anchor   <= region_anchor[9*rotate_word[REGION +: 2] +: 9];
+            cr_first <= rotate_word[READOUT] & (rotate_word[GROUP +: 4] == 4'd0);
+            if (side_load) begin
+                cr_thresh   <= region_thresh[2*side_region +: 2];
+                cr_erase_en <= region_erase_en[side_region];
+                cr_anchor   <= region_anchor[9*side_region +: 9];
             end
         end
     end

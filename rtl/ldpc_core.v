@@ -37,20 +37,22 @@ module ldpc_core #(
     wire       load_old_idx;
     wire       load_old_value;
     wire       read_odd;
-    wire [1:0] new_layer;
-    wire [3:0] add_group;
+    wire [1:0] next_new_layer;
+    wire [3:0] next_add_group;
     wire       take_llr;
-    wire [1:0] next_shift_mode;
-    wire [3:0] next_shift_group;
+    wire       shift_first;
+    wire       shift_follow;
+    wire [3:0] follow_group;
+    wire       shift_pass;
+    wire [1:0] pass_layer;
+    wire [3:0] pass_group;
     wire [3:0] rotate_group;
-    wire [1:0] layer;
+    wire [1:0] next_layer;
     wire       no_old;
-    wire       out_load;
-    wire [3:0] out_group;
+    wire [3:0] next_out_group;
     wire       tree_start;
     wire [3:0] tree_group;
     wire [2:0] tree_norm;
-    wire       tree_store;
 
     ldpc_control #(
         .CORES (CORES)
@@ -75,20 +77,22 @@ module ldpc_core #(
         .load_old_idx     (load_old_idx),
         .load_old_value   (load_old_value),
         .read_odd         (read_odd),
-        .new_layer        (new_layer),
-        .add_group        (add_group),
+        .next_new_layer   (next_new_layer),
+        .next_add_group   (next_add_group),
         .take_llr         (take_llr),
-        .next_shift_mode  (next_shift_mode),
-        .next_shift_group (next_shift_group),
+        .shift_first      (shift_first),
+        .shift_follow     (shift_follow),
+        .follow_group     (follow_group),
+        .shift_pass       (shift_pass),
+        .pass_layer       (pass_layer),
+        .pass_group       (pass_group),
         .rotate_group     (rotate_group),
-        .layer            (layer),
+        .next_layer       (next_layer),
         .no_old           (no_old),
-        .out_load         (out_load),
-        .out_group        (out_group),
+        .next_out_group   (next_out_group),
         .tree_start       (tree_start),
         .tree_group       (tree_group),
         .tree_norm        (tree_norm),
-        .tree_store       (tree_store),
         .cr_valid         (cr_valid),
         .cr_first         (cr_first),
         .cr_thresh        (cr_thresh),
@@ -178,20 +182,23 @@ module ldpc_core #(
                 .odd_rdata        (post_rdata[256*(3+i) +: 176]),
                 .read_odd         (read_odd),
                 .new_record       (new_record),
-                .new_layer        (new_layer),
-                .add_group        (add_group),
+                .next_new_layer   (next_new_layer),
+                .next_add_group   (next_add_group),
                 .take_llr         (take_llr),
                 .llr              (xb_data[80*i +: 80]),
-                .next_shift_mode  (next_shift_mode),
-                .next_shift_group (next_shift_group),
+                .shift_first      (shift_first),
+                .shift_follow     (shift_follow),
+                .follow_group     (follow_group),
+                .shift_pass       (shift_pass),
+                .pass_layer       (pass_layer),
+                .pass_group       (pass_group),
                 .old_idx          (old_idx),
                 .old_min1         (masked_min1),
                 .old_min2         (masked_min2),
                 .old_par          (masked_par),
                 .rotate_group     (rotate_group),
-                .layer            (layer),
-                .out_load         (out_load),
-                .out_group        (out_group),
+                .next_layer       (next_layer),
+                .next_out_group   (next_out_group),
                 .updated          (lane_updated[176*i +: 176]),
                 .decision         (cr_data[16*i +: 16])
             );
@@ -204,10 +211,9 @@ module ldpc_core #(
         .lane0       (lane_updated[175:0]),
         .lane1       (lane_updated[351:176]),
         .lane2       (lane_updated[527:352]),
-        .start       (tree_start),
+        .next_start  (tree_start),
         .merge_group (tree_group),
-        .norm        (tree_norm),
-        .store       (tree_store),
+        .next_norm   (tree_norm),
         .record      (tree_record)
     );
 

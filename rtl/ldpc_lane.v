@@ -8,25 +8,27 @@ module ldpc_lane #(
     input  wire [175:0] odd_rdata,
     input  wire         read_odd,
     input  wire [239:0] new_record,       // R(k-1), rows in the stored order
-    input  wire [1:0]   new_layer,
-    input  wire [3:0]   add_group,
+    input  wire [1:0]   next_new_layer,
+    input  wire [3:0]   next_add_group,
     input  wire         take_llr,
     input  wire [79:0]  llr,
-    input  wire [1:0]   next_shift_mode,  // layer of the next pass, or FIRST
-    input  wire [3:0]   next_shift_group,
+    input  wire         shift_first,      // group 1 of a first pass next
+    input  wire         shift_follow,     // group follow_group + 1 of a first pass next
+    input  wire [3:0]   follow_group,
+    input  wire         shift_pass,       // a pass of layer pass_layer next
+    input  wire [1:0]   pass_layer,
+    input  wire [3:0]   pass_group,
     input  wire [95:0]  old_idx,          // R(k-3)
     input  wire [63:0]  old_min1,
     input  wire [63:0]  old_min2,
     input  wire [15:0]  old_par,
     input  wire [3:0]   rotate_group,
-    input  wire [1:0]   layer,
-    input  wire         out_load,
-    input  wire [3:0]   out_group,
+    input  wire [1:0]   next_layer,
+    input  wire [3:0]   next_out_group,
     output reg  [175:0] updated,          // Q(k) and sign bits, bank write data
     output reg  [15:0]  decision
 );
 
-    localparam [1:0] FIRST      = 2'd3;
     localparam [1:0] LANE_INDEX = LANE;
     localparam [5:0] LANE_COLUMN = LANE;
     localparam integer LAST_PASS_LAYER = (CORES - 1) % 3;
@@ -75,6 +77,53 @@ module ldpc_lane #(
         end
     endfunction
 
+    // Rotator amounts of a pass by {layer, group}, s(l,j) - s(l-1,j)
+    function [191:0] pass_table;
+        input unused;
+        integer mode;
+        integer group;
+        reg [5:0] column;
+        begin
+            pass_table = 192'd0;
+            for (mode = 0; mode < 3; mode = mode + 1) begin
+                for (group = 0; group < 12; group = group + 1) begin
+                    column = column_of(group[3:0]);
+                    pass_table[4*(16*mode+group) +: 4] = shift(mode[1:0], column) - shift(previous_layer(mode[1:0]), column);
+                end
+            end
+        end
+    endfunction
+
+    // Rotator amounts of a first pass, entry g for group g + 1
+    function [63:0] follow_table;
+        input unused;
+        integer group;
+        begin
+            follow_table = 64'd0;
+            for (group = 0; group < 11; group = group + 1) begin
+                follow_table[4*group +: 4] = shift(2'd0, column_of(group[3:0] + 4'd1));
+            end
+        end
+    endfunction
+
+    // Readout amounts by group: -s(l_C,j)
+    function [63:0] out_table;
+        input unused;
+        integer group;
+        begin
+            out_table = 64'd0;
+            for (group = 0; group < 12; group = group + 1) begin
+                out_table[4*group +: 4] = 4'd0 - shift(LAST_LAYER, column_of(group[3:0]));
+            end
+        end
+    endfunction
+
+    localparam [191:0] PASS_TABLE   = pass_table(1'b0);
+    localparam [63:0]  FOLLOW_TABLE = follow_table(1'b0);
+    localparam [63:0]  OUT_TABLE    = out_table(1'b0);
+    localparam [3:0]   FIRST_GROUP0 = shift(2'd0, LANE_COLUMN);
+    localparam [3:0]   FIRST_GROUP1 = FOLLOW_TABLE[3:0];
+
     genvar r;
 
     // LANE READ REGISTER
@@ -85,8 +134,19 @@ module ldpc_lane #(
     end
 
     // STAGE A, P = Q + msg(R(k-1))
-    wire [191:0] add_result;
-    reg  [191:0] added;
+    // Each lane keeps its own copy of the stage controls, to keep their fan-out local.
+    reg  [3:0]   add_group;
+    reg  [2:0]   add_layer;
+
+    always @(posedge clk) begin
+        add_group <= next_add_group;
+        add_layer <= 3'd1 << next_new_layer;
+    end
+
+    // P is kept in 8 bits because Q(k-1) + msg holds at most the LLR and three
+    // messages, so |P| stays below 61 and never wraps.
+    wire [175:0] add_result;
+    reg  [175:0] added;
 
     generate
         for (r = 0; r < 16; r = r + 1) begin : gen_add
@@ -98,10 +158,10 @@ module ldpc_lane #(
             wire       par       = new_record[15*r+14];
             wire       hit       = (idx == {add_group, LANE_INDEX});
             wire [3:0] magnitude = hit ? min2 : min1;
-            wire       negative  = par ^ signs[new_layer];
-            wire [8:0] sum       = {q[7], q} + ({5'd0, magnitude} ^ {9{negative}}) + {8'd0, negative};
+            wire       negative  = par ^ (|(signs & add_layer));
+            wire [7:0] sum       = q + ({4'd0, magnitude} ^ {8{negative}}) + {7'd0, negative};
 
-            assign add_result[12*r +: 12] = {signs, sum};
+            assign add_result[11*r +: 11] = {signs, sum};
         end
     endgenerate
 
@@ -111,18 +171,21 @@ module ldpc_lane #(
 
     // STAGE S, ROTATE TO THE ROWS OF THIS LAYER
     reg  [3:0]   shift_amount;
-    wire [5:0]   next_column = column_of(next_shift_group);
-    wire [191:0] llr_entries;
-    wire [191:0] rotate_in;
-    wire [191:0] rotate_out;
-    reg  [191:0] rotated;
+    wire [175:0] llr_entries;
+    wire [175:0] rotate_in;
+    wire [175:0] rotate_out;
+    reg  [175:0] rotated;
     reg  [15:0]  old_hit;
 
     always @(posedge clk) begin
-        if (next_shift_mode == FIRST) begin
-            shift_amount <= shift(2'd0, next_column);
+        if (shift_first) begin
+            shift_amount <= FIRST_GROUP1;
+        end else if (shift_follow) begin
+            shift_amount <= FOLLOW_TABLE[4*follow_group +: 4];
+        end else if (shift_pass) begin
+            shift_amount <= PASS_TABLE[4*{pass_layer, pass_group} +: 4];
         end else begin
-            shift_amount <= shift(next_shift_mode, next_column) - shift(previous_layer(next_shift_mode), next_column);
+            shift_amount <= FIRST_GROUP0;
         end
     end
 
@@ -131,14 +194,14 @@ module ldpc_lane #(
             wire [4:0] value   = llr[5*r +: 5];
             wire [4:0] clamped = (value == 5'b10000) ? 5'b10001 : value;
 
-            assign llr_entries[12*r +: 12] = {3'd0, {4{clamped[4]}}, clamped};
+            assign llr_entries[11*r +: 11] = {3'd0, {3{clamped[4]}}, clamped};
         end
     endgenerate
 
     assign rotate_in = take_llr ? llr_entries : added;
 
     ldpc_rotator #(
-        .WIDTH (12)
+        .WIDTH (11)
     ) u_rotator (
         .data_in  (rotate_in),
         .amount   (shift_amount),
@@ -159,23 +222,26 @@ module ldpc_lane #(
     end
 
     // STAGE B, Q(k) = sat127(P - msg(R(k-3)))
+    reg  [2:0]   layer;
     wire [175:0] update_result;
+
+    always @(posedge clk) begin
+        layer <= 3'd1 << next_layer;
+    end
 
     generate
         for (r = 0; r < 16; r = r + 1) begin : gen_update
-            wire [8:0] p          = rotated[12*r +: 9];
-            wire [2:0] signs      = rotated[12*r+9 +: 3];
+            wire [7:0] p          = rotated[11*r +: 8];
+            wire [2:0] signs      = rotated[11*r+8 +: 3];
             wire [3:0] magnitude  = old_hit[r] ? old_min2[4*r +: 4] : old_min1[4*r +: 4];
-            wire       negative   = old_par[r] ^ signs[layer];
-            wire [8:0] difference = p + ({5'd0, magnitude} ^ {9{~negative}}) + {8'd0, ~negative};
+            wire       negative   = old_par[r] ^ (|(signs & layer));
+            wire [8:0] difference = {p[7], p} + ({5'd0, magnitude} ^ {9{~negative}}) + {8'd0, ~negative};
             wire       over       = ~difference[8] & difference[7];
             wire       under      = difference[8] & (~difference[7] | (difference[6:0] == 7'd0));
             wire [7:0] q          = over ? 8'd127 : (under ? 8'h81 : difference[7:0]);
             wire [2:0] new_signs;
 
-            assign new_signs[0] = (layer == 2'd0) ? q[7] : signs[0];
-            assign new_signs[1] = (layer == 2'd1) ? q[7] : signs[1];
-            assign new_signs[2] = (layer == 2'd2) ? q[7] : signs[2];
+            assign new_signs = (layer & {3{q[7]}}) | (~layer & signs);
             assign update_result[11*r +: 11] = {new_signs, q};
         end
     endgenerate
@@ -187,11 +253,15 @@ module ldpc_lane #(
     // READOUT, SIGNS BACK TO NATURAL ORDER
     wire [15:0] out_signs;
     wire [15:0] out_natural;
-    wire [3:0]  out_shift = 4'd0 - shift(LAST_LAYER, column_of(out_group));
+    reg  [3:0]  out_shift;
+
+    always @(posedge clk) begin
+        out_shift <= OUT_TABLE[4*next_out_group +: 4];
+    end
 
     generate
         for (r = 0; r < 16; r = r + 1) begin : gen_out
-            assign out_signs[r] = added[12*r+8];
+            assign out_signs[r] = added[11*r+7];
         end
     endgenerate
 
@@ -204,7 +274,7 @@ module ldpc_lane #(
     );
 
     always @(posedge clk) begin
-        decision <= out_load ? out_natural : 16'd0;
+        decision <= out_natural;
     end
 
 endmodule

@@ -4,10 +4,9 @@ module ldpc_min_tree (
     input  wire [175:0] lane0,
     input  wire [175:0] lane1,
     input  wire [175:0] lane2,
-    input  wire         start,         // group 0 in the merge stage
+    input  wire         next_start,    // group 0 in the merge stage next cycle
     input  wire [3:0]   merge_group,
-    input  wire [2:0]   norm,
-    input  wire         store,
+    input  wire [2:0]   next_norm,
     output reg  [239:0] record
 );
 
@@ -37,18 +36,33 @@ module ldpc_min_tree (
         end
     endfunction
 
+    reg       start;
+    reg [2:0] norm;
+
+    always @(posedge clk) begin
+        start <= next_start;
+        norm  <= next_norm;
+    end
+
     genvar r;
 
     generate
         for (r = 0; r < 16; r = r + 1) begin : gen_row
 
+            // MAGNITUDES
+            reg  [3:0] m0;
+            reg  [3:0] m1;
+            reg  [3:0] m2;
+            reg        signs;
+
+            always @(posedge clk) begin
+                m0    <= clipped(lane0[11*r +: 8]);
+                m1    <= clipped(lane1[11*r +: 8]);
+                m2    <= clipped(lane2[11*r +: 8]);
+                signs <= lane0[11*r+7] ^ lane1[11*r+7] ^ lane2[11*r+7];
+            end
+
             // LOCAL SORT OF THREE COLUMNS
-            wire [7:0] q0 = lane0[11*r +: 8];
-            wire [7:0] q1 = lane1[11*r +: 8];
-            wire [7:0] q2 = lane2[11*r +: 8];
-            wire [3:0] m0 = clipped(q0);
-            wire [3:0] m1 = clipped(q1);
-            wire [3:0] m2 = clipped(q2);
             wire       le01 = (m0 <= m1);
             wire       le02 = (m0 <= m2);
             wire       le12 = (m1 <= m2);
@@ -71,7 +85,7 @@ module ldpc_min_tree (
                     local_min2 <= le01 ? m0 : m1;
                     local_idx  <= 2'd2;
                 end
-                local_par <= q0[7] ^ q1[7] ^ q2[7];
+                local_par <= signs;
             end
 
             // MERGE INTO THE RUNNING ROW
@@ -99,10 +113,10 @@ module ldpc_min_tree (
             end
 
             // NORMALIZED RECORD
+            // Loaded in every cycle, so it holds the finished row in the cycle
+            // after group 11 has merged, which is when the record is written.
             always @(posedge clk) begin
-                if (store) begin
-                    record[15*r +: 15] <= {run_par, run_idx, scaled(run_min2, norm), scaled(run_min1, norm)};
-                end
+                record[15*r +: 15] <= {run_par, run_idx, scaled(run_min2, norm), scaled(run_min1, norm)};
             end
         end
     endgenerate
