@@ -594,6 +594,24 @@ def check_chains(report, design, masters, chains):
     report.result("scan_chains", problems, f"{len(chains)} chains of {lengths}, {len(flops)} scan flops")
 
 
+def check_scan_enable(report, design, masters):
+    netlist = Netlist(design, masters)
+    problems = []
+    pins = 0
+    fanout = 0
+    for name, component in design["components"].items():
+        if not component["master"].startswith(("SDFH", "ICG")):
+            continue
+        pins += 1
+        source, inversions = netlist.source(name, "SE", "data")
+        if source != ("PIN", "scan_en") or inversions % 2:
+            problems.append(f"SE of {name} comes from {source} through {inversions} inverters, not from scan_en")
+    for net, connections in design["nets"].items():
+        if ("PIN", "scan_en") in connections:
+            fanout = len(connections) - 1
+    report.result("scan_enable", problems, f"{pins} SE pins on scan_en, {fanout} loads on the port")
+
+
 # MAIN
 
 def main():
@@ -630,6 +648,7 @@ def main():
         check_pins(report, placed)
         check_layers(report, placed, values, limits)
         check_chains(report, placed, masters, chains)
+        check_scan_enable(report, placed, masters)
     except CheckError as error:
         print(f"FAIL input: {error}")
         sys.exit(2)

@@ -254,6 +254,10 @@ def main():
     wrong_parity = [line[:-1] + ("0" if line.endswith("1") else "1") if line.startswith("4 1 ") else line for line in design["map"]]
     cases["chain_parity"] = dict(design=design, chain_map=wrong_parity, expect="scan_chains")
 
+    loose_enable = dict(design)
+    loose_enable["nets"] = {net: [pin for pin in connections if pin != (first_flop, "SE")] for net, connections in design["nets"].items()}
+    cases["scan_enable_open"] = dict(design=loose_enable, expect="scan_enable")
+
     high_layers = dict(SETTINGS, signal_layers="M1-M8")
     cases["signal_on_m8"] = dict(design=design, settings=high_layers, expect="routing_layers")
 
