@@ -12,11 +12,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The memory macros have only a typical view, so they carry twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram7_64x256]
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeregfile_128x64]
+# The memory macros have only a typical view, so their delays and their setup and hold checks carry
+# twice the derate of the cells, each in the direction that costs slack.
+foreach macro {fakeram7_64x256 fakeregfile_128x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
+}
 
 # MODE
 
@@ -54,9 +57,9 @@ set_input_delay {*}$cfg_outside -min 0 $axi_inputs
 set_output_delay {*}$cfg_outside -max 740 $axi_outputs
 set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 
-# Scan ports carry no traffic in this mode, and the chains start and end anywhere on the die.
-# They get no outside delay on the clock of their chain (chain 15 holds the cfg_clk flops),
-# so that the whole period covers the wire and no endpoint is left unconstrained.
+# Scan ports, South. They carry no traffic in this mode, and the chains start and end anywhere on
+# the die. They get no outside delay on the clock of their chain (chain 15 holds the cfg_clk flops),
+# so that the whole period covers the wire and no port is left unconstrained.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_outside 0 $core_scan_inputs

@@ -12,11 +12,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The memory macros have only a typical view, so they carry twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram7_64x256]
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeregfile_128x64]
+# The memory macros have only a typical view, so their delays and their setup and hold checks carry
+# twice the derate of the cells, each in the direction that costs slack.
+foreach macro {fakeram7_64x256 fakeregfile_128x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
+}
 
 # MODE
 
