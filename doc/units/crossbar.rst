@@ -135,6 +135,15 @@ at random start cycles. tests/units/run_units.sh runs it at CORES = 3, 4, 5
 and 6 with two seeds each. A run with two cores valid in one cycle must fail,
 and does, on the assertion and on the collected data.
 
+tests/units/tb_deal_chain.sv joins the deinterleaver and the crossbar, both
+behind their root gates, and sends 600 clean codewords with gaps of 0 to 39
+cycles. It checks that every codeword reaches the core of its window's slot
+in the order sent, that xb_first coincides with xb_sync, and that xb_anchor
+is the crossbar's own stamp of the cycle after the start edge. In the runs
+at CORES = 3 and 6, xb_first followed the start edge by 17 to 28 cycles,
+that is the deinterleaver's 14 to 25 and the three deal stages. A run with
+one cut codeword, which that testbench does not expect, must fail, and does.
+
 tests/units/unit_mutants.py applies 12 single edits to the unit (timebase
 decode, slot wrap, row mapping, first flags, merge mask, field order and
 gating terms), and each must fail a testbench run. All 12 do.

@@ -19,6 +19,9 @@ printf '%s\n' "+incdir+$units" "$units/tb_fec_deinterleaver.sv" "$rtl/fec_deinte
     "$rtl/macros/ICGx1_ASAP7_75t_R.v" > "$out/deinterleaver.f"
 printf '%s\n' "+incdir+$units" "$units/tb_fec_crossbar.sv" "$rtl/fec_crossbar.v" "$rtl/fec_clock_gate.v" \
     "$rtl/macros/ICGx1_ASAP7_75t_R.v" > "$out/crossbar.f"
+printf '%s\n' "+incdir+$units" "$units/tb_deal_chain.sv" "$rtl/fec_deinterleaver.v" "$rtl/fec_crossbar.v" \
+    "$rtl/sram_64x256_sp.v" "$rtl/fec_clock_gate.v" "$rtl/macros/fakeram7_64x256.v" \
+    "$rtl/macros/ICGx1_ASAP7_75t_R.v" > "$out/chain.f"
 printf '%s\n' "+incdir+$units" "$units/tb_erasure_marker.sv" "$rtl/erasure_marker.v" "$rtl/fec_clock_gate.v" \
     "$rtl/macros/ICGx1_ASAP7_75t_R.v" > "$out/marker.f"
 
@@ -72,11 +75,15 @@ done
 for seed in 1 2; do
     run pass marker_$seed tb_erasure_marker -f "$out/marker.f" --seed $seed +vectors="$out/marker_$seed"
 done
+for cores in 3 6; do
+    run pass chain_c$cores tb_deal_chain -f "$out/chain.f" -G CORES=$cores
+done
 run pass marker_resets tb_erasure_marker -f "$out/marker.f" +vectors="$out/marker_1" +resets
 
 # RUNS ON BROKEN INPUTS
 run fail deinterleaver_bad_window tb_fec_deinterleaver -f "$out/deinterleaver.f" +bad_window
 run fail crossbar_overlap tb_fec_crossbar -f "$out/crossbar.f" +overlap=1
+run fail chain_cut tb_deal_chain -f "$out/chain.f" +cut
 run fail marker_bad_expectation tb_erasure_marker -f "$out/marker.f" +vectors="$out/marker_bad"
 run fail marker_no_vectors tb_erasure_marker -f "$out/marker.f" +vectors="$out/missing"
 
@@ -108,7 +115,7 @@ else
     echo "ok   unit mutants ($(grep -c '^ok' "$out/mutants.log") of $(grep -c '^\(ok\|FAIL\) ' "$out/mutants.log") as expected)"
 fi
 
-grep -h "^FIGURE" "$out"/deinterleaver_[0-9].log | sort | uniq -c
+grep -h "^FIGURE" "$out"/deinterleaver_[0-9].log "$out"/chain_c?.log | sort | uniq -c
 if [ $failures -ne 0 ]; then
     echo "FAIL $failures unit runs"
     exit 1
