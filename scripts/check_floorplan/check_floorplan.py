@@ -23,7 +23,7 @@ PIN_SIDES = [
 SYNC_FIRST_STAGE = re.compile(r"_sync[^A-Za-z0-9]+stage1([^0-9]|$)")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
-INVERTING = re.compile(r"^INV")
+INVERTING = re.compile(r"^(INV|CKINV)")
 
 
 class CheckError(Exception):
@@ -511,7 +511,7 @@ class Netlist:
             if owner == "PIN":
                 return ("PIN", pin), inversions
             cell = self.design["components"][owner]["master"]
-            if INVERTING.match(cell) and through == "data":
+            if INVERTING.match(cell):
                 inversions += 1
                 pin = "A"
             elif PASS_THROUGH.match(cell):
@@ -541,10 +541,10 @@ def check_chains(report, design, masters, chains):
     domains = {}
     first_stages = {}
     for name in flops:
-        source, _ = netlist.source(name, "CLK", "clock")
-        domains[name] = source[1] if source and source[0] == "PIN" else None
+        source, inversions = netlist.source(name, "CLK", "clock")
+        domains[name] = source[1] if source and source[0] == "PIN" and inversions % 2 == 0 else None
         if domains[name] not in ("core_clk", "cfg_clk"):
-            problems.append(f"{name} is clocked from {source}, not core_clk or cfg_clk")
+            problems.append(f"{name} is clocked from {source} through {inversions} inverters, not from core_clk or cfg_clk")
         if SYNC_FIRST_STAGE.search(name):
             first_stages.setdefault(domains[name], []).append(name)
     for clock in ("core_clk", "cfg_clk"):
