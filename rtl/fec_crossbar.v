@@ -42,7 +42,7 @@ module fec_crossbar #(
     output wire                 clock_enable
 );
 
-    // Cores below UPPER sit above the spine, the rest below it.
+    // Cores 0 to UPPER-1 form the row above the spine.
     localparam UPPER = (CORES + 1) / 2;
     localparam DEAL_WIDTH = 255;                   // data, norm, thresh, erase_en, anchor
     localparam COLLECT_WIDTH = 60;                 // data, thresh, erase_en, anchor

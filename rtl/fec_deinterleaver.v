@@ -25,8 +25,8 @@ module fec_deinterleaver (
 );
 
     // INPUT REGISTERS
-    // The valid register is held clear through reset, so the first start that
-    // can be accepted is sampled two edges after rst falls.
+    // The valid register is cleared while rst is high, which also drops the
+    // beat sampled at the edge where rst falls.
     reg         in_valid;
     reg         in_start;
     reg [239:0] in_data;                           // zero after a cycle without a beat
@@ -79,8 +79,8 @@ module fec_deinterleaver (
 
     // WRITE WORD
     // Lane 3r+i of a beat moves to row r of column i, and -16 becomes -15.
-    // Bits 254:240 keep the settings and stamp of the start beat, so the
-    // side fields leave with group 0.
+    // Bits 254:240 carry the settings and the stamp. Only those of word 0
+    // are used, so the side fields leave with group 0.
     wire [255:0] write_word;
 
     genvar r;
