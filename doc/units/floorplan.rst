@@ -1,0 +1,196 @@
+Floorplan and clocking
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block is one flat rectangle in which the 48 macros stand in columns
+around a crossbar spine that runs West to East across the middle. Three core
+tiles stand above the spine (cores 0 to 2) and three below it (cores 3 to 5).
+The deinterleaver takes a column at the West edge beside the LLR pins, the
+erasure marker, RS decoder and RS buffer take a column at the East edge
+beside the output pins, and the register block sits in the south-west corner
+near the AXI pins. The layout scripts in flow/ place every macro, pin and
+blockage by querying instance and port names, so the plan follows the
+netlist and no list of objects is typed in.
+
+Outline
+^^^^^^^
+
+The core is sized from the synthesized netlist at a starting utilization of
+62%, counted as standard cells plus macros over the core. Because the scan
+swap comes after the floorplan, every flop is counted at the area of its scan
+twin.
+
+``core area = (cell area + scan growth + macro area) / 0.62``
+
+The macro area is 72,142 um² (46 banks of 1,556.1 um² and two RS buffer
+macros of 280.9 um²). The plan's 18,000 um² of cells after scan then give a
+core of about 145,000 um². The width and height follow at the plan's aspect
+of 405/360 = 1.125, and each is rounded up to 2.16 um, the common step of the
+0.27 um rows and the 0.048 um M4 tracks. The die adds a margin of 2.16 um on
+every side.
+
+The bank plan sets a floor under the outline:
+
+- Width: West column 50.0 um, three tiles of 91.5 um and an East column of at
+  least 35.0 um, 359.5 um in all.
+- Height: two rows of tiles of 193.25 um and a spine of at least 20 um,
+  406.5 um in all.
+
+The area and the floor agree closely at the plan's cell count, so the first
+pick is about 360 x 408 um (aspect 1.13, within the limit of 1.6). Where the
+area gives more, the extra width is shared by the three tile channels and the
+East column, and the extra height goes to the spine. The outline is derived
+again at each floorplan run and written to ``outline.txt`` beside the
+database. It is fixed at RTL freeze.
+
+Tiles and columns
+^^^^^^^^^^^^^^^^^
+
+Every 64x256 bank is 33.25 um wide and 46.8 um high, with all its signal
+pins on one 46.8 um edge on M4. Banks are stacked at a pitch of 48.816 um, the
+first multiple of the 0.048 um M4 track step above the bank height and a gap
+of 2 um, which leaves a gap of 2.016 um between them.
+
+===============  ==================  ============================================
+region           size (um)           contents
+===============  ==================  ============================================
+core tile        91.5 x 193.25       two columns of four bank slots and a lane
+                                     channel of 25 um between them
+West column      50.0 x full height  deinterleaver channel of 16.75 um at the
+                                     edge, then four banks with pins West
+spine            full width x 20     crossbar deal and collect registers
+                 or more
+East column      35 or more x full   erasure marker, RS decoder, RS buffer at
+                 height              the East edge beside the spine
+===============  ==================  ============================================
+
+Slot 0 of a column is next to the spine and slot 3 is farthest from it. The
+West column of a tile holds set 0 (lanes 0 to 2 in slots 0 to 2) and the
+message bank in slot 3. The East column holds set 1 in slots 0 to 2 and
+leaves slot 3 empty for the tile's control and min tree. Lane i of a core
+therefore sits in the channel between bank i of each set, with lane 0 next to
+the spine. Upper tiles start at the North core edge and lower tiles at the
+South edge, so no short row is left between a macro and the core boundary.
+
+Macro orientation
+^^^^^^^^^^^^^^^^^
+
+Macros are placed only in R0, MY, MX and R180, on the manufacturing grid. The
+placer moves mirrored banks by a fraction of a track so that their pins stay
+on the M4 tracks. Pins always face a logic channel and never another macro's
+body, and the backs of neighbouring columns abut.
+
+=================================  ===========  ===========  ==========
+macro                              upper row    lower row    pins face
+=================================  ===========  ===========  ==========
+core set 0 and message bank        MY           R180         East
+core set 1                         R0           MX           West
+deinterleaver banks 0, 1 / 2, 3    R0           MX           West
+RS buffer even / odd               R0           MX           West
+=================================  ===========  ===========  ==========
+
+Deinterleaver banks 0 and 1 stand above the spine, 2 and 3 below it, with
+bank 0 and bank 2 next to the spine. The even RS buffer macro stands above
+the spine and the odd one below it.
+
+Halos and blockages
+^^^^^^^^^^^^^^^^^^^
+
+- Rows are cut 1 um around every macro, so no cell stands against a macro
+  edge.
+- Every gap between two stacked macros gets a hard placement blockage,
+  because logic there could reach no pin.
+- Taps are placed every 25 um in every row, with a tap cell at both ends of
+  each row piece. A row piece that is left without one gets a tap at its
+  middle, so that the short rows beside macros stay within the kit's 30 um
+  tap distance.
+
+Pins
+^^^^
+
+Pins are placed by edge from queries on the port names, on M4 and M6 on the
+West and East edges and on M5 and M7 on the South edge, 5 um clear of the
+corners.
+
+==================================  ======  ===============================================
+ports                               edge    span
+==================================  ======  ===============================================
+llr_data, llr_valid, llr_start      West    whole edge
+dec_data, dec_valid, dec_start,     East    whole edge, except in front of the RS buffer
+dec_uncorrectable
+s_axi_*                             South   5 um to 120 um from the West corner
+core_clk, cfg_clk, core_rst_n,      South   30 um centred on the lane channel of the
+cfg_rst_n, scan_en, scan_in,                middle lower tile (core 4)
+scan_out
+==================================  ======  ===============================================
+
+Power grid
+^^^^^^^^^^
+
+The grid runs from the M1 and M2 rails to a mesh on M8 and M9, with the VDD
+and VSS block pins on M9. Signal routing keeps to M1 to M7.
+
+=====  ============  ========  =========  ========================================
+layer  use           width um  pitch um   connects to
+=====  ============  ========  =========  ========================================
+M1     rails         0.018     row        M2
+M2     rails         0.018     row        M5
+M5     straps        0.12      5.4        M6, and the banks' M4 supply pins
+M6     straps        0.288     5.4        M7
+M7     link          0.544     21.6       M8
+M8     mesh          1.6       21.6       M9
+M9     mesh, pins    1.6       21.6
+=====  ============  ========  =========  ========================================
+
+Over each macro a grid of its own puts M5 straps across the macro's M4 supply
+pins, and the core M6 straps pass over it. M7 carries no more than the link
+from M6 to M8, so that it keeps its tracks for signals. The vias from M6 to
+M7 are spread to a cut pitch of 0.078 um and those from M8 to M9 to 0.114 um,
+because the default arrays break the kit's V6 and V8 spacing rules. For IR
+analysis the supply is fed at points on M9 at the bump pitch of the chip's
+grid, never along whole straps, and each bank is taken at 1.2 mW and each RS
+buffer macro at 0.8 mW (estimates of the abstract SRAM models).
+
+Clock plan
+^^^^^^^^^^
+
+The clock pins enter at the South edge in the channel of the middle lower
+tile, and the clock trunk runs up that channel to the spine's centre, where
+the root clock gates of all core units stand together. Each gate drives a
+balanced branch into its own region. The targets for the tree are these:
+
+- insertion delay of about 300 ps at SS;
+- skew of at most 30 ps inside a tile and 40 ps between branches;
+- the port registers (West inputs, East outputs, AXI) within 30 ps of the
+  mean register arrival, with no early or late branch of their own, because
+  the port budgets count from that mean (DR-12);
+- bank clock pins hung early on their tile's tree by at least 45 ps at FF
+  (about 80 ps at SS), to buy hold at the banks' inputs, whose 50 ps hold
+  holds at every corner in the typical-only view (DR-7);
+- tree wires on M5 and M6 at double width and spacing;
+- the cfg_clk tree balanced to the core tree where the two meet, since paths
+  between them are timed as synchronous.
+
+The flow stops at detailed placement for now, with ideal clocks. The tree
+and these targets belong to the clock tree stage.
+
+Timing budget
+^^^^^^^^^^^^^
+
+A register-to-register stage at SS has 740.7 ps less 22 ps of uncertainty,
+40 to 56 ps of derate, up to 30 ps of skew and 98 ps of LVT scan flop overhead
+(SDFHx1 clock-to-output and setup), which leaves about 535 to 550 ps of logic
+and wire (DR-6). The RTL is pipelined to 550 ps inside a tile and 525 ps
+between regions. A bank read with its 10% derate is about 240 ps, so every
+lane registers its read data in the channel beside the banks.
+
+Placement
+^^^^^^^^^
+
+Global placement is timing driven at a target density of 0.60. After the scan
+chains are stitched, design repair buffers the high-fanout nets (the
+distributed reset, scan_en and the tie cells), the cells are legalized, setup
+repair runs on the placement estimate and the cells are legalized again. The
+placed timing is reported at SS in func mode with the scan flops, clock gates,
+derates and uncertainty in place and ideal clocks. The reports in
+build/place/reports list the worst 20 setup and hold paths and the failing
+endpoints by unit.

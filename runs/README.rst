@@ -1,0 +1,18 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table holds
+the figures of every recorded run at the last stage it reached. Timing is at
+SS in func mode, with 5% derates, the macros' 10% and the clock uncertainty,
+on the placement estimate of the wires with ideal clocks until the clock tree
+stage exists. Overflow is the placer's final density overflow, since nothing
+is routed yet. Area counts cells and macros, and cells counts the placed
+standard cells without taps. Figures that rest on the abstract SRAM models are
+estimates.
+
+=====  =====================  ==========  ======  =========  =======  ========  ======  ========  =======
+run    design                 stage       WNS ps  TNS ps     hold ps  overflow  DRC     area um2  cells
+=====  =====================  ==========  ======  =========  =======  ========  ======  ========  =======
+001    landed units, RS       placed      +17.1   0          0.0      0.098     --      92,565    129,443
+       decoder stubbed
+=====  =====================  ==========  ======  =========  =======  ========  ======  ========  =======
