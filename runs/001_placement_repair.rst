@@ -35,14 +35,14 @@ followed by a second legalization and placement improvement. Repair resized
 29,226 cells (21,489 of them to another threshold), swapped pins on 166 and
 rebuilt 618 cones of logic, in 15 s.
 
-==========================  ==========  ==========
-figure                      before      after
-==========================  ==========  ==========
-WNS, setup                  -109.9 ps   +17.1 ps
-TNS, setup                  -9,652.6 ps 0
-failing setup endpoints     419         0
-worst hold (ideal clocks)   +4.8 ps     0.0 ps
-==========================  ==========  ==========
+==========================  ============  ==========
+figure                      before        after
+==========================  ============  ==========
+WNS, setup                  -109.9 ps     +17.1 ps
+TNS, setup                  -9,652.6 ps   0
+failing setup endpoints     419           0
+worst hold (ideal clocks)   +4.8 ps       0.0 ps
+==========================  ============  ==========
 
 The fan-out of ``first_busy`` in ldpc_control is reported to the core's RTL.
 A copy of the select for each lane would remove most of the buffer tree
