@@ -1,0 +1,47 @@
+// Gathers consecutive chunks of an RS codeword into groups of SLOTS chunks.
+module rs_chunk_assembler #(
+    parameter SLOTS = 5
+) (
+    input  wire                  clk,
+    input  wire [47:0]           chunk_data,
+    input  wire [2:0]            chunk_keep,
+    input  wire [8:0]            chunk_slot,     // position of each chunk in its group
+    input  wire [26:0]           chunk_index,
+    input  wire [8:0]            chunk_number,
+    output reg                   complete,       // the last slot arrived in this beat
+    output reg  [16*SLOTS-1:0]   group,
+    output reg  [8:0]            complete_index,
+    output reg  [2:0]            complete_number
+);
+
+    reg [16*SLOTS-17:0] held;
+    reg [16*SLOTS-17:0] fill;
+    reg [2:0]           slot;
+    integer             i;
+
+    always @(*) begin
+        fill = held;
+        group = {16*SLOTS{1'b0}};
+        complete = 1'b0;
+        complete_index = 9'd0;
+        complete_number = 3'd0;
+        for (i = 0; i < 3; i = i + 1) begin
+            slot = chunk_slot[3*i +: 3];
+            if (chunk_keep[i]) begin
+                if (slot == SLOTS - 1) begin
+                    group = {chunk_data[16*i +: 16], fill};
+                    complete = 1'b1;
+                    complete_index = chunk_index[9*i +: 9];
+                    complete_number = chunk_number[3*i +: 3];
+                end else begin
+                    fill[16*slot +: 16] = chunk_data[16*i +: 16];
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        held <= fill;
+    end
+
+endmodule

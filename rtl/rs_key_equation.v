@@ -1,0 +1,337 @@
+// Berlekamp-Massey from the erasure locator, with the evaluator kept beside the locator.
+module rs_key_equation (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire [299:0] syndromes,
+    input  wire         syndromes_done,
+    input  wire         erasure_done,
+    input  wire [9:0]   erasure_erased,
+    input  wire         erasure_overflow,
+    output reg          read_list,
+    output wire [4:0]   read_entry,
+    input  wire [9:0]   read_locator,
+    input  wire [7:0]   read_mask,
+    output wire [309:0] scaled,            // coefficient m times alpha^(-543m)
+    output wire         load_omega,        // scaled holds the evaluator
+    output wire         load_lambda,       // scaled holds the locator, the search starts
+    output reg  [4:0]   degree,
+    output wire         degree_failed,     // 2L - f > 30
+    output reg  [9:0]   erased,
+    output reg          overflow,
+    output wire         busy
+);
+
+    // The registers hold Lambda, B, P = Lambda S mod x^30 and Q = B S mod x^30.
+    // B and Q are kept unnormalized with the weight w of the step that set
+    // them, so every step is P += theta x Q and Lambda += theta x B with
+    // theta = delta / w, and w^-1 has two cycles in the inverse pipeline.
+
+    localparam [3:0] IDLE     = 4'd0;
+    localparam [3:0] FETCH    = 4'd1;
+    localparam [3:0] PREPARE  = 4'd2;
+    localparam [3:0] INSERT_A = 4'd3;
+    localparam [3:0] INSERT_B = 4'd4;
+    localparam [3:0] INIT_A   = 4'd5;
+    localparam [3:0] INIT_B   = 4'd6;
+    localparam [3:0] STEP_A   = 4'd7;
+    localparam [3:0] STEP_B   = 4'd8;
+    localparam [3:0] SCALE_A  = 4'd9;
+    localparam [3:0] SCALE_B  = 4'd10;
+
+    reg [3:0]   state;
+    reg [309:0] lambda;
+    reg [299:0] b_raw;
+    reg [299:0] p;
+    reg [299:0] q_raw;
+    reg         have_syndromes;
+    reg         have_erasures;
+    reg [4:0]   erasures;          // f, the erasures inserted
+    reg [4:0]   inserted;
+    reg [4:0]   step;              // r
+    reg [9:0]   theta;
+    reg         change;
+    reg [9:0]   delta_next;        // delta_(r+1)
+    reg [9:0]   weight_inverse;
+    reg [9:0]   locator;
+    reg [7:0]   mask;
+    reg [4:0]   entry;
+    reg [9:0]   insert_value;      // X of the erasure being inserted
+
+    wire in_insert = (state == INSERT_A) || (state == INSERT_B);
+
+    // MULTIPLIERS
+    wire [309:0] product;
+    wire [309:0] scale_constant;
+    wire [9:0]   scalar = in_insert ? insert_value : theta;
+
+    genvar m;
+    generate
+        for (m = 0; m < 31; m = m + 1) begin : gen_multiplier
+            wire [9:0] operand_a;
+            wire [9:0] operand_b;
+            wire [9:0] lower_p;
+            wire [9:0] lower_q;
+            wire [9:0] lower_lambda;
+            wire [9:0] lower_b;
+            wire [9:0] own_p;
+
+            rs_gf_constant_multiplier #(
+                .EXPONENT ((1023 * 31 - 543 * m) % 1023)
+            ) u_scale_constant (
+                .value   (10'd1),
+                .product (scale_constant[10*m +: 10])
+            );
+
+            if (m == 0) begin : gen_low
+                assign lower_p = 10'd0;
+                assign lower_q = 10'd0;
+                assign lower_lambda = 10'd0;
+                assign lower_b = 10'd0;
+            end else begin : gen_shift
+                assign lower_p = p[10*(m-1) +: 10];
+                assign lower_q = q_raw[10*(m-1) +: 10];
+                assign lower_lambda = lambda[10*(m-1) +: 10];
+                assign lower_b = b_raw[10*(m-1) +: 10];
+            end
+            if (m < 30) begin : gen_own_p
+                assign own_p = p[10*m +: 10];
+            end else begin : gen_no_p
+                assign own_p = 10'd0;
+            end
+
+            assign operand_a = (state == SCALE_A || state == SCALE_B) ? scale_constant[10*m +: 10] : scalar;
+            assign operand_b = (state == INSERT_A) ? lower_p :
+                               (state == INSERT_B) ? lower_lambda :
+                               (state == STEP_A)   ? lower_q :
+                               (state == STEP_B)   ? lower_b :
+                               (state == SCALE_A)  ? own_p :
+                                                     lambda[10*m +: 10];
+
+            rs_gf_multiplier u_multiplier (
+                .a       (operand_a),
+                .b       (operand_b),
+                .product (product[10*m +: 10])
+            );
+        end
+    endgenerate
+
+    assign scaled = product;
+    assign load_omega = (state == SCALE_A);
+    assign load_lambda = (state == SCALE_B);
+
+    // DISCREPANCY PATH
+    wire [299:0] p_updated = p ^ product[299:0];
+    wire [4:0]   next_step = step + 5'd1;
+    wire [9:0]   p_first = select_coefficient(p, erasures);
+    wire [9:0]   p_ahead = select_coefficient(p, next_step);
+    wire [9:0]   q_ahead = select_coefficient(q_raw, step);
+    wire [9:0]   correction_ahead;
+    wire [9:0]   weight_inverse_next = change ? delta_inverse : weight_inverse;
+    wire [9:0]   delta_inverse;
+    wire [9:0]   theta_next;
+    wire [4:0]   degree_next = change ? (next_step + erasures - degree) : degree;
+    wire [5:0]   twice_degree_next = {degree_next, 1'b0};
+
+    function [9:0] select_coefficient(input [299:0] polynomial, input [4:0] index);
+        integer n;
+        begin
+            select_coefficient = 10'd0;
+            for (n = 0; n < 30; n = n + 1) begin
+                if (index == n[4:0]) begin
+                    select_coefficient = polynomial[10*n +: 10];
+                end
+            end
+        end
+    endfunction
+
+    rs_gf_inverse u_delta_inverse (
+        .clk     (clk),
+        .value   (delta_next),
+        .inverse (delta_inverse)
+    );
+
+    // The next discrepancy is formed beside the multipliers rather than
+    // selected from their outputs, to keep the select out of that path.
+    rs_gf_multiplier u_lookahead (
+        .a       (theta),
+        .b       (q_ahead),
+        .product (correction_ahead)
+    );
+
+    rs_gf_multiplier u_theta (
+        .a       (delta_next),
+        .b       (weight_inverse_next),
+        .product (theta_next)
+    );
+
+    // ERASURE LOCATORS
+    reg  [2:0] lowest;
+    integer    bit_index;
+
+    always @(*) begin
+        lowest = 3'd0;
+        for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1) begin
+            if (mask[bit_index]) begin
+                lowest = bit_index[2:0];
+            end
+        end
+    end
+
+    wire [79:0] shifted_locator;
+
+    genvar e;
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : gen_symbol_locator
+            rs_gf_constant_multiplier #(
+                .EXPONENT (1023 - e)
+            ) u_symbol_locator (
+                .value   (locator),
+                .product (shifted_locator[10*e +: 10])
+            );
+        end
+    endgenerate
+
+    wire [7:0] mask_rest = mask & ~(8'd1 << lowest);
+
+    assign read_entry = (state == FETCH) ? 5'd0 : entry + 5'd1;
+
+    // SEQUENCE
+    wire start = have_syndromes && have_erasures;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state <= IDLE;
+            have_syndromes <= 1'b0;
+            have_erasures <= 1'b0;
+            read_list <= 1'b0;
+        end else begin
+            if (syndromes_done) begin
+                have_syndromes <= 1'b1;
+            end
+            if (erasure_done) begin
+                have_erasures <= 1'b1;
+                erased <= erasure_erased;
+                overflow <= erasure_overflow;
+                erasures <= erasure_overflow ? 5'd0 : erasure_erased[4:0];
+            end
+
+            case (state)
+                IDLE: begin
+                    if (start) begin
+                        have_syndromes <= 1'b0;
+                        have_erasures <= 1'b0;
+                        inserted <= 5'd0;
+                        state <= (erasures == 5'd0) ? INIT_A : FETCH;
+                    end
+                end
+
+                FETCH: begin
+                    entry <= 5'd0;
+                    locator <= read_locator;
+                    mask <= read_mask;
+                    state <= PREPARE;
+                end
+
+                PREPARE: begin
+                    state <= INSERT_A;
+                end
+
+                INSERT_A: begin
+                    state <= INSERT_B;
+                end
+
+                INSERT_B: begin
+                    inserted <= inserted + 5'd1;
+                    state <= (inserted + 5'd1 == erasures) ? INIT_A : INSERT_A;
+                end
+
+                INIT_A: begin
+                    state <= INIT_B;
+                end
+
+                INIT_B: begin
+                    state <= (erasures >= 5'd30) ? SCALE_A : STEP_A;
+                end
+
+                STEP_A: begin
+                    state <= STEP_B;
+                end
+
+                STEP_B: begin
+                    state <= (step == 5'd29) ? SCALE_A : STEP_A;
+                end
+
+                SCALE_A: begin
+                    state <= SCALE_B;
+                end
+
+                default: begin
+                    read_list <= ~read_list;
+                    state <= IDLE;
+                end
+            endcase
+        end
+
+        // NEXT ERASURE
+        if (state == PREPARE || state == INSERT_B) begin
+            insert_value <= shifted_locator[10*lowest +: 10];
+            if (mask_rest == 8'd0) begin
+                entry <= entry + 5'd1;
+                locator <= read_locator;
+                mask <= read_mask;
+            end else begin
+                mask <= mask_rest;
+            end
+        end
+
+        // POLYNOMIALS
+        if (syndromes_done) begin
+            p <= syndromes;
+            lambda <= {300'd0, 10'd1};
+        end
+        if (state == INSERT_A) begin
+            p <= p_updated;
+        end
+        if (state == INSERT_B) begin
+            lambda <= lambda ^ product;
+        end
+        if (state == INIT_A) begin
+            b_raw <= lambda[299:0];
+            q_raw <= p;
+            degree <= erasures;
+            step <= erasures;
+            weight_inverse <= 10'd1;
+            delta_next <= p_first;
+            change <= 1'b0;
+        end
+        if (state == INIT_B) begin
+            theta <= theta_next;
+            change <= (delta_next != 10'd0);
+        end
+        if (state == STEP_A) begin
+            p <= p_updated;
+            q_raw <= change ? p : {q_raw[289:0], 10'd0};
+            delta_next <= p_ahead ^ correction_ahead;
+        end
+        if (state == STEP_B) begin
+            lambda <= lambda ^ product;
+            b_raw <= change ? lambda[299:0] : {b_raw[289:0], 10'd0};
+            weight_inverse <= weight_inverse_next;
+            degree <= degree_next;
+            theta <= theta_next;
+            change <= (delta_next != 10'd0) && ({1'b0, twice_degree_next} <= {2'b0, next_step} + {2'b0, erasures});
+            step <= next_step;
+        end
+    end
+
+    assign degree_failed = ({degree, 1'b0} > {1'b0, erasures} + 6'd30);
+    assign busy = (state != IDLE);
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(syndromes_done && (have_syndromes || (state != IDLE && state != SCALE_B))));
+            assert (!(erasure_done && have_erasures));
+        end
+    end
+
+endmodule
