@@ -7,6 +7,15 @@ import re
 import sys
 
 
+def in_reset_branch(lines, number, reset_branch):
+    """True when only other assignments stand between the line and the reset condition above it."""
+    for line in reversed(lines[:number]):
+        if "<=" in line or not line.strip():
+            continue
+        return bool(reset_branch.match(line))
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", type=pathlib.Path, help="RTL file to copy")
@@ -16,13 +25,16 @@ def main():
                         help="file list that the copy is put in front of")
     args = parser.parse_args()
 
-    # The reset assignment is the one that loads a constant, and it must be the
-    # only such line, so that the copy differs from the source in that reset alone.
-    pattern = re.compile(r"^\s*" + re.escape(args.register) + r"\s*<=\s*\d*'[bdh][0-9a-fA-F_]+\s*;\s*$")
+    # The reset assignment loads a constant in the block opened by the reset
+    # condition. It must be the only one, so that the copy differs from the
+    # source in that reset alone.
+    assignment = re.compile(r"^\s*" + re.escape(args.register) + r"\s*<=\s*\d*'[bdh][0-9a-fA-F_]+\s*;\s*$")
+    reset_branch = re.compile(r"^\s*if\s*\(\s*\w*rst\s*\)\s*begin\s*$")
     lines = args.source.read_text().splitlines(keepends=True)
-    hits = [number for number, line in enumerate(lines) if pattern.match(line)]
+    hits = [number for number, line in enumerate(lines)
+            if assignment.match(line) and in_reset_branch(lines, number, reset_branch)]
     if len(hits) != 1:
-        sys.exit(f"drop_reset: {len(hits)} constant assignments to {args.register} in {args.source}, expected 1")
+        sys.exit(f"drop_reset: {len(hits)} reset assignments to {args.register} in {args.source}, expected 1")
 
     args.out.mkdir(parents=True, exist_ok=True)
     copy = args.out / args.source.name

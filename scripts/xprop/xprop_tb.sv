@@ -3,7 +3,7 @@
 module xprop_tb;
 
     localparam real CORE_PERIOD = 0.7407;
-    localparam      CHECK_CYCLES = 400;
+    localparam      CHECK_CYCLES = 1500;
     localparam      CORE_RESET_CYCLES = 8;
     localparam      CFG_RESET_CYCLES = 8;
 
@@ -123,6 +123,7 @@ module xprop_tb;
 
     always @(negedge cfg_clk) begin
         if (awvalid && awready) begin
+            writes = writes + 1;
             awvalid = 1'b0;
             wvalid = 1'b0;
         end
@@ -139,6 +140,7 @@ module xprop_tb;
         bready = bvalid && ($urandom % 2);
 
         if (arvalid && arready) begin
+            reads = reads + 1;
             arvalid = 1'b0;
         end
         if (!arvalid && !rvalid && read_wait == 0) begin
@@ -176,12 +178,15 @@ module xprop_tb;
 
     integer errors = 0;
     integer checked = 0;
+    integer output_beats = 0;
+    integer reads = 0;
+    integer writes = 0;
 
     task check_known(input [8*24-1:0] name, input value_unknown);
         begin
             if (value_unknown) begin
                 if (errors < 20) begin
-                    $display("X %0s at time %0t", name, $time);
+                    $display("X %0s at %0.3f ns", name, $realtime);
                 end
                 errors = errors + 1;
             end
@@ -204,6 +209,9 @@ module xprop_tb;
         if (core_checking && cfg_checking) begin
             checked = checked + 1;
         end
+        if (dec_valid === 1'b1) begin
+            output_beats = output_beats + 1;
+        end
     end
 
     initial begin
@@ -213,6 +221,7 @@ module xprop_tb;
             $error("XPROP FAIL: %0d unknown control outputs in %0d cycles", errors, checked);
         end else begin
             $display("XPROP PASS: control outputs known in all %0d cycles after both resets", checked);
+            $display("activity: %0d output beats, %0d writes, %0d reads", output_beats, writes, reads);
         end
         $finish;
     end
