@@ -16,7 +16,7 @@ xprop:
 	@mkdir -p $(XPROP)
 	$(call xprop_sim,scripts/xprop/files.f,$(XPROP)/xprop.log) || { tail -20 $(XPROP)/xprop.log; exit 1; }
 	@grep -q '^XPROP PASS' $(XPROP)/xprop.log || { tail -20 $(XPROP)/xprop.log; exit 1; }
-	@grep '^XPROP' $(XPROP)/xprop.log
+	@grep -E '^(XPROP|activity)' $(XPROP)/xprop.log
 
 # Passes only when the copy without one reset fails on an unknown output.
 xprop-bad:
