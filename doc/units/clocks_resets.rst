@@ -155,5 +155,23 @@ response is valid. After each reset ends it checks in every core_clk cycle,
 for 400 cycles, that dec_valid, dec_start, dec_uncorrectable,
 s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready and s_axi_rvalid
 are neither X nor Z. It passes only on its own pass line. The make targets xprop and xprop-bad
-(tools/xprop.mk) run it on the design and on a copy of fec_registers.v
-without the reset of s_axi_bvalid, which must fail on an unknown output.
+(tools/xprop.mk) run it on the design and on a copy of one RTL file with one
+reset removed (by default s_axi_bvalid in fec_registers.v), which must fail
+on an unknown output.
+
+The runs on the committed RTL with every unit, seed 1, 1,500 checked cycles:
+
+==========================================  ================================
+run                                         result
+==========================================  ================================
+design                                      pass, with 408 output beats,
+                                            148 writes and 217 reads
+copy without the reset of s_axi_bvalid      fail, s_axi_bvalid unknown in
+(fec_registers.v)                           all 1,500 cycles
+copy without the reset of issuing           fail, dec_valid, dec_start and
+(rs_readout.v)                              dec_uncorrectable unknown
+==========================================  ================================
+
+The check only sees a register whose unknown value reaches a control output.
+A copy without the reset of send_corrected (rs_readout.v) passed, because
+that register is loaded at the first beat of every codeword before it is used.
