@@ -1,0 +1,266 @@
+Verification
+============
+
+The top-level testbench is ``tb/seedsnipe_fec_tb.sv`` (module
+``seedsnipe_fec_tb``). It instantiates the block as ``dut`` with its default
+``CORES = 6`` and drives it only through its ports. It was written from the
+Seedsnipe-FEC specification and the Seedsnipe-FEC interface, without reference
+to the RTL, so a disagreement between the two is a design fault.
+
+Stimulus and expected results come from the reference model. Each case in
+``tests/cases`` is a set of vector files written by ``model/gen_cases.py`` (see
+``tests/cases/README.rst`` for the formats). The bench reads them with
+``$readmemh``, drives the stimulus one line a cycle, compares every output
+beat, measures every latency and reads the nine counters over AXI4-Lite once
+the pipeline has drained.
+
+The sign-off command builds the bench with its simulator (``--binary
+--timing``) and runs it once per entry of ``bench.plusargs`` in
+``design.json``, from the repository root, with ``+period_ns`` added last. A run passes when its last line is ``BENCH PASS``.
+Each error prints a line starting with ``ERROR``, and the run ends with
+``BENCH FAIL`` after the last step or after 40 errors. A watchdog ends any run
+that is still going after 400,000 core_clk cycles.
+
+Structure
+---------
+
+The bench has four processes.
+
+- The main sequence runs the steps of the chosen run. It alone drives the
+  inputs, through tasks for the LLR stimulus, the resets and the AXI master.
+- The output monitor checks every core_clk edge against the expected beats of
+  the current case.
+- The AXI monitor checks the slave side of the AXI protocol at every cfg_clk
+  edge.
+- The watchdog.
+
+Every variable has exactly one writing process, and shared variables are
+initialized at their declaration. We keep to that because the simulator
+(version 5.046) can fold a value that a process wrote itself into a later
+read of that process, even when another process has changed it in between.
+An early version of the bench lost its latency count that way.
+
+Clocks and resets
+-----------------
+
+core_clk has the period given by ``+period_ns`` (0.7407 ns from the
+configuration). The high phase is half the period and the low phase the rest,
+both rounded to the 1 ps resolution, so the simulated period is 0.741 ns.
+cfg_clk is inverted at every rising edge of core_clk, which gives exactly
+twice the period with its rising edges on every other core_clk rising edge,
+as from one source.
+
+- LLR inputs change at the core_clk falling edge.
+- AXI inputs change at the core_clk falling edge inside the high phase of
+  cfg_clk, a quarter of a cfg_clk period after the edge that sampled them.
+- Outputs are sampled at the rising edge of their clock, with the values
+  that edge captures.
+- Reset pins change at core_clk falling edges.
+
+We count the rising edges of each clock from the start of the run. A reset
+pin that is first seen low at edge A must have acted on the outputs by the
+edges below, which follows from the two-flop synchronizer, the ``core_rst_q``
+register on the core side and the output registers. The output monitor
+checks that dec_valid, dec_start, dec_uncorrectable and dec_data are zero
+from core edge A + 4 until the reset ends, and the AXI monitor checks that
+every ready and valid output is low from cfg edge A + 3. Nothing is judged
+before the first reset has acted, so the bench also serves runs from a
+random start state.
+
+Every run starts with both pins low from time zero, core_rst_n for 8 core_clk
+edges and cfg_rst_n for 8 cfg_clk edges, the minimum lengths of the
+interface.
+
+For a pin that rises before edge E of its clock, the bench expects an
+llr_start at core edge E + 2 to be dropped and one at E + 3 to be accepted,
+and an AXI handshake held from within the reset to complete at cfg edge E + 3.
+
+Checks on every run
+-------------------
+
+==========================================  =====================================================
+check                                       rule
+==========================================  =====================================================
+output beats                                every beat equals the next line of NAME.out.hex, with
+                                            dec_uncorrectable and dec_start, and no beat is left
+                                            over or missing after the drain
+latency                                     dec_start of RS codeword n is sampled exactly L core
+                                            edges after the edge that samples its anchor line,
+                                            with L from PARAMS, and every codeword of the run has
+                                            the same latency
+codeword shape                              68 beats with dec_valid in consecutive cycles,
+                                            dec_start on the first only, dec_uncorrectable equal
+                                            on all 68
+between codewords                           dec_start, dec_uncorrectable and dec_data are 0
+                                            whenever dec_valid is 0
+PARAMS                                      CORES = 6 (the vectors are made for it) and
+                                            0 < L <= 480
+counters                                    after each case all nine counters equal
+                                            NAME.counts.hex. The read starts 40 core cycles after
+                                            the last expected beat or the last stimulus line plus
+                                            L, whichever is later
+counters in idle                            after the last case, all nine counters are read again
+                                            1,000 cycles later and must not have moved (DR-11)
+AXI write                                   awready equals wready, is high only while both valids
+                                            are, never while a response waits, and bvalid rises in
+                                            the next cycle
+AXI read                                    arready is high exactly when no read response waits,
+                                            and rvalid rises in the cycle after the address
+                                            handshake
+AXI responses                               bvalid and rvalid stay high with stable bresp, rresp
+                                            and rdata until ready, and a response is OKAY or
+                                            SLVERR
+==========================================  =====================================================
+
+The AXI master holds the response ready low for 0, 1 or 2 cycles in turn, so
+the hold rules of the monitor are exercised on every run.
+
+Runs
+----
+
+Every case run starts after the reset at minimum length, writes the case's
+CONTROL value, clears the counters by writing them, and starts line 0 of the
+stimulus a few cycles later. A case that follows another in one run is
+preceded by a core reset, so that the RS framer starts locked at phase 0 as
+the model assumes.
+
+=========  ==============================================  ===============================================  ============
+run        drives                                          checks beyond those of every run                 rows
+=========  ==============================================  ===============================================  ============
+sustained  230 inner codewords back to back                inner codeword interval and power window         DR-8, DR-9
+idle       45 inner codewords, then 3,200 idle cycles      no output and no counter change in idle          DR-9, DR-11
+gaps       130 inner codewords with 0 to 29 idle cycles    fixed latency over every gap pattern             DR-9
+           after them in turn
+noisy      120 inner codewords with residual errors,       RS corrections and one failure                   DR-9
+           RS errors and erasures
+erasures   crafted RS codewords: up to 30 erasures,        flag on every beat and data uncorrected for      DR-1, DR-9
+           overflow, 15 errors, 16, 17 and 20 errors,      16, 17 and 20 errors and for 2e + f = 31
+           2e + f = 31
+framelock  start two inner codewords off the RS boundary,  lock found, lock regained after a cut codeword   DR-3, DR-9
+           a cut codeword, a noise burst                   and after a burst, latency fixed throughout
+malformed  starts every 3 cycles, missing beats, stray     framing count, then clean decoding at fixed L    DR-4, DR-9
+           beats, then 60 clean inner codewords
+threshold  the threshold stimulus at THRESH 2, core        erasures differ with THRESH as the model says    DR-9
+           reset, the same stimulus at THRESH 1
+corrlist   30 corrections in the last 100 symbols, then    both correction lists survive back to back       DR-9
+           20 in the first 100 of the next codeword
+registers  register accesses around the short case         see below                                        DR-9, DR-11
+resets     the short, sustained and idle cases with        see below                                        DR-5, DR-9
+           resets
+=========  ==============================================  ===============================================  ============
+
+Registers run
+~~~~~~~~~~~~~
+
+- ID reads 0x5EED_FEC1, CONTROL 0x0000_0122 and STATUS 0x0000_0001 after
+  reset, and a write to ID changes nothing.
+- Byte strobes: byte 0 alone, byte 1 alone, no strobe and bytes 2 and 3 each
+  change only the CONTROL fields in the bytes selected, and bits outside the
+  fields read 0.
+- Address bits [1:0] are ignored.
+- A write and a read of CONTROL in one cfg_clk cycle: the read returns the
+  value before the write.
+- Reads of 0x034, 0x800 and 0xFFC return SLVERR and 0. Writes to 0x034 and
+  0xC08 return SLVERR and leave CONTROL unchanged.
+- The short case, with its counters, then 2,000 idle cycles with the
+  counters unchanged.
+- A counter write with no strobe leaves the counter alone. A clear of
+  CNT_INNER with a read in the same cycle returns the count before the clear,
+  and each other counter is cleared in turn by a write with one strobe bit,
+  without changing the next counter.
+- Increment, clear and read in one cycle: 64 stray beats in consecutive
+  cycles give one framing error a cycle, so every cfg_clk cycle of the stream
+  carries an increment. A clear of CNT_FRAMING with a read in the same cycle
+  is placed at six points of the stream. The value read and the final count
+  must add up to 64 exactly, which holds only when the read returns the count
+  before that cycle's increment and the clear keeps it.
+
+Saturation at 0xFFFF_FFFF needs 2^32 events and is not reached by any run.
+The run prints a note saying so.
+
+Resets run
+~~~~~~~~~~
+
+1. Both resets at minimum length from the start, with an ID read and a
+   CONTROL write held at the AXI port and a lone llr_start at core edge E + 2.
+   Both handshakes must land on cfg edge E + 3 and the short case, started at
+   core edge E + 3, must decode in full. An accepted start at E + 2 would be
+   cut by the one at E + 3 and show as one framing error too many.
+2. Core reset alone in mid-traffic: the sustained case is cut at line 900,
+   after its first RS codewords are out. Stimulus lines go on during the
+   48-cycle reset and must be dropped. CONTROL is written and read back
+   during the reset. After it, no beat may come out, the counters must stay
+   as they were over L + 300 cycles (and be nonzero), CONTROL keeps its value
+   and STATUS reads 1.
+3. The short case after a core reset at minimum length, from E + 3, decodes
+   in full with the same L and exact counters.
+4. Core reset during idle after a partial RS codeword (DR-5): the first 60
+   lines of the short case, L + 400 idle cycles in which the gates can close,
+   then a core reset and the short case from its first codeword.
+5. cfg reset alone in mid-traffic: the idle case runs with THRESH changed
+   (it has no unsatisfied checks, so THRESH changes nothing) and a cfg reset
+   of 8 cfg_clk cycles at line 430. A CNT_INNER read held through the reset
+   must land on cfg edge E + 3 and read at most 1. CONTROL must read
+   0x0000_0122. Every output beat must still match. At the end CNT_INNER plus
+   the value read just before the reset must not exceed the 45 inner
+   codewords, and may fall short only by the inner codewords decoded between
+   that read and the end of the reset. No other counter may exceed the case's
+   count.
+6. cfg reset alone in idle, with a CONTROL read and a CONTROL write held
+   through it. Both handshakes land on E + 3, the read returns 0x0000_0122
+   (the value before the write), the write takes effect, and every counter
+   reads 0.
+7. A cfg reset swept over a core event, in 24 trials. The cfg reset pin
+   falls 26 to 11 core cycles before one stray beat, so that the reset ends
+   while the event crosses to cfg_clk, and 4 cycles before to 3 cycles after
+   it, so that the reset starts during the crossing. After each reset,
+   CNT_FRAMING must be 0 or 1, and one more stray beat must add exactly 1. An
+   event is therefore either cleared or counted once, and never twice.
+
+Figures
+-------
+
+Every run prints ``FIGURE latency_cycles`` with the latency it measured, so
+the configuration's ``bench_max_latency_cycles`` is the largest over all runs.
+
+===================  =========  =====================================================
+figure               run        meaning
+===================  =========  =====================================================
+latency_cycles       every run  L measured, in core_clk cycles
+codeword_cycles      sustained  first to last accepted llr_start of the case, divided
+                                by CNT_INNER minus 1. It must be at most 12
+power_start_ns       sustained  time of the first dec_start, when every unit is busy
+power_end_ns         sustained  time of the last stimulus line
+idle_start_ns        idle       start of the idle window, after the drain and the
+                                counter reads
+idle_end_ns          idle       end of the idle window, 3,200 cycles later
+===================  =========  =====================================================
+
+Negative checks
+---------------
+
+Each check of the bench was seen to fail once against a deliberately broken
+stand-in for the design, kept outside the repository, that replays the
+expected output. The faults were: one data bit flipped, one codeword a cycle
+late, dec_uncorrectable changing inside a codeword, a gap inside a codeword,
+data that is not zero between codewords, output that a core reset does not
+stop, a write response dropped before s_axi_bready, s_axi_arready high while a
+read response waits, a read that returns the value after a same-cycle write,
+an AXI port that leaves reset a cycle early, a decoder that accepts the
+llr_start at E + 2, counters that a cfg reset does not clear, and a counter
+that moves in idle. Every fault ended its run with ``BENCH FAIL``.
+
+Not checked by the bench
+------------------------
+
+- Counter saturation at 0xFFFF_FFFF, which no run can reach.
+- A CONTROL write while a codeword is arriving. The model gives no vectors
+  for a setting that changes inside a case.
+- The CONTROL fields other than THRESH in their effect on decoding: every
+  case runs at NORM 2 and ERASE_EN 1.
+- Scan shift (scan_en is held at 0) and the scan_out ports.
+- CORES other than 6, because the vectors are made at 6.
+- Latency and counters against the model in cases with a cfg reset in
+  mid-traffic, where the bench checks bounds only.
+- Timing. The bench is a zero-delay simulation of the RTL, and of the
+  netlists in gate-level simulation.
