@@ -165,7 +165,7 @@ The runs on the committed RTL with every unit, seed 1, 1,500 checked cycles:
 run                                         result
 ==========================================  ================================
 design                                      pass, with 408 output beats,
-                                            148 writes and 217 reads
+                                            145 writes and 215 reads
 copy without the reset of s_axi_bvalid      fail, s_axi_bvalid unknown in
 (fec_registers.v)                           all 1,500 cycles
 copy without the reset of issuing           fail, dec_valid, dec_start and

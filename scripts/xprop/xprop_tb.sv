@@ -118,10 +118,11 @@ module xprop_tb;
 
     // Ready for a response is raised only after its valid is seen, so a
     // valid that lost its reset stays unknown and is seen by the check.
+    // Requests start once cfg_rst_n is high, as AXI requires.
     integer write_wait = 0;
     integer read_wait = 0;
 
-    always @(negedge cfg_clk) begin
+    always @(negedge cfg_clk) if (cfg_rst_n) begin
         if (awvalid && awready) begin
             writes = writes + 1;
             awvalid = 1'b0;
