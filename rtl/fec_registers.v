@@ -60,8 +60,10 @@ module fec_registers #(
     // PAIR ALIGNMENT
 
     // The toggle is sampled on core_clk as an ordinary timed path, because
-    // cfg_clk is core_clk divided by two from one source. Their XOR is high
-    // in the core cycle that starts at a cfg_clk edge.
+    // cfg_clk is core_clk divided by two from one source. The XOR of the
+    // toggle and its sample is high in every core cycle that starts at a
+    // cfg_clk edge. A cfg reset holds the toggle at 0, which keeps the XOR
+    // low so that no pair sum is loaded until the reset ends.
     reg  cfg_toggle;
     reg  toggle_seen;
     wire pair_first;
