@@ -18,23 +18,21 @@ module ldpc_control #(
     output reg        message_ce,
     output reg        message_we,
     output reg  [5:0] message_addr,
-    output wire       load_new,
-    output wire       load_old_idx,
-    output wire       load_old_value,
+    output wire       load_new_select,
+    output wire       load_new_par,
+    output wire       load_old,
     output wire       read_odd,
-    output wire [1:0] next_new_layer,
-    output wire [3:0] next_add_group,
-    output wire       take_llr,
+    output wire [3:0] next_select_group,
+    output wire [1:0] next_add_layer,
+    output reg        take_llr,
     output wire       shift_first,
     output wire       shift_follow,
     output wire [3:0] follow_group,
     output wire       shift_pass,
     output wire [1:0] pass_layer,
-    output wire [3:0] pass_group,
-    output wire [3:0] rotate_group,
+    output wire [3:0] next_rotate_group,
+    output reg        use_old,
     output wire [1:0] next_layer,
-    output wire       no_old,
-    output wire [3:0] next_out_group,
     output wire       tree_start,
     output wire [3:0] tree_group,
     output wire [2:0] tree_norm,
@@ -123,6 +121,55 @@ module ldpc_control #(
         end
     endfunction
 
+    // REGION FIELD SELECTS
+    function bit_of;
+        input [2:0] bits;
+        input [1:0] region;
+        begin
+            case (region)
+                2'd0:    bit_of = bits[0];
+                2'd1:    bit_of = bits[1];
+                default: bit_of = bits[2];
+            endcase
+        end
+    endfunction
+
+    function [1:0] field2;
+        input [5:0] fields;
+        input [1:0] region;
+        begin
+            case (region)
+                2'd0:    field2 = fields[1:0];
+                2'd1:    field2 = fields[3:2];
+                default: field2 = fields[5:4];
+            endcase
+        end
+    endfunction
+
+    function [2:0] field3;
+        input [8:0] fields;
+        input [1:0] region;
+        begin
+            case (region)
+                2'd0:    field3 = fields[2:0];
+                2'd1:    field3 = fields[5:3];
+                default: field3 = fields[8:6];
+            endcase
+        end
+    endfunction
+
+    function [8:0] field9;
+        input [26:0] fields;
+        input [1:0] region;
+        begin
+            case (region)
+                2'd0:    field9 = fields[8:0];
+                2'd1:    field9 = fields[17:9];
+                default: field9 = fields[26:18];
+            endcase
+        end
+    endfunction
+
     function [5:0] bank_address;
         input [1:0] region;
         input [3:0] group;
@@ -200,7 +247,7 @@ module ldpc_control #(
     wire [2:0]      plan_pass    = plan[2:0];
     wire [1:0]      plan_region  = region_of(ahead_round, plan[4:3]);
     wire            plan_first   = (plan_pass == 3'd1);
-    wire            plan_held    = region_valid[plan_region];
+    wire            plan_held    = bit_of(region_valid, plan_region);
     wire [WIDE-1:0] plan_next;
     reg  [WIDE-1:0] plan_word;
     reg  [WIDE-1:0] window_word;
@@ -244,7 +291,7 @@ module ldpc_control #(
     reg  [3:0] first_group;
     wire [3:0] first_now_group = xb_sync ? 4'd0 : first_group;
     wire       first_now_valid = xb_sync ? arrival : first_busy;
-    assign take_llr    = xb_sync | first_busy;
+    wire       first_now = xb_sync | first_busy;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -287,7 +334,7 @@ module ldpc_control #(
             lane_word   <= read_word;
             add_word    <= lane_word;
             rotate_word <= add_word;
-            update_word <= take_llr ? first_word : rotate_word[NARROW-1:0];
+            update_word <= first_now ? first_word : rotate_word[NARROW-1:0];
             tree_word   <= update_word;
             sort_word   <= tree_word;
             merge_word  <= sort_word;
@@ -324,11 +371,11 @@ module ldpc_control #(
     end
 
     // MESSAGE BANK
-    // R(k-1) is read at cycle 0 and R(k-3) at cycle 1 of the window, and the
-    // record of the previous window is written at cycle 8. Cycle 2 stays free
-    // so that R(k-3) is still on the macro output when its values are taken.
+    // R(k-1) is read at cycle 11 of the window before and R(k-3) at cycle 1,
+    // and the record of the previous window is written at cycle 8. R(k-1) is
+    // taken from the macro output in two steps, so cycle 0 stays free.
     wire store_now = store_word[PASS] & (store_word[GROUP +: 4] == 4'd11);
-    wire read_new  = read_request & (issue_group == 4'd0);
+    wire read_new  = (plan_word[PASS] | plan_word[READOUT]) & (issue_group == 4'd11);
     wire read_old  = issue_word[PASS] & ~issue_word[EARLY] & (issue_group == 4'd1);
 
     always @(posedge clk) begin
@@ -347,25 +394,29 @@ module ldpc_control #(
         store_address <= record_address(merge_word[REGION +: 2], merge_word[LAYER +: 2]);
         if (store_now) begin
             message_addr <= {2'd0, store_address};
-        end else if (issue_group == 4'd0) begin
+        end else if (issue_group == 4'd11) begin
             message_addr <= {2'd0, plan_new_address};
         end else begin
             message_addr <= {2'd0, window_old_address};
         end
     end
 
-    assign load_new       = (lane_word[GROUP +: 4] == 4'd0);
-    assign load_old_idx   = (lane_word[GROUP +: 4] == 4'd1);
-    assign load_old_value = (lane_word[GROUP +: 4] == 4'd2);
+    assign load_new_select = (read_word[GROUP +: 4] == 4'd0);
+    assign load_new_par    = (lane_word[GROUP +: 4] == 4'd0);
+    assign load_old        = (lane_word[GROUP +: 4] == 4'd1);
 
     // LANE CONTROLS
     assign read_odd       = lane_word[GROUP];
-    assign next_new_layer = lane_word[PREV +: 2];
-    assign next_add_group = lane_word[GROUP +: 4];
-    assign rotate_group   = rotate_word[GROUP +: 4];
-    assign next_layer     = take_llr ? 2'd0 : rotate_word[LAYER +: 2];
-    assign no_old         = update_word[EARLY];
-    assign next_out_group = add_word[GROUP +: 4];
+    assign next_select_group = read_word[GROUP +: 4];
+    assign next_add_layer    = lane_word[LAYER +: 2];
+    assign next_layer     = first_now ? 2'd0 : rotate_word[LAYER +: 2];
+
+    // Stage S takes xb_data whenever it has no pass of a held codeword, so the
+    // select is a register and xb_sync stays off the wide bypass mux.
+    always @(posedge clk) begin
+        take_llr <= ~add_word[PASS];
+        use_old  <= add_word[PASS] & ~add_word[EARLY];
+    end
 
     // The rotator amount is registered in the lanes. When stage S has no pass
     // next, it is set for group 0 of a first pass, which an unexpected xb_sync
@@ -373,14 +424,14 @@ module ldpc_control #(
     assign shift_first  = arrival;
     assign shift_follow = first_busy & (first_group != 4'd11);
     assign follow_group = first_group;
-    assign shift_pass   = add_word[PASS];
-    assign pass_layer   = add_word[LAYER +: 2];
-    assign pass_group   = add_word[GROUP +: 4];
+    assign shift_pass        = add_word[PASS];
+    assign pass_layer        = add_word[LAYER +: 2];
+    assign next_rotate_group = add_word[GROUP +: 4];
 
     // MIN TREE CONTROLS
     assign tree_start = (sort_word[GROUP +: 4] == 4'd0);
     assign tree_group = merge_word[GROUP +: 4];
-    assign tree_norm  = region_norm[3*merge_word[REGION +: 2] +: 3];
+    assign tree_norm  = field3(region_norm, merge_word[REGION +: 2]);
 
     // READOUT SIDE FIELDS
     // They are taken at cycle 2, before the arriving codeword replaces them at
@@ -408,9 +459,9 @@ module ldpc_control #(
             cr_valid <= rotate_word[READOUT];
             cr_first <= rotate_word[READOUT] & (rotate_word[GROUP +: 4] == 4'd0);
             if (side_load) begin
-                cr_thresh   <= region_thresh[2*side_region +: 2];
-                cr_erase_en <= region_erase_en[side_region];
-                cr_anchor   <= region_anchor[9*side_region +: 9];
+                cr_thresh   <= field2(region_thresh, side_region);
+                cr_erase_en <= bit_of(region_erase_en, side_region);
+                cr_anchor   <= field9(region_anchor, side_region);
             end
         end
     end

@@ -33,23 +33,21 @@ module ldpc_core #(
     wire       message_ce;
     wire       message_we;
     wire [5:0] message_addr;
-    wire       load_new;
-    wire       load_old_idx;
-    wire       load_old_value;
+    wire       load_new_select;
+    wire       load_new_par;
+    wire       load_old;
     wire       read_odd;
-    wire [1:0] next_new_layer;
-    wire [3:0] next_add_group;
+    wire [3:0] next_select_group;
+    wire [1:0] next_add_layer;
     wire       take_llr;
     wire       shift_first;
     wire       shift_follow;
     wire [3:0] follow_group;
     wire       shift_pass;
     wire [1:0] pass_layer;
-    wire [3:0] pass_group;
-    wire [3:0] rotate_group;
+    wire [3:0] next_rotate_group;
+    wire       use_old;
     wire [1:0] next_layer;
-    wire       no_old;
-    wire [3:0] next_out_group;
     wire       tree_start;
     wire [3:0] tree_group;
     wire [2:0] tree_norm;
@@ -73,23 +71,21 @@ module ldpc_core #(
         .message_ce       (message_ce),
         .message_we       (message_we),
         .message_addr     (message_addr),
-        .load_new         (load_new),
-        .load_old_idx     (load_old_idx),
-        .load_old_value   (load_old_value),
+        .load_new_select  (load_new_select),
+        .load_new_par     (load_new_par),
+        .load_old         (load_old),
         .read_odd         (read_odd),
-        .next_new_layer   (next_new_layer),
-        .next_add_group   (next_add_group),
+        .next_select_group(next_select_group),
+        .next_add_layer   (next_add_layer),
         .take_llr         (take_llr),
         .shift_first      (shift_first),
         .shift_follow     (shift_follow),
         .follow_group     (follow_group),
         .shift_pass       (shift_pass),
         .pass_layer       (pass_layer),
-        .pass_group       (pass_group),
-        .rotate_group     (rotate_group),
+        .next_rotate_group(next_rotate_group),
+        .use_old          (use_old),
         .next_layer       (next_layer),
-        .no_old           (no_old),
-        .next_out_group   (next_out_group),
         .tree_start       (tree_start),
         .tree_group       (tree_group),
         .tree_norm        (tree_norm),
@@ -126,7 +122,10 @@ module ldpc_core #(
     // MESSAGE BANK AND RECORD REGISTERS
     wire [255:0] message_rdata;
     wire [239:0] tree_record;
-    reg  [239:0] new_record;
+    reg  [95:0]  new_idx;
+    reg  [63:0]  new_min1;
+    reg  [63:0]  new_min2;
+    reg  [15:0]  new_par;
     reg  [95:0]  old_idx;
     reg  [63:0]  old_min1;
     reg  [63:0]  old_min2;
@@ -141,22 +140,23 @@ module ldpc_core #(
         .rdata (message_rdata)
     );
 
-    always @(posedge gated_clk) begin
-        if (load_new) begin
-            new_record <= message_rdata[239:0];
-        end
-    end
-
-    // R(k-3) is split so that its column numbers turn over one cycle before its values.
+    // R(k-1) is taken in two steps. The fields used a stage ahead of the adder
+    // turn over one cycle before the parity bits used in it.
     genvar r;
 
     generate
-        for (r = 0; r < 16; r = r + 1) begin : gen_old
+        for (r = 0; r < 16; r = r + 1) begin : gen_record
             always @(posedge gated_clk) begin
-                if (load_old_idx) begin
-                    old_idx[6*r +: 6] <= message_rdata[15*r+8 +: 6];
+                if (load_new_select) begin
+                    new_idx[6*r +: 6]  <= message_rdata[15*r+8 +: 6];
+                    new_min1[4*r +: 4] <= message_rdata[15*r +: 4];
+                    new_min2[4*r +: 4] <= message_rdata[15*r+4 +: 4];
                 end
-                if (load_old_value) begin
+                if (load_new_par) begin
+                    new_par[r] <= message_rdata[15*r+14];
+                end
+                if (load_old) begin
+                    old_idx[6*r +: 6]  <= message_rdata[15*r+8 +: 6];
                     old_min1[4*r +: 4] <= message_rdata[15*r +: 4];
                     old_min2[4*r +: 4] <= message_rdata[15*r+4 +: 4];
                     old_par[r]         <= message_rdata[15*r+14];
@@ -164,11 +164,6 @@ module ldpc_core #(
             end
         end
     endgenerate
-
-    // A pass with k <= 3 sees a zero R(k-3), whatever the registers hold.
-    wire [63:0] masked_min1 = no_old ? 64'd0 : old_min1;
-    wire [63:0] masked_min2 = no_old ? 64'd0 : old_min2;
-    wire [15:0] masked_par  = no_old ? 16'd0 : old_par;
 
     // LANES
     generate
@@ -181,9 +176,12 @@ module ldpc_core #(
                 .even_rdata       (post_rdata[256*i +: 176]),
                 .odd_rdata        (post_rdata[256*(3+i) +: 176]),
                 .read_odd         (read_odd),
-                .new_record       (new_record),
-                .next_new_layer   (next_new_layer),
-                .next_add_group   (next_add_group),
+                .new_idx          (new_idx),
+                .new_min1         (new_min1),
+                .new_min2         (new_min2),
+                .new_par          (new_par),
+                .next_select_group(next_select_group),
+                .next_add_layer   (next_add_layer),
                 .take_llr         (take_llr),
                 .llr              (xb_data[80*i +: 80]),
                 .shift_first      (shift_first),
@@ -191,14 +189,13 @@ module ldpc_core #(
                 .follow_group     (follow_group),
                 .shift_pass       (shift_pass),
                 .pass_layer       (pass_layer),
-                .pass_group       (pass_group),
+                .next_rotate_group(next_rotate_group),
                 .old_idx          (old_idx),
-                .old_min1         (masked_min1),
-                .old_min2         (masked_min2),
-                .old_par          (masked_par),
-                .rotate_group     (rotate_group),
+                .old_min1         (old_min1),
+                .old_min2         (old_min2),
+                .old_par          (old_par),
+                .use_old          (use_old),
                 .next_layer       (next_layer),
-                .next_out_group   (next_out_group),
                 .updated          (lane_updated[176*i +: 176]),
                 .decision         (cr_data[16*i +: 16])
             );

@@ -7,9 +7,12 @@ module ldpc_lane #(
     input  wire [175:0] even_rdata,
     input  wire [175:0] odd_rdata,
     input  wire         read_odd,
-    input  wire [239:0] new_record,       // R(k-1), rows in the stored order
-    input  wire [1:0]   next_new_layer,
-    input  wire [3:0]   next_add_group,
+    input  wire [95:0]  new_idx,          // R(k-1), rows in the stored order
+    input  wire [63:0]  new_min1,
+    input  wire [63:0]  new_min2,
+    input  wire [15:0]  new_par,
+    input  wire [3:0]   next_select_group,
+    input  wire [1:0]   next_add_layer,
     input  wire         take_llr,
     input  wire [79:0]  llr,
     input  wire         shift_first,      // group 1 of a first pass next
@@ -17,14 +20,13 @@ module ldpc_lane #(
     input  wire [3:0]   follow_group,
     input  wire         shift_pass,       // a pass of layer pass_layer next
     input  wire [1:0]   pass_layer,
-    input  wire [3:0]   pass_group,
+    input  wire [3:0]   next_rotate_group,
     input  wire [95:0]  old_idx,          // R(k-3)
     input  wire [63:0]  old_min1,
     input  wire [63:0]  old_min2,
     input  wire [15:0]  old_par,
-    input  wire [3:0]   rotate_group,
+    input  wire         use_old,          // a pass with k >= 4 in stage S
     input  wire [1:0]   next_layer,
-    input  wire [3:0]   next_out_group,
     output reg  [175:0] updated,          // Q(k) and sign bits, bank write data
     output reg  [15:0]  decision
 );
@@ -78,13 +80,13 @@ module ldpc_lane #(
     endfunction
 
     // Rotator amounts of a pass by {layer, group}, s(l,j) - s(l-1,j)
-    function [191:0] pass_table;
+    function [255:0] pass_table;
         input unused;
         integer mode;
         integer group;
         reg [5:0] column;
         begin
-            pass_table = 192'd0;
+            pass_table = 256'd0;
             for (mode = 0; mode < 3; mode = mode + 1) begin
                 for (group = 0; group < 12; group = group + 1) begin
                     column = column_of(group[3:0]);
@@ -118,7 +120,7 @@ module ldpc_lane #(
         end
     endfunction
 
-    localparam [191:0] PASS_TABLE   = pass_table(1'b0);
+    localparam [255:0] PASS_TABLE   = pass_table(1'b0);
     localparam [63:0]  FOLLOW_TABLE = follow_table(1'b0);
     localparam [63:0]  OUT_TABLE    = out_table(1'b0);
     localparam [3:0]   FIRST_GROUP0 = shift(2'd0, LANE_COLUMN);
@@ -133,35 +135,47 @@ module ldpc_lane #(
         lane_read <= read_odd ? odd_rdata : even_rdata;
     end
 
-    // STAGE A, P = Q + msg(R(k-1))
-    // Each lane keeps its own copy of the stage controls, to keep their fan-out local.
-    reg  [3:0]   add_group;
-    reg  [2:0]   add_layer;
+    // MESSAGE MAGNITUDES OF R(k-1), a stage ahead of their use
+    reg  [3:0]  select_group;
+    reg  [63:0] add_magnitude;
 
     always @(posedge clk) begin
-        add_group <= next_add_group;
-        add_layer <= 3'd1 << next_new_layer;
+        select_group <= next_select_group;
     end
 
-    // P is kept in 8 bits because Q(k-1) + msg holds at most the LLR and three
-    // messages, so |P| stays below 61 and never wraps.
+    generate
+        for (r = 0; r < 16; r = r + 1) begin : gen_select
+            always @(posedge clk) begin
+                add_magnitude[4*r +: 4] <= (new_idx[6*r +: 6] == {select_group, LANE_INDEX}) ? new_min2[4*r +: 4] : new_min1[4*r +: 4];
+            end
+        end
+    endgenerate
+
+    // STAGE A, P = Q + msg(R(k-1))
+    // The sign of msg(R(k-1)) uses Q[7], which always equals sgn(l(k-1)), and
+    // the sign bits leave in the order l(k), l(k)+1, l(k)+2 so that stage B
+    // finds sgn(l(k)) at a fixed place. P is kept in 8 bits, because it holds
+    // the LLR and at most three messages and stays below 61.
+    reg  [2:0]   add_layer;          // l(k), one-hot
     wire [175:0] add_result;
     reg  [175:0] added;
+
+    always @(posedge clk) begin
+        add_layer <= 3'd1 << next_add_layer;
+    end
 
     generate
         for (r = 0; r < 16; r = r + 1) begin : gen_add
             wire [7:0] q         = lane_read[11*r +: 8];
             wire [2:0] signs     = lane_read[11*r+8 +: 3];
-            wire [3:0] min1      = new_record[15*r +: 4];
-            wire [3:0] min2      = new_record[15*r+4 +: 4];
-            wire [5:0] idx       = new_record[15*r+8 +: 6];
-            wire       par       = new_record[15*r+14];
-            wire       hit       = (idx == {add_group, LANE_INDEX});
-            wire [3:0] magnitude = hit ? min2 : min1;
-            wire       negative  = par ^ (|(signs & add_layer));
-            wire [7:0] sum       = q + ({4'd0, magnitude} ^ {8{negative}}) + {7'd0, negative};
+            wire       negative  = new_par[r] ^ q[7];
+            wire [7:0] sum       = q + ({4'd0, add_magnitude[4*r +: 4]} ^ {8{negative}}) + {7'd0, negative};
+            wire [2:0] ordered;
 
-            assign add_result[11*r +: 11] = {signs, sum};
+            assign ordered[0] = |(signs & add_layer);
+            assign ordered[1] = |(signs & {add_layer[1:0], add_layer[2]});
+            assign ordered[2] = |(signs & {add_layer[0], add_layer[2:1]});
+            assign add_result[11*r +: 11] = {ordered, sum};
         end
     endgenerate
 
@@ -175,7 +189,9 @@ module ldpc_lane #(
     wire [175:0] rotate_in;
     wire [175:0] rotate_out;
     reg  [175:0] rotated;
-    reg  [15:0]  old_hit;
+    reg  [3:0]   rotate_group;
+    reg  [63:0]  old_magnitude;
+    reg  [15:0]  old_sign;
 
     always @(posedge clk) begin
         if (shift_first) begin
@@ -183,7 +199,7 @@ module ldpc_lane #(
         end else if (shift_follow) begin
             shift_amount <= FOLLOW_TABLE[4*follow_group +: 4];
         end else if (shift_pass) begin
-            shift_amount <= PASS_TABLE[4*{pass_layer, pass_group} +: 4];
+            shift_amount <= PASS_TABLE[4*{pass_layer, next_rotate_group} +: 4];
         end else begin
             shift_amount <= FIRST_GROUP0;
         end
@@ -208,11 +224,19 @@ module ldpc_lane #(
         .data_out (rotate_out)
     );
 
-    // The R(k-3) column match is taken here, a stage early, to keep stage B short.
+    // msg(R(k-3)) is resolved here, a stage early, to keep stage B short. It
+    // is zero unless a pass with k >= 4 is in the stage.
+    always @(posedge clk) begin
+        rotate_group <= next_rotate_group;
+    end
+
     generate
-        for (r = 0; r < 16; r = r + 1) begin : gen_old_hit
+        for (r = 0; r < 16; r = r + 1) begin : gen_old
+            wire hit = (old_idx[6*r +: 6] == {rotate_group, LANE_INDEX});
+
             always @(posedge clk) begin
-                old_hit[r] <= (old_idx[6*r +: 6] == {rotate_group, LANE_INDEX});
+                old_magnitude[4*r +: 4] <= {4{use_old}} & (hit ? old_min2[4*r +: 4] : old_min1[4*r +: 4]);
+                old_sign[r]             <= use_old & old_par[r];
             end
         end
     endgenerate
@@ -232,16 +256,20 @@ module ldpc_lane #(
     generate
         for (r = 0; r < 16; r = r + 1) begin : gen_update
             wire [7:0] p          = rotated[11*r +: 8];
-            wire [2:0] signs      = rotated[11*r+8 +: 3];
-            wire [3:0] magnitude  = old_hit[r] ? old_min2[4*r +: 4] : old_min1[4*r +: 4];
-            wire       negative   = old_par[r] ^ (|(signs & layer));
+            wire [2:0] ordered    = rotated[11*r+8 +: 3];
+            wire [3:0] magnitude  = old_magnitude[4*r +: 4];
+            wire       negative   = old_sign[r] ^ ordered[0];
             wire [8:0] difference = {p[7], p} + ({5'd0, magnitude} ^ {9{~negative}}) + {8'd0, ~negative};
             wire       over       = ~difference[8] & difference[7];
             wire       under      = difference[8] & (~difference[7] | (difference[6:0] == 7'd0));
             wire [7:0] q          = over ? 8'd127 : (under ? 8'h81 : difference[7:0]);
+            wire       sign       = difference[8];
             wire [2:0] new_signs;
 
-            assign new_signs = (layer & {3{q[7]}}) | (~layer & signs);
+            // back to the order of the layers, with sgn(l(k)) replaced
+            assign new_signs[0] = (layer[0] & sign) | (layer[2] & ordered[1]) | (layer[1] & ordered[2]);
+            assign new_signs[1] = (layer[1] & sign) | (layer[0] & ordered[1]) | (layer[2] & ordered[2]);
+            assign new_signs[2] = (layer[2] & sign) | (layer[1] & ordered[1]) | (layer[0] & ordered[2]);
             assign update_result[11*r +: 11] = {new_signs, q};
         end
     endgenerate
@@ -256,7 +284,7 @@ module ldpc_lane #(
     reg  [3:0]  out_shift;
 
     always @(posedge clk) begin
-        out_shift <= OUT_TABLE[4*next_out_group +: 4];
+        out_shift <= OUT_TABLE[4*next_rotate_group +: 4];
     end
 
     generate

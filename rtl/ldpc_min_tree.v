@@ -36,12 +36,10 @@ module ldpc_min_tree (
         end
     endfunction
 
-    reg       start;
-    reg [2:0] norm;
+    reg start;
 
     always @(posedge clk) begin
         start <= next_start;
-        norm  <= next_norm;
     end
 
     genvar r;
@@ -113,9 +111,14 @@ module ldpc_min_tree (
             end
 
             // NORMALIZED RECORD
-            // Loaded in every cycle, so it holds the finished row in the cycle
-            // after group 11 has merged, which is when the record is written.
+            // Every row keeps its own copy of NORM, to keep the multiplier
+            // inputs off a wide fan-out. The record register loads in every
+            // cycle, so it holds the finished row in the cycle after group 11
+            // has merged, which is when the record is written.
+            reg [2:0] norm;
+
             always @(posedge clk) begin
+                norm <= next_norm;
                 record[15*r +: 15] <= {run_par, run_idx, scaled(run_min2, norm), scaled(run_min1, norm)};
             end
         end
