@@ -55,8 +55,9 @@ cfg_rst_n   cycle after cfg_clk edge E + 1   AXI handshake at cfg_clk edge E + 3
 Asserting a reset takes as long. With the pin falling before edge F,
 core_rst_q is high from the cycle after F + 2 and the units clear at F + 3.
 cfg_rst is high from the cycle after F + 1 and the AXI port clears at F + 2,
-so a handshake can still complete in the two cfg_clk cycles after the pin
-falls. Its response is then dropped by the reset.
+so the readies can still be high until edge F + 2. A request whose handshake
+is at edge F + 1 or F + 2 can lose its response, and a write at F + 2 is not
+applied.
 
 A reset of one domain alone acts on that domain only:
 
