@@ -121,51 +121,15 @@ module ldpc_control #(
         end
     endfunction
 
-    // REGION FIELD SELECTS
-    function bit_of;
-        input [2:0] bits;
-        input [1:0] region;
+    // REGION SELECT, {valid, norm, thresh, erase_en, anchor}
+    function [15:0] region_of_state;
+        input [47:0] state;
+        input [1:0]  region;
         begin
             case (region)
-                2'd0:    bit_of = bits[0];
-                2'd1:    bit_of = bits[1];
-                default: bit_of = bits[2];
-            endcase
-        end
-    endfunction
-
-    function [1:0] field2;
-        input [5:0] fields;
-        input [1:0] region;
-        begin
-            case (region)
-                2'd0:    field2 = fields[1:0];
-                2'd1:    field2 = fields[3:2];
-                default: field2 = fields[5:4];
-            endcase
-        end
-    endfunction
-
-    function [2:0] field3;
-        input [8:0] fields;
-        input [1:0] region;
-        begin
-            case (region)
-                2'd0:    field3 = fields[2:0];
-                2'd1:    field3 = fields[5:3];
-                default: field3 = fields[8:6];
-            endcase
-        end
-    endfunction
-
-    function [8:0] field9;
-        input [26:0] fields;
-        input [1:0] region;
-        begin
-            case (region)
-                2'd0:    field9 = fields[8:0];
-                2'd1:    field9 = fields[17:9];
-                default: field9 = fields[26:18];
+                2'd0:    region_of_state = state[15:0];
+                2'd1:    region_of_state = state[31:16];
+                default: region_of_state = state[47:32];
             endcase
         end
     endfunction
@@ -187,28 +151,30 @@ module ldpc_control #(
     endfunction
 
     // REGION STATE
-    reg  [2:0] region_valid;
-    reg  [8:0] region_norm;
-    reg  [5:0] region_thresh;
-    reg  [2:0] region_erase_en;
-    reg  [26:0] region_anchor;
-    reg  [1:0] round_region;
-    wire       arrival = xb_sync & xb_valid & xb_first;
+    localparam VALID = 15;
+    localparam NORM  = 12;     // [14:12]
+    localparam THRESH = 10;    // [11:10]
+    localparam ERASE = 9;
+    localparam ANCHOR = 0;     // [8:0]
+
+    reg  [47:0] region_state;
+    reg  [1:0]  round_region;
+    wire        arrival = xb_sync & xb_valid & xb_first;
+    wire [2:0]  region_valid = {region_state[32+VALID], region_state[16+VALID], region_state[VALID]};
 
     always @(posedge clk) begin
         if (rst) begin
-            region_valid <= 3'd0;
+            region_state[VALID]    <= 1'b0;
+            region_state[16+VALID] <= 1'b0;
+            region_state[32+VALID] <= 1'b0;
         end else if (xb_sync) begin
-            region_valid[round_region] <= arrival;
+            region_state[16*round_region+VALID] <= arrival;
         end
     end
 
     always @(posedge clk) begin
         if (arrival) begin
-            region_norm[3*round_region +: 3]   <= xb_norm;
-            region_thresh[2*round_region +: 2] <= xb_thresh;
-            region_erase_en[round_region]      <= xb_erase_en;
-            region_anchor[9*round_region +: 9] <= xb_anchor;
+            region_state[16*round_region +: 15] <= {xb_norm, xb_thresh, xb_erase_en, xb_anchor};
         end
     end
 
@@ -247,7 +213,8 @@ module ldpc_control #(
     wire [2:0]      plan_pass    = plan[2:0];
     wire [1:0]      plan_region  = region_of(ahead_round, plan[4:3]);
     wire            plan_first   = (plan_pass == 3'd1);
-    wire            plan_held    = bit_of(region_valid, plan_region);
+    wire [15:0]     plan_state   = region_of_state(region_state, plan_region);
+    wire            plan_held    = plan_state[VALID];
     wire [WIDE-1:0] plan_next;
     reg  [WIDE-1:0] plan_word;
     reg  [WIDE-1:0] window_word;
@@ -431,13 +398,16 @@ module ldpc_control #(
     // MIN TREE CONTROLS
     assign tree_start = (sort_word[GROUP +: 4] == 4'd0);
     assign tree_group = merge_word[GROUP +: 4];
-    assign tree_norm  = field3(region_norm, merge_word[REGION +: 2]);
+    wire [15:0] tree_state = region_of_state(region_state, merge_word[REGION +: 2]);
+
+    assign tree_norm  = tree_state[NORM +: 3];
 
     // READOUT SIDE FIELDS
     // They are taken at cycle 2, before the arriving codeword replaces them at
     // the xb_sync edge, and held through cr_first.
-    reg       side_load;
-    reg [1:0] side_region;
+    reg        side_load;
+    reg  [1:0] side_region;
+    wire [15:0] side_state = region_of_state(region_state, side_region);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -459,9 +429,9 @@ module ldpc_control #(
             cr_valid <= rotate_word[READOUT];
             cr_first <= rotate_word[READOUT] & (rotate_word[GROUP +: 4] == 4'd0);
             if (side_load) begin
-                cr_thresh   <= field2(region_thresh, side_region);
-                cr_erase_en <= bit_of(region_erase_en, side_region);
-                cr_anchor   <= field9(region_anchor, side_region);
+                cr_thresh   <= side_state[THRESH +: 2];
+                cr_erase_en <= side_state[ERASE];
+                cr_anchor   <= side_state[ANCHOR +: 9];
             end
         end
     end
