@@ -70,7 +70,7 @@ $(FLOORPLAN)/3_pdn.odb: $(FLOORPLAN)/3_pdn.sha
 
 # PLACEMENT, SCAN STITCH, DETAILED PLACEMENT
 
-place: $(PLACE)/6_detail_place.odb
+place: $(PLACE)/reports/func/summary.txt $(PLACE)/reports/shift/summary.txt
 
 $(PLACE)/4_global_place.sha: $(FLOORPLAN)/3_pdn.odb FORCE
 	$(call stamp,$(FLOORPLAN)/3_pdn.odb flow/global_place.tcl flow/open.tcl $(KIT),global_place)
@@ -92,9 +92,14 @@ $(PLACE)/6_detail_place.sha: $(PLACE)/5_scan_stitch.odb FORCE
 	$(call stamp,$(PLACE)/5_scan_stitch.odb flow/detail_place.tcl flow/open.tcl $(KIT),detail_place)
 
 $(PLACE)/6_detail_place.odb: $(PLACE)/6_detail_place.sha
-	@mkdir -p $(PLACE)/reports
-	INPUT_DB=$(PLACE)/5_scan_stitch.odb SDC=$(SYNTH)/seedsnipe_fec.sdc OUTPUT_DB=$@ REPORT_DIR=$(PLACE)/reports \
+	INPUT_DB=$(PLACE)/5_scan_stitch.odb SDC=$(SYNTH)/seedsnipe_fec.sdc OUTPUT_DB=$@ REPORT_DIR=$(PLACE) \
 	    $(call layout,flow/detail_place.tcl,$(PLACE)/6_detail_place.log)
+
+# Placed timing in each mode, from the mode's own constraints.
+$(PLACE)/reports/%/summary.txt: $(PLACE)/6_detail_place.odb flow/report_timing.tcl constraints/%.sdc
+	@mkdir -p $(dir $@)
+	INPUT_DB=$< SDC=constraints/$*.sdc REPORT_DIR=$(dir $@) \
+	    $(call layout,flow/report_timing.tcl,$(dir $@)report.log)
 
 clean:
 	rm -rf $(SYNTH) $(FLOORPLAN) $(PLACE)

@@ -190,7 +190,8 @@ Global placement is timing driven at a target density of 0.60. After the scan
 chains are stitched, design repair buffers the high-fanout nets (the
 distributed reset, scan_en and the tie cells), the cells are legalized, setup
 repair runs on the placement estimate and the cells are legalized again. The
-placed timing is reported at SS in func mode with the scan flops, clock gates,
-derates and uncertainty in place and ideal clocks. The reports in
-build/place/reports list the worst 20 setup and hold paths and the failing
-endpoints by unit.
+placed timing is reported at SS in each mode from the mode's own constraints,
+with the scan flops, clock gates, derates and uncertainty in place and ideal
+clocks. The reports in build/place/reports/func and build/place/reports/shift
+list the worst 20 setup and hold paths and the failing setup endpoints by
+unit.
