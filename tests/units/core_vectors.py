@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+from fec_model import channel, code, ldpc  # noqa: E402
+
+ENCODER = code.Encoder()
+KINDS = ("clean", "noisy", "heavy", "random", "extreme")
+SIGMA = {"clean": 0.3, "noisy": 0.55, "heavy": 0.8}
+
+# Arrival patterns by round: 1 for a codeword, 0 for an empty window. "gaps"
+# holds back-to-back runs, single gaps and gaps of four rounds and more, after
+# which the core is empty and its gate closed.
+GAPS = [1, 1, 1, 1, 0, 1, 1, 0, 0, 0, 0, 1, 0, 1, 1, 1, 0, 0, 0, 0, 0, 1, 1, 1]
+
+
+def group_words(values, width):
+    """12 words of one codeword, entry 16i + r of word g = row r of column 3g + i."""
+    words = []
+    for g in range(12):
+        word = 0
+        for i in range(3):
+            for r in range(16):
+                word |= (int(values[16 * (3 * g + i) + r]) & ((1 << width) - 1)) << (width * (16 * i + r))
+        words.append(word)
+    return words
+
+
+def make_llr(rng, kind):
+    if kind == "random":
+        return rng.integers(-16, 16, code.BITS)
+    if kind == "extreme":
+        return rng.choice([-16, -15, -1, 0, 1, 15], code.BITS)
+    bits = ENCODER.encode(rng.integers(0, 2, code.DATA_BITS))
+    return channel.bpsk_awgn(bits, SIGMA[kind], rng)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Codewords and expected decisions for tb_ldpc_core")
+    parser.add_argument("--cores", type=int, required=True)
+    parser.add_argument("--rounds", type=int, default=48)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--pattern", choices=("full", "gaps", "random"), default="random")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    rng = np.random.default_rng(args.seed)
+
+    if args.pattern == "full":
+        present = [1] * args.rounds
+    elif args.pattern == "gaps":
+        present = [GAPS[r % len(GAPS)] for r in range(args.rounds)]
+    else:
+        present = [int(x != 0) for x in rng.integers(0, 4, args.rounds)]
+
+    control, llr_words, expected = [], [], []
+    for r in range(args.rounds):
+        norm, thresh, erase, anchor = (int(x) for x in rng.integers([0, 0, 0, 0], [8, 4, 2, 512]))
+        if present[r]:
+            llr = make_llr(rng, KINDS[int(rng.integers(0, len(KINDS)))])
+            bits = ldpc.decode(llr, args.cores, norm)
+        else:
+            llr = np.zeros(code.BITS, dtype=np.int64)
+            bits = np.zeros(code.BITS, dtype=np.int64)
+        control.append((present[r] << 15) | (norm << 12) | (thresh << 10) | (erase << 9) | anchor)
+        llr_words += group_words(llr, 5)
+        expected += group_words(bits, 1)
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "core_control.hex").write_text("".join("%04x\n" % c for c in control))
+    (out / "core_llr.hex").write_text("".join("%060x\n" % w for w in llr_words))
+    (out / "core_expected.hex").write_text("".join("%012x\n" % w for w in expected))
+    (out / "core_sizes.txt").write_text("%d %d\n" % (args.rounds, sum(present)))
+
+
+if __name__ == "__main__":
+    main()

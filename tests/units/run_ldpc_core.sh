@@ -1,0 +1,68 @@
+#!/bin/bash
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${1:-$root/build/units/core}
+mkdir -p "$out"
+units=$root/tests/units
+rtl=$root/rtl
+failures=0
+
+if ! command -v poppy > /dev/null; then
+    echo "FAIL simulator not found"
+    exit 1
+fi
+
+printf '%s\n' "+incdir+$units" "$units/tb_ldpc_core.sv" "$rtl"/ldpc_*.v "$rtl/sram_64x256_sp.v" \
+    "$rtl/fec_clock_gate.v" "$rtl/macros/fakeram7_64x256.v" "$rtl/macros/ICGx1_ASAP7_75t_R.v" > "$out/core.f"
+
+# The verdict needs the PASS line, no FAIL or ERROR line and a clean exit.
+check() {
+    local want=$1 name=$2
+    shift 2
+    local log=$out/$name.log got=fail
+    timeout 900 poppy sim --threads 4 --build-threads 4 -f "$out/core.f" --top tb_ldpc_core "$@" > "$log" 2>&1
+    if [ $? -eq 0 ] && grep -q "^PASS tb_ldpc_core" "$log" && ! grep -q -E "FAIL|ERROR" "$log"; then
+        got=pass
+    fi
+    if [ "$got" != "$want" ]; then
+        echo "FAIL $name (expected $want, got $got, see $log)"
+        failures=$((failures + 1))
+    else
+        echo "ok   $name (expected $want) $(grep -m1 '^CORES' "$log")"
+    fi
+}
+
+# VECTORS AND RUNS
+for cores in 3 4 5 6; do
+    for pattern in full gaps random; do
+        vectors=$out/c${cores}_$pattern
+        if ! python3 "$units/core_vectors.py" --cores $cores --rounds 48 --seed $cores --pattern $pattern --out "$vectors"; then
+            echo "FAIL vectors c${cores}_$pattern"
+            failures=$((failures + 1))
+            continue
+        fi
+        check pass c${cores}_$pattern -G CORES=$cores --seed $cores +vectors="$vectors"
+    done
+    check pass c${cores}_offset0 -G CORES=$cores +vectors="$out/c${cores}_gaps" +offset=0
+    check pass c${cores}_reset -G CORES=$cores +vectors="$out/c${cores}_full" +reset_round=20 +offset=41
+done
+
+# RUNS ON BROKEN INPUTS
+mkdir -p "$out/bad"
+cp "$out/c6_random/core_control.hex" "$out/c6_random/core_llr.hex" "$out/c6_random/core_sizes.txt" "$out/bad/"
+python3 -c '
+import sys
+lines = open(sys.argv[1]).read().split()
+lines[150] = "%012x" % (int(lines[150], 16) ^ (1 << 47))
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+' "$out/c6_random/core_expected.hex" "$out/bad/core_expected.hex"
+check fail bad_expectation -G CORES=6 +vectors="$out/bad"
+check fail no_vectors -G CORES=6 +vectors="$out/missing"
+check fail wrong_cores -G CORES=5 +vectors="$out/c6_full"
+
+if [ $failures -ne 0 ]; then
+    echo "FAIL $failures core runs"
+    exit 1
+fi
+echo "PASS core runs"
