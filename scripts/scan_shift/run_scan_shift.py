@@ -150,12 +150,13 @@ def run(netlist, chains, work, timeout):
         inverted |= (last_inverted ^ 1) << chain
         arguments.append(f"+length{chain}={len(chains[chain])}")
     arguments.append(f"+inverted={inverted:04x}")
-    try:
-        simulated = subprocess.run(["vvp", "-n", str(image)] + arguments, capture_output=True, text=True, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        fail(f"the simulation ran over {timeout} s")
-    log = simulated.stdout + simulated.stderr
-    (work / "simulation.log").write_text(log)
+    log_path = work / "simulation.log"
+    with open(log_path, "w") as handle:
+        try:
+            simulated = subprocess.run(["vvp", "-n", str(image)] + arguments, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            fail(f"the simulation ran over {timeout} s")
+    log = log_path.read_text()
     results = {}
     for match in re.finditer(r"scan shift: chain (\d+) length (\d+) compared (\d+) errors (\d+)", log):
         results[int(match.group(1))] = (int(match.group(2)), int(match.group(3)), int(match.group(4)))

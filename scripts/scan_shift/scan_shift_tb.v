@@ -132,6 +132,7 @@ module scan_shift_tb;
         #(4 * HALF_PERIOD);
         for (cycle = 0; cycle < 2 * longest + EXTRA_BITS; cycle = cycle + 1) begin
             @(negedge core_clk);
+            if (cycle % 500 == 0) $display("progress: cycle %0d of %0d", cycle, 2 * longest + EXTRA_BITS);
             for (chain = 0; chain < CHAINS; chain = chain + 1) begin
                 if (cycle >= chain_length[chain]) begin
                     expected = sent[chain][cycle - chain_length[chain]] ^ out_inverted[chain];
