@@ -10,9 +10,11 @@ is routed yet. Area counts cells and macros, and cells counts the placed
 standard cells without taps. Figures that rest on the abstract SRAM models are
 estimates.
 
-=====  =====================  ==========  ======  =========  =======  ========  ======  ========  =======
-run    design                 stage       WNS ps  TNS ps     hold ps  overflow  DRC     area um2  cells
-=====  =====================  ==========  ======  =========  =======  ========  ======  ========  =======
-001    landed units, RS       placed      +17.1   0          0.0      0.098     --      92,565    129,443
+=====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
+run    design                 stage       WNS ps  TNS ps      hold ps  overflow  DRC     area um2  cells
+=====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
+001    landed units, RS       placed      +17.1   0           0.0      0.098     --      92,565    129,395
        decoder stubbed
-=====  =====================  ==========  ======  =========  =======  ========  ======  ========  =======
+002    whole RTL, e64d153     synthesis   --      --          --       --        --      95,674    171,867
+003    whole RTL, e64d153     placed      -261.4  -107,337.9  +5.3     0.100     --      102,166   191,099
+=====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======

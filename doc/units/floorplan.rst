@@ -42,6 +42,11 @@ East column, and the extra height goes to the spine. The outline is derived
 again at each floorplan run and written to ``outline.txt`` beside the
 database. It is fixed at RTL freeze.
 
+The first netlist of the whole RTL (runs 002 and 003) holds 25,323 um² of
+cells and 2,575 um² of scan growth, more than the plan, and gives a core of
+380.16 x 427.68 um at 61.5%. Its tile channels and East column are 5.2 um
+wider than the floor, and its spine is 41.2 um high.
+
 Tiles and columns
 ^^^^^^^^^^^^^^^^^
 
