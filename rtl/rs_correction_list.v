@@ -16,42 +16,64 @@ module rs_correction_list (
     output wire        busy
 );
 
-    reg [9:0] position [0:59];     // entry i of list l at index 30l + i
-    reg [9:0] numerator [0:59];
-    reg [9:0] value [0:59];        // denominator until the division writes the value
+    // Entry e of a list sits in row e / 6 and column e mod 6. The roots of one
+    // search cycle take the next free entries in lane order, so each column
+    // gets at most one of them and every list stays in position order.
     reg [4:0] count [0:1];
     reg [4:0] divided [0:1];
     reg       active_list;
 
     // SCATTER
-    // Roots of one cycle take consecutive entries in lane order, so every list
-    // is in position order.
-    reg [4:0] prefix [0:5];
-    reg [2:0] ahead;
-    integer   m;
+    wire [4:0] fill_count = count[active_list];
+    wire [4:0] fill_column_wide = fill_count % 5'd6;
+    wire [4:0] fill_row_wide = fill_count / 5'd6;
+    wire [2:0] fill_column = fill_column_wide[2:0];
+    wire [2:0] fill_row = fill_row_wide[2:0];
+    reg  [2:0] rank;
+    reg  [3:0] offset;
+    reg  [2:0] column;
+    reg  [5:0] column_take;
+    reg  [59:0] column_position;
+    reg  [59:0] column_numerator;
+    reg  [59:0] column_denominator;
+    integer    m;
 
     always @(*) begin
-        ahead = 3'd0;
+        rank = 3'd0;
+        column_take = 6'd0;
+        column_position = 60'd0;
+        column_numerator = 60'd0;
+        column_denominator = 60'd0;
         for (m = 0; m < 6; m = m + 1) begin
-            prefix[m] = count[active_list] + {2'd0, ahead};
-            ahead = ahead + {2'd0, lane_root[m]};
+            offset = {1'b0, fill_column} + {1'b0, rank};
+            column = (offset >= 4'd6) ? offset[2:0] - 3'd6 : offset[2:0];
+            if (lane_root[m]) begin
+                column_take[column] = 1'b1;
+                column_position[10*column +: 10] = lane_base + m[9:0];
+                column_numerator[10*column +: 10] = lane_omega[10*m +: 10];
+                column_denominator[10*column +: 10] = lane_odd[10*m +: 10];
+                rank = rank + 3'd1;
+            end
         end
     end
 
-    wire [5:0] count_sum = {1'b0, count[active_list]} + {3'd0, ahead};
+    wire [5:0] count_sum = {1'b0, fill_count} + {3'd0, rank};
 
     // DIVISION
     reg  [4:0] divide_index;
     reg        divide_valid;
     reg  [9:0] divide_numerator;
     reg  [9:0] divide_denominator;
-    reg  [4:0] index_delay [0:2];
-    reg  [9:0] numerator_delay [0:1];
+    reg  [4:0] index_1;
+    reg  [4:0] index_2;
+    reg  [4:0] index_3;
+    reg  [9:0] numerator_1;
+    reg  [9:0] numerator_2;
     reg  [1:0] valid_delay;
     wire [9:0] denominator_inverse;
     wire [9:0] quotient;
-    wire [5:0] divide_slot = {1'b0, divide_index} + (active_list ? 6'd30 : 6'd0);
-    wire       divide_ready = (divide_index < count[active_list]) && !clear;
+    wire       divide_ready = (divide_index < fill_count) && !clear;
+    wire       write_back = valid_delay[1];
 
     rs_gf_inverse u_inverse (
         .clk     (clk),
@@ -60,12 +82,58 @@ module rs_correction_list (
     );
 
     rs_gf_multiplier u_quotient (
-        .a       (numerator_delay[1]),
+        .a       (numerator_2),
         .b       (denominator_inverse),
         .product (quotient)
     );
 
-    wire [5:0] write_back_slot = {1'b0, index_delay[2]} + (active_list ? 6'd30 : 6'd0);
+    // ENTRIES
+    // Numerators are needed only until the division, so the two lists share them.
+    wire [299:0] position_flat [0:1];
+    wire [299:0] value_flat [0:1];
+    wire [299:0] numerator_flat;
+
+    genvar l;
+    genvar e;
+    generate
+        for (e = 0; e < 30; e = e + 1) begin : gen_numerator
+            reg [9:0] numerator;
+            localparam integer ROW = e / 6;
+            localparam integer COLUMN = e % 6;
+            wire      take = lane_valid && column_take[COLUMN] && ((fill_column > COLUMN[2:0]) ? fill_row + 3'd1 : fill_row) == ROW[2:0];
+
+            always @(posedge clk) begin
+                if (take) begin
+                    numerator <= column_numerator[10*(e % 6) +: 10];
+                end
+            end
+
+            assign numerator_flat[10*e +: 10] = numerator;
+        end
+
+        for (l = 0; l < 2; l = l + 1) begin : gen_list
+            for (e = 0; e < 30; e = e + 1) begin : gen_entry
+                reg [9:0] position;
+                reg [9:0] value;       // denominator until the division writes the value
+                wire      mine = (active_list == l);
+
+                always @(posedge clk) begin
+                    if (mine && gen_numerator[e].take) begin
+                        position <= column_position[10*(e % 6) +: 10];
+                        value <= column_denominator[10*(e % 6) +: 10];
+                    end else if (mine && write_back && index_3 == e) begin
+                        value <= quotient;
+                    end
+                end
+
+                assign position_flat[l][10*e +: 10] = position;
+                assign value_flat[l][10*e +: 10] = value;
+            end
+        end
+    endgenerate
+
+    // DIVIDER SEQUENCE
+    wire [299:0] active_values = value_flat[active_list];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -90,47 +158,37 @@ module rs_correction_list (
                 if (divide_ready) begin
                     divide_index <= divide_index + 5'd1;
                 end
-                if (valid_delay[1]) begin
+                if (write_back) begin
                     divided[active_list] <= divided[active_list] + 5'd1;
                 end
             end
             divide_valid <= divide_ready;
             valid_delay <= {valid_delay[0], divide_valid};
         end
-
-        for (m = 0; m < 6; m = m + 1) begin
-            if (lane_valid && lane_root[m] && prefix[m] < 5'd30) begin
-                position[{1'b0, prefix[m]} + (active_list ? 6'd30 : 6'd0)] <= lane_base + m[9:0];
-                numerator[{1'b0, prefix[m]} + (active_list ? 6'd30 : 6'd0)] <= lane_omega[10*m +: 10];
-                value[{1'b0, prefix[m]} + (active_list ? 6'd30 : 6'd0)] <= lane_odd[10*m +: 10];
-            end
-        end
-
-        divide_numerator <= numerator[divide_slot];
-        divide_denominator <= value[divide_slot];
-        index_delay[0] <= divide_index;
-        index_delay[1] <= index_delay[0];
-        index_delay[2] <= index_delay[1];
-        numerator_delay[0] <= divide_numerator;
-        numerator_delay[1] <= numerator_delay[0];
-        if (valid_delay[1]) begin
-            value[write_back_slot] <= quotient;
-        end
+        divide_numerator <= numerator_flat[10*divide_index +: 10];
+        divide_denominator <= active_values[10*divide_index +: 10];
+        index_1 <= divide_index;
+        index_2 <= index_1;
+        index_3 <= index_2;
+        numerator_1 <= divide_numerator;
+        numerator_2 <= numerator_1;
     end
 
     // READOUT MASK
-    reg [79:0] mask_next;
-    reg [5:0]  slot;
-    reg        hit;
-    integer    e;
+    wire [299:0] read_positions = position_flat[read_list];
+    wire [299:0] read_values = value_flat[read_list];
+    reg  [79:0]  mask_next;
+    reg  [9:0]   entry_position;
+    reg  [29:0]  hits;
+    integer      h;
 
     always @(*) begin
         mask_next = 80'd0;
-        for (e = 0; e < 30; e = e + 1) begin
-            slot = e[5:0] + (read_list ? 6'd30 : 6'd0);
-            hit = (e[4:0] < count[read_list]) && (position[slot][9:3] == read_beat);
-            if (hit) begin
-                mask_next[10*position[slot][2:0] +: 10] = mask_next[10*position[slot][2:0] +: 10] | value[slot];
+        for (h = 0; h < 30; h = h + 1) begin
+            entry_position = read_positions[10*h +: 10];
+            hits[h] = (h[4:0] < count[read_list]) && (entry_position[9:3] == read_beat);
+            if (hits[h]) begin
+                mask_next[10*entry_position[2:0] +: 10] = mask_next[10*entry_position[2:0] +: 10] | read_values[10*h +: 10];
             end
         end
     end
@@ -140,11 +198,13 @@ module rs_correction_list (
     end
 
     // An entry must be divided before its beat is read.
+    integer check;
+
     always @(posedge clk) begin
         if (!rst && read_enable) begin
-            for (e = 0; e < 30; e = e + 1) begin
-                if ((e[4:0] < count[read_list]) && (position[e[5:0] + (read_list ? 6'd30 : 6'd0)][9:3] == read_beat)) begin
-                    assert (e[4:0] < divided[read_list]);
+            for (check = 0; check < 30; check = check + 1) begin
+                if (hits[check]) begin
+                    assert (check[4:0] < divided[read_list]);
                 end
             end
             assert (!(clear && fill_list == read_list));

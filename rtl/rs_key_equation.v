@@ -126,8 +126,8 @@ module rs_key_equation (
     wire [9:0]   p_ahead = select_coefficient(p, next_step);
     wire [9:0]   q_ahead = select_coefficient(q_raw, step);
     wire [9:0]   correction_ahead;
-    wire [9:0]   weight_inverse_next = change ? delta_inverse : weight_inverse;
     wire [9:0]   delta_inverse;
+    wire [9:0]   weight_inverse_next = change ? delta_inverse : weight_inverse;
     wire [9:0]   theta_next;
     wire [4:0]   degree_next = change ? (next_step + erasures - degree) : degree;
     wire [5:0]   twice_degree_next = {degree_next, 1'b0};
