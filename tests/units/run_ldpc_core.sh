@@ -15,25 +15,31 @@ fi
 
 printf '%s\n' "+incdir+$units" "$units/tb_ldpc_core.sv" "$rtl"/ldpc_*.v "$rtl/sram_64x256_sp.v" \
     "$rtl/fec_clock_gate.v" "$rtl/macros/fakeram7_64x256.v" "$rtl/macros/ICGx1_ASAP7_75t_R.v" > "$out/core.f"
+printf '%s\n' "+incdir+$units" "$units/tb_ldpc_lane.sv" "$rtl/ldpc_lane.v" "$rtl/ldpc_rotator.v" > "$out/lane.f"
 
 # The verdict needs the PASS line, no FAIL or ERROR line and a clean exit.
 check() {
-    local want=$1 name=$2
+    local want=$1 name=$2 top=tb_ldpc_core list=$out/core.f
     shift 2
+    if [ "$name" != "${name#lane}" ]; then
+        top=tb_ldpc_lane
+        list=$out/lane.f
+    fi
     local log=$out/$name.log got=fail
-    timeout 900 poppy sim --threads 4 --build-threads 4 -f "$out/core.f" --top tb_ldpc_core "$@" > "$log" 2>&1
-    if [ $? -eq 0 ] && grep -q "^PASS tb_ldpc_core" "$log" && ! grep -q -E "FAIL|ERROR" "$log"; then
+    timeout 900 poppy sim --threads 4 --build-threads 4 -f "$list" --top $top "$@" > "$log" 2>&1
+    if [ $? -eq 0 ] && grep -q "^PASS $top" "$log" && ! grep -q -E "FAIL|ERROR" "$log"; then
         got=pass
     fi
     if [ "$got" != "$want" ]; then
         echo "FAIL $name (expected $want, got $got, see $log)"
         failures=$((failures + 1))
     else
-        echo "ok   $name (expected $want) $(grep -m1 '^CORES' "$log")"
+        echo "ok   $name (expected $want) $(grep -m1 -E '^(CORES|cases)' "$log")"
     fi
 }
 
 # VECTORS AND RUNS
+check pass lane
 for cores in 3 4 5 6; do
     for pattern in full gaps random; do
         vectors=$out/c${cores}_$pattern
@@ -50,7 +56,8 @@ done
 
 # RUNS ON BROKEN INPUTS
 mkdir -p "$out/bad"
-cp "$out/c6_random/core_control.hex" "$out/c6_random/core_llr.hex" "$out/c6_random/core_sizes.txt" "$out/bad/"
+cp "$out/c6_random/core_control.hex" "$out/c6_random/core_llr.hex" "$out/c6_random/core_sizes.txt" \
+    "$out/c6_random/core_records.hex" "$out/bad/"
 python3 -c '
 import sys
 lines = open(sys.argv[1]).read().split()
@@ -58,7 +65,18 @@ lines[150] = "%012x" % (int(lines[150], 16) ^ (1 << 47))
 open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 ' "$out/c6_random/core_expected.hex" "$out/bad/core_expected.hex"
 check fail bad_expectation -G CORES=6 +vectors="$out/bad"
+mkdir -p "$out/bad_record"
+cp "$out/c6_random/core_control.hex" "$out/c6_random/core_llr.hex" "$out/c6_random/core_sizes.txt" \
+    "$out/c6_random/core_expected.hex" "$out/bad_record/"
+python3 -c '
+import sys
+lines = open(sys.argv[1]).read().split()
+lines[40] = "%060x" % (int(lines[40], 16) ^ (1 << 8))
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+' "$out/c6_random/core_records.hex" "$out/bad_record/core_records.hex"
+check fail bad_record -G CORES=6 +vectors="$out/bad_record"
 check fail no_vectors -G CORES=6 +vectors="$out/missing"
+check fail lane_wrong_limit +limit=126
 check fail wrong_cores -G CORES=5 +vectors="$out/c6_full"
 
 if [ $failures -ne 0 ]; then

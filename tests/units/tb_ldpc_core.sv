@@ -8,6 +8,7 @@ module tb_ldpc_core;
     localparam ROUND = 12 * CORES;
     localparam LATENCY = 36 * CORES + CORE_OUT_DELAY;
     localparam MAX_ROUNDS = 1024;
+    localparam MAX_CYCLES = 1 << 17;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -65,6 +66,7 @@ module tb_ldpc_core;
     reg [15:0]  control [0:MAX_ROUNDS-1];     // {present, norm, thresh, erase_en, anchor}
     reg [239:0] llr [0:12*MAX_ROUNDS-1];
     reg [47:0]  expected [0:12*MAX_ROUNDS-1];
+    reg [239:0] records [0:6*MAX_ROUNDS-1];      // record of pass k at CORES round + k - 1
     integer     rounds;
     integer     codewords;
     integer     sizes;
@@ -82,6 +84,26 @@ module tb_ldpc_core;
     integer lost = 0;
     integer closed = 0;
     integer beat;
+    integer record_due [0:MAX_CYCLES-1];        // record index + 1 written in that cycle
+    integer records_seen = 0;
+    integer clear;
+
+    // The specification's round tables, as the window (bits 2:0) and age
+    // (bits 4:3) of pass k.
+    function [4:0] window_of_pass;
+        input integer pass;
+        begin
+            case (CORES)
+                3:       window_of_pass = pass == 1 ? {2'd0, 3'd0} : pass == 2 ? {2'd1, 3'd2} : {2'd2, 3'd1};
+                4:       window_of_pass = pass == 1 ? {2'd0, 3'd0} : pass == 2 ? {2'd0, 3'd3} : pass == 3 ? {2'd1, 3'd2}
+                                        : {2'd2, 3'd1};
+                5:       window_of_pass = pass == 1 ? {2'd0, 3'd0} : pass == 2 ? {2'd0, 3'd3} : pass == 3 ? {2'd1, 3'd1}
+                                        : pass == 4 ? {2'd1, 3'd4} : {2'd2, 3'd2};
+                default: window_of_pass = pass == 1 ? {2'd0, 3'd0} : pass == 2 ? {2'd0, 3'd3} : pass == 3 ? {2'd1, 3'd2}
+                                        : pass == 4 ? {2'd1, 3'd5} : pass == 5 ? {2'd2, 3'd1} : {2'd2, 3'd4};
+            endcase
+        end
+    endfunction
 
     `include "unit_check.svh"
 
@@ -113,6 +135,17 @@ module tb_ldpc_core;
                 if (cr_valid) begin
                     fail("gate closed with cr_valid high");
                 end
+            end
+            // Window cycle 0 of a pass is 3 cycles ahead of the xb_sync of its
+            // round, and its record is at the message bank inputs in cycle 20.
+            if (record_due[cycle] != 0) begin
+                if (u_dut.u_msg_bank.ce !== 1'b1 || u_dut.u_msg_bank.we !== 1'b1
+                    || u_dut.u_msg_bank.wdata[239:0] !== records[record_due[cycle] - 1]) begin
+                    fail("record");
+                end
+                records_seen = records_seen + 1;
+            end else if (u_dut.u_msg_bank.ce === 1'b1 && u_dut.u_msg_bank.we !== 1'b0) begin
+                fail("record write outside a pass");
             end
             if ((u_dut.u_control.read_set & u_dut.u_control.write_set) !== 2'd0) begin
                 fail("bank set read and written in one cycle");
@@ -152,6 +185,10 @@ module tb_ldpc_core;
         $readmemh({folder, "/core_control.hex"}, control, 0, rounds - 1);
         $readmemh({folder, "/core_llr.hex"}, llr, 0, 12 * rounds - 1);
         $readmemh({folder, "/core_expected.hex"}, expected, 0, 12 * rounds - 1);
+        $readmemh({folder, "/core_records.hex"}, records, 0, CORES * rounds - 1);
+        for (clear = 0; clear < MAX_CYCLES; clear = clear + 1) begin
+            record_due[clear] = 0;
+        end
         if (!$value$plusargs("offset=%d", offset)) begin
             offset = 27;
         end
@@ -178,6 +215,10 @@ module tb_ldpc_core;
                         due_cycle[sent] = cycle + LATENCY;
                         due_round[sent] = round;
                         sent = sent + 1;
+                        for (clear = 1; clear <= CORES; clear = clear + 1) begin
+                            record_due[cycle - 3 + ROUND * (window_of_pass(clear) / 8) + 12 * (window_of_pass(clear) % 8) + 20]
+                                = CORES * round + clear;
+                        end
                     end
                 end
                 @(negedge clk);
@@ -190,6 +231,9 @@ module tb_ldpc_core;
                     rst = 1'b0;
                     lost = lost + sent - checked;
                     checked = sent;
+                    for (clear = cycle; clear < cycle + 4 * ROUND; clear = clear + 1) begin
+                        record_due[clear] = 0;
+                    end
                     repeat (offset) @(negedge clk);
                     n = ROUND;
                 end
@@ -198,8 +242,8 @@ module tb_ldpc_core;
         xb_sync = 1'b0;
         @(negedge clk);
 
-        $display("CORES %0d: codewords sent %0d checked %0d lost to the reset %0d, gate closed in %0d of %0d cycles",
-                 CORES, sent, checked - lost, lost, closed, cycle);
+        $display("CORES %0d: codewords sent %0d checked %0d lost to the reset %0d, records %0d, gate closed in %0d of %0d cycles",
+                 CORES, sent, checked - lost, lost, records_seen, closed, cycle);
         if (sent != codewords || checked != sent) begin
             fail("codeword count");
         end
