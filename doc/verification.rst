@@ -110,6 +110,11 @@ AXI read                                    arready is high exactly when no read
 AXI responses                               bvalid and rvalid stay high with stable bresp, rresp
                                             and rdata until ready, and a response is OKAY or
                                             SLVERR
+registered outputs                          dec_* change only in the time step of a core_clk
+                                            rising edge and the AXI outputs only in that of a
+                                            cfg_clk rising edge
+STATUS                                      reads 1 after every case, because every case ends
+                                            with the framer locked in the reference model
 ==========================================  =====================================================
 
 The AXI master holds the response ready low for 0, 1 or 2 cycles in turn, so
@@ -140,14 +145,27 @@ framelock  start two inner codewords off the RS boundary,  lock found, lock rega
            a cut codeword, a noise burst                   and after a burst, latency fixed throughout
 malformed  starts every 3 cycles, missing beats, stray     framing count, then clean decoding at fixed L    DR-4, DR-9
            beats, then 60 clean inner codewords
-threshold  the threshold stimulus at THRESH 2, core        erasures differ with THRESH as the model says    DR-9
-           reset, the same stimulus at THRESH 1
+threshold  the threshold stimulus at THRESH 2 with a        erasures differ with THRESH as the model says,   DR-9
+           CONTROL write inside a frame, core reset, the   and a CONTROL write inside a frame leaves that
+           same stimulus at THRESH 1                       codeword at its setting
 corrlist   30 corrections in the last 100 symbols, then    both correction lists survive back to back       DR-9
            20 in the first 100 of the next codeword
 registers  register accesses around the short case         see below                                        DR-9, DR-11
 resets     the short, sustained and idle cases with        see below                                        DR-5, DR-9
            resets
 =========  ==============================================  ===============================================  ============
+
+Threshold run
+~~~~~~~~~~~~~
+
+In the reference model, inner codeword 5 (stimulus line 60) is the last one
+of the threshold stimulus whose marks differ between THRESH 2 and THRESH 1.
+The bench writes CONTROL to 0x0000_0112 (THRESH 1) with the handshake inside
+that codeword's frame. The case must still give the THRESH 2 output and
+counters, because every codeword keeps the setting sampled at its llr_start
+and the later codewords mark nothing at either threshold. A write placed a
+codeword earlier changes CNT_ERASED from 6 to 9. After a core reset the same
+stimulus runs as the threshold1 case.
 
 Registers run
 ~~~~~~~~~~~~~
@@ -192,8 +210,10 @@ Resets run
    during the reset. After it, no beat may come out, the counters must stay
    as they were over L + 300 cycles (and be nonzero), CONTROL keeps its value
    and STATUS reads 1.
-3. The short case after a core reset at minimum length, from E + 3, decodes
-   in full with the same L and exact counters.
+3. The short case after a core reset at minimum length decodes in full with
+   the same L and exact counters. A lone llr_start at E + 2 comes 12 cycles
+   before the case here. Had it been accepted, it would have opened a frame of
+   11 missing beats and put one more inner codeword into the payload stream.
 4. Core reset during idle after a partial RS codeword (DR-5): the first 60
    lines of the short case, L + 400 idle cycles in which the gates can close,
    then a core reset and the short case from its first codeword.
@@ -244,7 +264,8 @@ stand-in for the design, kept outside the repository, that replays the
 expected output. The faults were: one data bit flipped, one codeword a cycle
 late, dec_uncorrectable changing inside a codeword, a gap inside a codeword,
 data that is not zero between codewords, output that a core reset does not
-stop, a write response dropped before s_axi_bready, s_axi_arready high while a
+stop, data that changes at the falling edge of core_clk, a write response
+dropped before s_axi_bready, s_axi_arready high while a
 read response waits, a read that returns the value after a same-cycle write,
 an AXI port that leaves reset a cycle early, a decoder that accepts the
 llr_start at E + 2, counters that a cfg reset does not clear, and a counter
@@ -254,8 +275,9 @@ Not checked by the bench
 ------------------------
 
 - Counter saturation at 0xFFFF_FFFF, which no run can reach.
-- A CONTROL write while a codeword is arriving. The model gives no vectors
-  for a setting that changes inside a case.
+- A CONTROL write that takes effect from the next llr_start on a codeword
+  whose result depends on it. The model gives no vectors for a setting that
+  changes inside a case, so only the write that must not act is checked.
 - The CONTROL fields other than THRESH in their effect on decoding: every
   case runs at NORM 2 and ERASE_EN 1.
 - Scan shift (scan_en is held at 0) and the scan_out ports.
