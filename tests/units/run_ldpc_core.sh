@@ -55,25 +55,23 @@ for cores in 3 4 5 6; do
 done
 
 # RUNS ON BROKEN INPUTS
-mkdir -p "$out/bad"
-cp "$out/c6_random/core_control.hex" "$out/c6_random/core_llr.hex" "$out/c6_random/core_sizes.txt" \
-    "$out/c6_random/core_records.hex" "$out/bad/"
-python3 -c '
+# A copy of the c6_random vectors with one bit of one line flipped in FILE
+broken() {
+    local name=$1 file=$2 line=$3 bit=$4
+    mkdir -p "$out/$name"
+    cp "$out"/c6_random/core_*.* "$out/$name/"
+    python3 -c '
 import sys
-lines = open(sys.argv[1]).read().split()
-lines[150] = "%012x" % (int(lines[150], 16) ^ (1 << 47))
-open(sys.argv[2], "w").write("\n".join(lines) + "\n")
-' "$out/c6_random/core_expected.hex" "$out/bad/core_expected.hex"
-check fail bad_expectation -G CORES=6 +vectors="$out/bad"
-mkdir -p "$out/bad_record"
-cp "$out/c6_random/core_control.hex" "$out/c6_random/core_llr.hex" "$out/c6_random/core_sizes.txt" \
-    "$out/c6_random/core_expected.hex" "$out/bad_record/"
-python3 -c '
-import sys
-lines = open(sys.argv[1]).read().split()
-lines[40] = "%060x" % (int(lines[40], 16) ^ (1 << 8))
-open(sys.argv[2], "w").write("\n".join(lines) + "\n")
-' "$out/c6_random/core_records.hex" "$out/bad_record/core_records.hex"
+path, line, bit = sys.argv[1], int(sys.argv[2]), int(sys.argv[3])
+lines = open(path).read().split()
+lines[line] = "%0*x" % (len(lines[line]), int(lines[line], 16) ^ (1 << bit))
+open(path, "w").write("\n".join(lines) + "\n")
+' "$out/$name/$file" $line $bit
+}
+
+broken bad_expectation core_expected.hex 150 47
+check fail bad_expectation -G CORES=6 +vectors="$out/bad_expectation"
+broken bad_record core_records.hex 40 8
 check fail bad_record -G CORES=6 +vectors="$out/bad_record"
 check fail no_vectors -G CORES=6 +vectors="$out/missing"
 check fail lane_wrong_limit +limit=126
