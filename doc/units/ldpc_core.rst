@@ -259,29 +259,46 @@ Verification
 ^^^^^^^^^^^^
 
 tests/units/tb_ldpc_core.sv runs the core behind its root gate and compares
-every cr beat with the reference decoder (model/fec_model/ldpc.py,
-``decode(llr, CORES, norm)``). tests/units/core_vectors.py writes the
-codewords: encoded words over AWGN at three noise levels, random LLRs and
-words of extreme values, each with a random NORM, THRESH, ERASE_EN and anchor.
-The testbench checks in every cycle:
+it with the reference decoder (model/fec_model/ldpc.py, ``run(llr, CORES,
+norm)``). tests/units/core_vectors.py writes the codewords: encoded words over
+AWGN at three noise levels, full-scale words with a few flipped bits and -16
+LLRs, random LLRs and words of extreme values, each with a random NORM,
+THRESH, ERASE_EN and anchor. The testbench checks in every cycle:
 
 - cr_valid and cr_first against arrival + 36 CORES + CORE_OUT_DELAY
 - cr_data of every beat, and the side fields with cr_first
+- every record at the message bank inputs against the reference record of
+  that pass (idx as ``{g, i}``), in the cycle that the round table of the
+  specification gives, and no record write at any other cycle
 - cr_valid low whenever clock_enable is low
 - that no bank set has a read and a write request in one cycle, and that the
   message bank never has a read and a write in one cycle
 
-tests/units/run_ldpc_core.sh runs it at CORES = 3, 4, 5 and 6 with 48 rounds
-of full, gapped and random traffic, one run whose first xb_sync comes at
-another phase after reset, and one with a core reset in the middle of the
-run. The gapped traffic leaves the core empty for four rounds and more, so
-codewords arrive at a stopped counter. Three runs on broken inputs must fail,
-and do: a corrupted expected beat, a missing vector folder and vectors made
-for another CORES.
+tests/units/tb_ldpc_lane.sv drives stages A and B of one lane with 5,472
+directed cases of Q, message magnitudes and signs, 1,008 of which saturate.
 
-Not covered:
+tests/units/run_ldpc_core.sh runs the lane testbench and the core testbench
+at CORES = 3, 4, 5 and 6 with 48 rounds of full, gapped and random traffic,
+one run whose first xb_sync comes at another phase after reset, and one with
+a core reset in the middle of the run. The gapped traffic leaves the core
+empty for four rounds and more, so codewords arrive at a stopped counter.
+Five runs on broken inputs must fail, and do: a corrupted expected beat, a
+corrupted record, a missing vector folder, vectors made for another CORES and
+a lane reference that saturates at 126.
 
-- The saturation in stage B never acts with 5-bit LLRs, so no test reaches
-  it. It is built as the specification asks.
+A mutation probe of 25 single changes to the RTL (tie rules, normalization,
+clamp of -16, saturation, sign handling, masks, schedule flags, gating terms,
+restart defaults) was run against these tests. 23 are caught.
+
+Known weaknesses:
+
+- The saturation in stage B never acts with 5-bit LLRs, so only the lane
+  testbench reaches it, not a run through the core's ports.
+- Two mutants survive, both without an effect on any output. side_region may
+  be taken from the stage R word as well as from the lane word, because both
+  hold the same window. The held window context term of clock_enable is
+  covered by the readout flag of stage R in every cycle, so the term is
+  redundant.
 - Four-state runs start from a reset. X propagation from the banks is seen
-  only where the testbench compares outputs.
+  only where the testbench compares outputs and records.
+- The timing figures come from synthesis alone, not from a placed design.
