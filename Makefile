@@ -18,6 +18,9 @@ PLACE = $(BUILD)/place
 .PHONY: all synth floorplan place clean FORCE
 all: place
 
+# Checks of the RTL and of the placed design
+include tools/xprop.mk tools/scan_shift.mk
+
 # A stage runs again only when the content of its inputs changes. Its stamp holds the hashes of
 # those files and the settings named on the line, and keeps its date otherwise.
 define stamp
