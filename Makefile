@@ -76,11 +76,11 @@ $(FLOORPLAN)/3_pdn.odb: $(FLOORPLAN)/3_pdn.sha
 place: $(PLACE)/reports/func/summary.txt $(PLACE)/reports/shift/summary.txt
 
 $(PLACE)/4_global_place.sha: $(FLOORPLAN)/3_pdn.odb FORCE
-	$(call stamp,$(FLOORPLAN)/3_pdn.odb flow/global_place.tcl flow/open.tcl $(KIT),global_place)
+	$(call stamp,$(FLOORPLAN)/3_pdn.odb flow/place.tcl flow/open.tcl $(KIT),global_place)
 
 $(PLACE)/4_global_place.odb: $(PLACE)/4_global_place.sha
 	INPUT_DB=$(FLOORPLAN)/3_pdn.odb SDC=$(SYNTH)/seedsnipe_fec.sdc OUTPUT_DB=$@ REPORT_DIR=$(PLACE) \
-	    $(call layout,flow/global_place.tcl,$(PLACE)/4_global_place.log)
+	    $(call layout,flow/place.tcl,$(PLACE)/4_global_place.log)
 
 $(PLACE)/5_scan_stitch.sha: $(PLACE)/4_global_place.odb FORCE
 	$(call stamp,$(PLACE)/4_global_place.odb flow/hook.tcl flow/open.tcl $(wildcard flow/scan_stitch.tcl) $(KIT),scan_stitch)

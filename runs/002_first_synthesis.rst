@@ -42,6 +42,10 @@ The path is the RS decoder's readout select into the correction mask, which
 is reported to its RTL. The counts of the other units may fall a little once
 it is mended.
 
+The count script stops on a cell that the libraries do not list. It was seen
+to fail on a copy of a netlist with one flop renamed to a size that the kit
+lacks (``cells without a Liberty area: DFFHQNx9_ASAP7_75t_L``).
+
 Without ``set_register_policy keep`` and ``set_keep_registers`` a trial
 synthesis of a slightly earlier working tree gave 162,998 cells. The two
 builds are not of the same text, so the difference is only a rough measure
