@@ -51,8 +51,8 @@ Shift table s(l,j), j = 0 to 35:
 .. code-block:: none
 
    layer 0: 10  4 12  1  2  3 11  1  6  1  2 13 13  2  7  2 13  1  3  7  1 12  1  7  1  4  9 13  4  3  9  5  3  6 11  3
-   layer 1: 12  9 13 12 15  3  2 15  9 10  6  1 10 10 10  2  4  3 14  1  7 11 14 14 13 10 14 12 15  4  2  3 15 14 12 13
-   layer 2:  4 12 11  7  6  9 14  5  5 12  2  6  1  3 15 15 14 14  1  9  8 10  8 12 13  9  2  9 15 11 10  5 13  2 13  6
+   layer 1: 11 13  1  3  7  6 12 11  8  0 13 13  1 15 13  9 10 11  3 10  4  8  0 15  5 12  5 11  2 10  9 15  0  1  1 12
+   layer 2: 13 14 11 12 15  3  7 13  6  9 13  2  6  1  5  9  1  2  4 13  3 14 15 12 15 15  9  7 13  7  0 13  6 12 13  0
 
 Two block columns j1, j2 close a 4-cycle through layers a and b when
 ``s(a,j1) - s(a,j2) = s(b,j1) - s(b,j2) (mod 16)``. For each of the three

@@ -24,27 +24,24 @@ def identical_columns(shift):
             if len({(shift[layer][a] - shift[layer][b]) % Z for layer in range(LAYERS)}) == 1]
 
 
-def cost(table, avoid_twins):
-    total = sum(code.four_cycle_pairs(table))
-    if avoid_twins:
-        total = total * COLUMNS + len(identical_columns(table))
-    return total
+def cost(table):
+    return sum(code.four_cycle_pairs(table)) * COLUMNS + len(identical_columns(table))
 
 
-def search(seed, steps, offset_seed, avoid_twins=False):
+def search(seed, steps, offset_seed):
     """Layer 0 at zero, layers 1 and 2 random, non-worsening single changes, then a column offset."""
     rng = random.Random(seed)
     table = [[0] * COLUMNS]
     for _ in range(1, LAYERS):
         table.append([rng.randrange(Z) for _ in range(COLUMNS)])
-    current = cost(table, avoid_twins)
+    current = cost(table)
     for _ in range(steps):
         layer = rng.randrange(LAYERS - 1) + 1
         column = rng.randrange(COLUMNS)
         value = rng.randrange(Z)
         old = table[layer][column]
         table[layer][column] = value
-        trial = cost(table, avoid_twins)
+        trial = cost(table)
         if trial <= current:
             current = trial
         else:
@@ -74,20 +71,15 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--steps", type=int, default=20000)
     parser.add_argument("--offset-seed", type=int, default=7)
-    parser.add_argument("--avoid-twins", action="store_true",
-                        help="also count column pairs that share all three classes")
     args = parser.parse_args()
 
-    found = search(args.seed, args.steps, args.offset_seed, args.avoid_twins)
+    found = search(args.seed, args.steps, args.offset_seed)
     for layer in range(LAYERS):
         print("layer %d: %s" % (layer, " ".join("%2d" % s for s in found[layer])))
     failures, twins = report("search", found)
     if twins:
-        print("note: each such pair gives inner codewords of weight 2")
-    if args.avoid_twins:
-        print("search table differs from the specification" if found != code.SHIFT else
-              "search table equals the specification")
-    elif found != code.SHIFT:
+        failures.append("column pairs share all three classes, which gives inner codewords of weight 2")
+    if found != code.SHIFT:
         failures.append("the search does not reproduce the specification table")
     for text in failures:
         print("FAIL " + text)

@@ -22,8 +22,8 @@ module erasure_marker (
 
     // Nibble j of layer l holds s(l,j).
     localparam [143:0] SHIFT_LAYER0 = 144'h3b635934d94171c1731d272dd2161b321c4a;
-    localparam [143:0] SHIFT_LAYER1 = 144'hdcef324fceadeeb71e342aaa16a9f23fcd9c;
-    localparam [143:0] SHIFT_LAYER2 = 144'h6d2d5abf929dc8a891eeff3162c55e967bc4;
+    localparam [143:0] SHIFT_LAYER1 = 144'hc110f9a2b5c5f084a3ba9df1dd08bc6731db;
+    localparam [143:0] SHIFT_LAYER2 = 144'h0dc6d07d79ffcfe3d42195162d96d73fcbed;
     localparam [431:0] SHIFT = {SHIFT_LAYER2, SHIFT_LAYER1, SHIFT_LAYER0};
 
     function [3:0] shift_of;
