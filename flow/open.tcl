@@ -7,3 +7,4 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
