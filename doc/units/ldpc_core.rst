@@ -223,7 +223,7 @@ Timing notes
 
 Synthesis of ldpc_core alone at CORES = 6 (settings of tools/synth.tcl, slow
 corner, the clock on gated_clk, 5% derate, 200 ps input and output delay, RTL
-of commit ddd44b3) met the 740.7 ps clock by the synthesis layout estimate
+of commit 37421e6) met the 740.7 ps clock by the synthesis layout estimate
 with a setup uncertainty of 190 ps, which stands for the 550 ps stage budget.
 This is an estimate, and its macro paths rest on the abstract SRAM models.
 
@@ -231,8 +231,8 @@ Sizes
 ^^^^^
 
 The same synthesis run with the 22 ps uncertainty of the functional
-constraints gave 17,329 cells, of which 4,274 are registers. Built for the
-190 ps margin, the core takes 18,303 cells. Both are well above the
+constraints gave 17,349 cells, of which 4,274 are registers. Built for the
+190 ps margin, the core takes 18,260 cells. Both are well above the
 architecture's estimate of 11,000 cells for a core.
 
 =====================  =========  ==================================================
