@@ -205,9 +205,10 @@ Resets run
    core edge E + 3, must decode in full. An accepted start at E + 2 would be
    cut by the one at E + 3 and show as one framing error too many.
 2. Core reset alone in mid-traffic: the sustained case is cut at line 900,
-   after its first RS codewords are out. Stimulus lines go on during the
-   48-cycle reset and must be dropped. CONTROL is written and read back
-   during the reset. After it, no beat may come out, the counters must stay
+   after its first RS codewords are out, by a core reset of the minimum 8
+   cycles. Stimulus lines go on during the reset and must be dropped. A
+   CONTROL write must complete with its handshake inside the reset, and read
+   back. After it, no beat may come out, the counters must stay
    as they were over L + 300 cycles (and be nonzero), CONTROL keeps its value
    and STATUS reads 1.
 3. The short case after a core reset at minimum length decodes in full with
@@ -236,6 +237,10 @@ Resets run
    it, so that the reset starts during the crossing. After each reset,
    CNT_FRAMING must be 0 or 1, and one more stray beat must add exactly 1. An
    event is therefore either cleared or counted once, and never twice.
+8. The same sweep with a core reset of 8 cycles whose pin falls 4 cycles
+   before to 3 cycles after the stray beat. CNT_FRAMING is cleared by a
+   write before each trial, and must again read 0 or 1 and then add exactly
+   one.
 
 Figures
 -------
