@@ -21,6 +21,12 @@ all: place
 # Checks of the RTL and of the placed design
 include tools/xprop.mk tools/scan_shift.mk
 
+# Clock tree, routing and the equivalence proof
+-include flow/route.mk
+
+# Continuous integration
+-include ci.mk
+
 # A stage runs again only when the content of its inputs changes. Its stamp holds the hashes of
 # those files and the settings named on the line, and keeps its date otherwise.
 define stamp
