@@ -12,7 +12,7 @@ module rs_correction_list (
     input  wire        read_enable,
     input  wire        read_list,
     input  wire [6:0]  read_beat,
-    output reg  [79:0] mask,           // error values of beat read_beat, one cycle later
+    output reg  [79:0] mask,           // error values of beat read_beat, two cycles later
     output wire        busy
 );
 
@@ -31,28 +31,33 @@ module rs_correction_list (
     wire [2:0] fill_row = fill_row_wide[2:0];
     reg  [2:0] rank;
     reg  [3:0] offset;
-    reg  [2:0] column;
+    reg  [17:0] lane_column;       // column of each lane's root, three bits a lane
     reg  [5:0] column_take;
     reg  [59:0] column_position;
     reg  [59:0] column_numerator;
     reg  [59:0] column_denominator;
     integer    m;
+    integer    c;
 
     always @(*) begin
         rank = 3'd0;
+        for (m = 0; m < 6; m = m + 1) begin
+            offset = {1'b0, fill_column} + {1'b0, rank};
+            lane_column[3*m +: 3] = (offset >= 4'd6) ? offset[2:0] - 3'd6 : offset[2:0];
+            rank = rank + {2'd0, lane_root[m]};
+        end
         column_take = 6'd0;
         column_position = 60'd0;
         column_numerator = 60'd0;
         column_denominator = 60'd0;
-        for (m = 0; m < 6; m = m + 1) begin
-            offset = {1'b0, fill_column} + {1'b0, rank};
-            column = (offset >= 4'd6) ? offset[2:0] - 3'd6 : offset[2:0];
-            if (lane_root[m]) begin
-                column_take[column] = 1'b1;
-                column_position[10*column +: 10] = lane_base + m[9:0];
-                column_numerator[10*column +: 10] = lane_omega[10*m +: 10];
-                column_denominator[10*column +: 10] = lane_odd[10*m +: 10];
-                rank = rank + 3'd1;
+        for (c = 0; c < 6; c = c + 1) begin
+            for (m = 0; m < 6; m = m + 1) begin
+                if (lane_root[m] && lane_column[3*m +: 3] == c[2:0]) begin
+                    column_take[c] = 1'b1;
+                    column_position[10*c +: 10] = lane_base + m[9:0];
+                    column_numerator[10*c +: 10] = lane_omega[10*m +: 10];
+                    column_denominator[10*c +: 10] = lane_odd[10*m +: 10];
+                end
             end
         end
     end
@@ -133,6 +138,18 @@ module rs_correction_list (
     endgenerate
 
     // DIVIDER SEQUENCE
+    function [9:0] select_entry(input [299:0] entries, input [4:0] index);
+        integer n;
+        begin
+            select_entry = 10'd0;
+            for (n = 0; n < 30; n = n + 1) begin
+                if (index == n[4:0]) begin
+                    select_entry = entries[10*n +: 10];
+                end
+            end
+        end
+    endfunction
+
     wire [299:0] active_values = value_flat[active_list];
 
     always @(posedge clk) begin
@@ -165,8 +182,8 @@ module rs_correction_list (
             divide_valid <= divide_ready;
             valid_delay <= {valid_delay[0], divide_valid};
         end
-        divide_numerator <= numerator_flat[10*divide_index +: 10];
-        divide_denominator <= active_values[10*divide_index +: 10];
+        divide_numerator <= select_entry(numerator_flat, divide_index);
+        divide_denominator <= select_entry(active_values, divide_index);
         index_1 <= divide_index;
         index_2 <= index_1;
         index_3 <= index_2;
@@ -175,26 +192,49 @@ module rs_correction_list (
     end
 
     // READOUT MASK
+    // The beat is compared in the first stage and the values are gathered in
+    // the second, to keep the list select and the 30-entry gather apart.
     wire [299:0] read_positions = position_flat[read_list];
-    wire [299:0] read_values = value_flat[read_list];
-    reg  [79:0]  mask_next;
-    reg  [9:0]   entry_position;
     reg  [29:0]  hits;
+    reg  [29:0]  hits_q;
+    reg  [89:0]  lanes_q;
+    reg          list_q;
+    reg          enable_q;
     integer      h;
 
     always @(*) begin
-        mask_next = 80'd0;
         for (h = 0; h < 30; h = h + 1) begin
-            entry_position = read_positions[10*h +: 10];
-            hits[h] = (h[4:0] < count[read_list]) && (entry_position[9:3] == read_beat);
-            if (hits[h]) begin
-                mask_next[10*entry_position[2:0] +: 10] = mask_next[10*entry_position[2:0] +: 10] | read_values[10*h +: 10];
+            hits[h] = read_enable && (h[4:0] < count[read_list]) && (read_positions[10*h+3 +: 7] == read_beat);
+        end
+    end
+
+    always @(posedge clk) begin
+        hits_q <= hits;
+        list_q <= read_list;
+        enable_q <= read_enable;
+        for (h = 0; h < 30; h = h + 1) begin
+            lanes_q[3*h +: 3] <= read_positions[10*h +: 3];
+        end
+    end
+
+    wire [299:0] gather_values = value_flat[list_q];
+    reg  [79:0]  mask_next;
+    integer      k;
+    integer      g;
+
+    always @(*) begin
+        mask_next = 80'd0;
+        for (k = 0; k < 8; k = k + 1) begin
+            for (g = 0; g < 30; g = g + 1) begin
+                if (hits_q[g] && lanes_q[3*g +: 3] == k[2:0]) begin
+                    mask_next[10*k +: 10] = mask_next[10*k +: 10] | gather_values[10*g +: 10];
+                end
             end
         end
     end
 
     always @(posedge clk) begin
-        mask <= read_enable ? mask_next : 80'd0;
+        mask <= enable_q ? mask_next : 80'd0;
     end
 
     // An entry must be divided before its beat is read.

@@ -5,39 +5,73 @@ module rs_gf_inverse (
     output reg  [9:0] inverse  // two cycles after value
 );
 
-    // The inverse is value^1022 = c * c^8 * c^64 with c = value^14 = value^2 * value^4 * value^8.
+    // The table is built at elaboration from value^1022. Stage 1 looks up the
+    // inverse for all eight values of the top three bits, stage 2 picks one,
+    // so each stage holds a 128-entry lookup or an 8-way select.
+
+    function [9:0] multiply(input [9:0] a, input [9:0] b);
+        reg [18:0] partial;
+        integer    k;
+        begin
+            partial = 19'd0;
+            for (k = 0; k < 10; k = k + 1) begin
+                if (b[k]) begin
+                    partial = partial ^ ({9'd0, a} << k);
+                end
+            end
+            for (k = 18; k >= 10; k = k - 1) begin
+                if (partial[k]) begin
+                    partial = partial ^ (19'h00409 << (k - 10));
+                end
+            end
+            multiply = partial[9:0];
+        end
+    endfunction
+
+    function [9:0] table_entry(input integer index);
+        reg [9:0] base;
+        reg [9:0] result;
+        integer   step;
+        begin
+            base = index[9:0];
+            result = 10'd1;
+            for (step = 9; step >= 0; step = step - 1) begin
+                result = multiply(result, result);
+                if (step != 0) begin
+                    result = multiply(result, base);
+                end
+            end
+            table_entry = (index == 0) ? 10'd0 : result;
+        end
+    endfunction
 
     // STAGE 1
-    wire [9:0] power2;
-    wire [9:0] power4;
-    wire [9:0] power8;
-    wire [9:0] power6;
-    wire [9:0] power14;
-    reg  [9:0] power14_q;
+    reg [79:0] candidates;
+    reg [2:0]  high;
 
-    rs_gf_frobenius #(.SQUARINGS(1)) u_power2 (.value(value), .result(power2));
-    rs_gf_frobenius #(.SQUARINGS(2)) u_power4 (.value(value), .result(power4));
-    rs_gf_frobenius #(.SQUARINGS(3)) u_power8 (.value(value), .result(power8));
-    rs_gf_multiplier u_power6 (.a(power2), .b(power4), .product(power6));
-    rs_gf_multiplier u_power14 (.a(power6), .b(power8), .product(power14));
+    genvar h;
+    genvar low;
+    generate
+        for (h = 0; h < 8; h = h + 1) begin : gen_high
+            wire [9:0] row [0:127];
+
+            for (low = 0; low < 128; low = low + 1) begin : gen_low
+                assign row[low] = table_entry(128 * h + low);
+            end
+
+            always @(posedge clk) begin
+                candidates[10*h +: 10] <= row[value[6:0]];
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
-        power14_q <= power14;
+        high <= value[9:7];
     end
 
     // STAGE 2
-    wire [9:0] power112;
-    wire [9:0] power896;
-    wire [9:0] power126;
-    wire [9:0] power1022;
-
-    rs_gf_frobenius #(.SQUARINGS(3)) u_power112 (.value(power14_q), .result(power112));
-    rs_gf_frobenius #(.SQUARINGS(6)) u_power896 (.value(power14_q), .result(power896));
-    rs_gf_multiplier u_power126 (.a(power14_q), .b(power112), .product(power126));
-    rs_gf_multiplier u_power1022 (.a(power126), .b(power896), .product(power1022));
-
     always @(posedge clk) begin
-        inverse <= power1022;
+        inverse <= candidates[10*high +: 10];
     end
 
 endmodule

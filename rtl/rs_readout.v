@@ -67,7 +67,6 @@ module rs_readout #(
     reg [6:0] beat_3;
     reg [2:0] valid_delay;         // beat present in stages 1 to 3
     reg       list_1;
-    reg       list_2;
     reg       low_odd_1;
     reg       low_odd_2;
     reg [127:0] pair;
@@ -138,7 +137,6 @@ module rs_readout #(
         read_address_even <= low_word[0] ? low_half + 7'd1 : low_half;
         read_address_odd <= low_half;
         list_1 <= codeword_number[0];
-        list_2 <= list_1;
         beat_1 <= issue_beat;
         beat_2 <= beat_1;
         beat_3 <= beat_2;
@@ -147,10 +145,10 @@ module rs_readout #(
         pair <= low_odd_2 ? {read_data_even, read_data_odd} : {read_data_odd, read_data_even};
     end
 
-    // CORRECTION MASK REQUEST, ONE STAGE AHEAD OF THE OUTPUT
-    assign mask_enable = valid_delay[1];
-    assign mask_list = list_2;
-    assign mask_beat = beat_2;
+    // CORRECTION MASK REQUEST, TWO STAGES AHEAD OF THE OUTPUT
+    assign mask_enable = valid_delay[0];
+    assign mask_list = list_1;
+    assign mask_beat = beat_1;
 
     // OUTPUT
     wire [79:0] aligned = pair[16*beat_3[1:0] +: 80];
