@@ -1,4 +1,5 @@
 source flow/open.tcl
+set_effort $repair_effort
 
 # REPAIR AND LEGALIZE
 

@@ -54,3 +54,4 @@ set supply_top_layer M9
 set place_density 0.60
 set place_seed 1
 set setup_margin 0
+set repair_effort high           ;# setup repair at placement, about 30 s at full size
