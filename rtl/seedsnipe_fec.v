@@ -39,7 +39,7 @@ module seedsnipe_fec #(
     output wire [15:0]  scan_out
 );
 
-    localparam LATENCY_BASE = 240;
+    localparam LATENCY_BASE = 250;
     localparam LATENCY = LATENCY_BASE + 36 * CORES;
 
     // RESETS

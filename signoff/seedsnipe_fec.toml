@@ -47,3 +47,7 @@ reason = "both reset pins are held inactive by case analysis in scan shift"
 workload = "test=sustained"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+[[mutants.keep]]
+module = "fec_clock_gate"
+reason = "the gate's latch and AND must stay the cell model, because a flattened copy reorders the gated clock against its source in simulation"

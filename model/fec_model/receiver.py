@@ -5,7 +5,7 @@ from .code import DATA_BITS
 from .deinterleaver import deinterleave
 
 CONTROL_RESET = 0x122
-LATENCY_BASE = 240
+LATENCY_BASE = 250
 COUNTERS = ("CNT_INNER", "CNT_UNSAT", "CNT_ERASED", "CNT_RS", "CNT_CORRECTED",
             "CNT_FAILED", "CNT_OVERFLOW", "CNT_FRAMING", "CNT_SLIPS")
 
