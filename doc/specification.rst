@@ -58,16 +58,18 @@ Two block columns j1, j2 close a 4-cycle through layers a and b when
 ``s(a,j1) - s(a,j2) = s(b,j1) - s(b,j2) (mod 16)``. For each of the three
 layer pairs, 36 columns fall into 16 difference classes, so at least
 12 x 1 + 4 x 3 = 24 column pairs share a class. The table meets that bound in
-every layer pair (72 pairs in all). It was found by a seeded local search
-(``model/shift_search.py``).
+every layer pair (72 pairs in all). No two columns share their class in all
+three layer pairs, since such a pair would give a codeword of weight 2 that
+passes the inner code and the marker unseen. The table was found by a seeded
+local search (``model/shift_search.py``), which checks both properties.
 
 Rank and encoder. Every layer's 16 rows sum to the all-ones word, so the two
 sums "layer 0 + layer 1" and "layer 0 + layer 2" are zero and H has rank at
 most 46. The 48 x 48 parity part H_p (columns 33 to 35) has rank exactly 46
 (checked in the model), so every column of H lies in the column space of H_p
 and the encoder can solve ``H_p p = H_d d`` for every data word. Two parity
-bits are free. The encoder sets the two non-pivot parity bits of H_p (in the
-model's elimination order) to zero.
+bits are free. The encoder sets the two non-pivot parity bits of H_p to zero.
+They are codeword bits 559 and 575 (row 15 of block columns 34 and 35).
 
 Arithmetic
 ----------
@@ -105,7 +107,8 @@ Pass k = 1 to CORES of a codeword uses layer ``l_k = (k - 1) mod 3``:
 
 After pass CORES the posterior is ``Q_{C,v} + msg(R_C, v)`` and the decision
 bit is its sign. With 5-bit LLRs and at most six passes, |Q| stays below 46 and
-|P| below 61, so the saturation never acts at CORES <= 6. It is built anyway.
+|P| below 61, so the saturation never acts at CORES <= 6. The core still saturates Q at 127, and holds P in 8 bits, which the bound
+allows.
 
 Decoder core schedule
 ---------------------
@@ -210,6 +213,8 @@ column 3g + i. Gaps of any length may lie between codewords.
 - A beat with llr_valid outside a frame and without llr_start is dropped.
 - Each missing beat, each discarded codeword and each dropped beat is one
   framing error (at most one a cycle).
+- An llr_start without llr_valid is ignored outside a frame and is a missing
+  beat inside one.
 
 Completed codewords are therefore at least 12 cycles apart, and at most one
 is dealt in a window. A discarded codeword leaves 528 bits out of the payload
@@ -238,7 +243,11 @@ when 2e + f <= 30. With more than 30 it decodes errors only (f = 0) and counts
 an erasure overflow. A codeword fails when the Berlekamp-Massey degree breaks
 2e + f <= 30, or when the Chien search over the 544 positions finds fewer roots
 than the locator's degree. "Symbols corrected" counts the symbols whose value
-the correction changes.
+the correction changes. The locator degree is the Berlekamp-Massey length L
+(e = L - f), so a codeword also fails when 2L - f > 30. CNT_ERASED counts every
+flagged symbol, above 30 too, and CNT_FAILED counts decoder failures only (a
+good codeword sent flagged because the framer was out of lock is not a
+failure).
 
 RS frame lock
 -------------
@@ -276,9 +285,21 @@ A codeword is sent with dec_uncorrectable on every beat, and uncorrected, when
 it fails or when the framer is out of lock at its start.
 
 Acquisition bound. A failing trial lasts three RS codewords (its first
-codeword, then two stale ones), 371 cycles at full rate. The sweep covers 338
-phases in at most 451 trials, so lock is found within 168,000 cycles at full
-rate (124 us).
+codeword, then two stale ones), and each phase change also drops the bits up
+to the new phase. The sweep covers 338 phases in at most 451 trials. The
+reference model's worst case relocks 184,812 cycles after lock is lost at full
+rate (137 us).
+
+Settled details of the frame lock, which the RTL and the model share:
+
+- The result of codeword k is applied when the stream reaches the end of
+  codeword k + 2. After a phase change, codeword k + 3 starts at the next
+  stream position congruent to the new phase, counted from that boundary.
+- The sweep restarts at u = 1 each time lock is lost.
+- Stream position 0 is the first completed inner codeword after core reset. A
+  discarded first codeword adds nothing.
+- "Out of lock at its start" means the framer state after the result applied
+  at that start.
 
 Registers and settings
 ----------------------
