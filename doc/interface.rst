@@ -98,23 +98,23 @@ proceed in the same cycles.
 Registers
 ---------
 
-==============  =======  ======  ===========  ==============================================
-address         name     access  reset        fields
-==============  =======  ======  ===========  ==============================================
-0x000           ID       RO      0x5EED_FEC1  identification
-0x004           PARAMS   RO      (build)      [3:0] CORES, [24:16] L in core_clk cycles
-0x008           CONTROL  RW      0x0000_0122  [2:0] NORM n, [5:4] THRESH T, [8] ERASE_EN
-0x00C           STATUS   RO      0x0000_0001  [0] RS_LOCKED
-0x010           CNT_INNER       RO/clear  0  inner codewords decoded
-0x014           CNT_UNSAT       RO/clear  0  inner codewords left with unsatisfied checks
-0x018           CNT_ERASED      RO/clear  0  RS symbols erased
-0x01C           CNT_RS          RO/clear  0  RS codewords decoded
-0x020           CNT_CORRECTED   RO/clear  0  RS symbols corrected
-0x024           CNT_FAILED      RO/clear  0  RS codewords failed
-0x028           CNT_OVERFLOW    RO/clear  0  RS codewords with more than 30 erasures
-0x02C           CNT_FRAMING     RO/clear  0  framing errors
-0x030           CNT_SLIPS       RO/clear  0  RS frame slips
-==============  =======  ======  ===========  ==============================================
+========  =============  =========  ===========  ============================================
+address   name           access     reset        fields
+========  =============  =========  ===========  ============================================
+0x000     ID             RO         0x5EED_FEC1  identification
+0x004     PARAMS         RO         (build)      [3:0] CORES, [24:16] L in core_clk cycles
+0x008     CONTROL        RW         0x0000_0122  [2:0] NORM n, [5:4] THRESH T, [8] ERASE_EN
+0x00C     STATUS         RO         0x0000_0001  [0] RS_LOCKED
+0x010     CNT_INNER      RO, clear  0            inner codewords decoded
+0x014     CNT_UNSAT      RO, clear  0            inner codewords left with unsatisfied checks
+0x018     CNT_ERASED     RO, clear  0            RS symbols erased
+0x01C     CNT_RS         RO, clear  0            RS codewords decoded
+0x020     CNT_CORRECTED  RO, clear  0            RS symbols corrected
+0x024     CNT_FAILED     RO, clear  0            RS codewords failed
+0x028     CNT_OVERFLOW   RO, clear  0            RS codewords with more than 30 erasures
+0x02C     CNT_FRAMING    RO, clear  0            framing errors
+0x030     CNT_SLIPS      RO, clear  0            RS frame slips
+========  =============  =========  ===========  ============================================
 
 CONTROL fields are NORM (normalization alpha = (8 - n)/8), THRESH (a data bit
 whose count of unsatisfied checks is above T marks its RS symbol as an
@@ -166,8 +166,8 @@ First transfers after a reset ends (the pin rises before edge E of its clock):
 
 - LLR input: the first accepted llr_start is the one sampled at core_clk edge
   E + 3.
-- AXI: s_axi_awready, s_axi_wready and s_axi_arready are low while cfg_rst_n
-  is low and can first be high in the cycle after cfg_clk edge E + 2, so the
+- AXI: s_axi_awready, s_axi_wready and s_axi_arready are low from the second
+  cfg_clk edge after cfg_rst_n falls until the reset ends, and can first be high in the cycle after cfg_clk edge E + 2, so the
   first handshake is at edge E + 3.
 
 Modes

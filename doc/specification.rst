@@ -106,8 +106,8 @@ Pass k = 1 to CORES of a codeword uses layer ``l_k = (k - 1) mod 3``:
 5. ``sgn(l_k, v) := sign(Q_{k,v})``.
 
 After pass CORES the posterior is ``Q_{C,v} + msg(R_C, v)`` and the decision
-bit is its sign. With 5-bit LLRs and at most six passes, |Q| stays below 46 and
-|P| below 61, so the saturation never acts at CORES <= 6. The core still saturates Q at 127, and holds P in 8 bits, which the bound
+bit is its sign. With 5-bit LLRs and at most six passes, ``|Q|`` stays below 46 and
+``|P|`` below 61, so the saturation never acts at CORES <= 6. The core still saturates Q at 127, and holds P in 8 bits, which the bound
 allows.
 
 Decoder core schedule

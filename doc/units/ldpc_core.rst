@@ -71,7 +71,7 @@ written to the message bank then, which is cycle 8 of the next window.
 
 We keep these choices in the arithmetic, none of which changes a result:
 
-- P is held in 8 bits. It holds the LLR and at most three messages, so |P|
+- P is held in 8 bits. It holds the LLR and at most three messages, so ``|P|``
   stays below 61 (specification, section Arithmetic). The difference in
   stage B is formed in 9 bits and saturated to -127..127.
 - Stage A takes the sign of msg(R(k-1)) from Q[7]. The bank word was written
