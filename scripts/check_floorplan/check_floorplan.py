@@ -575,7 +575,8 @@ def check_chains(report, design, masters, chains):
             source, inversions = netlist.source(name, "SI", "data")
             if source != previous:
                 problems.append(f"chain {chain} position {position}: SI of {name} comes from {source}, not {previous}")
-            expected = (previous_inverted ^ 1 ^ inversions) if position else inversions
+            parity = inversions & 1
+            expected = (previous_inverted ^ 1 ^ parity) if position else parity
             if inverted != expected:
                 problems.append(f"chain {chain} position {position}: recorded inversion {inverted}, the netlist gives {expected}")
             previous = (name, "QN")
