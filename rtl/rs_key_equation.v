@@ -39,6 +39,16 @@ module rs_key_equation (
     localparam [3:0] SCALE_B  = 4'd10;
 
     reg [3:0]   state;
+    reg [3:0]   state_next;
+    reg         use_lower_p;       // one-hot operand selects, registered from state_next
+    reg         use_lower_lambda;
+    reg         use_lower_q;
+    reg         use_lower_b;
+    reg         use_own_p;
+    reg         use_own_lambda;
+    reg         use_insert_value;
+    reg         use_theta;
+    reg         use_scale;
     reg [309:0] lambda;
     reg [299:0] b_raw;
     reg [299:0] p;
@@ -48,6 +58,7 @@ module rs_key_equation (
     reg [4:0]   erasures;          // f, the erasures inserted
     reg [4:0]   inserted;
     reg [4:0]   step;              // r
+    reg [29:0]  step_select;       // one-hot r, 0 above 29
     reg [9:0]   theta;
     reg         change;
     reg [9:0]   delta_next;        // delta_(r+1)
@@ -57,12 +68,9 @@ module rs_key_equation (
     reg [4:0]   entry;
     reg [9:0]   insert_value;      // X of the erasure being inserted
 
-    wire in_insert = (state == INSERT_A) || (state == INSERT_B);
-
     // MULTIPLIERS
     wire [309:0] product;
     wire [309:0] scale_constant;
-    wire [9:0]   scalar = in_insert ? insert_value : theta;
 
     genvar m;
     generate
@@ -99,13 +107,18 @@ module rs_key_equation (
                 assign own_p = 10'd0;
             end
 
-            assign operand_a = (state == SCALE_A || state == SCALE_B) ? scale_constant[10*m +: 10] : scalar;
-            assign operand_b = (state == INSERT_A) ? lower_p :
-                               (state == INSERT_B) ? lower_lambda :
-                               (state == STEP_A)   ? lower_q :
-                               (state == STEP_B)   ? lower_b :
-                               (state == SCALE_A)  ? own_p :
-                                                     lambda[10*m +: 10];
+            // The selects come straight from flops, so the state decode and
+            // its fanout tree stay out of the multiplier path. Outside the
+            // six working states both operands are 0.
+            assign operand_a = ({10{use_scale}} & scale_constant[10*m +: 10])
+                             | ({10{use_insert_value}} & insert_value)
+                             | ({10{use_theta}} & theta);
+            assign operand_b = ({10{use_lower_p}} & lower_p)
+                             | ({10{use_lower_lambda}} & lower_lambda)
+                             | ({10{use_lower_q}} & lower_q)
+                             | ({10{use_lower_b}} & lower_b)
+                             | ({10{use_own_p}} & own_p)
+                             | ({10{use_own_lambda}} & lambda[10*m +: 10]);
 
             rs_gf_multiplier u_multiplier (
                 .a       (operand_a),
@@ -116,15 +129,16 @@ module rs_key_equation (
     endgenerate
 
     assign scaled = product;
-    assign load_omega = (state == SCALE_A);
-    assign load_lambda = (state == SCALE_B);
+    assign load_omega = use_own_p;
+    assign load_lambda = use_own_lambda;
 
     // DISCREPANCY PATH
     wire [299:0] p_updated = p ^ product[299:0];
     wire [4:0]   next_step = step + 5'd1;
-    wire [9:0]   p_first = select_coefficient(p, erasures);
-    wire [9:0]   p_ahead = select_coefficient(p, next_step);
-    wire [9:0]   q_ahead = select_coefficient(q_raw, step);
+    wire [29:0]  erasures_select = 30'd1 << erasures;
+    wire [9:0]   p_first = select_coefficient(p, erasures_select);
+    wire [9:0]   p_ahead = select_coefficient(p, {step_select[28:0], 1'b0});
+    wire [9:0]   q_ahead = select_coefficient(q_raw, step_select);
     wire [9:0]   correction_ahead;
     wire [9:0]   delta_inverse;
     wire [9:0]   weight_inverse_next = change ? delta_inverse : weight_inverse;
@@ -132,14 +146,12 @@ module rs_key_equation (
     wire [4:0]   degree_next = change ? (next_step + erasures - degree) : degree;
     wire [5:0]   twice_degree_next = {degree_next, 1'b0};
 
-    function [9:0] select_coefficient(input [299:0] polynomial, input [4:0] index);
+    function [9:0] select_coefficient(input [299:0] polynomial, input [29:0] one_hot);
         integer n;
         begin
             select_coefficient = 10'd0;
             for (n = 0; n < 30; n = n + 1) begin
-                if (index == n[4:0]) begin
-                    select_coefficient = polynomial[10*n +: 10];
-                end
+                select_coefficient = select_coefficient | ({10{one_hot[n]}} & polynomial[10*n +: 10]);
             end
         end
     endfunction
@@ -198,13 +210,54 @@ module rs_key_equation (
     // SEQUENCE
     wire start = have_syndromes && have_erasures;
 
+    always @(*) begin
+        state_next = state;
+        case (state)
+            IDLE: begin
+                if (start) begin
+                    state_next = (erasures == 5'd0) ? INIT_A : FETCH;
+                end
+            end
+            FETCH:    state_next = PREPARE;
+            PREPARE:  state_next = INSERT_A;
+            INSERT_A: state_next = INSERT_B;
+            INSERT_B: state_next = (inserted + 5'd1 == erasures) ? INIT_A : INSERT_A;
+            INIT_A:   state_next = INIT_B;
+            INIT_B:   state_next = (erasures >= 5'd30) ? SCALE_A : STEP_A;
+            STEP_A:   state_next = STEP_B;
+            STEP_B:   state_next = (step == 5'd29) ? SCALE_A : STEP_A;
+            SCALE_A:  state_next = SCALE_B;
+            default:  state_next = IDLE;
+        endcase
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
+            use_lower_p <= 1'b0;
+            use_lower_lambda <= 1'b0;
+            use_lower_q <= 1'b0;
+            use_lower_b <= 1'b0;
+            use_own_p <= 1'b0;
+            use_own_lambda <= 1'b0;
+            use_insert_value <= 1'b0;
+            use_theta <= 1'b0;
+            use_scale <= 1'b0;
             have_syndromes <= 1'b0;
             have_erasures <= 1'b0;
             read_list <= 1'b0;
         end else begin
+            state <= state_next;
+            use_lower_p <= (state_next == INSERT_A);
+            use_lower_lambda <= (state_next == INSERT_B);
+            use_lower_q <= (state_next == STEP_A);
+            use_lower_b <= (state_next == STEP_B);
+            use_own_p <= (state_next == SCALE_A);
+            use_own_lambda <= (state_next == SCALE_B);
+            use_insert_value <= (state_next == INSERT_A) || (state_next == INSERT_B);
+            use_theta <= (state_next == STEP_A) || (state_next == STEP_B);
+            use_scale <= (state_next == SCALE_A) || (state_next == SCALE_B);
+
             if (syndromes_done) begin
                 have_syndromes <= 1'b1;
             end
@@ -215,61 +268,22 @@ module rs_key_equation (
                 erasures <= erasure_overflow ? 5'd0 : erasure_erased[4:0];
             end
 
-            case (state)
-                IDLE: begin
-                    if (start) begin
-                        have_syndromes <= 1'b0;
-                        have_erasures <= 1'b0;
-                        inserted <= 5'd0;
-                        state <= (erasures == 5'd0) ? INIT_A : FETCH;
-                    end
-                end
-
-                FETCH: begin
-                    entry <= 5'd0;
-                    locator <= read_locator;
-                    mask <= read_mask;
-                    state <= PREPARE;
-                end
-
-                PREPARE: begin
-                    state <= INSERT_A;
-                end
-
-                INSERT_A: begin
-                    state <= INSERT_B;
-                end
-
-                INSERT_B: begin
-                    inserted <= inserted + 5'd1;
-                    state <= (inserted + 5'd1 == erasures) ? INIT_A : INSERT_A;
-                end
-
-                INIT_A: begin
-                    state <= INIT_B;
-                end
-
-                INIT_B: begin
-                    state <= (erasures >= 5'd30) ? SCALE_A : STEP_A;
-                end
-
-                STEP_A: begin
-                    state <= STEP_B;
-                end
-
-                STEP_B: begin
-                    state <= (step == 5'd29) ? SCALE_A : STEP_A;
-                end
-
-                SCALE_A: begin
-                    state <= SCALE_B;
-                end
-
-                default: begin
-                    read_list <= ~read_list;
-                    state <= IDLE;
-                end
-            endcase
+            if (state == IDLE && start) begin
+                have_syndromes <= 1'b0;
+                have_erasures <= 1'b0;
+                inserted <= 5'd0;
+            end
+            if (state == FETCH) begin
+                entry <= 5'd0;
+                locator <= read_locator;
+                mask <= read_mask;
+            end
+            if (state == INSERT_B) begin
+                inserted <= inserted + 5'd1;
+            end
+            if (state == SCALE_B) begin
+                read_list <= ~read_list;
+            end
         end
 
         // NEXT ERASURE
@@ -289,10 +303,10 @@ module rs_key_equation (
             p <= syndromes;
             lambda <= {300'd0, 10'd1};
         end
-        if (state == INSERT_A) begin
+        if (use_lower_p) begin
             p <= p_updated;
         end
-        if (state == INSERT_B) begin
+        if (use_lower_lambda) begin
             lambda <= lambda ^ product;
         end
         if (state == INIT_A) begin
@@ -300,6 +314,7 @@ module rs_key_equation (
             q_raw <= p;
             degree <= erasures;
             step <= erasures;
+            step_select <= erasures_select;
             weight_inverse <= 10'd1;
             delta_next <= p_first;
             change <= 1'b0;
@@ -308,12 +323,12 @@ module rs_key_equation (
             theta <= theta_next;
             change <= (delta_next != 10'd0);
         end
-        if (state == STEP_A) begin
+        if (use_lower_q) begin
             p <= p_updated;
             q_raw <= change ? p : {q_raw[289:0], 10'd0};
             delta_next <= p_ahead ^ correction_ahead;
         end
-        if (state == STEP_B) begin
+        if (use_lower_b) begin
             lambda <= lambda ^ product;
             b_raw <= change ? lambda[299:0] : {b_raw[289:0], 10'd0};
             weight_inverse <= weight_inverse_next;
@@ -321,6 +336,7 @@ module rs_key_equation (
             theta <= theta_next;
             change <= (delta_next != 10'd0) && ({1'b0, twice_degree_next} <= {2'b0, next_step} + {2'b0, erasures});
             step <= next_step;
+            step_select <= {step_select[28:0], 1'b0};
         end
     end
 
