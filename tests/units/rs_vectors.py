@@ -17,7 +17,7 @@ from fec_model import framer, rs  # noqa: E402
 
 INNER_BITS = 528
 BEATS = 12
-PLANS = ("clean", "mixed", "errors15", "errors16", "edge31", "erase30", "overflow", "burst")
+PLANS = ("clean", "mixed", "errors15", "errors16", "edge31", "erase30", "overflow", "burst", "ends")
 
 
 def impair(codeword, kind, rnd):
@@ -45,6 +45,10 @@ def impair(codeword, kind, rnd):
         first = rnd.randrange(0, rs.N - 15)
         positions = list(range(first, first + 15))
         errors = 15
+    if kind == "ends":
+        # first and last search cycles, including the last position (543)
+        positions = list(range(0, 5)) + list(range(rs.N - 5, rs.N))
+        errors = 10
     for position in positions[:errors]:
         received[position] ^= rnd.randrange(1, 1024)
     for position in positions[errors:]:
