@@ -133,6 +133,7 @@ module rs_chien (
 
     // LANE REGISTER
     reg        sum_valid;
+    reg        sum_first;
     reg        sum_last;
     reg [9:0]  sum_base;
     reg [59:0] even_q;
@@ -147,6 +148,7 @@ module rs_chien (
             sum_valid <= running;
             sum_last <= running && (cycle == LAST_CYCLE);
         end
+        sum_first <= (cycle == 7'd0);
         sum_base <= {2'b0, cycle, 1'b0} + {1'b0, cycle, 2'b0};
         even_q <= even_sum;
         odd_q <= odd_sum;
@@ -154,6 +156,9 @@ module rs_chien (
     end
 
     // ROOTS
+    // Only the last search cycle (positions 540 to 545) runs past position
+    // 543, so lanes 4 and 5 are masked by sum_last instead of comparing
+    // sum_base + r with 544, which kept an adder in the root count path.
     reg [5:0] root;
     reg [2:0] root_count;
     reg [2:0] change_count;
@@ -163,16 +168,22 @@ module rs_chien (
         root_count = 3'd0;
         change_count = 3'd0;
         for (r = 0; r < 6; r = r + 1) begin
-            root[r] = sum_valid && (even_q[10*r +: 10] == odd_q[10*r +: 10]) && (sum_base + r[9:0] < 10'd544);
+            root[r] = sum_valid && (even_q[10*r +: 10] == odd_q[10*r +: 10]) && (r < 4 || !sum_last);
             root_count = root_count + {2'd0, root[r]};
             change_count = change_count + {2'd0, root[r] && (omega_q[10*r +: 10] != 10'd0)};
         end
     end
 
-    reg [5:0] roots;
-    reg [5:0] changes;
-    wire [5:0] roots_next = sum_base == 10'd0 ? {3'd0, root_count} : roots + {3'd0, root_count};
-    wire [5:0] changes_next = sum_base == 10'd0 ? {3'd0, change_count} : changes + {3'd0, change_count};
+    // ROOT BUDGET
+    // The search counts down from L instead of counting roots up, so the
+    // last cycle only compares its own root count with what is left and no
+    // adder sits in front of failed. Lambda(0) = 1 and its degree never
+    // exceeds L, so it has at most L roots and the budget cannot go below
+    // zero. An assertion holds this.
+    reg  [4:0] budget;
+    reg  [5:0] changes;
+    wire [4:0] budget_base = sum_first ? degree_held : budget;
+    wire [5:0] changes_next = sum_first ? {3'd0, change_count} : changes + {3'd0, change_count};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -183,7 +194,7 @@ module rs_chien (
             done <= sum_last;
         end
         if (sum_valid) begin
-            roots <= (roots_next > 6'd31) ? 6'd31 : roots_next;
+            budget <= budget_base - {2'd0, root_count};
             changes <= (changes_next > 6'd31) ? 6'd31 : changes_next;
         end
         lane_base <= sum_base;
@@ -191,11 +202,17 @@ module rs_chien (
         lane_omega <= omega_q;
         lane_odd <= odd_q;
         if (sum_last) begin
-            failed <= degree_failed_held || (roots_next != {1'b0, degree_held});
+            failed <= degree_failed_held || (budget_base != {2'd0, root_count});
             corrected <= changes_next[4:0];
         end
     end
 
     assign busy = running || sum_valid || lane_valid || done;
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(sum_valid && budget_base < {2'd0, root_count}));
+        end
+    end
 
 endmodule
