@@ -58,14 +58,18 @@ set_output_delay {*}$cfg_outside -max 740 $axi_outputs
 set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 
 # Scan ports, South. They carry no traffic in this mode, and the chains start and end anywhere on
-# the die. They get no outside delay on the clock of their chain (chain 15 holds the cfg_clk flops),
-# so that the whole period covers the wire and no port is left unconstrained.
+# the die, so they get a short outside budget of 100 ps on the clock of their chain (chain 15
+# holds the cfg_clk flops), which leaves most of the period to the wire.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_outside 0 $core_scan_inputs
-set_output_delay {*}$core_outside 0 $core_scan_outputs
-set_input_delay {*}$cfg_outside 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$cfg_outside 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$core_outside -max 100 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 100 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$cfg_outside -max 100 [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$cfg_outside -max 100 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 

@@ -24,6 +24,17 @@ name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
 # SCAN
+# The scan ports carry no traffic in functional mode; a short budget keeps them timed there.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
