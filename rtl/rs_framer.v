@@ -90,6 +90,25 @@ module rs_framer (
         end
     endfunction
 
+    // CANDIDATE REGISTERS
+    // Their inputs change only in DECIDE, and the next DECIDE is at least
+    // four cycles later, so the candidate and its step are formed over two
+    // registered stages ahead of use. An assertion checks both at DECIDE.
+    reg [8:0] candidate_held;
+    reg [8:0] candidate_step;
+
+    always @(posedge clk) begin
+        candidate_held <= candidate;
+        candidate_step <= modulo_frame({1'b0, candidate_held} + {1'b0, FRAME} - {1'b0, phase});
+    end
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(state == DECIDE && candidate_held != candidate));
+            assert (!(state == DECIDE && candidate_step != modulo_frame({1'b0, candidate} + {1'b0, FRAME} - {1'b0, phase})));
+        end
+    end
+
     wire [9:0] restart_distance = {1'b0, distance} + {1'b0, phase_step};
 
     // DESCRIPTOR SEQUENCE
@@ -164,10 +183,10 @@ module rs_framer (
                             trial <= next_trial;
                             if (sweeping) begin
                                 sweep_step <= (sweep_step == 9'd338) ? 9'd1 : sweep_step + 9'd1;
-                                sweep_phase <= candidate;
+                                sweep_phase <= candidate_held;
                             end
-                            phase <= candidate;
-                            phase_step <= modulo_frame({1'b0, candidate} + {1'b0, FRAME} - {1'b0, phase});
+                            phase <= candidate_held;
+                            phase_step <= candidate_step;
                             ignore <= 2'd2;
                             slip <= 1'b1;
                             start_chunk <= 6'd63;
