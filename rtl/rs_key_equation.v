@@ -40,15 +40,18 @@ module rs_key_equation (
 
     reg [3:0]   state;
     reg [3:0]   state_next;
-    reg         use_lower_p;       // one-hot operand selects, registered from state_next
-    reg         use_lower_lambda;
-    reg         use_lower_q;
-    reg         use_lower_b;
-    reg         use_own_p;
-    reg         use_own_lambda;
-    reg         use_insert_value;
-    reg         use_theta;
-    reg         use_scale;
+    // The operand selects are one-hot flops loaded from state_next. Copy k < 4
+    // serves multipliers 8k to 8k + 7 and copy 4 the register enables and the
+    // search loads, so each copy drives at most 80 gates.
+    reg [4:0]   use_lower_p;
+    reg [4:0]   use_lower_lambda;
+    reg [4:0]   use_lower_q;
+    reg [4:0]   use_lower_b;
+    reg [4:0]   use_own_p;
+    reg [4:0]   use_own_lambda;
+    reg [3:0]   use_insert_value;
+    reg [3:0]   use_theta;
+    reg [3:0]   use_scale;
     reg [309:0] lambda;
     reg [299:0] b_raw;
     reg [299:0] p;
@@ -110,15 +113,15 @@ module rs_key_equation (
             // The selects come straight from flops, so the state decode and
             // its fanout tree stay out of the multiplier path. Outside the
             // six working states both operands are 0.
-            assign operand_a = ({10{use_scale}} & scale_constant[10*m +: 10])
-                             | ({10{use_insert_value}} & insert_value)
-                             | ({10{use_theta}} & theta);
-            assign operand_b = ({10{use_lower_p}} & lower_p)
-                             | ({10{use_lower_lambda}} & lower_lambda)
-                             | ({10{use_lower_q}} & lower_q)
-                             | ({10{use_lower_b}} & lower_b)
-                             | ({10{use_own_p}} & own_p)
-                             | ({10{use_own_lambda}} & lambda[10*m +: 10]);
+            assign operand_a = ({10{use_scale[m / 8]}} & scale_constant[10*m +: 10])
+                             | ({10{use_insert_value[m / 8]}} & insert_value)
+                             | ({10{use_theta[m / 8]}} & theta);
+            assign operand_b = ({10{use_lower_p[m / 8]}} & lower_p)
+                             | ({10{use_lower_lambda[m / 8]}} & lower_lambda)
+                             | ({10{use_lower_q[m / 8]}} & lower_q)
+                             | ({10{use_lower_b[m / 8]}} & lower_b)
+                             | ({10{use_own_p[m / 8]}} & own_p)
+                             | ({10{use_own_lambda[m / 8]}} & lambda[10*m +: 10]);
 
             rs_gf_multiplier u_multiplier (
                 .a       (operand_a),
@@ -129,8 +132,8 @@ module rs_key_equation (
     endgenerate
 
     assign scaled = product;
-    assign load_omega = use_own_p;
-    assign load_lambda = use_own_lambda;
+    assign load_omega = use_own_p[4];
+    assign load_lambda = use_own_lambda[4];
 
     // DISCREPANCY PATH
     wire [299:0] p_updated = p ^ product[299:0];
@@ -234,29 +237,29 @@ module rs_key_equation (
     always @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
-            use_lower_p <= 1'b0;
-            use_lower_lambda <= 1'b0;
-            use_lower_q <= 1'b0;
-            use_lower_b <= 1'b0;
-            use_own_p <= 1'b0;
-            use_own_lambda <= 1'b0;
-            use_insert_value <= 1'b0;
-            use_theta <= 1'b0;
-            use_scale <= 1'b0;
+            use_lower_p <= 5'd0;
+            use_lower_lambda <= 5'd0;
+            use_lower_q <= 5'd0;
+            use_lower_b <= 5'd0;
+            use_own_p <= 5'd0;
+            use_own_lambda <= 5'd0;
+            use_insert_value <= 4'd0;
+            use_theta <= 4'd0;
+            use_scale <= 4'd0;
             have_syndromes <= 1'b0;
             have_erasures <= 1'b0;
             read_list <= 1'b0;
         end else begin
             state <= state_next;
-            use_lower_p <= (state_next == INSERT_A);
-            use_lower_lambda <= (state_next == INSERT_B);
-            use_lower_q <= (state_next == STEP_A);
-            use_lower_b <= (state_next == STEP_B);
-            use_own_p <= (state_next == SCALE_A);
-            use_own_lambda <= (state_next == SCALE_B);
-            use_insert_value <= (state_next == INSERT_A) || (state_next == INSERT_B);
-            use_theta <= (state_next == STEP_A) || (state_next == STEP_B);
-            use_scale <= (state_next == SCALE_A) || (state_next == SCALE_B);
+            use_lower_p <= {5{state_next == INSERT_A}};
+            use_lower_lambda <= {5{state_next == INSERT_B}};
+            use_lower_q <= {5{state_next == STEP_A}};
+            use_lower_b <= {5{state_next == STEP_B}};
+            use_own_p <= {5{state_next == SCALE_A}};
+            use_own_lambda <= {5{state_next == SCALE_B}};
+            use_insert_value <= {4{(state_next == INSERT_A) || (state_next == INSERT_B)}};
+            use_theta <= {4{(state_next == STEP_A) || (state_next == STEP_B)}};
+            use_scale <= {4{(state_next == SCALE_A) || (state_next == SCALE_B)}};
 
             if (syndromes_done) begin
                 have_syndromes <= 1'b1;
@@ -303,10 +306,10 @@ module rs_key_equation (
             p <= syndromes;
             lambda <= {300'd0, 10'd1};
         end
-        if (use_lower_p) begin
+        if (use_lower_p[4]) begin
             p <= p_updated;
         end
-        if (use_lower_lambda) begin
+        if (use_lower_lambda[4]) begin
             lambda <= lambda ^ product;
         end
         if (state == INIT_A) begin
@@ -323,12 +326,12 @@ module rs_key_equation (
             theta <= theta_next;
             change <= (delta_next != 10'd0);
         end
-        if (use_lower_q) begin
+        if (use_lower_q[4]) begin
             p <= p_updated;
             q_raw <= change ? p : {q_raw[289:0], 10'd0};
             delta_next <= p_ahead ^ correction_ahead;
         end
-        if (use_lower_b) begin
+        if (use_lower_b[4]) begin
             lambda <= lambda ^ product;
             b_raw <= change ? lambda[299:0] : {b_raw[289:0], 10'd0};
             weight_inverse <= weight_inverse_next;
