@@ -179,11 +179,12 @@ module rs_chien (
     // last cycle only compares its own root count with what is left and no
     // adder sits in front of failed. Lambda(0) = 1 and its degree never
     // exceeds L, so it has at most L roots and the budget cannot go below
-    // zero. An assertion holds this.
+    // zero. An assertion holds this. For the same reason the count of changed
+    // symbols stays within L and needs no saturation.
     reg  [4:0] budget;
-    reg  [5:0] changes;
+    reg  [4:0] changes;
     wire [4:0] budget_base = sum_first ? degree_held : budget;
-    wire [5:0] changes_next = sum_first ? {3'd0, change_count} : changes + {3'd0, change_count};
+    wire [5:0] changes_next = sum_first ? {3'd0, change_count} : {1'b0, changes} + {3'd0, change_count};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -195,7 +196,7 @@ module rs_chien (
         end
         if (sum_valid) begin
             budget <= budget_base - {2'd0, root_count};
-            changes <= (changes_next > 6'd31) ? 6'd31 : changes_next;
+            changes <= changes_next[4:0];
         end
         lane_base <= sum_base;
         lane_root <= root;
@@ -212,6 +213,7 @@ module rs_chien (
     always @(posedge clk) begin
         if (!rst) begin
             assert (!(sum_valid && budget_base < {2'd0, root_count}));
+            assert (!(sum_valid && changes_next > 6'd31));
         end
     end
 
