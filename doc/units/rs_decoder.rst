@@ -110,6 +110,11 @@ with theta = delta / w. The inverse of a discrepancy is needed two cycles
 after the discrepancy, which gives the inverse a two-stage pipeline. Length
 changes never fall in consecutive steps, so one inverse is enough.
 
+The operand selects of the 31 multipliers are one-hot flops loaded from the
+next state, and the step r is also kept one-hot for the coefficient selects
+of the next discrepancy. No state decode lies between a flop and a
+multiplier input.
+
 =========================  ====================
 phase                      cycles
 =========================  ====================
@@ -130,7 +135,9 @@ rs_chien evaluates the even and odd parts of Lambda and Omega at six
 positions a cycle, 91 cycles for the 544 positions, in position order. A
 root gives the error value Omega(y) / Lambda_odd(y) with y = alpha^(n - 543).
 The codeword fails when 2L - f > 30 or when the root count differs from L.
-ev_corrected counts the roots with a nonzero Omega(y).
+ev_corrected counts the roots with a nonzero Omega(y). Only the last search
+cycle holds positions above 543, so its lanes 4 and 5 are masked by the last
+cycle flag rather than by a compare of the position.
 
 rs_correction_list holds two lists of 30 entries, used by alternate
 codewords, so the search of codeword k + 1 never writes a list that
@@ -237,27 +244,44 @@ erasure flags, and takes the expected beats and events from the model's
 framer and decoder. The testbench compares dec_* and the events every cycle
 and counts slips and the final lock state.
 
-The following runs pass in the simulator (four-state): full rate at the
-longest upstream delay with in-capacity, 15, 16 to 20, 2e + f = 31, 30 and
-overflowing erasures and a 15-symbol burst; the least upstream delay; random
-gaps; MARKER_DELAY of 1; two wrong start phases (one inner codeword back,
-and a sweep step that slips four times); long idle with the gate closed;
-core resets in traffic and in idle. A corrupted expectation, missing vectors
-and L = 463 fail as they must.
+``tests/units/run_rs_decoder.sh`` generates the vectors, runs every case
+and exits nonzero when a case does not end as expected. The following runs
+pass in the simulator (four-state):
+
+- full rate at the longest upstream delay with in-capacity errors and
+  erasures, 15 errors, 16 to 20 errors, 2e + f = 31, 30 erasures,
+  overflowing erasures and a 15-symbol burst
+- the least upstream delay
+- random gaps
+- MARKER_DELAY of 1
+- two wrong start phases (one inner codeword back, and a sweep step that
+  slips four times)
+- long idle with the gate closed
+- errors in the first five and the last five positions (``ends``), which
+  reach the masked lanes of the last search cycle
+- core resets in traffic and in idle
+
+A corrupted expectation, missing vectors and L = 463 fail as they must. A
+mutant that drops lane 3 of the last search cycle passed every other case
+and fails ``ends``.
 
 Not run: CORES other than 6 (only the anchor offset changes), a reset in
-every cycle of a transfer, and a stream long enough to wrap the sweep. The
-run lines are not yet in ``tests/units/run_units.sh``.
+every cycle of a transfer, and a stream long enough to wrap the sweep. A
+mutant that counts lane 4 of the last search cycle (position 544) was not
+tried, and no case aims at it.
 
 Size and timing
 ^^^^^^^^^^^^^^^
 
-Synthesis of the whole design (run 002) counted 58,938 cells for the unit
-against 22,000 in the plan, and placement (run 003) missed setup in the unit
-by up to 318 ps. The correction list and the inverse have since been
-restructured. Trial syntheses of single modules in generic gates, not yet
-confirmed by a run, give about 16,000 cells for the key equation, 12,000 for
-the search, 14,000 for the correction lists and 6,400 for the syndromes. The
-unit remains far above the plan. The placed paths still open are the key
-equation's operand selects and discrepancy select, the search's lane sums,
-the framer's candidate arithmetic and the col_first input of the walkers.
+Synthesis of the whole design counted 58,938 cells for the unit in run 002
+and 46,556 in run 004, against 22,000 in the plan. The unit remains far
+above the plan. The correction lists, the key equation and the search hold
+most of it, and no redesign was attempted.
+
+Placement in run 004 misses setup in the unit by 20.6 ps at most, on 11
+endpoints, inside the goal of -37 ps. The open paths are the count of
+changed symbols in the search (even_q to changes and corrected, -20.6 ps),
+the root budget into failed (-8.5 ps), the search's lane sums (-7.5 ps) and
+the key equation's next erasure mask (-3.4 ps). The count of changed symbols
+could be moved one cycle later with done, which would take one of the two
+spare cycles of the latency bound.
