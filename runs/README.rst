@@ -18,4 +18,5 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
 002    whole RTL, e64d153     synthesis   --      --          --       --        --      95,674    171,867
 003    whole RTL, e64d153     placed      -261.4  -107,337.9  +5.3     0.100     --      102,166   191,099
 004    whole RTL, 2c2444a     placed      -20.6   -115.4      -3.1     0.099     --      100,699   177,167
+005    whole RTL, c8fcc5c     mutants     --      --          --       --        --      --        --
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
