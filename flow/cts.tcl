@@ -1,0 +1,220 @@
+source flow/open_corners.tcl
+set block [ord::get_db_block]
+
+# ROOT GATES
+
+# The ten root gates stand in two rows of five at the centre of the die, on the spine, so that every
+# branch starts from one point and the trunk from the South clock pin has a single end.
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set gate_pitch [$block micronsToDbu 2.16]
+set row_height [$block micronsToDbu 0.27]
+set root_gates {}
+foreach inst [$block getInsts] {
+    if {[string match *u_clock_gate*.u_icg [$inst getName]]} {
+        lappend root_gates $inst
+    }
+}
+if {[llength $root_gates] != 10} {
+    error "expected 10 root clock gates, found [llength $root_gates]"
+}
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
+    set column [expr {$index % 5 - 2}]
+    set row [expr {$index / 5}]
+    $inst setLocation [expr {$centre_x + $column * $gate_pitch}] [expr {$centre_y + (2 * $row - 1) * $row_height}]
+    $inst setPlacementStatus PLACED
+    incr index
+}
+detailed_placement
+foreach inst $root_gates {
+    $inst setPlacementStatus FIRM
+}
+
+# MACRO CLOCK PINS
+
+# The banks' clock pins leave the tree builder's view, because it would put them on a macro tree of
+# their own and clock them well apart from their registers. They are hung on their tile's tree below.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] eq "CLOCK" || [[$pin getMTerm] getName] in {clk rclk wclk}} {
+            lappend macro_pins [list $pin [[$pin getNet] getName]]
+            $pin disconnect
+        }
+    }
+}
+puts "macro clock pins disconnected: [llength $macro_pins]"
+
+# TREE
+
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock M5-M6
+create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+
+set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_skew 30
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers -max_skew $tree_skew -apply_ndr none
+
+# Double width and spacing go on the nets of the trunk and branches, which reach no register.
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf 0
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isSequential]} {
+            set leaf 1
+            break
+        }
+    }
+    if {!$leaf} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "trunk nets with the double rule: $trunk_nets"
+
+# MACRO CLOCK OFFSET
+
+# Each bank gets a buffer of its own beside its clock pin, fed from the buffer output of its branch
+# whose arrival lies nearest to macro_offset plus that buffer ahead of the branch's mean register
+# arrival, with one ps counted for every um of wire to the bank. The own buffer keeps the bank's
+# load and wire off the registers of the tapped net. The offset buys hold at the banks' inputs at FF,
+# where a buffer-built offset shrinks to about half of its SS value.
+set macro_offset 80
+set macro_buffer BUFx4_ASAP7_75t_L
+set macro_buffer_delay 20
+estimate_parasitics -placement
+proc clock_arrival {pin_name} {
+    return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+proc branch_of {net} {
+    # buffered nets below the net, each with its driving pin; gates inside the branch end the walk
+    set found {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach pin [$current getITerms] {
+            set inst [$pin getInst]
+            if {![$pin isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found [list [$out getNet] "[$inst getName]/[[$out getMTerm] getName]" $inst]
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+proc register_pins {nets} {
+    set pins {}
+    foreach net $nets {
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+                lappend pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+        }
+    }
+    return $pins
+}
+set offsets {}
+foreach entry $macro_pins {
+    lassign $entry pin net_name
+    if {![info exists branches($net_name)]} {
+        set root [$block findNet $net_name]
+        set branches($net_name) [branch_of $root]
+        set nets [list $root]
+        foreach candidate $branches($net_name) {
+            lappend nets [lindex $candidate 0]
+        }
+        set total 0.0
+        set sinks [register_pins $nets]
+        foreach sink $sinks {
+            set total [expr {$total + [clock_arrival $sink]}]
+        }
+        set means($net_name) [expr {$total / [llength $sinks]}]
+    }
+    set mean $means($net_name)
+    lassign [$pin getAvgXY] found macro_x macro_y
+    set best ""
+    set best_cost 1e30
+    foreach candidate $branches($net_name) {
+        lassign $candidate net driver driver_inst
+        set arrival [clock_arrival $driver]
+        lassign [$driver_inst getLocation] x y
+        set distance [$block dbuToMicrons [expr {abs($x - $macro_x) + abs($y - $macro_y)}]]
+        set cost [expr {abs($mean - $arrival - $macro_offset - $macro_buffer_delay) + $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
+            set best_arrival $arrival
+        }
+    }
+    $pin connect $best
+    set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $pin_name] \
+        -location [list [$block dbuToMicrons $macro_x] [$block dbuToMicrons $macro_y]] \
+        -buffer_name macro_clock -net_name macro_clock
+    lappend offsets [format "%-70s %-24s mean %6.1f  tap %6.1f" [[$pin getInst] getName]/[[$pin getMTerm] getName] [$best getName] $mean $best_arrival]
+}
+set report [open $::env(REPORT_DIR)/macro_clock_taps.txt w]
+puts $report [join $offsets "\n"]
+close $report
+
+# CFG CLOCK BALANCE
+
+# The cfg_clk tree is short, so buffers go in at its root until its registers arrive with the core
+# registers. Both clocks share one source and the register block crosses between them every cycle.
+proc mean_arrival {clock} {
+    set total 0.0
+    set pins [all_registers -clock $clock -clock_pins -edge_triggered]
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+estimate_parasitics -placement
+set core_mean [mean_arrival core_clk]
+set cfg_buffers 0
+while {[mean_arrival cfg_clk] < $core_mean - 10 && $cfg_buffers < 40} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net cfg_clk -buffer_name cfg_clock_delay -net_name cfg_clock_delay
+    estimate_parasitics -placement
+    incr cfg_buffers
+}
+puts [format "cfg_clk root buffers %d, mean arrival core %.1f cfg %.1f" $cfg_buffers $core_mean [mean_arrival cfg_clk]]
+detailed_placement
+
+# REPAIR AFTER THE TREE
+
+# The port budgets count from the mean arrival at the registers, which the func constraints take
+# from the built tree once this flag is set.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+set hold_margin 10
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Hold in shift mode, where every chain link runs from a register's QN to its neighbour's SI.
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+write_db $::env(OUTPUT_DB)
