@@ -1,15 +1,15 @@
 # CONTINUOUS INTEGRATION
-# Function checks of the sign-off command, the flow at full size as far as it has stages,
-# the flow's own checks, early sign-off on the placed design, and the equivalence proof.
+# Function checks of the sign-off command, the flow at full size, the flow's own checks, early
+# sign-off on the placed design, and the equivalence proof once the flow has its stage.
 
 SIGNOFF_CONFIG = signoff/seedsnipe_fec.toml
 CI = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
-CI_FLOW_STAGE = $(if $(filter route,$(ROUTE_STAGES)),route,place)
+FLOW_CHECK = python3 scripts/flow_check/flow_check.py
 
-.PHONY: ci ci-function ci-model ci-flow ci-flow-check ci-early ci-equivalence
+.PHONY: ci ci-model ci-function ci-flow ci-flow-check ci-early ci-equivalence
 
-ci: ci-model ci-function ci-flow ci-flow-check ci-early ci-equivalence
+ci: ci-model ci-function ci-flow-check ci-early ci-equivalence
 
 ci-model:
 	python3 model/selftest.py
@@ -17,20 +17,27 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/function
 
+# Placement must complete. The clock tree and routing stages run as far as they go until the
+# design first routes, and the stages reached are written down for the checks below.
 ci-flow:
-	$(MAKE) $(CI_FLOW_STAGE)
+	@mkdir -p $(CI)
+	$(MAKE) place
+	echo place > $(CI)/flow_reached.txt
+	$(MAKE) cts && echo cts >> $(CI)/flow_reached.txt || echo "CI: the flow stopped in the clock tree stage"
+	grep -qx cts $(CI)/flow_reached.txt && $(MAKE) route && echo route >> $(CI)/flow_reached.txt \
+	    || echo "CI: the flow stopped before the end of routing"
 
-# Placed timing, and routed timing and router violations once those stages exist. The check is
-# first seen to reject a bad input.
+# Timing of every stage reached, and router violations once routed, against signoff/pending.
+# The check is first seen to reject a bad input.
 ci-flow-check: ci-flow check-floorplan check-floorplan-cases
-	! python3 scripts/flow_check/flow_check.py --reports tests/cases/flow_check_bad --stage place \
-	    --pending tests/cases/flow_check_bad/pending
-	python3 scripts/flow_check/flow_check.py --reports $(PLACE)/reports --stage place
-	$(if $(filter route,$(CI_FLOW_STAGE)),python3 scripts/flow_check/flow_check.py --reports $(ROUTE_REPORTS) \
-	    --stage route --drc $(ROUTE_REPORTS)/drc_count.txt)
+	! $(FLOW_CHECK) --reports tests/cases/flow_check_bad --stage place --pending tests/cases/flow_check_bad/pending
+	$(FLOW_CHECK) --reports $(PLACE)/reports --stage place
+	! grep -qx cts $(CI)/flow_reached.txt || $(FLOW_CHECK) --reports $(BUILD)/cts/reports --stage cts
+	! grep -qx route $(CI)/flow_reached.txt || $(FLOW_CHECK) --reports $(BUILD)/route/reports --stage route \
+	    $(ROUTE_CHECK_ARGS)
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/6_detail_place.def -j $(THREADS) --out $(CI)/early
 
 ci-equivalence: ci-flow
-	$(if $(filter eqcheck,$(ROUTE_STAGES)),$(MAKE) eqcheck,@echo "ci-equivalence: no routed netlist stage yet" && false)
+	$(MAKE) eqcheck

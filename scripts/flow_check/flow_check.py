@@ -20,28 +20,43 @@ def read_pending(path):
 
 
 def read_summary(path):
+    """Placed reports give one figure a line; later stages give a line per corner."""
     figures = {}
-    patterns = {
+    placed = {
         "setup": re.compile(r"^wns max (-?[0-9.]+)$"),
         "setup_tns": re.compile(r"^tns max (-?[0-9.]+)$"),
         "hold": re.compile(r"^worst slack min (-?[0-9.]+)$"),
         "hold_tns": re.compile(r"^tns min (-?[0-9.]+)$"),
     }
+    corner_line = re.compile(r"^(\w+) setup_wns (-?[0-9.]+) setup_tns (-?[0-9.]+) "
+                             r"hold_wns (-?[0-9.]+) hold_tns (-?[0-9.]+)$")
+    corners = False
     for line in path.read_text().splitlines():
         line = line.strip()
-        if not line or line.startswith("Design area"):
+        if not line or line.startswith("Design area") or line.startswith("parasitics "):
             continue
-        for name, pattern in patterns.items():
+        match = corner_line.match(line)
+        if match:
+            corners = True
+            corner = match.group(1)
+            figures[corner + "_setup"] = float(match.group(2))
+            figures[corner + "_hold"] = float(match.group(4))
+            continue
+        for name, pattern in placed.items():
             match = pattern.match(line)
             if match:
                 figures[name] = float(match.group(1))
                 break
         else:
             sys.exit("FAIL %s: unparsed line: %s" % (path, line))
-    missing = sorted(set(patterns) - set(figures))
+    if corners:
+        if not figures:
+            sys.exit("FAIL %s: no corner figures" % path)
+        return {name: value for name, value in figures.items() if name.endswith(("_setup", "_hold"))}
+    missing = sorted(set(placed) - set(figures))
     if missing:
         sys.exit("FAIL %s: no figure for %s" % (path, ", ".join(missing)))
-    return figures
+    return {"setup": figures["setup"], "hold": figures["hold"]}
 
 
 def main():
@@ -62,8 +77,7 @@ def main():
         if not summary.exists():
             sys.exit("FAIL missing %s" % summary)
         figures = read_summary(summary)
-        for kind in ("setup", "hold"):
-            value = figures[kind]
+        for kind, value in sorted(figures.items()):
             key = "flow_%s_%s_%s" % (args.stage, mode, kind)
             state = "ok"
             if value < 0:
