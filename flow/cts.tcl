@@ -82,14 +82,15 @@ puts "trunk nets with the double rule: $trunk_nets"
 
 # MACRO CLOCK OFFSET
 
-# Each bank gets a buffer of its own beside its clock pin, fed from the buffer output of its branch
-# whose arrival lies nearest to macro_offset plus that buffer ahead of the branch's mean register
-# arrival, with one ps counted for every um of wire to the bank. The own buffer keeps the bank's
-# load and wire off the registers of the tapped net. The offset buys hold at the banks' inputs at FF,
-# where a buffer-built offset shrinks to about half of its SS value.
+# Each bank gets a buffer of its own beside its clock pin, so that its load stays off the registers
+# of the tapped net. The buffer is fed from whichever buffer output of the bank's own branch gives an
+# arrival at the bank pin nearest to macro_offset ahead of the branch's mean register arrival, as
+# timed at SS on the placement estimate. Of the branch, the tap_candidates outputs whose arrival and
+# distance promise most are tried. The offset buys hold at the banks' inputs at FF, where it shrinks
+# to about half of its SS value.
 set macro_offset 80
-set macro_buffer BUFx4_ASAP7_75t_L
-set macro_buffer_delay 20
+set macro_buffer BUFx12f_ASAP7_75t_L
+set tap_candidates 8
 estimate_parasitics -placement
 proc clock_arrival {pin_name} {
     return [get_property [get_pins $pin_name] arrival_max_rise]
@@ -128,6 +129,7 @@ proc register_pins {nets} {
     return $pins
 }
 set offsets {}
+set records {}
 foreach entry $macro_pins {
     lassign $entry pin net_name
     if {![info exists branches($net_name)]} {
@@ -145,27 +147,62 @@ foreach entry $macro_pins {
         set means($net_name) [expr {$total / [llength $sinks]}]
     }
     set mean $means($net_name)
+    set target [expr {$mean - $macro_offset}]
     lassign [$pin getAvgXY] found macro_x macro_y
-    set best ""
-    set best_cost 1e30
+
+    # candidates by a first guess of 30 ps for the own buffer and 0.5 ps for each um of wire
+    set ranked {}
     foreach candidate $branches($net_name) {
         lassign $candidate net driver driver_inst
-        set arrival [clock_arrival $driver]
         lassign [$driver_inst getLocation] x y
         set distance [$block dbuToMicrons [expr {abs($x - $macro_x) + abs($y - $macro_y)}]]
-        set cost [expr {abs($mean - $arrival - $macro_offset - $macro_buffer_delay) + $distance}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $net
-            set best_arrival $arrival
-        }
+        set guess [expr {[clock_arrival $driver] + 30 + 0.5 * $distance}]
+        lappend ranked [list [expr {abs($guess - $target)}] $net]
     }
-    $pin connect $best
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$tap_candidates - 1}]]
+
     set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    $pin connect [lindex $ranked 0 1]
     insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $pin_name] \
         -location [list [$block dbuToMicrons $macro_x] [$block dbuToMicrons $macro_y]] \
         -buffer_name macro_clock -net_name macro_clock
-    lappend offsets [format "%-70s %-24s mean %6.1f  tap %6.1f" [[$pin getInst] getName]/[[$pin getMTerm] getName] [$best getName] $mean $best_arrival]
+    set buffer_input ""
+    foreach driver_pin [[$pin getNet] getITerms] {
+        if {[$driver_pin isOutputSignal]} {
+            foreach input [[$driver_pin getInst] getITerms] {
+                if {[$input isInputSignal]} {
+                    set buffer_input $input
+                }
+            }
+        }
+    }
+
+    # each candidate timed with the buffer in place
+    set best ""
+    set best_error 1e30
+    foreach candidate $ranked {
+        set net [lindex $candidate 1]
+        $buffer_input disconnect
+        $buffer_input connect $net
+        estimate_parasitics -placement
+        set error [expr {abs([clock_arrival $pin_name] - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $net
+        }
+    }
+    $buffer_input disconnect
+    $buffer_input connect $best
+    lappend records [list $pin_name [$best getName] $mean]
+}
+
+# Offsets as built, at the bank pins: max is the SS arrival and min the FF one.
+estimate_parasitics -placement
+foreach record $records {
+    lassign $record pin_name tap mean
+    set macro_pin [get_pins $pin_name]
+    lappend offsets [format "%-70s %-24s mean %6.1f  pin %6.1f  pin_fast %6.1f" $pin_name $tap $mean \
+        [get_property $macro_pin arrival_max_rise] [get_property $macro_pin arrival_min_rise]]
 }
 set report [open $::env(REPORT_DIR)/macro_clock_taps.txt w]
 puts $report [join $offsets "\n"]
