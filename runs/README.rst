@@ -5,8 +5,9 @@ Each run that decided something has a record in this folder. The table holds
 the figures of every recorded run at the last stage it reached. Timing is at
 SS in func mode, with 5% derates, the macros' 10% and the clock uncertainty,
 on the placement estimate of the wires with ideal clocks until the clock tree
-stage exists. Overflow is the placer's final density overflow, since nothing
-is routed yet. Area counts cells and macros, and cells counts the placed
+stage exists, and on the global routes after global route. Overflow is the
+placer's final density overflow for a placed design, and the count of gcell
+edges over their adjusted capacity after global route. Area counts cells and macros, and cells counts the placed
 standard cells without taps. Figures that rest on the abstract SRAM models are
 estimates.
 
@@ -19,4 +20,6 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
 003    whole RTL, e64d153     placed      -261.4  -107,337.9  +5.3     0.100     --      102,166   191,099
 004    whole RTL, 2c2444a     placed      -20.6   -115.4      -3.1     0.099     --      100,699   177,167
 005    whole RTL, c8fcc5c     mutants     --      --          --       --        --      --        --
+006    whole RTL, 2c2444a     global      -107.6  -1,446.4    +17.9    1 edge    --      102,031   188,331
+                              route
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
