@@ -27,6 +27,9 @@ foreach line [split [read $drc_report] "\n"] {
 }
 close $drc_report
 puts "router DRC violations after fill: $drc_count"
+set count_file [open $reports/drc_count.txt w]
+puts $count_file $drc_count
+close $count_file
 puts "wiring faults: [check_wiring]"
 
 write_db $::env(OUTPUT_DB)
