@@ -158,5 +158,9 @@ Not run
   any two core_clk registers, derates included.
 - Shift mode was not timed on the global routes.
 - The equivalence check of the netlist after global route (``make eqcheck``
-  with ``EQCHECK_NETLIST`` set to that netlist) had not ended when this record
-  was written.
+  with ``EQCHECK_NETLIST`` set to that netlist) was still searching at 1,380 s
+  of its 2,400 s budget when this record was written, so there is no verdict.
+  A trial on the synthesis netlist in mode replace ended with no answer
+  (exit 2): 254 inferred clock gates had no partner and no reset was named.
+  The job now names both resets (mode reset, 8 cycles) and reads library clock
+  gates as enables, which the pass line will list as relaxations.
