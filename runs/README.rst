@@ -22,4 +22,5 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
 005    whole RTL, c8fcc5c     mutants     --      --          --       --        --      --        --
 006    whole RTL, 2c2444a     global      -107.6  -1,446.4    +17.9    1 edge    --      102,031   188,331
                               route
+007    whole RTL, 2c2444a     proof       --      --          --       --        --      --        --
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
