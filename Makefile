@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 BUILD ?= build
-CORES ?= 6
+CORES ?= 3
 THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 export CORES THREADS FLOW_HOME

@@ -1,6 +1,6 @@
 // Seedsnipe-FEC receive decoder top with its reset synchronizers and root clock gates.
 module seedsnipe_fec #(
-    parameter CORES = 6
+    parameter CORES = 3
 ) (
     input  wire         core_clk,
     input  wire         cfg_clk,
