@@ -3,7 +3,7 @@ Verification
 
 The top-level testbench is ``tb/seedsnipe_fec_tb.sv`` (module
 ``seedsnipe_fec_tb``). It instantiates the block as ``dut`` with its default
-``CORES = 6`` and drives it only through its ports. It was written from the
+``CORES = 3`` and drives it only through its ports. It was written from the
 Seedsnipe-FEC specification and the Seedsnipe-FEC interface, without reference
 to the RTL, so a disagreement between the two is a design fault.
 
@@ -93,7 +93,7 @@ codeword shape                              68 beats with dec_valid in consecuti
                                             on all 68
 between codewords                           dec_start, dec_uncorrectable and dec_data are 0
                                             whenever dec_valid is 0
-PARAMS                                      CORES = 6 (the vectors are made for it) and
+PARAMS                                      CORES = 3 (the vectors are made for it) and
                                             0 < L <= 480
 counters                                    after each case all nine counters equal
                                             NAME.counts.hex. The read starts 40 core cycles after
@@ -286,7 +286,9 @@ Not checked by the bench
 - The CONTROL fields other than THRESH in their effect on decoding: every
   case runs at NORM 2 and ERASE_EN 1.
 - Scan shift (scan_en is held at 0) and the scan_out ports.
-- CORES other than 6, because the vectors are made at 6.
+- CORES other than 3, because the vectors are made at 3. The reference
+  model meets every case plan at CORES = 4 to 6 as well, but no bench run
+  builds the block at those counts.
 - Latency and counters against the model in cases with a cfg reset in
   mid-traffic, where the bench checks bounds only.
 - Timing. The bench is a zero-delay simulation of the RTL, and of the

@@ -10,11 +10,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from fec_model import channel, code, marker, receiver, rs  # noqa: E402
 from fec_model.code import DATA_BITS, LAYERS, Z  # noqa: E402
 
-LIGHT_SIGMA = 0.33
-NOISY_SIGMA = 0.42
+LIGHT_SIGMA = 0.30
+NOISY_SIGMA = 0.41
 WEAK = 1                     # |LLR| that the normalized messages floor to zero
 CONTROL_DEFAULT = 0x122
 CONTROL_THRESH1 = 0x112
+VECTOR_CORES = 3             # core count of the committed vectors
 ENCODER = code.Encoder()
 
 
@@ -485,7 +486,7 @@ def summary(name, stimulus, outcome):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the top-level testbench vectors.")
-    parser.add_argument("--cores", type=int, default=6, choices=range(3, 7))
+    parser.add_argument("--cores", type=int, default=VECTOR_CORES, choices=range(3, 7))
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*", default=None)

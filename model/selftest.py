@@ -190,8 +190,8 @@ def check_framer():
 def check_vectors():
     folder = os.path.join(ROOT, "tests", "cases")
     for name, (build, seed, check) in gen_cases.CASES.items():
-        stimulus, control = build(np.random.default_rng(seed), 6)
-        outcome = receiver.run(stimulus.cycles, control, 6)
+        stimulus, control = build(np.random.default_rng(seed), gen_cases.VECTOR_CORES)
+        outcome = receiver.run(stimulus.cycles, control, gen_cases.VECTOR_CORES)
         check(outcome)
         lines = gen_cases.case_lines(stimulus, control, outcome)
         for kind, want in lines.items():
