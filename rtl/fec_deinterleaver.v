@@ -32,11 +32,25 @@ module fec_deinterleaver (
     reg [239:0] in_data;                           // zero after a cycle without a beat
     reg [5:0]   in_settings;
 
+    // Lane value -16 becomes -15 ahead of the register, so that the bank
+    // write data leaves a register with no logic on its way up the column.
+    wire [239:0] llr_clamped;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 48; lane = lane + 1) begin : gen_clamp
+            wire [4:0] llr = llr_data[5*lane +: 5];
+            wire is_minus16 = llr[4] & ~(|llr[3:0]);
+
+            assign llr_clamped[5*lane +: 5] = {llr[4:1], llr[0] | is_minus16};
+        end
+    endgenerate
+
     always @(posedge clk) begin
         in_valid <= llr_valid & ~rst;
         in_start <= llr_start;
         if (llr_valid | in_valid) begin
-            in_data <= llr_data & {240{llr_valid}};
+            in_data <= llr_clamped & {240{llr_valid}};
         end
         if (llr_valid) begin
             in_settings <= {cfg_erase_en, cfg_thresh, cfg_norm};
@@ -78,9 +92,9 @@ module fec_deinterleaver (
     assign ev_framing = framing_error;
 
     // WRITE WORD
-    // Lane 3r+i of a beat moves to row r of column i, and -16 becomes -15.
-    // Bits 254:240 carry the settings and the stamp. Only those of word 0
-    // are used, so the side fields leave with group 0.
+    // Lane 3r+i of a beat moves to row r of column i. Bits 254:240 carry the
+    // settings and the stamp. Only those of word 0 are used, so the side
+    // fields leave with group 0.
     wire [255:0] write_word;
 
     genvar r;
@@ -88,10 +102,7 @@ module fec_deinterleaver (
     generate
         for (r = 0; r < 16; r = r + 1) begin : gen_row
             for (i = 0; i < 3; i = i + 1) begin : gen_column
-                wire [4:0] llr = in_data[5*(3*r+i) +: 5];
-                wire is_minus16 = llr[4] & ~(|llr[3:0]);
-
-                assign write_word[80*i + 5*r +: 5] = {llr[4:1], llr[0] | is_minus16};
+                assign write_word[80*i + 5*r +: 5] = in_data[5*(3*r+i) +: 5];
             end
         end
     endgenerate
