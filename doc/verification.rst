@@ -261,6 +261,45 @@ idle_start_ns        idle       start of the idle window, after the drain and th
 idle_end_ns          idle       end of the idle window, 3,200 cycles later
 ===================  =========  =====================================================
 
+Coverage
+--------
+
+The sign-off coverage check builds the RTL with line and branch coverage and
+runs the eleven bench runs on it. We ran it on commit c98066e (the CORES = 3
+vectors). The target is 90 % for both.
+
+========  ==================  =======
+measure   covered             percent
+========  ==================  =======
+lines     1,251 of 1,259      99.4
+branches  559 of 567          98.6
+========  ==================  =======
+
+Constant functions and code that CORES = 3 switches off (35 points) are not
+counted. No exclusion is set. These points were not reached:
+
+=====================================  =====================================================
+place                                  why it is not reached
+=====================================  =====================================================
+fec_registers_counter.v:50, 51         saturation at 0xFFFF_FFFF needs 2^32 events
+rs_framer.v:76, 185                    the sweep returns to u = 1 only after 338 steps, about
+                                       185,000 cycles of failing traffic
+rs_framer.v:201, 202                   a retry whose new start falls inside the inner
+                                       codeword of the old boundary. The first trial that
+                                       can do it is trial 40, and no case runs that long
+ldpc_lane.v:211, ``?`` arm             -16 never reaches the core, because the
+                                       deinterleaver turns it into -15 ahead of its banks
+ldpc_lane.v:265, both ``?`` arms       the saturation of Q to 127 and -127. ``|Q|`` stays
+                                       below 46 (Seedsnipe-FEC specification, section
+                                       Arithmetic)
+rs_correction_list.v:173, ``?`` arm    a count above 30. The locator has degree 30 at most,
+                                       so the search never finds more than 30 roots
+=====================================  =====================================================
+
+No input can reach the last three, so they may be excluded with the reasons
+given. The first three can be reached, but not within the length of a bench
+run.
+
 Negative checks
 ---------------
 
