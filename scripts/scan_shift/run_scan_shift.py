@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
 
 import argparse
-import os
+import gzip
 import re
+import shlex
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 CHAINS = 16
 MAX_LENGTH = 2400
-SUFFIXES = ("R", "L", "SL")
 SCRIPT_DIR = Path(__file__).resolve().parent
 REPOSITORY = SCRIPT_DIR.parent.parent
+
+MACROS = ("fakeram7_64x256", "fakeregfile_128x64")
 
 
 def fail(message):
@@ -51,58 +54,105 @@ def read_chain_map(path):
     return chains
 
 
-# The kit ships RVT models only. Each module is copied under the LVT and SLVT
-# names, and flop outputs get 10 ps so that a flop behind a clock gate still
-# samples its SI before the flop ahead of it changes. Specify blocks are
-# dropped, since the run is functional and Icarus rejects some of them, and
-# the timing checks' delayed pins are wired straight to the real ones.
-def wire_delayed(block):
-    header = re.match(r"module\s+\w+\s*\(([^)]*)\)", block)
-    if header is None:
-        return block
-    ports = {name.strip() for name in header.group(1).split(",")}
-
-    def assigns(match):
-        names = [name.strip() for name in match.group(2).split(",")]
-        lines = [f"\n\tassign {name} = {name[8:]};" for name in names if name[8:] in ports]
-        return match.group(1) + "".join(lines)
-
-    return re.sub(r"^(\s*wire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;)", assigns, block, flags=re.M)
+def run_tool(command, timeout, **streams):
+    try:
+        return subprocess.run(command, timeout=timeout, **streams)
+    except OSError as error:
+        fail(f"{command[0]} did not start: {error}")
+    except subprocess.TimeoutExpired:
+        fail(f"{command[0]} ran over {timeout} s")
 
 
-def write_cell_models(work):
-    flow_home = os.environ.get("FLOW_HOME")
-    if not flow_home:
-        fail("FLOW_HOME is not set")
-    model_dir = Path(flow_home) / "platforms" / "asap7" / "verilog" / "stdcell"
-    sources = sorted(model_dir.glob("asap7sc7p5t_*_RVT_*.v")) + [model_dir / "empty.v"]
-    if len(sources) < 6 or not all(path.exists() for path in sources):
-        fail(f"the kit's cell models are incomplete in {model_dir}")
-    module_pattern = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule", re.S | re.M)
-    output = ["`timescale 1ns/10ps"]
-    names = set()
-    for path in sources:
-        text = path.read_text()
-        modules = []
-        for match in module_pattern.finditer(text):
-            block = re.sub(r"^\s*specify\b.*?^\s*endspecify\b", "", match.group(0), flags=re.S | re.M)
-            block = wire_delayed(block)
-            if re.match(r"(DFF|SDF)", match.group(1)):
-                block = re.sub(r"\bbuf\s*\(\s*(QN?)\s*,", r"buf #(0.01) (\1,", block)
-            modules.append((match.group(1), block))
-        output.append(module_pattern.sub("", text))
-        for suffix in SUFFIXES:
-            for base, block in modules:
-                output.append(block.replace(f"{base}_ASAP7_75t_R", f"{base}_ASAP7_75t_{suffix}", 1))
-                names.add(f"{base}_ASAP7_75t_{suffix}")
-    models = work / "asap7_cells.v"
-    models.write_text("\n".join(output) + "\n")
-    return models, names
+# CELL MODELS
 
+def read_text(path):
+    if path.suffix == ".gz":
+        with gzip.open(path, "rt") as handle:
+            return handle.read()
+    return path.read_text()
+
+
+def clock_gate_cells(libraries):
+    cells = []
+    for library in libraries:
+        text = read_text(library)
+        starts = [match for match in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)]
+        for index, match in enumerate(starts):
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+            kind = re.search(r"clock_gating_integrated_cell\s*:\s*\"?(\w+)", text[match.start():end])
+            if kind:
+                cells.append((match.group(1), kind.group(1)))
+    return cells
+
+
+# Liberty gives the functions of every cell but the clock gates, whose
+# statetable read_liberty leaves out. Those are written here.
+def write_cell_models(libraries, work):
+    script = work / "cells.ys"
+    models = work / "cells.v"
+    lines = [f"read_liberty -ignore_miss_func {library}" for library in libraries]
+    lines.append(f"write_verilog -noattr {models}")
+    script.write_text("\n".join(lines) + "\n")
+    result = run_tool(["yosys", "-q", "-s", str(script)], 300, capture_output=True, text=True)
+    if result.returncode != 0 or not models.is_file():
+        print(result.stdout[-2000:] + result.stderr[-2000:])
+        fail("the cell models could not be written from the Liberty files")
+
+    written = modelled_cells(models)
+    gates = []
+    for name, kind in clock_gate_cells(libraries):
+        if kind != "latch_posedge_precontrol":
+            continue
+        if name in written:
+            fail(f"read_liberty wrote a model of the clock gate {name}")
+        gates.append(f"""
+module {name} (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg enable_latched;
+  always @(CLK or ENA or SE)
+    if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+""")
+    if not gates:
+        fail("no clock gate cell found in the Liberty files")
+    with open(models, "a") as handle:
+        handle.write("".join(gates))
+    return models
+
+
+def modelled_cells(models):
+    return set(re.findall(r"^module\s+(\S+?)\s*\(", models.read_text(), re.M))
+
+
+# NETLIST
 
 def netlist_cells(netlist):
-    text = netlist.read_text()
-    return set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fake\w+)\s+\S+\s*\(", text, re.M))
+    cells = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.)", netlist, re.M):
+        if match.group(1) not in ("module", "assign"):
+            cells.setdefault(match.group(1), match.group(3) == ")")
+            cells[match.group(1)] &= match.group(3) == ")"
+    return cells
+
+
+def scan_flops(netlist):
+    return {name.lstrip("\\") for name in re.findall(r"^\s*SDF\w+\s+(\\\S+|\w+)\s*\(", netlist, re.M)}
+
+
+def check_chain_map(netlist, chains):
+    flops = scan_flops(netlist)
+    mapped = {instance.replace("\\", "") for entries in chains.values() for instance, _ in entries}
+    missing = sorted(mapped - flops)
+    if missing:
+        fail(f"{len(missing)} flops of the chain map are not scan flops of the netlist, first {missing[0]}")
+    unmapped = sorted(flops - mapped)
+    if unmapped:
+        fail(f"{len(unmapped)} scan flops of the netlist are on no chain, first {unmapped[0]}")
+    return len(flops)
 
 
 def verilog_name(name):
@@ -116,32 +166,29 @@ def break_chain(netlist, chains, chain, work):
     entries = chains[chain]
     victim = entries[len(entries) // 2][0]
     name = re.escape(verilog_name(victim).rstrip())
-    text = netlist.read_text()
-    pattern = re.compile(r"(SDFHx\d_ASAP7_75t_\w+\s+" + name + r"\s*\((?:[^;]*?))\.SI\(([^)]*)\)", re.S)
-    broken, count = pattern.subn(r"\1.SI(1'b0)", text)
+    pattern = re.compile(r"(SDF\w+\s+" + name + r"\s*\((?:[^;]*?))\.SI\(([^)]*)\)", re.S)
+    broken, count = pattern.subn(r"\1.SI(1'b0)", netlist)
     if count != 1:
-        fail(f"found {count} instances named {victim} in {netlist}")
+        fail(f"found {count} scan flops named {victim}")
     copy = work / "broken_netlist.v"
     copy.write_text(broken)
     print(f"scan shift: chain {chain} broken at {victim}, SI tied low in {copy}")
     return copy
 
 
-def run(netlist, chains, work, timeout):
-    models, modelled = write_cell_models(work)
-    macros = [REPOSITORY / "rtl" / "macros" / "fakeram7_64x256.v", REPOSITORY / "rtl" / "macros" / "fakeregfile_128x64.v"]
-    known = modelled | {"fakeram7_64x256", "fakeregfile_128x64"}
-    unknown = sorted(netlist_cells(netlist) - known)
+# SIMULATION
+
+def simulate(netlist_path, models, chains, work, options):
+    netlist = netlist_path.read_text()
+    macros = [REPOSITORY / "rtl" / "macros" / f"{name}.v" for name in MACROS]
+    known = modelled_cells(models) | set(MACROS)
+    cells = netlist_cells(netlist)
+    unknown = sorted(cell for cell, physical in cells.items() if cell not in known and not physical)
     if unknown:
         fail(f"no simulation model for {', '.join(unknown[:10])}")
-    image = work / "scan_shift.vvp"
-    command = ["iverilog", "-g2012", "-o", str(image), "-s", "scan_shift_tb",
-               str(SCRIPT_DIR / "scan_shift_tb.v"), str(netlist), str(models)] + [str(path) for path in macros]
-    compiled = subprocess.run(command, capture_output=True, text=True)
-    (work / "compile.log").write_text(compiled.stdout + compiled.stderr)
-    if compiled.returncode != 0:
-        print(compiled.stderr[-4000:])
-        fail(f"the netlist did not compile, see {work / 'compile.log'}")
+    physical = work / "physical_cells.v"
+    physical.write_text("".join(f"module {cell};\nendmodule\n" for cell, portless in sorted(cells.items())
+                                if portless and cell not in known))
 
     inverted = 0
     arguments = []
@@ -150,12 +197,13 @@ def run(netlist, chains, work, timeout):
         inverted |= (last_inverted ^ 1) << chain
         arguments.append(f"+length{chain}={len(chains[chain])}")
     arguments.append(f"+inverted={inverted:04x}")
+    sources = [SCRIPT_DIR / "scan_shift_tb.v", netlist_path, models, physical] + macros
+    file_list = work / "files.f"
+    file_list.write_text("\n".join([str(path) for path in sources] + arguments) + "\n")
+    command = shlex.split(options.simulator) + [str(file_list)]
     log_path = work / "simulation.log"
     with open(log_path, "w") as handle:
-        try:
-            simulated = subprocess.run(["vvp", "-n", str(image)] + arguments, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            fail(f"the simulation ran over {timeout} s")
+        simulated = run_tool(command, options.timeout, stdout=handle, stderr=subprocess.STDOUT)
     log = log_path.read_text()
     results = {}
     for match in re.finditer(r"scan shift: chain (\d+) length (\d+) compared (\d+) errors (\d+)", log):
@@ -165,30 +213,36 @@ def run(netlist, chains, work, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Flush every scan chain of a stitched netlist in Icarus Verilog. "
+    parser = argparse.ArgumentParser(description="Flush every scan chain of a stitched netlist in shift mode. "
                                      "With --break, one SI pin of a copy is tied low and the run must fail on that chain.")
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--chains", required=True, type=Path, help="chain map written by flow/scan_stitch.tcl")
+    parser.add_argument("--liberty", required=True, type=Path, action="append", help="cell library, once a file")
     parser.add_argument("--work", required=True, type=Path, help="build folder for the run")
     parser.add_argument("--break", dest="broken_chain", type=int, help="tie one SI of this chain low and expect a failure")
-    parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--simulator", required=True, help="simulator command, completed by the file list")
+    parser.add_argument("--timeout", type=int, default=600)
     options = parser.parse_args()
 
-    for path in (options.netlist, options.chains):
+    for path in [options.netlist, options.chains] + options.liberty:
         if not path.is_file():
             fail(f"{path} does not exist")
     options.work.mkdir(parents=True, exist_ok=True)
+    started = time.monotonic()
     chains = read_chain_map(options.chains)
+    flops = check_chain_map(options.netlist.read_text(), chains)
+    models = write_cell_models(options.liberty, options.work)
     netlist = options.netlist
     if options.broken_chain is not None:
         if not 0 <= options.broken_chain < CHAINS:
             fail(f"chain {options.broken_chain} does not exist")
-        netlist = break_chain(netlist, chains, options.broken_chain, options.work)
+        netlist = break_chain(netlist.read_text(), chains, options.broken_chain, options.work)
 
-    passed, results, log = run(netlist, chains, options.work, options.timeout)
+    passed, results, log = simulate(netlist, models, chains, options.work, options)
     for line in log.splitlines():
         if line.startswith("scan shift:"):
             print(line)
+    print(f"scan shift: {flops} scan flops on {CHAINS} chains, run in {time.monotonic() - started:.0f} s")
 
     if options.broken_chain is None:
         if not passed:
