@@ -3,6 +3,7 @@
 # Included by the Makefile after SYNTH, FLOORPLAN and PLACE are set.
 SCAN_SHIFT = $(BUILD)/scan_shift
 KIT_LEFS = $(shell echo 'source flow/kit.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+KIT_SLOW_LIBS = $(shell echo 'source flow/kit.tcl; puts $$slow_libs' | tclsh)
 
 .PHONY: check-floorplan check-floorplan-cases scan-shift
 
@@ -19,7 +20,13 @@ $(SCAN_SHIFT)/seedsnipe_fec.v: $(PLACE)/6_detail_place.odb
 	@mkdir -p $(SCAN_SHIFT)
 	INPUT_DB=$< OUTPUT_NETLIST=$@ $(call layout,scripts/scan_shift/write_netlist.tcl,$(SCAN_SHIFT)/write_netlist.log)
 
+# Four-state simulation with cell models from the slow Liberty files. The runner
+# appends its file list, which also holds the chain lengths as plusargs.
+SCAN_SHIFT_SIM = poppy sim --top scan_shift_tb --seed 1 --threads $(THREADS) --build-threads $(THREADS) -f
+scan_shift_run = python3 scripts/scan_shift/run_scan_shift.py --netlist $(SCAN_SHIFT)/seedsnipe_fec.v \
+    --chains $(PLACE)/scan_chains.txt $(addprefix --liberty ,$(KIT_SLOW_LIBS)) --simulator "$(SCAN_SHIFT_SIM)"
+
 # The second run breaks one chain in a copy and passes only if the flush then fails.
 scan-shift: $(SCAN_SHIFT)/seedsnipe_fec.v
-	python3 scripts/scan_shift/run_scan_shift.py --netlist $< --chains $(PLACE)/scan_chains.txt --work $(SCAN_SHIFT)/flush
-	python3 scripts/scan_shift/run_scan_shift.py --netlist $< --chains $(PLACE)/scan_chains.txt --work $(SCAN_SHIFT)/broken --break 7
+	$(scan_shift_run) --work $(SCAN_SHIFT)/flush
+	$(scan_shift_run) --work $(SCAN_SHIFT)/broken --break 7
