@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module xprop_tb;
+module xprop_tb #(parameter CORES = 3);
 
     localparam real CORE_PERIOD = 0.7407;
     localparam      CHECK_CYCLES = 1500;
@@ -52,7 +52,7 @@ module xprop_tb;
     reg          rready = 1'b0;
     wire [15:0]  scan_out;
 
-    seedsnipe_fec dut (
+    seedsnipe_fec #(.CORES(CORES)) dut (
         .core_clk          (core_clk),
         .cfg_clk           (cfg_clk),
         .core_rst_n        (core_rst_n),
@@ -121,6 +121,8 @@ module xprop_tb;
     // Requests start once cfg_rst_n is high, as AXI requires.
     integer write_wait = 0;
     integer read_wait = 0;
+    integer reads = 0;
+    integer writes = 0;
 
     always @(negedge cfg_clk) if (cfg_rst_n) begin
         if (awvalid && awready) begin
@@ -180,8 +182,6 @@ module xprop_tb;
     integer errors = 0;
     integer checked = 0;
     integer output_beats = 0;
-    integer reads = 0;
-    integer writes = 0;
 
     task check_known(input [8*24-1:0] name, input value_unknown);
         begin
@@ -215,13 +215,38 @@ module xprop_tb;
         end
     end
 
+    // CLOCK GATE ENABLES
+
+    // A gate with an unknown enable gives an unknown clock, and the simulator
+    // takes each 0 to X change as a rising edge, so the flops behind it can
+    // look clean. The enables are therefore checked themselves.
+    always @(posedge core_clk) begin
+        if (core_checking) begin
+            check_known("deinterleaver enable", $isunknown(dut.u_clock_gate_deinterleaver.enable));
+            check_known("crossbar enable", $isunknown(dut.u_clock_gate_crossbar.enable));
+            check_known("marker enable", $isunknown(dut.u_clock_gate_marker.enable));
+            check_known("rs enable", $isunknown(dut.u_clock_gate_rs.enable));
+        end
+    end
+
+    genvar core;
+    generate
+        for (core = 0; core < CORES; core = core + 1) begin : gen_core_enable
+            always @(posedge core_clk) begin
+                if (core_checking) begin
+                    check_known("core enable", $isunknown(dut.gen_core[core].u_clock_gate.enable));
+                end
+            end
+        end
+    endgenerate
+
     initial begin
         wait (core_checking && cfg_checking);
         wait (checked == CHECK_CYCLES);
         if (errors != 0) begin
-            $error("XPROP FAIL: %0d unknown control outputs in %0d cycles", errors, checked);
+            $error("XPROP FAIL: %0d unknown control signals in %0d cycles", errors, checked);
         end else begin
-            $display("XPROP PASS: control outputs known in all %0d cycles after both resets", checked);
+            $display("XPROP PASS: control outputs and clock enables known in all %0d cycles after both resets", checked);
             $display("activity: %0d output beats, %0d writes, %0d reads", output_beats, writes, reads);
         end
         $finish;
