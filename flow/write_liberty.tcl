@@ -61,6 +61,8 @@ switch $::env(PARASITICS) {
 
 # TIMING MODEL
 
+# The model's delays carry no derate, so a reader of the view must set the same set_timing_derate as
+# constraints/func.sdc. Without it the output paths of the block come out about 5% optimistic, at setup and hold.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name seedsnipe_fec_$corner $views/seedsnipe_fec_$corner.lib
