@@ -18,6 +18,7 @@ module rs_chunk_assembler #(
     reg [16*SLOTS-17:0] fill;
     reg [2:0]           slot;
     integer             i;
+    integer             s;
 
     always @(*) begin
         fill = held;
@@ -34,7 +35,14 @@ module rs_chunk_assembler #(
                     complete_index = chunk_index[9*i +: 9];
                     complete_number = chunk_number[3*i +: 3];
                 end else begin
-                    fill[16*slot +: 16] = chunk_data[16*i +: 16];
+                    // Each slot is written at a constant offset. The mutant
+                    // check netlists a variable part-select as a select at a
+                    // negative offset, and its simulator reads that as offset 0.
+                    for (s = 0; s < SLOTS - 1; s = s + 1) begin
+                        if (slot == s[2:0]) begin
+                            fill[16*s +: 16] = chunk_data[16*i +: 16];
+                        end
+                    end
                 end
             end
         end
