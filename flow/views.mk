@@ -57,7 +57,7 @@ $(VIEWS)/seedsnipe_fec_%.lib $(VIEWS)/seedsnipe_fec_%.spef &: $(VIEWS)/liberty.s
 	    OUTPUT_DIR=$(VIEWS) $(call layout,flow/write_liberty.tcl,$(VIEWS)/write_liberty_$*.log)
 
 # The fast corner waits for the slow one, so that the two sessions never share the memory.
-$(VIEWS)/seedsnipe_fec_fast.lib: | $(VIEWS)/seedsnipe_fec_slow.lib
+$(VIEWS)/seedsnipe_fec_fast.lib $(VIEWS)/seedsnipe_fec_fast.spef: | $(VIEWS)/seedsnipe_fec_slow.lib
 
 # CONSTRAINTS AND NETLIST
 
