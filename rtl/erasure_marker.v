@@ -49,6 +49,9 @@ module erasure_marker (
     endfunction
 
     // INPUT REGISTERS
+    // col_valid gives no warning a cycle ahead, which the enable flop of the
+    // root gate would need, so this stage is on the ungated clock and its
+    // wide registers load with the beat.
     reg        in_valid;
     reg        in_first;
     reg        in_last;
@@ -62,7 +65,7 @@ module erasure_marker (
     // one OR tree and col_first enters it only at bit 0.
     wire [11:0] beat_hot = col_first ? 12'd1 : group_hot;
 
-    always @(posedge gated_clk) begin
+    always @(posedge clk) begin
         if (rst) begin
             in_valid <= 1'b0;
             in_first <= 1'b0;
@@ -76,7 +79,9 @@ module erasure_marker (
                 group_hot <= {beat_hot[10:0], beat_hot[11]};
             end
         end
-        in_data <= col_data;
+        if (col_valid) begin
+            in_data <= col_data;
+        end
         if (col_valid & col_first) begin
             first_thresh <= col_thresh;
             first_erase_en <= col_erase_en;
@@ -88,8 +93,10 @@ module erasure_marker (
     generate
         for (l = 0; l < 3; l = l + 1) begin : gen_in_layer
             for (i = 0; i < 3; i = i + 1) begin : gen_in_lane
-                always @(posedge gated_clk) begin
-                    in_shift[4*(3*l+i) +: 4] <= shift_of_hot(l, i, beat_hot);
+                always @(posedge clk) begin
+                    if (col_valid) begin
+                        in_shift[4*(3*l+i) +: 4] <= shift_of_hot(l, i, beat_hot);
+                    end
                 end
             end
         end
@@ -216,8 +223,26 @@ module erasure_marker (
     assign ev_inner_unsat = out_unsat;
 
     // CLOCK ENABLE
-    // The events rise only with mk_first, so mk_valid keeps the gate open
-    // for their falling edge as well.
-    assign clock_enable = col_valid | in_valid | count_active | out_valid;
+    // The root gate takes its enable straight from a flop, so the flop is
+    // loaded with the need of the next cycle. It holds the inverted enable,
+    // whose inverted output then drives the gate with no cell between. The
+    // events rise only with mk_first, so mk_valid keeps the gate open for
+    // their falling edge too.
+    wire clock_need = in_valid | count_active | out_valid;
+    wire clock_need_next = col_valid | in_valid | count_active;
+    reg  gate_closed_q;
+
+    always @(posedge clk) begin
+        gate_closed_q <= ~(rst | clock_need_next);
+    end
+
+    assign clock_enable = ~gate_closed_q;
+
+    // ASSERTIONS
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(gate_closed_q & clock_need));
+        end
+    end
 
 endmodule

@@ -116,10 +116,13 @@ module fec_crossbar #(
         end
     end
 
-    // The deinterleaver holds dl_* between codewords, so the deal registers
-    // load without an enable and still toggle only with the beats.
-    always @(posedge gated_clk) begin
-        deal1_bus <= deal_in;
+    // dl_valid gives no warning a cycle ahead, which the enable flop of the
+    // root gate would need, so stage 1 is on the ungated clock and loads with
+    // the beat.
+    always @(posedge clk) begin
+        if (dl_valid) begin
+            deal1_bus <= deal_in;
+        end
     end
 
     // DEAL STAGE 2
@@ -137,6 +140,8 @@ module fec_crossbar #(
         end
     end
 
+    // Stage 1 holds its word between codewords, so stage 2 loads without an
+    // enable and still toggles only with the beats.
     always @(posedge gated_clk) begin
         deal2_bus <= deal1_bus;
     end
@@ -186,6 +191,7 @@ module fec_crossbar #(
     endgenerate
 
     // COLLECT STAGE 1, ONE REGISTER A CORE
+    // On the ungated clock for the same reason as deal stage 1.
     reg  [CORES-1:0]               collect1_valid;
     reg  [CORES-1:0]               collect1_first;
     reg  [CORES*COLLECT_WIDTH-1:0] collect1_bus;
@@ -205,7 +211,7 @@ module fec_crossbar #(
 
     generate
         for (c = 0; c < CORES; c = c + 1) begin : gen_collect
-            always @(posedge gated_clk) begin
+            always @(posedge clk) begin
                 if (cr_valid[c]) begin
                     collect1_bus[c*COLLECT_WIDTH +: COLLECT_WIDTH] <= {cr_anchor[c*9 +: 9], cr_erase_en[c], cr_thresh[c*2 +: 2], cr_data[c*48 +: 48]};
                 end
@@ -251,7 +257,18 @@ module fec_crossbar #(
     assign col_anchor = collect3_bus[59:51];
 
     // CLOCK ENABLE
-    assign clock_enable = dl_valid | (|deal1_select) | (|deal2_select) | (|cr_valid) | (|collect1_valid) | collect2_valid;
+    // The root gate takes its enable straight from a flop, so the flop is
+    // loaded with the need of the next cycle. It holds the inverted enable,
+    // whose inverted output then drives the gate with no cell between.
+    wire clock_need = (|deal1_select) | (|deal2_select) | (|collect1_valid) | collect2_valid;
+    wire clock_need_next = dl_valid | (|deal1_select) | (|cr_valid) | (|collect1_valid);
+    reg  gate_closed_q;
+
+    always @(posedge clk) begin
+        gate_closed_q <= ~(rst | clock_need_next);
+    end
+
+    assign clock_enable = ~gate_closed_q;
 
     // ASSERTIONS
     // The merge is an OR of the qualified core outputs, so two valid cores
@@ -259,6 +276,7 @@ module fec_crossbar #(
     always @(posedge clk) begin
         if (!rst) begin
             assert ((cr_valid & (cr_valid - 1'b1)) == {CORES{1'b0}});
+            assert (!(gate_closed_q & clock_need));
         end
     end
 

@@ -198,15 +198,30 @@ module fec_deinterleaver (
     assign dl_anchor = out_word[254:246];
 
     // CLOCK ENABLE
-    assign clock_enable = in_valid | frame_open | framing_error | read_pending | read_active | fetch_valid | out_valid;
+    // The root gate takes its enable straight from a flop, so the flop is
+    // loaded with the need of the next cycle. framing_error and out_valid
+    // follow flops that are already in the list, so they have no term here.
+    // The flop holds the inverted enable, because the kit's flops have only
+    // an inverted output, and that output then drives the gate directly.
+    wire clock_need = in_valid | frame_open | framing_error | read_pending | read_active | fetch_valid | out_valid;
+    wire clock_need_next = llr_valid | in_valid | frame_open | read_pending | read_active | fetch_valid;
+    reg  gate_closed_q;
+
+    always @(posedge clk) begin
+        gate_closed_q <= ~(rst | clock_need_next);
+    end
+
+    assign clock_enable = ~gate_closed_q;
 
     // ASSERTIONS
-    // A second frame closing while one is still pending would be lost, and a
-    // bank must never be read and written in one cycle.
+    // A second frame closing while one is still pending would be lost, a
+    // bank must never be read and written in one cycle, and the gate must be
+    // open whenever a gated flop has to change.
     always @(posedge clk) begin
         if (!rst) begin
             assert (!(frame_done & read_pending));
             assert (!(write_now & read_active & (write_bank == read_bank)));
+            assert (!(gate_closed_q & clock_need));
         end
     end
 

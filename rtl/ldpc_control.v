@@ -41,7 +41,8 @@ module ldpc_control #(
     output reg  [1:0] cr_thresh,
     output reg        cr_erase_en,
     output reg  [8:0] cr_anchor,
-    output wire       clock_enable
+    output wire       clock_need,         // a gated flop must change in this cycle
+    output wire       clock_need_next     // and in the next one, xb_sync aside
 );
 
     localparam integer LAST_PASS_LAYER = (CORES - 1) % 3;
@@ -436,9 +437,15 @@ module ldpc_control #(
         end
     end
 
-    // CLOCK ENABLE
-    assign clock_enable = rst | xb_sync | xb_valid | (|region_valid) | window_word[READOUT]
-                        | read_word[READOUT] | lane_word[READOUT] | add_word[READOUT]
-                        | rotate_word[READOUT] | cr_valid;
+    // CLOCK ENABLE TERMS
+    // The readout flag moves one stage a cycle, and a region turns valid
+    // only with xb_valid, so each term of the next cycle is known here.
+    assign clock_need = xb_sync | xb_valid | (|region_valid) | window_word[READOUT]
+                      | read_word[READOUT] | lane_word[READOUT] | add_word[READOUT]
+                      | rotate_word[READOUT] | cr_valid;
+
+    assign clock_need_next = xb_valid | (|region_valid) | issue_word[READOUT]
+                           | read_word[READOUT] | lane_word[READOUT] | add_word[READOUT]
+                           | rotate_word[READOUT];
 
 endmodule

@@ -51,6 +51,8 @@ module ldpc_core #(
     wire       tree_start;
     wire [3:0] tree_group;
     wire [2:0] tree_norm;
+    wire       clock_need;
+    wire       clock_need_next;
 
     ldpc_control #(
         .CORES (CORES)
@@ -94,7 +96,8 @@ module ldpc_core #(
         .cr_thresh        (cr_thresh),
         .cr_erase_en      (cr_erase_en),
         .cr_anchor        (cr_anchor),
-        .clock_enable     (clock_enable)
+        .clock_need       (clock_need),
+        .clock_need_next  (clock_need_next)
     );
 
     // POSTERIOR BANKS
@@ -213,5 +216,40 @@ module ldpc_core #(
         .next_norm   (tree_norm),
         .record      (tree_record)
     );
+
+    // CLOCK ENABLE
+    // The root gate takes its enable straight from the inverted output of a
+    // flop that holds the inverted enable. xb_sync comes every 12 CORES
+    // cycles, so a countdown on the ungated clock opens the gate for it.
+    // Until the first xb_sync after reset the phase is unknown, and the
+    // countdown rests at 0, which keeps the gate open.
+    localparam [6:0] SYNC_RELOAD = 12 * CORES - 2;
+
+    reg  [6:0] sync_wait;
+    reg        gate_closed_q;
+    wire       sync_next = (sync_wait == 7'd0) & ~xb_sync;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            sync_wait <= 7'd0;
+        end else if (xb_sync) begin
+            sync_wait <= SYNC_RELOAD;
+        end else if (sync_wait != 7'd0) begin
+            sync_wait <= sync_wait - 7'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        gate_closed_q <= ~(rst | clock_need_next | sync_next);
+    end
+
+    assign clock_enable = ~gate_closed_q;
+
+    // ASSERTIONS
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(gate_closed_q & clock_need));
+        end
+    end
 
 endmodule

@@ -28,21 +28,25 @@ module rs_decoder #(
 );
 
     // FRAMER
+    // col_valid gives no warning a cycle ahead, which the enable flop of the
+    // root gate would need, so every register that samples col_* is on the
+    // ungated clock: the framer, the descriptor queue, the col walker and the
+    // chunk and anchor registers.
     wire [5:0] start_chunk;
     wire       start_locked;
-    wire       framer_busy;
+    wire       framer_busy_unused;
     wire       decode_done;
     wire       decode_failed;
 
     rs_framer u_framer (
-        .clk           (gated_clk),
+        .clk           (clk),
         .rst           (rst),
         .take          (col_first),
         .result_valid  (decode_done),
         .result_failed (decode_failed),
         .start_chunk   (start_chunk),
         .start_locked  (start_locked),
-        .busy          (framer_busy),
+        .busy          (framer_busy_unused),
         .locked        (rs_locked),
         .slip          (ev_slip)
     );
@@ -50,18 +54,18 @@ module rs_decoder #(
     // The marker side follows the same descriptors, one inner codeword at a
     // time, because its delay behind col_* is not used.
     wire [5:0] mk_start_chunk;
-    wire [2:0] descriptor_count_unused;
+    wire [2:0] descriptor_count;
 
     rs_queue #(
         .WIDTH (6)
     ) u_descriptors (
-        .clk       (gated_clk),
+        .clk       (clk),
         .rst       (rst),
         .push      (col_first),
         .push_data (start_chunk),
         .pop       (mk_first),
         .head      (mk_start_chunk),
-        .count     (descriptor_count_unused)
+        .count     (descriptor_count)
     );
 
     // PAYLOAD STREAM
@@ -82,17 +86,22 @@ module rs_decoder #(
     wire [2:0]  mk_start_unused;
     wire [2:0]  mk_end_unused;
 
-    always @(posedge gated_clk) begin
-        col_chunks <= col_data;
-        mk_chunks <= mk_erase;
+    always @(posedge clk) begin
+        if (col_valid) begin
+            col_chunks <= col_data;
+        end
         if (col_first) begin
             inner_anchor <= col_anchor;
             inner_locked <= start_locked;
         end
     end
 
+    always @(posedge gated_clk) begin
+        mk_chunks <= mk_erase;
+    end
+
     rs_chunk_walker u_col_walker (
-        .clk          (gated_clk),
+        .clk          (clk),
         .rst          (rst),
         .beat_valid   (col_valid),
         .beat_first   (col_first),
@@ -363,8 +372,29 @@ module rs_decoder #(
     );
 
     // CLOCK ENABLE
-    assign clock_enable = rst || col_valid || mk_valid || (|col_keep) || (|mk_keep)
-                        || write_even || write_odd || syndromes_pending || erasures_pending
-                        || framer_busy || ev_slip || key_busy || chien_busy || list_busy || readout_busy;
+    // The root gate takes its enable straight from the inverted output of a
+    // flop that holds the inverted enable. Each busy flag rises only on a
+    // pulse from a stage that is itself busy in that cycle, so the need of
+    // this cycle covers the next one, apart from the inputs. col_keep follows
+    // col_valid, and an mk_first is announced by a waiting descriptor, or by
+    // col_first when MARKER_DELAY is 1.
+    wire clock_need = mk_valid || (|col_keep) || (|mk_keep) || write_even || write_odd
+                      || syndromes_pending || erasures_pending || key_busy || chien_busy
+                      || list_busy || readout_busy;
+    wire clock_need_next = clock_need || col_valid || (descriptor_count != 3'd0);
+    reg  gate_closed_q;
+
+    always @(posedge clk) begin
+        gate_closed_q <= !(rst || clock_need_next);
+    end
+
+    assign clock_enable = ~gate_closed_q;
+
+    // ASSERTIONS
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(gate_closed_q && clock_need));
+        end
+    end
 
 endmodule

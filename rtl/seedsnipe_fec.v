@@ -89,6 +89,9 @@ module seedsnipe_fec #(
     wire       rs_locked;
 
     // ROOT CLOCK GATES
+    // Every enable comes straight from a flop of its unit, which is also set
+    // by rst, because the gates stand at the clock root and see the clock
+    // well ahead of the leaf registers.
 
     wire [CORES-1:0] core_enable;
     wire             deinterleaver_enable;
@@ -104,28 +107,28 @@ module seedsnipe_fec #(
 
     fec_clock_gate u_clock_gate_deinterleaver (
         .clk         (core_clk),
-        .enable      (deinterleaver_enable | core_rst_q),
+        .enable      (deinterleaver_enable),
         .test_enable (scan_en),
         .gated_clk   (deinterleaver_clk)
     );
 
     fec_clock_gate u_clock_gate_crossbar (
         .clk         (core_clk),
-        .enable      (crossbar_enable | core_rst_q),
+        .enable      (crossbar_enable),
         .test_enable (scan_en),
         .gated_clk   (crossbar_clk)
     );
 
     fec_clock_gate u_clock_gate_marker (
         .clk         (core_clk),
-        .enable      (marker_enable | core_rst_q),
+        .enable      (marker_enable),
         .test_enable (scan_en),
         .gated_clk   (marker_clk)
     );
 
     fec_clock_gate u_clock_gate_rs (
         .clk         (core_clk),
-        .enable      (rs_enable | core_rst_q),
+        .enable      (rs_enable),
         .test_enable (scan_en),
         .gated_clk   (rs_clk)
     );
@@ -235,7 +238,7 @@ module seedsnipe_fec #(
         for (c = 0; c < CORES; c = c + 1) begin : gen_core
             fec_clock_gate u_clock_gate (
                 .clk         (core_clk),
-                .enable      (core_enable[c] | core_rst_q),
+                .enable      (core_enable[c]),
                 .test_enable (scan_en),
                 .gated_clk   (core_gated_clk[c])
             );
