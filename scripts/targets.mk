@@ -1,0 +1,45 @@
+# SPECIFICATION TARGETS THAT THE SIGN-OFF RUN DOES NOT MEASURE
+
+# Included by the Makefile after SYNTH and PLACE are set. Figures go to $(TARGETS).
+TARGETS = $(BUILD)/targets
+TARGET_FINAL = $(BUILD)/final
+TARGET_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
+
+.PHONY: targets targets-bad slvt-share slvt-share-bad port-latency port-latency-bad
+
+targets: slvt-share port-latency
+
+targets-bad: slvt-share-bad port-latency-bad
+
+# $(1) command that takes the input last, $(2) prepared inputs, $(3) name of the check. Each input
+# must be rejected by the check's own FAIL line, so a crash or a missing tool does not count.
+define reject_each
+	@mkdir -p $(TARGETS)
+	@for input in $(2); do \
+	    if $(1) $$input > $(TARGETS)/rejected.log 2>&1; then echo "$(3): $$input was accepted"; exit 1; fi; \
+	    grep -q '^$(3): FAIL' $(TARGETS)/rejected.log || { cat $(TARGETS)/rejected.log; exit 1; }; \
+	    echo "$$input: $$(grep '^$(3): FAIL' $(TARGETS)/rejected.log)"; \
+	done
+endef
+
+# SLVT SHARE
+
+SLVT_DESIGN ?= $(if $(wildcard $(TARGET_FINAL)/seedsnipe_fec.def),$(TARGET_FINAL)/seedsnipe_fec.def,$(PLACE)/6_detail_place.def)
+SLVT_SHARE = python3 scripts/slvt_share/slvt_share.py $(addprefix --lef ,$(TARGET_LEFS))
+
+slvt-share:
+	$(SLVT_SHARE) --out $(TARGETS)/slvt_share.txt $(SLVT_DESIGN)
+
+slvt-share-bad:
+	$(call reject_each,$(SLVT_SHARE),$(wildcard tests/cases/slvt_share_bad/*.def),slvt share)
+
+# DEAL AND COLLECT LATENCY
+
+PORT_LATENCY = python3 scripts/port_latency/port_latency.py
+
+port-latency:
+	$(PORT_LATENCY) --cores $(CORES) --work $(BUILD)/port_latency/cores$(CORES) --out $(TARGETS)/port_latency.txt
+
+port-latency-bad:
+	$(call reject_each,$(PORT_LATENCY) --cores 3 --log,$(wildcard tests/cases/port_latency_bad/*.log),port latency)
