@@ -142,7 +142,9 @@ erasures   crafted RS codewords: up to 30 erasures,        flag on every beat an
            overflow, 15 errors, 16, 17 and 20 errors,      16, 17 and 20 errors and for 2e + f = 31
            2e + f = 31
 framelock  start two inner codewords off the RS boundary,  lock found, lock regained after a cut codeword   DR-3, DR-9
-           a cut codeword, a noise burst                   and after a burst, latency fixed throughout
+           a cut codeword, a noise burst, core reset,      and after a burst, latency fixed throughout,
+           then the sweep case (random LLRs over 40        then the sweep case's retry of b_L at trial 40
+           trials)                                         and its relock
 malformed  starts every 3 cycles, missing beats, stray     framing count, then clean decoding at fixed L    DR-4, DR-9
            beats, then 60 clean inner codewords
 threshold  the threshold stimulus at THRESH 2 with a        erasures differ with THRESH as the model says,   DR-9

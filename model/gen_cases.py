@@ -358,6 +358,56 @@ def case_framelock(rng, cores):
     return framelock_stimulus(np.random.default_rng(seed), cut_at, burst, total), control
 
 
+SWEEP_LEAD = 7               # clean inner codewords ahead of the garbage
+SWEEP_GARBAGE = 1500
+SWEEP_RETRY_TRIAL = 40       # first retry of b_L whose step is below one inner codeword
+
+
+def sweep_stimulus(seed, garbage_end, total):
+    # The RS codeword count stays fixed, so the garbage draws do not depend on the length.
+    transmitter = Transmitter(np.random.default_rng(seed),
+                              (SWEEP_LEAD + SWEEP_GARBAGE) * DATA_BITS // rs.CODEWORD_BITS + 30)
+    for inner in range(SWEEP_LEAD, garbage_end):
+        transmitter.mode[inner] = "garbage"
+    stimulus = Stimulus()
+    send(stimulus, transmitter, total)
+    return stimulus
+
+
+def inner_restarts(outcome):
+    """RS codewords whose new phase starts them inside the inner codeword of the old boundary."""
+    found = []
+    for before, codeword in zip(outcome.framed, outcome.framed[1:]):
+        boundary = before.start + rs.CODEWORD_BITS
+        if codeword.start != boundary and codeword.start // DATA_BITS == boundary // DATA_BITS:
+            found.append(codeword)
+    return found
+
+
+def slips_until(outcome, codeword):
+    return sum(1 for before, after in zip(outcome.framed, outcome.framed[1:codeword.index + 1])
+               if after.start != before.start + rs.CODEWORD_BITS)
+
+
+def case_sweep(rng, cores):
+    seed = int(rng.integers(1 << 30))
+    control = CONTROL_DEFAULT
+
+    # garbage long enough for the retry, then cut a few inner codewords ahead of its boundary
+    length = SWEEP_LEAD + SWEEP_GARBAGE
+    outcome = receiver.run(sweep_stimulus(seed, length, length).cycles, control, cores)
+    restarts = inner_restarts(outcome)
+    require(restarts, "no retry starts inside the inner codeword of the old boundary")
+    garbage_end = restarts[0].start // DATA_BITS - 4
+
+    # clean traffic until two RS codewords after the relock
+    outcome = receiver.run(sweep_stimulus(seed, garbage_end, garbage_end + 120).cycles, control, cores)
+    relocked = relock_point(outcome, restarts[0].index)
+    last = outcome.framed[relocked.index + 2]
+    total = (last.start + rs.CODEWORD_BITS - 1) // DATA_BITS + 2
+    return sweep_stimulus(seed, garbage_end, total), control
+
+
 # CASE CHECKS
 
 def require(condition, message):
@@ -411,6 +461,18 @@ def check_framelock(outcome):
     require(framed[-1].locked and not framed[-1].result.failed, "framelock case ends out of lock")
 
 
+def check_sweep(outcome):
+    restarts = inner_restarts(outcome)
+    require(len(restarts) == 1, "sweep case has %d retries inside one inner codeword, planned 1" % len(restarts))
+    retry = restarts[0]
+    require(slips_until(outcome, retry) == SWEEP_RETRY_TRIAL,
+            "sweep retry at trial %d" % slips_until(outcome, retry))
+    require(retry.start % rs.CODEWORD_BITS == 0, "sweep retry at phase %d" % (retry.start % rs.CODEWORD_BITS))
+    framed = outcome.framed
+    locks = [c.index for c in framed[1:] if c.locked and not framed[c.index - 1].locked]
+    require(len(locks) == 1 and framed[-1].locked, "sweep case does not lock again once at the end")
+
+
 def check_malformed(outcome):
     require(outcome.counts["CNT_FRAMING"] == 15, "malformed case counts %d framing errors"
             % outcome.counts["CNT_FRAMING"])
@@ -436,6 +498,7 @@ CASES = {
     "noisy": (stream_case(120, sigma=NOISY_SIGMA), 104, check_noisy),
     "erasures": (case_erasures, 105, check_erasures),
     "framelock": (case_framelock, 106, check_framelock),
+    "sweep": (case_sweep, 111, check_sweep),
     "malformed": (case_malformed, 107, check_malformed),
     "threshold": (case_threshold, 108, check_threshold),
     "threshold1": (case_threshold1, 108, check_threshold1),
