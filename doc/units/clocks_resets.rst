@@ -64,11 +64,12 @@ A reset of one domain alone acts on that domain only:
 ==========  ================================================================
 reset       effect
 ==========  ================================================================
-core_rst_n  Every core unit clears, with its root clock gate forced open. The
-            codewords in flight and the RS framer state are lost and the output
-            is idle. The registers, the AXI port and the pair alignment of the
-            event path go on. The event collector empties itself, and events
-            registered before the reset still reach the counters.
+core_rst_n  Every core unit clears, with its root clock gate held open by its
+            enable flop. The codewords in flight and the RS framer state are
+            lost and the output is idle. The registers, the AXI port and the
+            pair alignment of the event path go on. The event collector
+            empties itself, and events registered before the reset still
+            reach the counters.
 cfg_rst_n   fec_registers clears its cfg side: the AXI port, CONTROL and the
             counters. Decoding goes on, and codewords whose llr_start is
             accepted after the reset use the reset settings. Events are counted
@@ -83,15 +84,17 @@ cycles for cfg_rst_n. A pin held low for N cycles of its clock gives an
 internal reset of at least N - 1 cycles, since the pin is not aligned to the
 clock. What each reset must clear needs far less:
 
-- Every flop with a reset clears at the first edge of the internal reset.
-- A gated flop sees that same edge, because the gate's latch takes the
-  forced enable in the low phase of the first reset cycle.
+- Every flop on the ungated core_clk with a reset clears at the first edge
+  of the internal reset.
+- A gated flop clears at the second edge. The enable flop of its root gate
+  is set at the first edge, and the gate's latch takes that enable in the
+  low phase of the second reset cycle.
 - The event collector of fec_registers has no reset and is empty three edges
   after the units' event registers clear.
 - The cfg side needs two cycles of cfg_rst for its counting rule (Registers,
   section Resets), and one for the AXI port.
 
-Seven cycles of internal reset cover these with a margin of at least four
+Seven cycles of internal reset cover these with a margin of at least three
 cycles. Data pipelines without a reset are qualified by valid flops that have
 one, so they need no cycles of their own.
 
@@ -112,11 +115,112 @@ u_clock_gate_marker                 erasure_marker
 u_clock_gate_rs                     rs_decoder
 ==================================  ==================
 
-The enable of every gate is the unit's clock_enable OR core_rst_q, so that a
-unit whose gate is closed in idle still takes its reset (DR-5). The test
-enable of every gate is scan_en. A unit may keep a few control flops on the
-ungated core_clk. fec_registers runs on core_clk and cfg_clk without a gate
-of its own. Synthesis infers further gates inside the units.
+The gates see the clock about 330 ps ahead of the leaf registers, so an
+enable that comes through logic from the units' state flops misses setup at
+the gate (by 107.6 ps at SS on the RS decoder's enable in run 006). The
+enable of every gate is therefore the unit's clock_enable, which is the
+inverted output of one flop on the ungated core_clk with no cell between it
+and the gate. The flop holds the inverted enable, since the kit's flops have
+only an inverted output. Each unit loads it with the need of the next cycle:
+
+- its own busy state,
+- the input valid of the cycle, which becomes the valid of its first
+  register stage,
+- any input that it knows to be due in the next cycle.
+
+The flop also takes rst, so that a unit whose gate is closed in idle still
+takes its reset (DR-5), from the second reset cycle on. A unit whose input
+valid comes with no warning a cycle ahead keeps its first register stage on
+core_clk, with load enables that synthesis turns into local gates. Each unit
+has an assertion that its gate is open in every cycle in which one of its
+gated flops must change (the unit's chapter lists that need).
+
+The test enable of every gate is scan_en. fec_registers runs on core_clk and
+cfg_clk without a gate of its own. Synthesis infers further gates inside the
+units.
+
+Enable checks
+^^^^^^^^^^^^^
+
+We ran these checks on the RTL of commit 2f4b9f7, with every enable
+assertion live:
+
+==========================================  ====================================
+check                                       result
+==========================================  ====================================
+unit runners (run_units.sh,                 every case as expected, apart from
+run_ldpc_core.sh, run_rs_decoder.sh)        the unit mutant check, whose gating
+                                            edits name the old enables
+deinterleaver proof, task prove             pass, the enable assertion included
+top-level testbench, 11 runs in the         BENCH PASS, no assertion failure
+four-state simulator
+top-level testbench in the sign-off         15 of 15 items pass
+command (design and bench groups)
+four-state reset check (make xprop and      pass, and both copies fail on an
+xprop-bad)                                  unknown signal as they must
+synthesis (make synth, CORES = 3)           each root gate's ENA is the
+                                            inverted output of its unit's
+                                            gate_closed_q, with no cell between
+==========================================  ====================================
+
+Each enable assertion must fail on a copy of its unit with one term of the
+enable flop's input removed. The unit testbenches ran these copies (seed 1,
+CORES = 3, the vectors of the unit runners):
+
+====================================================  =====================================
+copy                                                  result
+====================================================  =====================================
+deinterleaver without llr_valid, read_pending or      enable assertion fails, each
+fetch_valid
+crossbar without dl_valid, cr_valid or                enable assertion fails, each
+collect1_valid
+marker without col_valid or count_active              enable assertion fails, each
+core without the countdown term, or with the          enable assertion fails, each
+countdown reloaded one higher
+core without xb_valid                                 enable assertion fails
+core with the held window flag in place of the        passes every run
+issue word's
+RS decoder without col_valid, or with the keep        enable assertion fails, each
+flags in place of the need of this cycle
+RS decoder without the descriptor count               passes every RS unit case, fails the
+                                                      top-level gaps run on the enable
+                                                      assertion and on four counters
+====================================================  =====================================
+
+The held window flag can stand for the issue word's, because a readout
+starts at group 0 of window N1 while its region is still valid, and the
+region term keeps the gate open in that cycle. That copy is equivalent in
+every reachable state. In the RS unit cases we probed (full, gaps,
+short_marker and idle) the descriptor term was never the only reason to open
+the gate, since the readout queue was busy whenever a descriptor waited.
+
+Synthesis of 2f4b9f7 against its parent 1adc219 (make synth, CORES = 3)
+gives these figures. The cell counts of the cores and the RS decoder move
+by up to 3% between these two runs in their datapaths, which this change
+does not touch, so only the registers and the clock classes follow from it.
+
+==========================================  =========  =========
+figure                                      1adc219    2f4b9f7
+==========================================  =========  =========
+cells                                       111,328    108,784
+registers                                   22,349     22,380
+flops clocked straight from core_clk        130        246
+flops behind a local gate on core_clk       249        980
+flops behind a root gate                    21,640     20,824
+==========================================  =========  =========
+
+The 31 new registers are the seven enable flops, the three countdowns and
+the descriptor count of the RS decoder, which was unused before. In the core
+unit testbench the gate is closed in as many cycles as before, less the
+cycles from reset to the first xb_sync, where it now stays open. In the six
+runs we compared (CORES = 3 and 6, full, gaps and random traffic) that is 28
+cycles each, for example 360 instead of 388 closed cycles of 1,904 at
+CORES = 3 with gaps. In the RS unit runs the count of closed cycles fell by
+one at most.
+
+Not run on this RTL: placement, the clock tree and the power and timing
+checks. The setup of the enable paths at the root gates and the idle power
+against the 15% limit are therefore not yet known.
 
 Modes
 ^^^^^

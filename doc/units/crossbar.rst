@@ -32,7 +32,7 @@ col_data         out    48          ``col_data[16i + r]`` = row r of column 3g +
 col_thresh       out    2           valid with col_first
 col_erase_en     out    1           valid with col_first
 col_anchor       out    9           valid with col_first
-clock_enable     out    1           root gate enable
+clock_enable     out    1           root gate enable, from a flop on clk
 ===============  =====  ==========  =================================================
 
 Timebase
@@ -82,9 +82,9 @@ buses stay quiet. Sharing stage 3 by row saves 1,020 flops against a register
 for each core at CORES = 6. The valid and first flags stay per core, so a core
 sees xb_valid only for its own codewords.
 
-Stages 1 and 2 load in every enabled cycle without a load enable. The
-deinterleaver holds dl_* between codewords, so they still change only with
-the beats.
+Stage 1 loads with dl_valid. Stage 2 loads in every enabled cycle without a
+load enable, and since stage 1 holds its word between codewords, it still
+changes only with the beats.
 
 Collect
 ^^^^^^^
@@ -111,16 +111,26 @@ Clock gating
 ^^^^^^^^^^^^
 
 The timebase, xb_sync and all valid, select and first flags are on the
-ungated clock, with a reset. The 255-bit deal registers and the 60-bit
-collect registers are on gated_clk and have no reset, since every use of them
-is qualified by a flag. clock_enable is
+ungated clock, with a reset. The deal and collect registers have no reset,
+since every use of them is qualified by a flag. dl_valid and cr_valid come
+from registers of other units with no warning a cycle ahead, so stage 1 of
+the deal (255 bits) and of the collect (60 bits a core) is on the ungated
+clock too and loads with its valid, which synthesis turns into local gates.
+Stages 2 and 3 of both paths are on gated_clk. A gated register must take a
+beat in a cycle with
 
-``dl_valid | (|deal1_select) | (|deal2_select) | (|cr_valid) | (|collect1_valid) | collect2_valid``
+``(|deal1_select) | (|deal2_select) | (|collect1_valid) | collect2_valid``
 
-so the gate is open in every cycle in which a gated register must take a
-beat. Note that clock_enable depends on dl_valid and on cr_valid of every
-core, so its path runs from the farthest core tile to the root gate at the
-spine centre.
+clock_enable is the inverted output of gate_closed_q, a flop on clk that
+holds the inverted enable, loaded with rst or the need of the next cycle:
+
+``dl_valid | (|deal1_select) | (|cr_valid) | (|collect1_valid)``
+
+Each term is the input of one flag of the need, so the gate is open in
+exactly the cycles of the need, apart from the cycles of rst and the one
+after it. An assertion fails when a flag of the need is high while the gate
+is closed. The path from cr_valid of the farthest core tile now ends at the
+enable flop, and the root gate at the spine centre sees one flop output.
 
 Verification
 ^^^^^^^^^^^^
@@ -146,4 +156,7 @@ one cut codeword, which that testbench does not expect, must fail, and does.
 
 tests/units/unit_mutants.py applies 12 single edits to the unit (timebase
 decode, slot wrap, row mapping, first flags, merge mask, field order and
-gating terms), and each must fail a testbench run. All 12 do.
+gating terms), and each must fail a testbench run. The ten edits of the
+logic do. The two edits of gating terms name the old combinational enable,
+whose text is gone, so the unit mutant check fails on them until they are
+moved to the terms of the enable flop.

@@ -29,7 +29,7 @@ dl_thresh          out    2      valid with dl_first
 dl_erase_en        out    1      valid with dl_first
 dl_anchor          out    9      valid with dl_first
 ev_framing         out    1      one framing error
-clock_enable       out    1      root gate enable
+clock_enable       out    1      root gate enable, from a flop on clk
 =================  =====  =====  ====================================================
 
 Input register
@@ -139,18 +139,32 @@ codeword is pending, and no bank is read and written in one cycle. A proof
 (tests/units/formal/deinterleaver.sby, task prove) shows that both hold for
 every input sequence and every pattern of resets, with dl_window_start at
 phase 9 of a timebase that restarts with rst. The proof runs the gated flops
-on the free clock, so it covers the logic and not the gating terms.
+on the free clock, so it covers the logic and not the gating terms. With
+every flop clocked, it also proves the enable assertion below, which shows
+that the enable flop always holds the need of the next cycle. The cycles
+after a closed gate are left to the testbench.
 
 Clock gating
 ^^^^^^^^^^^^
 
 The input registers (in_valid, in_start, in_data, in_settings) are on the
 ungated clock. The frame state, the read sequence, the banks and the output
-register are on gated_clk. clock_enable is the OR of seven flops: in_valid,
-frame_open, framing_error, read_pending, read_active, fetch_valid and
-out_valid. Together they cover every cycle in which a gated flop changes,
-including the cycle that clears ev_framing and the one that clears dl_valid.
-In idle all seven are low and the gate is closed.
+register are on gated_clk. A gated flop must change in a cycle in which any
+of seven flops is high: in_valid, frame_open, framing_error, read_pending,
+read_active, fetch_valid and out_valid. This need includes the cycle that
+clears ev_framing and the one that clears dl_valid.
+
+clock_enable is the inverted output of gate_closed_q, a flop on clk that
+holds the inverted enable. It is loaded with rst or the need of the next
+cycle:
+
+``llr_valid | in_valid | frame_open | read_pending | read_active | fetch_valid``
+
+Each flop of the need is set only from a term of this list one cycle before
+(framing_error from frame_open or in_valid, out_valid from fetch_valid), so
+the gate closes at most one cycle after the need ends. An assertion
+fails when a flop of the need is high while the gate is closed. In idle all
+terms are low and the gate is closed.
 
 Verification
 ^^^^^^^^^^^^
@@ -173,6 +187,10 @@ which it does.
 
 tests/units/unit_mutants.py applies 16 single edits to the unit (frame
 rules, group order, -16 fix, read timing, anchor and gating terms), and each
-must fail a testbench run. All 16 do. Loading in_settings on llr_start
+must fail a testbench run. The three edits of gating terms still name the
+terms of the need, which now feeds only the enable assertion. Such an edit
+weakens the assertion and leaves the enable alone, so all three survive and
+the unit mutant check fails until they are moved to the terms of the enable
+flop. The other 13 fail a run as they must. Loading in_settings on llr_start
 instead of llr_valid gives the same value at every accepted start, so that
 edit is kept as an equivalent mutant that must survive.

@@ -25,7 +25,7 @@ mk_erase          out    48     ``mk_erase[16i + r]`` = 1 when row r of column 3
                                 has more than T unsatisfied checks and ERASE_EN is 1
 ev_inner_decoded  out    1      one codeword checked, with mk_first
 ev_inner_unsat    out    1      that codeword has a nonzero syndrome, with mk_first
-clock_enable      out    1      root gate enable
+clock_enable      out    1      root gate enable, from a flop on clk
 ================  =====  =====  ==================================================
 
 Syndrome pass
@@ -98,13 +98,23 @@ has ended. One codeword per 12 cycles is therefore sustained.
 Clock gating
 ^^^^^^^^^^^^
 
-Every flop of the unit is on gated_clk, and the ungated clk input is not
-used. clock_enable is ``col_valid | in_valid | count_active | mk_valid``.
-The events are high only together with mk_first, when mk_valid keeps the
-gate open, so they fall in the next cycle without a term of their own.
-in_data, in_shift, count_shift and mk_erase load in every enabled cycle
-without an enable, since their results are used only under a valid flag.
-mk_erase is therefore not zero between codewords.
+col_valid comes from the crossbar's output register with no warning a cycle
+ahead, so the input registers (in_valid, in_first, in_last, group_hot,
+in_data, in_shift and the side fields of group 0) are on the ungated clk.
+in_data and in_shift load with col_valid, which synthesis turns into local
+gates. Every other flop is on gated_clk and must change in a cycle with
+``in_valid | count_active | mk_valid``. The events are high only together
+with mk_first, when mk_valid keeps the gate open, so they fall in the next
+cycle without a term of their own. count_shift and mk_erase load in every
+enabled cycle without an enable, since their results are used only under a
+valid flag. mk_erase is therefore not zero between codewords.
+
+clock_enable is the inverted output of gate_closed_q, a flop on clk that
+holds the inverted enable, loaded with rst or the need of the next cycle,
+``col_valid | in_valid | count_active``. in_valid follows col_valid,
+count_active starts from in_valid and mk_valid follows count_active, so the
+gate is open in every cycle of the need and closes one cycle after it at
+most. An assertion fails when the need is high while the gate is closed.
 
 Verification
 ^^^^^^^^^^^^
@@ -129,4 +139,9 @@ flipped expected bit must fail, and does.
 tests/units/unit_mutants.py applies 15 single edits to the unit (shift
 table entries, rotation directions, count modes, group counts, the unsat
 event, accumulator start, hold load, side field capture, reset and gating
-terms), and each must fail a testbench run. All 15 do.
+terms), and each must fail a testbench run. 13 do. The edit of a gating
+term still names the need, which now feeds only the enable assertion, so it
+weakens the assertion, leaves the enable alone and survives. The second
+edit of the shift table names a constant that the current table no longer
+holds, so it is not applied. The unit mutant check fails on both until they
+are moved.

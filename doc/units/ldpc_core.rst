@@ -20,7 +20,7 @@ Ports
 =============  =====  =====  ===============================================
 port           dir    width  function
 =============  =====  =====  ===============================================
-clk            in     1      ungated clock, not used by this unit
+clk            in     1      ungated clock, for the enable flop and the countdown
 gated_clk      in     1      root-gated clock of the core
 rst            in     1      internal core reset
 xb_sync        in     1      start of window N1
@@ -37,7 +37,7 @@ cr_data        out    48     ``cr_data[16i + r]`` = row r of column 3g + i
 cr_thresh      out    2      valid with cr_first
 cr_erase_en    out    1      valid with cr_first
 cr_anchor      out    9      valid with cr_first
-clock_enable   out    1      root gate enable
+clock_enable   out    1      root gate enable, from a flop on clk
 =============  =====  =====  ===============================================
 
 Pipeline
@@ -187,14 +187,32 @@ means something only with cr_valid.
 Clock gating and restart
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Every flop of the core and the seven macros are on gated_clk. The enable is
+Every flop of the core and the seven macros are on gated_clk, apart from the
+root gate's enable flop and a countdown on clk. A gated flop must change in
+a cycle with
 
-``rst | xb_sync | xb_valid | (|region_valid) | readout in flight | cr_valid``
+``xb_sync | xb_valid | (|region_valid) | readout in flight | cr_valid``
 
 where "readout in flight" is the readout flag in the held window context or
-in the control words of stages R, A and S. The core therefore closes its gate
-only when it holds no codeword, after the last cr_valid has returned to 0.
-The macro ce registers are 0 when the gate closes.
+in the control words of stages R, A and S. The core therefore needs its gate
+only while it holds a codeword, until the last cr_valid has returned to 0.
+
+clock_enable is the inverted output of gate_closed_q, a flop on clk that
+holds the inverted enable. It is loaded with rst or the need of the next
+cycle. ldpc_control gives that need for every term but xb_sync:
+
+``xb_valid | (|region_valid) | readout flag of the issue word and of stages R, A and S``
+
+The readout flag moves one stage a cycle, the held window context takes the
+issue word, and a region turns valid only with xb_valid, so each term of the
+next cycle is known. xb_sync comes from the crossbar with no warning, but
+exactly every 12 CORES cycles. A countdown on clk (sync_wait, 7 bits) is
+loaded with 12 CORES - 2 at each xb_sync, counts down, and at 0 opens the
+gate for the next cycle. After reset it rests at 0 until the first xb_sync,
+so the gate stays open until then (less than 12 CORES cycles with the
+crossbar's timebase). In idle the gate opens for the xb_sync cycle alone.
+An assertion fails when the need is high while the gate is closed. The macro
+ce registers are 0 when the gate closes.
 
 The issue counter stops behind a closed gate. xb_sync sets it to the value
 of cycle 3 of window 0, so every round starts aligned, but a codeword that
@@ -296,9 +314,10 @@ Known weaknesses:
   testbench reaches it, not a run through the core's ports.
 - Two mutants survive, both without an effect on any output. side_region may
   be taken from the stage R word as well as from the lane word, because both
-  hold the same window. The held window context term of clock_enable is
+  hold the same window. The held window context term of the gating need is
   covered by the readout flag of stage R in every cycle, so the term is
-  redundant.
+  redundant. The probe was run on the combinational enable, before the enable
+  flop, and has not been repeated since.
 - Four-state runs start from a reset. X propagation from the banks is seen
   only where the testbench compares outputs and records.
 - The timing figures come from synthesis alone, not from a placed design.

@@ -13,7 +13,7 @@ Ports
 =================  =====  =====  ==============================================
 port               dir    width  function
 =================  =====  =====  ==============================================
-clk                in     1      ungated core_clk, for the stamp register only
+clk                in     1      ungated core_clk, col side and stamp register
 gated_clk          in     1      the unit's root-gated clock
 rst                in     1      internal core reset
 stamp              in     9      crossbar timebase
@@ -35,7 +35,7 @@ ev_corrected       out    5      with beat 0, symbols changed, when sent correct
 ev_erased          out    10     with beat 0, erased symbols
 ev_slip            out    1      one frame slip
 rs_locked          out    1      framer state
-clock_enable       out    1      root gate enable
+clock_enable       out    1      root gate enable, from a flop on clk
 =================  =====  =====  ==============================================
 
 Payload stream
@@ -204,6 +204,38 @@ Margins
   a search clears the list that the readout uses, or when a beat reads an
   entry that is not yet divided.
 
+Clock gating
+^^^^^^^^^^^^
+
+col_valid comes from the crossbar's output register with no warning a cycle
+ahead, so every register that samples col_* is on the ungated clk: the
+framer (with its result queue), the descriptor queue, the col walker,
+col_chunks (loaded with col_valid) and the anchor and lock of the inner
+codeword. rs_locked and ev_slip therefore come from clk as well. Everything
+else, from the mk walker to the readout, is on gated_clk and must change in
+a cycle in which any of these is high: mk_valid, col_keep, mk_keep, a buffer
+write, or the busy flag of the syndromes, the erasure list, the key
+equation, the search, the correction list or the readout. col_start and
+col_end are set only with col_keep.
+
+clock_enable is the inverted output of gate_closed_q, a flop on clk that
+holds the inverted enable. It is loaded with rst, the need of this cycle,
+col_valid and a nonzero descriptor count. The busy flags of the stages are
+inside their modules, so the need of the next cycle is taken from this one:
+
+- Each busy flag rises only on a pulse from a stage that is busy in the same
+  cycle (col_keep for the writer and the syndromes, mk_keep for the erasure
+  list, the done flags for the key equation, load_lambda and lane_valid for
+  the search and the lists, col_end and done for the readout).
+- col_keep follows col_valid, and mk_keep follows mk_valid.
+- mk_valid stays high for the 11 beats. An mk_first comes only while a
+  descriptor waits in the queue, or in the cycle after col_first when
+  MARKER_DELAY is 1.
+
+The gate therefore stays open one cycle after the need ends. An assertion
+fails when the need is high while the gate is closed. The busy chain rests
+on the reasoning above and on that assertion in every run, not on a proof.
+
 Assertions
 ^^^^^^^^^^
 
@@ -211,6 +243,7 @@ Assertions
 assertion                                           module
 ==================================================  =========================
 no read of the word written in the same cycle       rs_decoder
+root gate open whenever a gated flop must change    rs_decoder
 result present at a frame boundary                  rs_framer
 result present at beat 0                            rs_readout
 entry divided before its beat, list not cleared     rs_correction_list
