@@ -16,17 +16,22 @@ check-floorplan: $(PLACE)/6_detail_place.odb
 check-floorplan-cases:
 	python3 scripts/check_floorplan/test_bad_inputs.py --work $(BUILD)/check_floorplan
 
-$(SCAN_SHIFT)/seedsnipe_fec.v: $(PLACE)/6_detail_place.odb
+# The flush reads the placed database unless SCAN_SHIFT_DB names a later one,
+# as a path (build/cts/7_cts.odb). The chain map stays the placement's.
+SCAN_SHIFT_DB ?= $(PLACE)/6_detail_place.odb
+SCAN_SHIFT_STAGE := $(basename $(notdir $(SCAN_SHIFT_DB)))
+
+$(SCAN_SHIFT)/$(SCAN_SHIFT_STAGE).v: $(SCAN_SHIFT_DB)
 	@mkdir -p $(SCAN_SHIFT)
-	INPUT_DB=$< OUTPUT_NETLIST=$@ $(call layout,scripts/scan_shift/write_netlist.tcl,$(SCAN_SHIFT)/write_netlist.log)
+	INPUT_DB=$< OUTPUT_NETLIST=$@ $(call layout,scripts/scan_shift/write_netlist.tcl,$(SCAN_SHIFT)/$(SCAN_SHIFT_STAGE).log)
 
 # Four-state simulation with cell models from the slow Liberty files. The runner
 # appends its file list, which also holds the chain lengths as plusargs.
 SCAN_SHIFT_SIM = poppy sim --top scan_shift_tb --seed 1 --threads $(THREADS) --build-threads $(THREADS) -f
-scan_shift_run = python3 scripts/scan_shift/run_scan_shift.py --netlist $(SCAN_SHIFT)/seedsnipe_fec.v \
+scan_shift_run = python3 scripts/scan_shift/run_scan_shift.py --netlist $(SCAN_SHIFT)/$(SCAN_SHIFT_STAGE).v \
     --chains $(PLACE)/scan_chains.txt $(addprefix --liberty ,$(KIT_SLOW_LIBS)) --simulator "$(SCAN_SHIFT_SIM)"
 
 # The second run breaks one chain in a copy and passes only if the flush then fails.
-scan-shift: $(SCAN_SHIFT)/seedsnipe_fec.v
-	$(scan_shift_run) --work $(SCAN_SHIFT)/flush
-	$(scan_shift_run) --work $(SCAN_SHIFT)/broken --break 7
+scan-shift: $(SCAN_SHIFT)/$(SCAN_SHIFT_STAGE).v
+	$(scan_shift_run) --work $(SCAN_SHIFT)/$(SCAN_SHIFT_STAGE)/flush
+	$(scan_shift_run) --work $(SCAN_SHIFT)/$(SCAN_SHIFT_STAGE)/broken --break 7
