@@ -218,9 +218,33 @@ cycles each, for example 360 instead of 388 closed cycles of 1,904 at
 CORES = 3 with gaps. In the RS unit runs the count of closed cycles fell by
 one at most.
 
-Not run on this RTL: placement, the clock tree and the power and timing
-checks. The setup of the enable paths at the root gates and the idle power
-against the 15% limit are therefore not yet known.
+We placed both commits and built their clock trees at CORES = 3 in a trial
+of our own (make cts), with the flow scripts as they stood in the working
+tree, some of them changed and not yet committed. The root gate enables
+then had this setup slack at SS, with placement parasitics after the clock
+tree:
+
+==========================  ==========  ==========
+root gate                   1adc219 ps  2f4b9f7 ps
+==========================  ==========  ==========
+gen_core[0].u_clock_gate    -55.7       +74.8
+gen_core[1].u_clock_gate    -32.3       +52.8
+gen_core[2].u_clock_gate    -111.2      +9.9
+u_clock_gate_deinterleaver  -96.9       +108.5
+u_clock_gate_crossbar       -105.6      +77.5
+u_clock_gate_marker         -47.3       +157.3
+u_clock_gate_rs             -77.9       +114.8
+==========================  ==========  ==========
+
+Before the change the worst enables came from core_rst_q and from the
+crossbar's cr_valid terms. Other paths moved between the two trials: the
+RS search (-63.3 ps before, met after) and llr_valid into the
+deinterleaver's input register (+1.4 ps before, -43.8 ps after, behind five
+hold buffers). Those hold buffers serve the input register itself, and the
+deinterleaver's enable flop, which llr_valid now also feeds, has 37.0 ps of
+hold slack at FF. We have not traced the change further. The trial is not
+a recorded run. Global route, routing, the power check and the idle power
+against the 15% limit were not run on this RTL.
 
 Modes
 ^^^^^

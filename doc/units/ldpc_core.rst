@@ -20,7 +20,7 @@ Ports
 =============  =====  =====  ===============================================
 port           dir    width  function
 =============  =====  =====  ===============================================
-clk            in     1      ungated clock, for the enable flop and the countdown
+clk            in     1      ungated clock, enable flop and sync countdown
 gated_clk      in     1      root-gated clock of the core
 rst            in     1      internal core reset
 xb_sync        in     1      start of window N1
