@@ -161,21 +161,33 @@ module ldpc_control #(
     reg  [47:0] region_state;
     reg  [1:0]  round_region;
     wire        arrival = xb_sync & xb_valid & xb_first;
+    integer     r;
     wire [2:0]  region_valid = {region_state[32+VALID], region_state[16+VALID], region_state[VALID]};
 
+    // Each region is written at a constant offset, so that the two blocks
+    // below drive disjoint bits in the netlist of the mutant check. There a
+    // variable index becomes a write of the whole vector, and a variable
+    // part-select a select at a negative offset, which the check's simulator
+    // reads as offset 0.
     always @(posedge clk) begin
         if (rst) begin
             region_state[VALID]    <= 1'b0;
             region_state[16+VALID] <= 1'b0;
             region_state[32+VALID] <= 1'b0;
         end else if (xb_sync) begin
-            region_state[16*round_region+VALID] <= arrival;
+            for (r = 0; r < 3; r = r + 1) begin
+                if (round_region == r[1:0]) begin
+                    region_state[16*r+VALID] <= arrival;
+                end
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (arrival) begin
-            region_state[16*round_region +: 15] <= {xb_norm, xb_thresh, xb_erase_en, xb_anchor};
+        for (r = 0; r < 3; r = r + 1) begin
+            if (arrival && round_region == r[1:0]) begin
+                region_state[16*r +: 15] <= {xb_norm, xb_thresh, xb_erase_en, xb_anchor};
+            end
         end
     end
 
