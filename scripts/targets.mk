@@ -6,11 +6,11 @@ TARGET_FINAL = $(BUILD)/final
 TARGET_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
 
-.PHONY: targets targets-bad slvt-share slvt-share-bad port-latency port-latency-bad
+.PHONY: targets targets-bad slvt-share slvt-share-bad port-latency port-latency-bad idle-power idle-power-bad
 
-targets: slvt-share port-latency
+targets: slvt-share port-latency idle-power
 
-targets-bad: slvt-share-bad port-latency-bad
+targets-bad: slvt-share-bad port-latency-bad idle-power-bad
 
 # $(1) command that takes the input last, $(2) prepared inputs, $(3) name of the check. Each input
 # must be rejected by the check's own FAIL line, so a crash or a missing tool does not count.
@@ -43,3 +43,16 @@ port-latency:
 
 port-latency-bad:
 	$(call reject_each,$(PORT_LATENCY) --cores 3 --log,$(wildcard tests/cases/port_latency_bad/*.log),port latency)
+
+# IDLE POWER RATIO
+
+POWER_NETLIST ?= $(if $(wildcard $(TARGET_FINAL)/seedsnipe_fec.v),$(TARGET_FINAL)/seedsnipe_fec.v,$(SYNTH)/seedsnipe_fec.v)
+POWER_SPEF ?= $(wildcard $(TARGET_FINAL)/seedsnipe_fec.spef)
+IDLE_POWER = python3 scripts/idle_power/idle_power.py
+
+idle-power:
+	$(IDLE_POWER) --netlist $(POWER_NETLIST) $(addprefix --spef ,$(POWER_SPEF)) --work $(BUILD)/idle_power \
+	    --out $(TARGETS)/idle_power.txt
+
+idle-power-bad:
+	$(call reject_each,$(IDLE_POWER) --reports,$(wildcard tests/cases/idle_power_bad/*),idle power)
