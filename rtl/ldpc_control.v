@@ -170,15 +170,11 @@ module ldpc_control #(
     // part-select a select at a negative offset, which the check's simulator
     // reads as offset 0.
     always @(posedge clk) begin
-        if (rst) begin
-            region_state[VALID]    <= 1'b0;
-            region_state[16+VALID] <= 1'b0;
-            region_state[32+VALID] <= 1'b0;
-        end else if (xb_sync) begin
-            for (r = 0; r < 3; r = r + 1) begin
-                if (round_region == r[1:0]) begin
-                    region_state[16*r+VALID] <= arrival;
-                end
+        for (r = 0; r < 3; r = r + 1) begin
+            if (rst) begin
+                region_state[16*r+VALID] <= 1'b0;
+            end else if (xb_sync && round_region == r[1:0]) begin
+                region_state[16*r+VALID] <= arrival;
             end
         end
     end

@@ -28,21 +28,19 @@ module rs_chunk_assembler #(
         complete_number = 3'd0;
         for (i = 0; i < 3; i = i + 1) begin
             slot = chunk_slot[3*i +: 3];
-            if (chunk_keep[i]) begin
-                if (slot == SLOTS - 1) begin
-                    group = {chunk_data[16*i +: 16], fill};
-                    complete = 1'b1;
-                    complete_index = chunk_index[9*i +: 9];
-                    complete_number = chunk_number[3*i +: 3];
-                end else begin
-                    // Each slot is written at a constant offset. The mutant
-                    // check netlists a variable part-select as a select at a
-                    // negative offset, and its simulator reads that as offset 0.
-                    for (s = 0; s < SLOTS - 1; s = s + 1) begin
-                        if (slot == s[2:0]) begin
-                            fill[16*s +: 16] = chunk_data[16*i +: 16];
-                        end
-                    end
+            if (chunk_keep[i] && slot == SLOTS - 1) begin
+                group = {chunk_data[16*i +: 16], fill};
+                complete = 1'b1;
+                complete_index = chunk_index[9*i +: 9];
+                complete_number = chunk_number[3*i +: 3];
+            end
+
+            // Each slot is written at a constant offset. The mutant check
+            // netlists a variable part-select as a select at a negative
+            // offset, and its simulator reads that as offset 0.
+            for (s = 0; s < SLOTS - 1; s = s + 1) begin
+                if (chunk_keep[i] && slot == s[2:0]) begin
+                    fill[16*s +: 16] = chunk_data[16*i +: 16];
                 end
             end
         end
