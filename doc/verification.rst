@@ -267,30 +267,31 @@ Coverage
 --------
 
 The sign-off coverage check builds the RTL with line and branch coverage and
-runs the eleven bench runs on it. We ran it on commit c98066e (the CORES = 3
-vectors). The target is 90 % for both.
+runs the eleven bench runs on it. The target is 90 % for both. We ran it on
+commit c98066e and again on 4e61cbb, which adds the sweep case to the
+framelock run.
 
-========  ==================  =======
-measure   covered             percent
-========  ==================  =======
-lines     1,251 of 1,259      99.4
-branches  559 of 567          98.6
-========  ==================  =======
+==========  ==================  ==================
+commit      lines               branches
+==========  ==================  ==================
+c98066e     1,251 of 1,259      559 of 567
+            (99.4 %)            (98.6 %)
+4e61cbb     1,257 of 1,261      562 of 569
+            (99.7 %)            (98.8 %)
+==========  ==================  ==================
 
+The totals differ because the RTL changed between the two commits.
 Constant functions and code that CORES = 3 switches off (35 points) are not
-counted. No exclusion is set. These points were not reached:
+counted. No exclusion is set. At 4e61cbb these points were not reached:
 
 =====================================  =====================================================
 place                                  why it is not reached
 =====================================  =====================================================
 fec_registers_counter.v:50, 51         saturation at 0xFFFF_FFFF needs 2^32 events
-rs_framer.v:76, 185                    the sweep returns to u = 1 only after 338 steps, about
+rs_framer.v:76, 77 and 185             the sweep returns to u = 1 only after 338 steps, about
                                        185,000 cycles of failing traffic
-rs_framer.v:201, 202                   a retry whose new start falls inside the inner
-                                       codeword of the old boundary. The first trial that
-                                       can do it is trial 40, and no case runs that long
 ldpc_lane.v:211, ``?`` arm             -16 never reaches the core, because the
-                                       deinterleaver turns it into -15 ahead of its banks
+                                       deinterleaver turns it into -15 ahead of its register
 ldpc_lane.v:265, both ``?`` arms       the saturation of Q to 127 and -127. ``|Q|`` stays
                                        below 46 (Seedsnipe-FEC specification, section
                                        Arithmetic)
@@ -299,8 +300,10 @@ rs_correction_list.v:173, ``?`` arm    a count above 30. The locator has degree 
 =====================================  =====================================================
 
 No input can reach the last three, so they may be excluded with the reasons
-given. The first three can be reached, but not within the length of a bench
-run.
+given. The first two can be reached, but not within the length of a bench
+run. The restart of a retried codeword inside the inner codeword of the old
+boundary (rs_framer.v:201, 202) was not reached at c98066e, and the sweep
+case was made for it.
 
 Negative checks
 ---------------
@@ -317,10 +320,18 @@ an AXI port that leaves reset a cycle early, a decoder that accepts the
 llr_start at E + 2, counters that a cfg reset does not clear, and a counter
 that moves in idle. Every fault ended its run with ``BENCH FAIL``.
 
+The sweep case was also run against a copy of the RTL, kept outside the
+repository, in which the framer never starts a retried codeword inside the
+inner codeword of the old boundary. The framelock run then fails at RS
+codeword 123 of the sweep case, with dec_start 478 cycles after its anchor
+instead of 358 and wrong data from its first beat on.
+
 Not checked by the bench
 ------------------------
 
 - Counter saturation at 0xFFFF_FFFF, which no run can reach.
+- The framer sweep past u = 338, which takes about 185,000 cycles of
+  failing traffic. The sweep case stops at trial 40.
 - A CONTROL write that takes effect from the next llr_start on a codeword
   whose result depends on it. The model gives no vectors for a setting that
   changes inside a case, so only the write that must not act is checked.
