@@ -4,12 +4,14 @@ include tools/tools.mk
 
 BUILD ?= build
 CORES ?= 3
-THREADS := 4
+THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 export CORES THREADS FLOW_HOME
 
 RTL ?= $(sort $(wildcard rtl/*.v))
-KIT = flow/kit.tcl flow/settings.tcl tools/tools.mk
+KIT_COPIES = $(BUILD)/kit
+export KIT_COPIES
+KIT = flow/kit.tcl flow/settings.tcl tools/tools.mk $(KIT_COPIES)/fakeregfile_128x64.lef
 
 SYNTH = $(BUILD)/synth
 FLOORPLAN = $(BUILD)/floorplan
@@ -24,8 +26,9 @@ include tools/xprop.mk tools/scan_shift.mk
 # Clock tree, routing and the equivalence proof
 -include flow/route.mk
 
-# Continuous integration
+# Continuous integration, the project's own target checks and the sign-off run
 -include ci.mk
+include scripts/targets.mk signoff.mk
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds the hashes of
 # those files and the settings named on the line, and keeps its date otherwise.
@@ -40,7 +43,12 @@ endef
 
 synth: $(SYNTH)/seedsnipe_fec.v $(SYNTH)/cell_counts.txt
 
-$(SYNTH)/inputs.sha: FORCE
+# Run-time copy of the register file's abstract
+$(KIT_COPIES)/fakeregfile_128x64.lef: flow/regfile_lef.py
+	@mkdir -p $(dir $@)
+	python3 flow/regfile_lef.py $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $@
+
+$(SYNTH)/inputs.sha: $(KIT_COPIES)/fakeregfile_128x64.lef FORCE
 	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc $(KIT),CORES=$(CORES) $(TOOL_VERSIONS))
 
 $(SYNTH)/seedsnipe_fec.v: $(SYNTH)/inputs.sha

@@ -3,11 +3,27 @@ set block [ord::get_db_block]
 
 # ROOT GATES
 
-# The ten root gates stand in two rows of five at the centre of the die, on the spine, so that every
-# branch starts from one point and the trunk from the South clock pin has a single end.
+# The root gates stand in two rows at the centre of the spine, so that every branch starts from one
+# point and the trunk from the South clock pin has a single end. The spine lies below the lowest bank
+# of core 0, which always stands in the upper row, and above the lower row where one exists.
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set spine_top [$die yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^gen_core\\?\[0\\?\]\.} [$inst getName]]} {
+        set spine_top [expr {min($spine_top, [[$inst getBBox] yMin])}]
+    }
+}
+set spine_bottom [expr {$spine_top - [$block micronsToDbu $spine_min]}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match {gen_core*} [$inst getName]]} {
+        set top [[$inst getBBox] yMax]
+        if {$top < $spine_top} {
+            set spine_bottom [expr {max($spine_bottom, $top)}]
+        }
+    }
+}
+set centre_y [expr {($spine_top + $spine_bottom) / 2}]
 set gate_pitch [$block micronsToDbu 2.16]
 set row_height [$block micronsToDbu 0.27]
 set root_gates {}
@@ -16,14 +32,17 @@ foreach inst [$block getInsts] {
         lappend root_gates $inst
     }
 }
-if {[llength $root_gates] != 10} {
-    error "expected 10 root clock gates, found [llength $root_gates]"
+set cores [llength [lsearch -all [lmap inst $root_gates { $inst getName }] gen_core*]]
+if {$cores < 3 || [llength $root_gates] != $cores + 4} {
+    error "expected a root gate for each core and four more, found [llength $root_gates]"
 }
+set per_row [expr {([llength $root_gates] + 1) / 2}]
 set index 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
-    set column [expr {$index % 5 - 2}]
-    set row [expr {$index / 5}]
-    $inst setLocation [expr {$centre_x + $column * $gate_pitch}] [expr {$centre_y + (2 * $row - 1) * $row_height}]
+    set column [expr {$index % $per_row - ($per_row - 1) / 2.0}]
+    set row [expr {$index / $per_row}]
+    set x [expr {round($centre_x + $column * $gate_pitch)}]
+    $inst setLocation $x [expr {$centre_y + (2 * $row - 1) * $row_height}]
     $inst setPlacementStatus PLACED
     incr index
 }
@@ -52,7 +71,6 @@ puts "macro clock pins disconnected: [llength $macro_pins]"
 
 # TREE
 
-set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock M5-M6
 create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
 
@@ -128,6 +146,9 @@ proc register_pins {nets} {
     }
     return $pins
 }
+set repeater_reach 60
+set repeater_buffer BUFx16f_ASAP7_75t_L
+set repeaters 0
 set offsets {}
 set records {}
 foreach entry $macro_pins {
@@ -193,6 +214,23 @@ foreach entry $macro_pins {
     }
     $buffer_input disconnect
     $buffer_input connect $best
+
+    # A far tap reaches the bank's buffer through a repeater halfway. Unrepeated, the wire from a
+    # root-level buffer to the West column left the deinterleaver banks later than their registers.
+    foreach tap_pin [$best getITerms] {
+        if {[$tap_pin isOutputSignal]} {
+            lassign [[$tap_pin getInst] getLocation] tap_x tap_y
+        }
+    }
+    set reach [$block dbuToMicrons [expr {abs($tap_x - $macro_x) + abs($tap_y - $macro_y)}]]
+    if {$reach > $repeater_reach} {
+        set buffer_pin "[[$buffer_input getInst] getName]/[[$buffer_input getMTerm] getName]"
+        insert_buffer -buffer_cell $repeater_buffer -load_pins [get_pins $buffer_pin] \
+            -location [list [$block dbuToMicrons [expr {($tap_x + $macro_x) / 2}]] \
+                           [$block dbuToMicrons [expr {($tap_y + $macro_y) / 2}]]] \
+            -buffer_name macro_clock_repeater -net_name macro_clock_repeater
+        incr repeaters
+    }
     lappend records [list $pin_name [$best getName] $mean]
 }
 
@@ -204,6 +242,7 @@ foreach record $records {
     lappend offsets [format "%-70s %-24s mean %6.1f  pin %6.1f  pin_fast %6.1f" $pin_name $tap $mean \
         [get_property $macro_pin arrival_max_rise] [get_property $macro_pin arrival_min_rise]]
 }
+puts "macro clock repeaters: $repeaters"
 set report [open $::env(REPORT_DIR)/macro_clock_taps.txt w]
 puts $report [join $offsets "\n"]
 close $report

@@ -47,14 +47,28 @@ set height [expr {$width * $aspect}]
 set bank [$db findMaster fakeram7_64x256]
 set bank_width [expr {double([$bank getWidth]) / $dbu}]
 set bank_height [expr {double([$bank getHeight]) / $dbu}]
-set tile_width [expr {2 * $bank_width + $tile_channel}]
+set tile_width [expr {2 * $bank_width + $tile_channel + $column_gap}]
 # Stacked banks repeat at a pitch on the M4 track step, so every gap between them is the same.
 set slot_pitch [expr {ceil(($bank_height + $bank_gap) / $macro_y_grid) * $macro_y_grid}]
 set tile_height [expr {4 * $bank_height + 3 * ($slot_pitch - $bank_height)}]
-set west_width [expr {$west_channel + $bank_width}]
+set west_width [expr {$west_channel + $bank_width + $column_gap}]
 set min_width [expr {$west_width + 3 * $tile_width + $east_min}]
-set min_height [expr {2 * $tile_height + $spine_min}]
-if {$width < $min_width} { set width $min_width }
+
+# Up to three cores stand in one row above the spine, and the strip below it holds logic and the
+# odd RS buffer. More cores fill a second row of tiles below the spine.
+set cores [llength [lsort -unique [lmap cell [get_cells -hierarchical *gen_core*u_msg_bank*u_macro] {
+    regexp -inline {gen_core\[\d+\]} [get_full_name $cell]
+}]]]
+set lower_row [expr {$cores > 3}]
+if {$lower_row} {
+    set min_height [expr {2 * $tile_height + $spine_min}]
+} else {
+    set min_height [expr {$tile_height + $spine_min + $lower_strip_min}]
+}
+if {$width < $min_width} {
+    set width $min_width
+    set height [expr {$core_area / $width}]
+}
 if {$height < $min_height} { set height $min_height }
 
 set width [expr {ceil($width / $outline_grid) * $outline_grid}]
@@ -101,14 +115,19 @@ proc snap {value step} {
     expr {floor($value / $step + 1e-6) * $step}
 }
 
-# Tiles stand flush with the North and South core edges, and the spine takes the height between them.
+# Tiles stand flush with the North core edge, and with the South edge where a lower row exists. The
+# spine takes the height between two rows, and the lower strip the height under a single row.
 # Extra width widens the tile channels and the East column alike.
 set extra_width [expr {$width - $min_width}]
 set tile_channel [expr {$tile_channel + $extra_width / 4}]
-set tile_width [expr {2 * $bank_width + $tile_channel}]
+set tile_width [expr {2 * $bank_width + $tile_channel + $column_gap}]
 set core_top [expr {$core_margin + $height}]
-set spine_bottom [expr {$core_margin + $tile_height}]
 set spine_top [expr {floor(($core_top - $tile_height) / $macro_y_grid) * $macro_y_grid}]
+if {$lower_row} {
+    set spine_bottom [expr {$core_margin + $tile_height}]
+} else {
+    set spine_bottom [expr {$spine_top - $spine_min}]
+}
 set west_x [expr {$core_margin + $west_channel}]
 set tiles_x [expr {$core_margin + $west_width}]
 
@@ -162,16 +181,23 @@ foreach cell $core_macros {
     put_macro $name $x [slot_y $row $slot] $orientation
 }
 
-# Deinterleaver banks, pins West toward their logic channel, two above and two below the spine.
+# Deinterleaver banks, pins West toward their logic channel, two above and two below the spine, or
+# all four above it when there is no lower row.
 set deinterleaver_macros [get_cells -hierarchical *u_deinterleaver*gen_bank*u_macro]
 foreach cell $deinterleaver_macros {
     set name [get_full_name $cell]
     if {![regexp {gen_bank\[(\d)\]} $name -> bank]} {
         error "no bank index in $name"
     }
-    set row [expr {$bank < 2 ? "upper" : "lower"}]
+    if {$lower_row} {
+        set row [expr {$bank < 2 ? "upper" : "lower"}]
+        set slot [expr {$bank % 2}]
+    } else {
+        set row upper
+        set slot $bank
+    }
     set orientation [expr {$row eq "upper" ? "R0" : "MX"}]
-    put_macro $name $west_x [slot_y $row [expr {$bank % 2}]] $orientation
+    put_macro $name $west_x [slot_y $row $slot] $orientation
 }
 
 # RS buffer at the East edge beside the spine, pins West toward the decoder logic.
@@ -200,7 +226,8 @@ if {$placed_macros != $all_macros} {
 
 # BLOCKAGES BETWEEN BANKS
 
-# The gaps between stacked banks are closed to cells, because nothing there could reach a pin.
+# The gaps between stacked banks, and between bank columns that stand back to back, are closed to
+# cells, because nothing there could reach a pin.
 set boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -221,9 +248,16 @@ foreach lower $boxes {
             odb::dbBlockage_create $block $x1 $ly2 $x2 $uy1
             incr blocked_gaps
         }
+        set gap [expr {$ux1 - $lx2}]
+        set y1 [expr {max($ly1, $uy1)}]
+        set y2 [expr {min($ly2, $uy2)}]
+        if {$gap > 0 && $gap <= $gap_limit && $y2 > $y1} {
+            odb::dbBlockage_create $block $lx2 $y1 $ux1 $y2
+            incr blocked_gaps
+        }
     }
 }
-puts "blocked $blocked_gaps gaps between stacked macros"
+puts "blocked $blocked_gaps gaps between neighbouring macros"
 
 # PINS
 
@@ -237,7 +271,7 @@ set axi_pins [port_names s_axi_*]
 set test_pins [concat [port_names {core_clk cfg_clk core_rst_n cfg_rst_n scan_en}] [port_names scan_*]]
 set test_pins [lsort -unique $test_pins]
 
-# Clock, reset and scan pins meet the clock trunk in the channel of the middle lower tile.
+# Clock, reset and scan pins meet the clock trunk on the South edge below the middle tile channel.
 set middle_channel [expr {$tiles_x + $tile_width + $bank_width + $tile_channel / 2}]
 set test_begin [expr {$middle_channel - $test_pin_span / 2}]
 set test_end [expr {$middle_channel + $test_pin_span / 2}]
@@ -251,7 +285,7 @@ set_io_pin_constraint -pin_names $test_pins -region bottom:$test_begin-$test_end
 set buffer [$db findMaster fakeregfile_128x64]
 set buffer_height [expr {double([$buffer getHeight]) / $dbu}]
 set buffer_top [expr {$spine_top + $buffer_height + $pin_corner_keepout}]
-set buffer_bottom [expr {$spine_bottom - $buffer_height - $pin_corner_keepout}]
+set buffer_bottom [expr {max(0.0, $spine_bottom - $buffer_height - $pin_corner_keepout)}]
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
     -corner_avoidance $pin_corner_keepout \
     -exclude right:$buffer_bottom-$buffer_top
@@ -259,7 +293,7 @@ place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
 # TAPS
 
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo_x -halo_width_y $macro_halo
 
 # Every row must hold a tap. A short row beside a macro that the tapcell step left bare gets one
 # at its middle.

@@ -24,7 +24,9 @@ set macro_libs [list $lib_dir/fakeram7_64x256.lib $lib_dir/fakeregfile_128x64.li
 
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
-set macro_lefs [list $lef_dir/fakeram7_64x256.lef $lef_dir/fakeregfile_128x64.lef]
+# The register file's abstract comes from a run-time copy made by flow/regfile_lef.py.
+set kit_copies [expr {[info exists ::env(KIT_COPIES)] ? $::env(KIT_COPIES) : "build/kit"}]
+set macro_lefs [list $lef_dir/fakeram7_64x256.lef $kit_copies/fakeregfile_128x64.lef]
 
 # CELLS NOT USED
 

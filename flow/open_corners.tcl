@@ -9,6 +9,9 @@ foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+
+# Clock nets are routed on M5 and M6, so their estimate takes M5 rather than the platform's value.
+set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 

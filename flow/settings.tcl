@@ -11,11 +11,14 @@ set site_name asap7sc7p5t
 # MACROS
 
 set bank_gap 2.0                ;# between stacked banks, blocked for cells
-set tile_channel 25.0           ;# lane logic between the two bank columns of a tile
-set west_channel 16.75          ;# deinterleaver logic at the West edge
-set spine_min 20.0              ;# crossbar spine between the two rows of tiles
+set column_gap 2.16             ;# between bank columns back to back, blocked for cells
+set tile_channel 23.5           ;# lane logic between the two bank columns of a tile
+set west_channel 30.0           ;# deinterleaver logic and its bank buses at the West edge
+set spine_min 18.0              ;# crossbar spine below the upper row of tiles
+set lower_strip_min 34.0        ;# odd RS buffer (33.6 um high) and logic under a single row of tiles
 set east_min 35.0               ;# erasure marker, RS decoder and RS buffer
-set macro_halo 1.0              ;# rows kept off every macro edge
+set macro_halo 1.0              ;# rows kept off the top and bottom edge of every macro
+set macro_halo_x 3.0            ;# and off its sides, where the pins need room for their wires and hold buffers
 set macro_x_grid 0.432          ;# common step of sites (0.054) and M5 tracks (0.048)
 set macro_y_grid 0.048           ;# M4 track step
 
@@ -55,3 +58,8 @@ set place_density 0.60
 set place_seed 1
 set setup_margin 0
 set repair_effort high           ;# setup repair at placement, about 30 s at full size
+
+# ROUTING
+
+set max_overflow_edges 10       ;# gcell edges over the adjusted capacity that detailed routing may take
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -9,4 +9,5 @@ write_def $final/seedsnipe_fec.def
 # NETLIST
 
 # Taps, fill and decaps carry no logic, so they stay out of the netlist that the equivalence check reads.
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R} $final/seedsnipe_fec.v
+set no_logic [concat TAPCELL_ASAP7_75t_L $fill_cells]
+write_verilog -remove_cells $no_logic $final/seedsnipe_fec.v

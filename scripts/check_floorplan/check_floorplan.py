@@ -373,11 +373,12 @@ def check_macros(report, design, masters, grid, values, sites):
 
 def check_keepouts(report, design, masters, values, blocks):
     halo = round(float(setting(values, "macro_halo")) * DBU)
+    halo_x = round(float(setting(values, "macro_halo_x")) * DBU)
     keepouts = []
     for name, (component, _, box) in blocks.items():
         left, bottom, right, top = component["halo"] or (0, 0, 0, 0)
-        keepouts.append((f"halo of {name}", (box[0] - max(left, halo), box[1] - max(bottom, halo),
-                                             box[2] + max(right, halo), box[3] + max(top, halo))))
+        keepouts.append((f"halo of {name}", (box[0] - max(left, halo_x), box[1] - max(bottom, halo),
+                                             box[2] + max(right, halo_x), box[3] + max(top, halo))))
     for x1, y1, x2, y2, soft in design["blockages"]:
         keepouts.append((f"{'soft ' if soft else ''}blockage ({x1} {y1}) ({x2} {y2})", (x1, y1, x2, y2)))
     if not design["blockages"]:
@@ -399,7 +400,7 @@ def check_keepouts(report, design, masters, values, blocks):
         for box, name in cells[first:last]:
             if overlaps(box, area):
                 problems.append(f"{name} is inside the {label}")
-    report.result("keepouts", problems, f"{len(cells)} cells against {len(blocks)} macro halos of {halo / DBU} um and {len(design['blockages'])} blockages")
+    report.result("keepouts", problems, f"{len(cells)} cells against {len(blocks)} macro halos of {halo_x / DBU} by {halo / DBU} um and {len(design['blockages'])} blockages")
 
 
 def check_pins(report, design):
