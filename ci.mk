@@ -1,15 +1,15 @@
 # CONTINUOUS INTEGRATION
-# Function checks of the sign-off command, the flow at full size, the flow's own checks, early
-# sign-off on the placed design, and the equivalence proof once the flow has its stage.
+# Function checks of the sign-off command, the flow at full size to the routed and repaired design,
+# the flow's own checks, early sign-off on the placed design, and the short own simulations.
 
 SIGNOFF_CONFIG = signoff/seedsnipe_fec.toml
 CI = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 FLOW_CHECK = python3 scripts/flow_check/flow_check.py
 
-.PHONY: ci ci-model ci-function ci-flow ci-flow-check ci-early ci-equivalence
+.PHONY: ci ci-model ci-function ci-flow ci-flow-check ci-early ci-equivalence ci-own
 
-ci: ci-model ci-function ci-flow-check ci-early
+ci: ci-model ci-function ci-flow-check ci-early ci-own
 
 ci-model:
 	python3 model/selftest.py
@@ -17,31 +17,27 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/function
 
-# Placement must complete. The clock tree and routing stages run as far as they go until the
-# design first routes, and the stages reached are written down for the checks below.
+# The flow must run through detailed routing and the ECO stage to the final views.
 ci-flow:
-	@mkdir -p $(CI)
-	$(MAKE) place
-	echo place > $(CI)/flow_reached.txt
-	$(MAKE) cts && echo cts >> $(CI)/flow_reached.txt || echo "CI: the flow stopped in the clock tree stage"
-	grep -qx cts $(CI)/flow_reached.txt && $(MAKE) route && echo route >> $(CI)/flow_reached.txt \
-	    || echo "CI: the flow stopped before the end of routing"
+	$(MAKE) final
 
-# Timing of every stage reached, and router violations once routed, against signoff/pending.
-# The check is first seen to reject a bad input.
+# Timing of the routed design before and after the ECO stage, and router violations, against
+# signoff/pending. The check is first seen to reject a bad input.
 ci-flow-check: ci-flow check-floorplan check-floorplan-cases
 	! $(FLOW_CHECK) --reports tests/cases/flow_check_bad --stage place --pending tests/cases/flow_check_bad/pending
-	$(FLOW_CHECK) --reports $(PLACE)/reports --stage place
-	! grep -qx cts $(CI)/flow_reached.txt || $(FLOW_CHECK) --reports $(BUILD)/cts/reports --stage cts
-	! grep -qx route $(CI)/flow_reached.txt || $(FLOW_CHECK) --reports $(BUILD)/route/reports --stage route \
-	    $(ROUTE_CHECK_ARGS)
+	$(MAKE) route eco
+	$(FLOW_CHECK) --reports $(ROUTE)/reports --stage route --drc $(ROUTE)/drc_count.txt
+	$(FLOW_CHECK) --reports $(ECO)/reports --stage eco --drc $(ECO)/drc_count.txt
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/6_detail_place.def -j $(THREADS) --out $(CI)/early
 
-# Not yet part of ci: on the synthesized netlist the proof ended without an answer at its
-# budget (exit 2, runs/007_equivalence.rst), and no routed netlist exists yet.
+# Not yet part of ci: the proof of the last netlist has not yet decided within its budget
+# (runs/007_equivalence.rst).
 ci-equivalence: ci-flow
-	if grep -qx route $(CI)/flow_reached.txt; then $(MAKE) final && $(MAKE) eqcheck; \
-	else echo "CI: no routed netlist yet, equivalence of the synthesized netlist only"; \
-	    $(MAKE) eqcheck EQCHECK_NETLIST=$(SYNTH)/seedsnipe_fec.v; fi
+	$(MAKE) eqcheck
+
+# Scan shift through every chain of the placed design, and the four-state reset check with the copy
+# that must fail.
+ci-own: ci-flow
+	$(MAKE) scan-shift xprop xprop-bad

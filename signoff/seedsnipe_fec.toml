@@ -1,4 +1,4 @@
-include = "signoff/seedsnipe_fec.limits.toml"
+include = ["signoff/seedsnipe_fec.limits.toml", "signoff/seedsnipe_fec.sources.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
@@ -22,6 +22,7 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+lef = "build/kit/fakeregfile_128x64.lef"
 
 # SCAN
 # The scan ports carry no traffic in functional mode; a short budget keeps them timed there.

@@ -1,0 +1,33 @@
+# SIGN-OFF RUN
+# The design is built from its sources to GDS and the hand-off views, then judged by the sign-off
+# command and by the project's own checks of the targets that the command does not measure. Every
+# check runs even when an earlier one fails, and the target fails at the end if any did.
+
+SIGNOFF_RUN = $(BUILD)/signoff/run
+SIGNOFF_JOBS = 4
+OWN_CHECKS = check-floorplan scan-shift xprop xprop-bad targets power-sources-check
+
+.PHONY: signoff signoff-command own-checks power-sources power-sources-check
+
+signoff:
+	$(MAKE) views
+	status=0; \
+	$(MAKE) signoff-command || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# A whole run needs about 40 GB at this size, so it takes four jobs.
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN)
+
+own-checks: $(OWN_CHECKS)
+
+# Supply feed points of the bump grid, written from the final layout. The committed file must be
+# the one that the final layout gives.
+power-sources: $(FINAL)/seedsnipe_fec.def flow/power_sources.py
+	python3 flow/power_sources.py $< signoff/seedsnipe_fec.sources.toml
+
+power-sources-check: $(FINAL)/seedsnipe_fec.def flow/power_sources.py
+	@mkdir -p $(BUILD)/signoff
+	python3 flow/power_sources.py $< $(BUILD)/signoff/sources.toml
+	cmp $(BUILD)/signoff/sources.toml signoff/seedsnipe_fec.sources.toml
