@@ -136,8 +136,11 @@ sustained  230 inner codewords back to back                inner codeword interv
 idle       45 inner codewords, then 3,200 idle cycles      no output and no counter change in idle          DR-9, DR-11
 gaps       130 inner codewords with 0 to 29 idle cycles    fixed latency over every gap pattern             DR-9
            after them in turn
-noisy      120 inner codewords with residual errors,       RS corrections and one failure                   DR-9
-           RS errors and erasures
+noisy      120 inner codewords with residual errors,       RS corrections and one failure, then decisions   DR-9
+           RS errors and erasures, core reset, the same    at NORM 0 with no marks, and at NORM 7
+           stimulus at NORM 0 with ERASE_EN 0 (norm0),
+           core reset, 60 inner codewords at NORM 7
+           (norm7)
 erasures   crafted RS codewords: up to 30 erasures,        flag on every beat and data uncorrected for      DR-1, DR-9
            overflow, 15 errors, 16, 17 and 20 errors,      16, 17 and 20 errors and for 2e + f = 31
            2e + f = 31
@@ -326,6 +329,14 @@ inner codeword of the old boundary. The framelock run then fails at RS
 codeword 123 of the sweep case, with dec_start 478 cycles after its anchor
 instead of 358 and wrong data from its first beat on.
 
+The settings cases were run against expectations for a design that ignores
+the CONTROL value, made by the reference model at the default CONTROL and
+kept outside the repository. With the noisy case's expectations in place of
+norm0's, the noisy run fails at RS codeword 3 of norm0, whose
+dec_uncorrectable is 1 where norm0 corrects it. With norm7's stimulus
+decoded at NORM 2, the run fails on CNT_UNSAT, CNT_ERASED and CNT_CORRECTED
+after norm7.
+
 Not checked by the bench
 ------------------------
 
@@ -335,8 +346,8 @@ Not checked by the bench
 - A CONTROL write that takes effect from the next llr_start on a codeword
   whose result depends on it. The model gives no vectors for a setting that
   changes inside a case, so only the write that must not act is checked.
-- The CONTROL fields other than THRESH in their effect on decoding: every
-  case runs at NORM 2 and ERASE_EN 1.
+- NORM values other than 0, 2 and 7. ERASE_EN 0 is run only in the norm0
+  case, together with NORM 0.
 - Scan shift (scan_en is held at 0) and the scan_out ports.
 - CORES other than 3, because the vectors are made at 3. The reference
   model meets every case plan at CORES = 4 to 6 as well, but no bench run

@@ -7,7 +7,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fec_model import channel, code, marker, receiver, rs  # noqa: E402
+from fec_model import channel, code, ldpc, marker, receiver, rs  # noqa: E402
 from fec_model.code import DATA_BITS, LAYERS, Z  # noqa: E402
 
 LIGHT_SIGMA = 0.30
@@ -15,6 +15,9 @@ NOISY_SIGMA = 0.41
 WEAK = 1                     # |LLR| that the normalized messages floor to zero
 CONTROL_DEFAULT = 0x122
 CONTROL_THRESH1 = 0x112
+CONTROL_NORM0 = 0x020         # NORM 0, ERASE_EN 0
+CONTROL_NORM7 = 0x127
+NORM7_SIGMA = 0.32
 VECTOR_CORES = 3             # core count of the committed vectors
 ENCODER = code.Encoder()
 
@@ -173,12 +176,12 @@ def send(stimulus, transmitter, count, sigma=LIGHT_SIGMA, gaps=None, first=0):
 
 # CASES
 
-def stream_case(inner, sigma=LIGHT_SIGMA, gaps=None):
+def stream_case(inner, sigma=LIGHT_SIGMA, gaps=None, control=CONTROL_DEFAULT):
     def build(rng, cores):
         transmitter = Transmitter(rng, -(-inner * DATA_BITS // rs.CODEWORD_BITS))
         stimulus = Stimulus()
         send(stimulus, transmitter, inner, sigma=sigma, gaps=gaps)
-        return stimulus, CONTROL_DEFAULT
+        return stimulus, control
     return build
 
 
@@ -420,19 +423,19 @@ def results(outcome):
             for c in outcome.framed]
 
 
-def check_light(outcome):
+def check_light(outcome, cores):
     require(outcome.counts["CNT_UNSAT"] == 0, "light noise left unsatisfied checks")
     require(outcome.counts["CNT_FAILED"] == 0, "light noise failed an RS codeword")
 
 
-def check_noisy(outcome):
+def check_noisy(outcome, cores):
     corrected = sum(1 for c in outcome.framed if c.result.corrected and not c.uncorrectable)
     require(outcome.counts["CNT_UNSAT"] > 0, "noisy case left no unsatisfied checks")
     require(2 * corrected > len(outcome.framed), "noisy case corrects too few RS codewords")
     require(all(c.locked for c in outcome.framed), "noisy case lost the frame lock")
 
 
-def check_erasures(outcome):
+def check_erasures(outcome, cores):
     expected = []
     for plan in ERASURE_PLAN:
         if plan is None:
@@ -450,7 +453,7 @@ def check_erasures(outcome):
     require(len(outcome.framed) == len(ERASURE_PLAN), "erasure case lost a codeword")
 
 
-def check_framelock(outcome):
+def check_framelock(outcome, cores):
     framed = outcome.framed
     locks = [c.index for c in framed[1:] if c.locked and not framed[c.index - 1].locked]
     require(len(locks) == 3, "framelock case locks %d times, planned 3" % len(locks))
@@ -461,7 +464,7 @@ def check_framelock(outcome):
     require(framed[-1].locked and not framed[-1].result.failed, "framelock case ends out of lock")
 
 
-def check_sweep(outcome):
+def check_sweep(outcome, cores):
     restarts = inner_restarts(outcome)
     require(len(restarts) == 1, "sweep case has %d retries inside one inner codeword, planned 1" % len(restarts))
     retry = restarts[0]
@@ -473,21 +476,42 @@ def check_sweep(outcome):
     require(len(locks) == 1 and framed[-1].locked, "sweep case does not lock again once at the end")
 
 
-def check_malformed(outcome):
+def changed_decisions(outcome, cores):
+    """Inner codewords whose decisions differ from those at the default NORM."""
+    norm = receiver.control_fields(CONTROL_DEFAULT)[0]
+    return sum(int((c.decisions != ldpc.decode(c.llr, cores, norm)).any()) for c in outcome.inner)
+
+
+def check_norm0(outcome, cores):
+    require(changed_decisions(outcome, cores) > 0, "NORM 0 decides as NORM 2")
+    require(outcome.counts["CNT_UNSAT"] > 0, "NORM 0 case left no unsatisfied checks")
+    require(outcome.counts["CNT_ERASED"] == 0, "ERASE_EN 0 still marks symbols")
+    require(outcome.counts["CNT_CORRECTED"] > 0, "NORM 0 case corrects no RS symbol")
+    require(all(c.locked for c in outcome.framed), "NORM 0 case lost the frame lock")
+
+
+def check_norm7(outcome, cores):
+    require(changed_decisions(outcome, cores) > 0, "NORM 7 decides as NORM 2")
+    require(outcome.counts["CNT_ERASED"] > 0, "NORM 7 case marks no symbol")
+    require(outcome.counts["CNT_FAILED"] == 0, "NORM 7 case failed an RS codeword")
+    require(all(c.locked for c in outcome.framed), "NORM 7 case lost the frame lock")
+
+
+def check_malformed(outcome, cores):
     require(outcome.counts["CNT_FRAMING"] == 15, "malformed case counts %d framing errors"
             % outcome.counts["CNT_FRAMING"])
     require(outcome.counts["CNT_FAILED"] == 0, "malformed case failed an RS codeword")
 
 
-def check_threshold(outcome):
+def check_threshold(outcome, cores):
     require(results(outcome) == [(0, 8, 6, 0)], "threshold case decoded as %s" % results(outcome))
 
 
-def check_threshold1(outcome):
+def check_threshold1(outcome, cores):
     require(outcome.counts["CNT_ERASED"] > 6, "THRESH = 1 flags no more than THRESH = 2")
 
 
-def check_corrlist(outcome):
+def check_corrlist(outcome, cores):
     require(results(outcome) == [(0, 30, 30, 0), (0, 20, 10, 0)], "corrlist decoded as %s" % results(outcome))
 
 
@@ -496,6 +520,8 @@ CASES = {
     "idle": (stream_case(45), 102, check_light),
     "gaps": (stream_case(130, gaps=lambda n: n % 30), 103, check_light),
     "noisy": (stream_case(120, sigma=NOISY_SIGMA), 104, check_noisy),
+    "norm0": (stream_case(120, sigma=NOISY_SIGMA, control=CONTROL_NORM0), 104, check_norm0),
+    "norm7": (stream_case(60, sigma=NORM7_SIGMA, control=CONTROL_NORM7), 112, check_norm7),
     "erasures": (case_erasures, 105, check_erasures),
     "framelock": (case_framelock, 106, check_framelock),
     "sweep": (case_sweep, 111, check_sweep),
@@ -570,7 +596,7 @@ def main():
         write_case(args.out, name, case_lines(stimulus, control, outcome))
         print(summary(name, stimulus, outcome))
         try:
-            check(outcome)
+            check(outcome, args.cores)
         except RuntimeError as error:
             misses.append("%s written, but %s" % (name, error))
 

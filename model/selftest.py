@@ -192,7 +192,7 @@ def check_vectors():
     for name, (build, seed, check) in gen_cases.CASES.items():
         stimulus, control = build(np.random.default_rng(seed), gen_cases.VECTOR_CORES)
         outcome = receiver.run(stimulus.cycles, control, gen_cases.VECTOR_CORES)
-        check(outcome)
+        check(outcome, gen_cases.VECTOR_CORES)
         lines = gen_cases.case_lines(stimulus, control, outcome)
         for kind, want in lines.items():
             path = os.path.join(folder, "%s.%s.hex" % (name, kind))
