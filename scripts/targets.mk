@@ -3,23 +3,25 @@
 # Included by the Makefile after SYNTH and PLACE are set. Figures go to $(TARGETS).
 TARGETS = $(BUILD)/targets
 TARGET_FINAL = $(BUILD)/final
+COMMA := ,
 TARGET_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
 
-.PHONY: targets targets-bad slvt-share slvt-share-bad port-latency port-latency-bad idle-power idle-power-bad
+.PHONY: targets targets-bad slvt-share slvt-share-bad port-latency port-latency-bad idle-power idle-power-bad \
+    idle-power-open-gates
 
 targets: slvt-share port-latency idle-power
 
 targets-bad: slvt-share-bad port-latency-bad idle-power-bad
 
-# $(1) command that takes the input last, $(2) prepared inputs, $(3) name of the check. Each input
-# must be rejected by the check's own FAIL line, so a crash or a missing tool does not count.
+# $(1) command that takes the input last, $(2) prepared inputs, $(3) start of the check's FAIL line.
+# Each input must be rejected by that line, so a crash or a missing tool does not count.
 define reject_each
 	@mkdir -p $(TARGETS)
 	@for input in $(2); do \
-	    if $(1) $$input > $(TARGETS)/rejected.log 2>&1; then echo "$(3): $$input was accepted"; exit 1; fi; \
-	    grep -q '^$(3): FAIL' $(TARGETS)/rejected.log || { cat $(TARGETS)/rejected.log; exit 1; }; \
-	    echo "$$input: $$(grep '^$(3): FAIL' $(TARGETS)/rejected.log)"; \
+	    if $(1) $$input > $(TARGETS)/rejected.log 2>&1; then echo "$$input was accepted"; exit 1; fi; \
+	    grep -q '^$(3)' $(TARGETS)/rejected.log || { cat $(TARGETS)/rejected.log; exit 1; }; \
+	    echo "$$input: $$(grep '^$(3)' $(TARGETS)/rejected.log)"; \
 	done
 endef
 
@@ -32,7 +34,7 @@ slvt-share:
 	$(SLVT_SHARE) --out $(TARGETS)/slvt_share.txt $(SLVT_DESIGN)
 
 slvt-share-bad:
-	$(call reject_each,$(SLVT_SHARE),$(wildcard tests/cases/slvt_share_bad/*.def),slvt share)
+	$(call reject_each,$(SLVT_SHARE),$(wildcard tests/cases/slvt_share_bad/*.def),slvt share: FAIL)
 
 # DEAL AND COLLECT LATENCY
 
@@ -41,8 +43,11 @@ PORT_LATENCY = python3 scripts/port_latency/port_latency.py
 port-latency:
 	$(PORT_LATENCY) --cores $(CORES) --work $(BUILD)/port_latency/cores$(CORES) --out $(TARGETS)/port_latency.txt
 
+# The prepared logs, then a copy of the RTL with the RS buffer written one cycle later.
 port-latency-bad:
-	$(call reject_each,$(PORT_LATENCY) --cores 3 --log,$(wildcard tests/cases/port_latency_bad/*.log),port latency)
+	$(call reject_each,$(PORT_LATENCY) --cores 3 --log,$(wildcard tests/cases/port_latency_bad/*.log),port latency: FAIL)
+	python3 scripts/port_latency/late_buffer.py rtl $(BUILD)/port_latency/late_buffer/rtl
+	$(call reject_each,$(PORT_LATENCY) --cores 3 --work $(BUILD)/port_latency/late_buffer --rtl,$(BUILD)/port_latency/late_buffer/rtl,port latency: FAIL$(COMMA) collect latency 6 cycles is over 5)
 
 # IDLE POWER RATIO
 
@@ -55,4 +60,10 @@ idle-power:
 	    --out $(TARGETS)/idle_power.txt
 
 idle-power-bad:
-	$(call reject_each,$(IDLE_POWER) --reports,$(wildcard tests/cases/idle_power_bad/*),idle power)
+	$(call reject_each,$(IDLE_POWER) --reports,$(wildcard tests/cases/idle_power_bad/*),idle power: FAIL)
+
+# The root gates of a netlist copy are held open, so idle must fail on its ratio. This takes as long
+# as idle-power and is not part of targets-bad.
+idle-power-open-gates:
+	python3 scripts/idle_power/open_gates.py $(POWER_NETLIST) $(BUILD)/idle_power_open/open_gates.v --gates $$(($(CORES) + 4))
+	$(call reject_each,$(IDLE_POWER) --work $(BUILD)/idle_power_open --netlist,$(BUILD)/idle_power_open/open_gates.v,idle power: FAIL$(COMMA) idle at)

@@ -17,19 +17,20 @@ class RunError(Exception):
     pass
 
 
-def build_and_run(cores, work):
+def build_and_run(cores, rtl, work):
     work.mkdir(parents=True, exist_ok=True)
-    sources = [SCRIPT_DIR / "port_latency_tb.sv"] + sorted((REPOSITORY / "rtl").glob("*.v")) \
+    sources = [SCRIPT_DIR / "port_latency_tb.sv"] + sorted(rtl.glob("*.v")) \
         + sorted((REPOSITORY / "rtl" / "macros").glob("*.v"))
+    binary = work / "obj" / "Vport_latency_tb"
     build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
              "--top-module", "port_latency_tb", f"-GCORES={cores}", "-Mdir", str(work / "obj")] \
         + [str(path) for path in sources]
-    with open(work / "build.log", "w") as log:
-        if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT, timeout=1800).returncode != 0:
-            raise RunError(f"the bench did not build, see {work / 'build.log'}")
+    if not binary.exists() or any(path.stat().st_mtime > binary.stat().st_mtime for path in sources):
+        with open(work / "build.log", "w") as log:
+            if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT, timeout=1800).returncode != 0:
+                raise RunError(f"the bench did not build, see {work / 'build.log'}")
     with open(work / "run.log", "w") as log:
-        result = subprocess.run([str(work / "obj" / "Vport_latency_tb")], stdout=log,
-                                stderr=subprocess.STDOUT, timeout=600)
+        result = subprocess.run([str(binary)], stdout=log, stderr=subprocess.STDOUT, timeout=600)
     if result.returncode != 0:
         raise RunError(f"the bench ended with exit {result.returncode}, see {work / 'run.log'}")
     return work / "run.log"
@@ -63,6 +64,7 @@ def main():
     parser = argparse.ArgumentParser(description="Deal and collect latencies of every core from an RTL run.")
     parser.add_argument("--cores", type=int, default=3)
     parser.add_argument("--work", type=Path, help="build folder; the bench is built and run there")
+    parser.add_argument("--rtl", type=Path, default=REPOSITORY / "rtl", help="RTL folder, macro models aside")
     parser.add_argument("--log", type=Path, help="judge an existing run log instead")
     parser.add_argument("--out", type=Path, help="figure file")
     options = parser.parse_args()
@@ -73,7 +75,7 @@ def main():
                 raise RunError(f"{options.log} is missing")
             log = options.log
         elif options.work is not None:
-            log = build_and_run(options.cores, options.work)
+            log = build_and_run(options.cores, options.rtl, options.work)
         else:
             raise RunError("give --work or --log")
         samples = read_samples(log, options.cores)
