@@ -130,9 +130,11 @@ Open items:
   and not at the outputs. Survivor 25 shows only when scan_en is high, which
   no bench run drives.
 - Survivors 106 and 110 drop one term of the RS decoder's clock enable, and
-  other terms kept the gate open in every run. A case in which the key
-  equation or the marker stream alone keeps the RS decoder busy, with no
-  traffic behind it, should catch them.
+  other terms kept the gate open in every run. The readout is busy from the
+  last chunk of each RS codeword until its output, which spans the key
+  equation, and col_valid and the waiting descriptors stand for the dropped
+  input terms a cycle ahead. These terms may therefore be redundant for the
+  gate, and no case was found that reaches them.
 - Survivor 103 also writes a chunk into another slot of its group. The chunk
   walker fills the slots of a group in order, so the right chunk usually
   overwrites it before the group completes. We have not worked out whether any
