@@ -1,4 +1,4 @@
-# EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
+# EQUIVALENCE OF THE NETLISTS WITH THE RTL
 
 # The checker refuses a path through a symbolic link, and build/ is one, so it runs in the real folder
 # with its inputs one folder below.
@@ -6,19 +6,55 @@ EQCHECK_DIR = $(shell readlink -f $(BUILD))/eqcheck
 EQCHECK_NETLIST ?= $(FINAL)/seedsnipe_fec.v
 EQCHECK_LIBS = $(shell tclsh flow/libraries.tcl)
 EQCHECK_BOXES = fakeram7_64x256 fakeregfile_128x64
+EQCHECK_CHANGED_GATE = u_registers.
+EQCHECK_JOB = tools/eqcheck/job.yaml tools/eqcheck/without_scan_out.py
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_DIR)/passed
+.PHONY: eqcheck eqcheck-changed-gate equivalence
+eqcheck: $(EQCHECK_DIR)/synth/passed $(EQCHECK_DIR)/netlist/passed
 
-# Only exit 0 passes: 1 is a difference, 2 no answer (budget_wall_s included), above that a refusal.
-$(EQCHECK_DIR)/passed: $(EQCHECK_NETLIST) $(SYNTH)/seedsnipe_fec.v $(RTL) tools/eqcheck/job.yaml tools/eqcheck/without_scan_out.py
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
+# Proofs and the changed gate under a name for the files outside tools/
+equivalence: eqcheck eqcheck-changed-gate
+
+# REFERENCE
+$(EQCHECK_DIR)/ref/ref.v: $(RTL)
+	@mkdir -p $(dir $@)
 	gatesyn ref --top seedsnipe_fec $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix --blackbox ,$(EQCHECK_BOXES)) \
-	    --remove-port scan_out --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL) \
-	    > $(EQCHECK_DIR)/ref.log 2>&1
-	python3 tools/eqcheck/without_scan_out.py $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
-	cp -r $(SYNTH)/stages $(EQCHECK_DIR)/in/stages
-	sed -e "s|@LIBS@|$(foreach lib,$(EQCHECK_LIBS),'$(lib)',)|" -e "s|,]|]|" tools/eqcheck/job.yaml > $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_DIR) && /usr/bin/time -f "stage wall %e s, peak %M kB" eqcheck --config job.yaml > log.txt 2>&1
+	    --remove-port scan_out --findings $(dir $@)findings.txt -o $@ $(RTL) > $(dir $@)ref.log 2>&1
+
+# $(1) run folder, $(2) netlist, $(3) wall budget in s
+define eqcheck_prepare
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_DIR)/ref/ref.v.boxes $(1)/in/
+	python3 tools/eqcheck/without_scan_out.py $(2) > $(1)/in/net.v
+	cp -r $(SYNTH)/stages $(1)/in/stages
+	sed -e "s|@LIBS@|$(foreach lib,$(EQCHECK_LIBS),'$(lib)',)|" -e "s|,]|]|" -e "s|@BUDGET@|$(3)|" tools/eqcheck/job.yaml > $(1)/job.yaml
+endef
+
+eqcheck_run = cd $(1) && /usr/bin/time -f "stage wall %e s, peak %M kB" eqcheck --config job.yaml > log.txt 2>&1
+
+# PROOFS
+# Only exit 0 passes: 1 is a difference, 2 no answer (budget_wall_s included), above that a refusal.
+$(EQCHECK_DIR)/synth/passed: $(SYNTH)/seedsnipe_fec.v $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_JOB)
+	$(call eqcheck_prepare,$(dir $@),$<,600)
+	$(call eqcheck_run,$(dir $@))
+	grep -q 'Verdict: EQUIVALENT (exit 0)' $(dir $@)log.txt
 	touch $@
+
+$(EQCHECK_DIR)/netlist/passed: $(EQCHECK_NETLIST) $(SYNTH)/seedsnipe_fec.v $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_JOB)
+	$(call eqcheck_prepare,$(dir $@),$<,600)
+	$(call eqcheck_run,$(dir $@))
+	grep -q 'Verdict: EQUIVALENT (exit 0)' $(dir $@)log.txt
+	touch $@
+
+# CHANGED GATE
+# A copy of the netlist with one gate of the register block swapped for another function must end
+# in a difference (exit 1). No answer (exit 2) fails here as well, because it would not show that
+# the proof sees a fault. The difference takes about 9 minutes to find, hence the longer budget.
+eqcheck-changed-gate: $(EQCHECK_NETLIST) $(SYNTH)/seedsnipe_fec.v $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_JOB) \
+    tools/eqcheck/change_gate.py
+	@mkdir -p $(EQCHECK_DIR)
+	python3 tools/eqcheck/change_gate.py $< $(EQCHECK_CHANGED_GATE) > $(EQCHECK_DIR)/changed_gate.v
+	$(call eqcheck_prepare,$(EQCHECK_DIR)/changed_gate,$(EQCHECK_DIR)/changed_gate.v,900)
+	$(call eqcheck_run,$(EQCHECK_DIR)/changed_gate); test $$? -eq 1
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQCHECK_DIR)/changed_gate/log.txt
