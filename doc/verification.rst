@@ -170,7 +170,8 @@ that codeword's frame. The case must still give the THRESH 2 output and
 counters, because every codeword keeps the setting sampled at its llr_start
 and the later codewords mark nothing at either threshold. A write placed a
 codeword earlier changes CNT_ERASED from 6 to 9. After a core reset the same
-stimulus runs as the threshold1 case.
+stimulus runs as the threshold1 case, and after another as the threshold0
+case, whose erasure overflow is the only case at THRESH 0.
 
 Registers run
 ~~~~~~~~~~~~~
@@ -271,21 +272,22 @@ Coverage
 
 The sign-off coverage check builds the RTL with line and branch coverage and
 runs the eleven bench runs on it. The target is 90 % for both. We ran it on
-commit c98066e and again on 4e61cbb, which adds the sweep case to the
-framelock run.
+three commits:
 
-==========  ==================  ==================
-commit      lines               branches
-==========  ==================  ==================
-c98066e     1,251 of 1,259      559 of 567
+==========  ==================  ==================  ==========================================
+commit      lines               branches            stimulus
+==========  ==================  ==================  ==========================================
+c98066e     1,251 of 1,259      559 of 567          the CORES = 3 vectors
             (99.4 %)            (98.6 %)
-4e61cbb     1,257 of 1,261      562 of 569
+4e61cbb     1,257 of 1,261      562 of 569          sweep case added to the framelock run
             (99.7 %)            (98.8 %)
-==========  ==================  ==================
+108e37c     1,255 of 1,259      560 of 567          norm0 and norm7 added to the noisy run
+            (99.7 %)            (98.8 %)
+==========  ==================  ==================  ==========================================
 
-The totals differ because the RTL changed between the two commits.
-Constant functions and code that CORES = 3 switches off (35 points) are not
-counted. No exclusion is set. At 4e61cbb these points were not reached:
+The totals differ because the RTL changed between the commits. Constant
+functions and code that CORES = 3 switches off (35 points) are not counted.
+No exclusion is set. At 108e37c these points were not reached:
 
 =====================================  =====================================================
 place                                  why it is not reached
@@ -303,10 +305,16 @@ rs_correction_list.v:173, ``?`` arm    a count above 30. The locator has degree 
 =====================================  =====================================================
 
 No input can reach the last three, so they may be excluded with the reasons
-given. The first two can be reached, but not within the length of a bench
-run. The restart of a retried codeword inside the inner codeword of the old
-boundary (rs_framer.v:201, 202) was not reached at c98066e, and the sweep
-case was made for it.
+given. With those three exclusions in a copy of the configuration outside the
+repository, the check on 4e61cbb gave 1,255 of 1,259 lines (99.7 %) and 558
+of 561 branches (99.5 %), and each exclusion matched its points. The first
+two places can be reached, but not within the length of a bench run. The
+restart of a retried codeword inside the inner codeword of the old boundary
+(rs_framer.v:201, 202) was not reached at c98066e, and the sweep case was
+made for it.
+
+All eleven runs together take 1.6 s in the simulator at 108e37c, against
+the 40 s budget.
 
 Negative checks
 ---------------
