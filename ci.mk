@@ -32,10 +32,10 @@ ci-flow-check: ci-flow check-floorplan check-floorplan-cases
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/6_detail_place.def -j $(THREADS) --out $(CI)/early
 
-# Not yet part of ci: the proof of the last netlist has not yet decided within its budget
-# (runs/007_equivalence.rst).
+# Proofs of the synthesized and the final netlist against the RTL, and a copy of the final netlist
+# with one gate changed, which must show a difference (runs/007_equivalence.rst).
 ci-equivalence: ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 # Scan shift through every chain of the placed design, and the four-state reset check with the copy
 # that must fail.
