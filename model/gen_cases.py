@@ -15,6 +15,7 @@ NOISY_SIGMA = 0.41
 WEAK = 1                     # |LLR| that the normalized messages floor to zero
 CONTROL_DEFAULT = 0x122
 CONTROL_THRESH1 = 0x112
+CONTROL_THRESH0 = 0x102
 CONTROL_NORM0 = 0x020        # NORM 0, ERASE_EN 0
 CONTROL_NORM7 = 0x127
 NORM7_SIGMA = 0.32
@@ -271,6 +272,10 @@ def case_threshold1(rng, cores):
     return threshold_stimulus(rng), CONTROL_THRESH1
 
 
+def case_threshold0(rng, cores):
+    return threshold_stimulus(rng), CONTROL_THRESH0
+
+
 def case_malformed(rng, cores):
     transmitter = Transmitter(rng, 7)
     stream = transmitter.stream_bits()
@@ -511,6 +516,11 @@ def check_threshold1(outcome, cores):
     require(outcome.counts["CNT_ERASED"] > 6, "THRESH = 1 flags no more than THRESH = 2")
 
 
+def check_threshold0(outcome, cores):
+    require(outcome.counts["CNT_OVERFLOW"] == 1 and outcome.counts["CNT_FAILED"] == 0,
+            "THRESH = 0 decoded as %s, not as an erasure overflow" % results(outcome))
+
+
 def check_corrlist(outcome, cores):
     require(results(outcome) == [(0, 30, 30, 0), (0, 20, 10, 0)], "corrlist decoded as %s" % results(outcome))
 
@@ -528,6 +538,7 @@ CASES = {
     "malformed": (case_malformed, 107, check_malformed),
     "threshold": (case_threshold, 108, check_threshold),
     "threshold1": (case_threshold1, 108, check_threshold1),
+    "threshold0": (case_threshold0, 108, check_threshold0),
     "corrlist": (case_corrlist, 109, check_corrlist),
     "short": (stream_case(25), 110, check_light),
 }
