@@ -5,61 +5,86 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 
-# PARASITICS OF THE ROUTES
+# ROUNDS
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-file mkdir $reports/before
-report_corners $reports/before extracted
-
-# CELLS AS ROUTED
-
-set routed_cells {}
-foreach inst [$block getInsts] {
-    dict set routed_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# REPAIR
-
-# Repair keeps a margin against the difference between this extraction and the sign-off one.
-remove_fillers
-global_route -start_incremental
+# Each round times the routed design on extracted parasitics, repairs setup and hold in both modes,
+# and routes again what changed. Repair sees the changed nets only by estimate, so a round can leave
+# misses that the next extraction shows (hold buffers on the llr_* inputs cost 9 ps of setup once).
 set eco_setup_margin 5
 set eco_hold_margin 5
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $eco_hold_margin
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-detailed_placement
+set eco_rounds 3
 
-# The nets of every new, moved or resized cell lose their wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed_cells $name]
-        && [dict get $routed_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
+proc worst_slacks {} {
+    set slacks [list [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+    read_sdc $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    lappend slacks [worst_slack -min -corner fast]
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    return $slacks
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    file mkdir $reports/round_$round
+    report_corners $reports/round_$round extracted
+    set slacks [worst_slacks]
+    puts "round $round: slow setup, fast hold, shift fast hold: $slacks"
+    if {[tcl::mathfunc::min {*}$slacks] >= 0} {
+        break
     }
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+
+    set routed_cells {}
+    foreach inst [$block getInsts] {
+        dict set routed_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+
+    # Repair keeps a margin against the difference between this extraction and the sign-off one.
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+    read_sdc $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $eco_hold_margin
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    repair_timing -setup -setup_margin $eco_setup_margin
+    detailed_placement
+
+    # The nets of every new, moved or resized cell lose their wires and are routed again.
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $routed_cells $name]
+            && [dict get $routed_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
         }
     }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
+    puts "round $round: nets routed again: [dict size $touched]"
+    global_route -end_incremental
+    finish_route $reports 10_eco
 }
-puts "nets routed again: [dict size $touched]"
-global_route -end_incremental
 
-# DETAILED ROUTING, FILL AND CHECKS
-
-finish_route $reports 10_eco
+# Markers that the routing or a round left are routed again with the nets around them.
+set drc_count [repair_markers $reports 10_eco 3]
+puts "router DRC violations: $drc_count"
+set count_file [open $reports/drc_count.txt w]
+puts $count_file $drc_count
+close $count_file
 
 write_db $::env(OUTPUT_DB)

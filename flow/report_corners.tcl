@@ -18,6 +18,11 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
+# The port budgets take their reference register from the clock arrivals when the constraints are
+# read, so they are read again once the parasitics are in.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 # TIMING BY CORNER
 
 report_corners $::env(REPORT_DIR) [expr {$routed ? {extracted} : {placement}}]

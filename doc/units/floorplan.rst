@@ -1,15 +1,18 @@
 Floorplan and clocking
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block is one flat rectangle in which the 48 macros stand in columns
-around a crossbar spine that runs West to East across the middle. Three core
-tiles stand above the spine (cores 0 to 2) and three below it (cores 3 to 5).
-The deinterleaver takes a column at the West edge beside the LLR pins, the
-erasure marker, RS decoder and RS buffer take a column at the East edge
-beside the output pins, and the register block sits in the south-west corner
-near the AXI pins. The layout scripts in flow/ place every macro, pin and
-blockage by querying instance and port names, so the plan follows the
-netlist and no list of objects is typed in.
+The block is one flat rectangle in which the macros stand in columns above a
+crossbar spine that runs West to East. At ``CORES = 3`` the three core tiles
+stand in one row above the spine (cores 0 to 2), with the deinterleaver's
+four banks in a column of their own at the West end of the row. Below the
+spine a strip holds the erasure marker, the RS decoder, the register block
+and the odd RS buffer macro. The even RS buffer macro and the East ends of
+the RS decoder stand in an East column beside core 2. With more than three
+cores the remaining tiles form a second row below the spine, mirrored about
+it, and the deinterleaver banks split two above and two below the spine. The
+layout scripts in flow/ place every macro, pin and blockage by querying
+instance and port names, so the plan follows the netlist and no list of
+objects is typed in.
 
 Outline
 ^^^^^^^
@@ -21,31 +24,35 @@ twin.
 
 ``core area = (cell area + scan growth + macro area) / 0.62``
 
-The macro area is 72,142 um² (46 banks of 1,556.1 um² and two RS buffer
-macros of 280.9 um²). The plan's 18,000 um² of cells after scan then give a
-core of about 145,000 um². The width and height follow at the plan's aspect
-of 405/360 = 1.125, and each is rounded up to 2.16 um, the common step of the
-0.27 um rows and the 0.048 um M4 tracks. The die adds a margin of 2.16 um on
-every side.
+At ``CORES = 3`` the 27 macros take 39,464 um² (25 banks of 1,556.1 um² and
+two RS buffer macros of 280.9 um²). The netlist of run 008 adds 16,210 um² of
+cells and 1,632 um² of scan growth, so the core must hold 92,500 um².
 
 The bank plan sets a floor under the outline:
 
-- Width: West column 50.0 um, three tiles of 91.5 um and an East column of at
-  least 35.0 um, 359.5 um in all.
-- Height: two rows of tiles of 193.25 um and a spine of at least 20 um,
-  406.5 um in all.
+- Width: West column 63.4 um (a 28 um logic channel, a bank and a gap of
+  2.16 um), three tiles of 92.7 um and an East column of at least 35 um,
+  376.4 um in all.
+- Height: one row of tiles of 193.25 um, a spine of at least 18 um and a
+  lower strip of at least 34 um for the odd RS buffer macro (33.6 um high),
+  245.6 um in all.
 
-The area and the floor agree closely at the plan's cell count, so the first
-pick is about 360 x 408 um (aspect 1.13, within the limit of 1.6). Where the
-area gives more, the extra width is shared by the three tile channels and the
-East column, and the extra height goes to the spine. The outline is derived
-again at each floorplan run and written to ``outline.txt`` beside the
-database. It is fixed at RTL freeze.
+The width floor binds, and the height follows from the area. Each side is
+rounded up to 2.16 um, the common step of the 0.27 um rows and the 0.048 um
+M4 tracks, and the die adds a margin of 2.16 um on every side. Extra width is
+shared by the three tile channels and the East column, and extra height goes
+to the lower strip.
 
-The first netlist of the whole RTL (runs 002 and 003) holds 25,323 um² of
-cells and 2,575 um² of scan growth, more than the plan, and gives a core of
-380.16 x 427.68 um at 61.5%. Its tile channels and East column are 5.2 um
-wider than the floor, and its spine is 41.2 um high.
+The outline of run 008 is the frozen one:
+
+========================  =====================
+figure                    value
+========================  =====================
+core                      378.00 x 246.24 um
+die                       382.32 x 250.56 um
+starting utilization      61.6%
+aspect                    1.54 (limit 1.6)
+========================  =====================
 
 Tiles and columns
 ^^^^^^^^^^^^^^^^^
@@ -58,14 +65,17 @@ of 2 um, which leaves a gap of 2.016 um between them.
 ===============  ==================  ============================================
 region           size (um)           contents
 ===============  ==================  ============================================
-core tile        91.5 x 193.25       two columns of four bank slots and a lane
-                                     channel of 25 um between them
-West column      50.0 x full height  deinterleaver channel of 16.75 um at the
-                                     edge, then four banks with pins West
-spine            full width x 20     crossbar deal and collect registers
-                 or more
-East column      35 or more x full   erasure marker, RS decoder, RS buffer at
-                 height              the East edge beside the spine
+core tile        92.7 x 193.25       two columns of four bank slots, a lane
+                                     channel of 23.5 um between them and a gap
+                                     of 2.16 um to the next column
+West column      63.4 x 193.25       deinterleaver channel of 28 um at the
+                                     edge, then its four banks with pins West
+spine            full width x 18     crossbar deal and collect registers, root
+                                     clock gates at its centre
+lower strip      full width x 34     erasure marker, RS decoder, register
+                 or more             block, odd RS buffer at the East edge
+East column      35 or more x        RS decoder, even RS buffer at the East
+                 193.25              edge above the spine
 ===============  ==================  ============================================
 
 Slot 0 of a column is next to the spine and slot 3 is farthest from it. The
@@ -73,8 +83,9 @@ West column of a tile holds set 0 (lanes 0 to 2 in slots 0 to 2) and the
 message bank in slot 3. The East column holds set 1 in slots 0 to 2 and
 leaves slot 3 empty for the tile's control and min tree. Lane i of a core
 therefore sits in the channel between bank i of each set, with lane 0 next to
-the spine. Upper tiles start at the North core edge and lower tiles at the
-South edge, so no short row is left between a macro and the core boundary.
+the spine. The tiles start at the North core edge, so no short row is left
+between a macro and the core boundary. The deinterleaver banks 0 to 3 take
+slots 0 to 3 of their column.
 
 Macro orientation
 ^^^^^^^^^^^^^^^^^
@@ -82,28 +93,31 @@ Macro orientation
 Macros are placed only in R0, MY, MX and R180, on the manufacturing grid. The
 placer moves mirrored banks by a fraction of a track so that their pins stay
 on the M4 tracks. Pins always face a logic channel and never another macro's
-body, and the backs of neighbouring columns abut.
+body. Columns that stand back to back keep a gap of 2.16 um, because abutting
+obstructions broke the M1 to M4 spacing rules.
 
 =================================  ===========  ===========  ==========
 macro                              upper row    lower row    pins face
 =================================  ===========  ===========  ==========
 core set 0 and message bank        MY           R180         East
 core set 1                         R0           MX           West
-deinterleaver banks 0, 1 / 2, 3    R0           MX           West
+deinterleaver banks                R0           MX           West
 RS buffer even / odd               R0           MX           West
 =================================  ===========  ===========  ==========
 
-Deinterleaver banks 0 and 1 stand above the spine, 2 and 3 below it, with
-bank 0 and bank 2 next to the spine. The even RS buffer macro stands above
-the spine and the odd one below it.
+The even RS buffer macro stands above the spine and the odd one below it.
+The register file's abstract is read from a run-time copy in which its M4
+supply rails end 72 nm from the signal pins instead of 24 nm, as in the
+64x256 bank's abstract. With the kit's abstract every pin in line with a
+rail broke M4 spacing (612 router markers at the two macros).
 
 Halos and blockages
 ^^^^^^^^^^^^^^^^^^^
 
-- Rows are cut 1 um around every macro, so no cell stands against a macro
-  edge.
-- Every gap between two stacked macros gets a hard placement blockage,
-  because logic there could reach no pin.
+- Rows are cut 3 um from the sides of every macro, where the pins need room
+  for their wires and hold buffers, and 1 um from its top and bottom.
+- Every gap between two stacked macros, and between two columns back to back,
+  gets a hard placement blockage, because logic there could reach no pin.
 - Taps are placed every 25 um in every row, with a tap cell at both ends of
   each row piece. A row piece that is left without one gets a tap at its
   middle, so that the short rows beside macros stay within the kit's 30 um
