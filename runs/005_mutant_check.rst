@@ -124,8 +124,12 @@ Open items:
 
 - No bench has been improved for these survivors yet, so the check stays in
   ``signoff/pending`` on its bars.
-- Survivors 0, 4, 10, 95 and 96 change the function and need cases that
-  reach them.
+- Survivors 0, 4, 95 and 96 change the function and need cases that reach
+  them. Survivor 95 shows only when list 1 holds 30 entries and the last has
+  a nonzero value, and the corrlist case puts its 30 corrections in list 0.
+  In survivor 96 a lane that is no root writes the denominator of the column
+  that the next root takes, which a later root overwrites or no entry takes,
+  so it may have no effect at all. Neither was tried.
 - Survivors 13, 92 and 111 only hold a root gate open, so they show as power
   and not at the outputs. Survivor 25 shows only when scan_en is high, which
   no bench run drives.
@@ -144,3 +148,28 @@ Open items:
   but the timing of the two units is unchecked.
 - No own check guards against a new variable part-select write. The SELRANGE
   warning in the build log of the mutant check is the only sign of one.
+
+Threshold 0 case
+----------------
+
+Survivor 10 showed that no case ran at THRESH 0. The threshold0 case
+(``20e4a58``) plays the threshold stimulus at CONTROL 0x0000_0102 after a core
+reset in the threshold run. The marker then flags 338 bits, the erasure list
+overflows and the RS codeword is corrected without erasures. The check was run
+again on the RTL and bench of ``20e4a58`` (759 s for the mutants):
+
+.. code-block:: none
+
+   PASS  bench        15 of 15 items passed, 221 s
+   OPEN  mutants      2 of 3 items passed, 759 s
+     fail control: 65 % (at least 70), 13 of 20 caught (2 others proved equivalent)
+
+===============  ===================  ===================
+draw             ``ee235b7``          ``20e4a58``
+===============  ===================  ===================
+all modules      25 of 30, fails      26 of 30, passes
+control logic    13 of 20, fails      13 of 20, fails
+===============  ===================  ===================
+
+Mutant 10 is now caught in the threshold run, and the other eleven survivors
+are unchanged. The control draw still misses its bar by one mutant.
