@@ -31,3 +31,10 @@ power-sources-check: $(FINAL)/seedsnipe_fec.def flow/power_sources.py
 	@mkdir -p $(BUILD)/signoff
 	python3 flow/power_sources.py $< $(BUILD)/signoff/sources.toml
 	cmp $(BUILD)/signoff/sources.toml signoff/seedsnipe_fec.sources.toml
+
+# Layout picture of the final design for the README, written by flow/picture.py.
+.PHONY: picture
+picture: $(FINAL)/seedsnipe_fec.def flow/picture.py
+	python3 flow/picture.py $< doc/images/layout.png \
+	    --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+	    --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef

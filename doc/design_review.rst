@@ -58,8 +58,9 @@ cover has not run yet says so.
        its synchronous reset never acts and the next RS codeword is
        misframed. At power-up dec_valid keeps a random value.
      - serious
-     - Every clock-gate enable is forced on while its domain's internal reset
-       is active.
+     - Every root clock gate enable is forced on from the second cycle of its
+       domain's internal reset, because the enable is a flop that reset sets
+       at the first edge.
      - bench run resets (core reset during idle after a partial RS codeword),
        four-state reset simulation, gate simulation from random starts
    * - DR-6

@@ -12,7 +12,7 @@ set reports $::env(REPORT_DIR)
 # misses that the next extraction shows (hold buffers on the llr_* inputs cost 9 ps of setup once).
 set eco_setup_margin 5
 set eco_hold_margin 5
-set eco_rounds 3
+set eco_rounds 5
 
 proc worst_slacks {} {
     set slacks [list [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
@@ -31,9 +31,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     file mkdir $reports/round_$round
     report_corners $reports/round_$round extracted
     set slacks [worst_slacks]
-    puts "round $round: slow setup, fast hold, shift fast hold: $slacks"
+    set markers [count_markers $reports/round_$round/markers.rpt]
+    puts "round $round: slow setup, fast hold, shift fast hold: $slacks, router markers $markers"
     if {[tcl::mathfunc::min {*}$slacks] >= 0} {
-        break
+        if {$markers == 0} {
+            break
+        }
+
+        # Markers that the routing or a round left are routed again with the nets around them, and
+        # the next round times the result.
+        repair_markers $reports 10_eco 3
+        continue
     }
 
     set routed_cells {}
@@ -80,8 +88,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     finish_route $reports 10_eco
 }
 
-# Markers that the routing or a round left are routed again with the nets around them.
-set drc_count [repair_markers $reports 10_eco 3]
+# The count of the last round's layout, which the flow check reads
+set drc_count [count_markers $reports/10_eco_drc_final.rpt]
 puts "router DRC violations: $drc_count"
 set count_file [open $reports/drc_count.txt w]
 puts $count_file $drc_count

@@ -30,9 +30,9 @@ cells and 1,632 um² of scan growth, so the core must hold 92,500 um².
 
 The bank plan sets a floor under the outline:
 
-- Width: West column 63.4 um (a 28 um logic channel, a bank and a gap of
-  2.16 um), three tiles of 92.7 um and an East column of at least 35 um,
-  376.4 um in all.
+- Width: West column 65.4 um (a 30 um logic channel, a bank and a gap of
+  2.16 um), three tiles of 92.2 um and an East column of at least 35 um,
+  376.9 um in all.
 - Height: one row of tiles of 193.25 um, a spine of at least 18 um and a
   lower strip of at least 34 um for the odd RS buffer macro (33.6 um high),
   245.6 um in all.
@@ -65,10 +65,10 @@ of 2 um, which leaves a gap of 2.016 um between them.
 ===============  ==================  ============================================
 region           size (um)           contents
 ===============  ==================  ============================================
-core tile        92.7 x 193.25       two columns of four bank slots, a lane
+core tile        92.2 x 193.25       two columns of four bank slots, a lane
                                      channel of 23.5 um between them and a gap
                                      of 2.16 um to the next column
-West column      63.4 x 193.25       deinterleaver channel of 28 um at the
+West column      65.4 x 193.25       deinterleaver channel of 30 um at the
                                      edge, then its four banks with pins West
 spine            full width x 18     crossbar deal and collect registers, root
                                      clock gates at its centre
@@ -137,8 +137,8 @@ llr_data, llr_valid, llr_start      West    whole edge
 dec_data, dec_valid, dec_start,     East    whole edge, except in front of the RS buffer
 dec_uncorrectable
 s_axi_*                             South   5 um to 120 um from the West corner
-core_clk, cfg_clk, core_rst_n,      South   30 um centred on the lane channel of the
-cfg_rst_n, scan_en, scan_in,                middle lower tile (core 4)
+core_clk, cfg_clk, core_rst_n,      South   30 um centred below the lane channel of the
+cfg_rst_n, scan_en, scan_in,                middle tile (core 1)
 scan_out
 ==================================  ======  ===============================================
 
@@ -172,10 +172,11 @@ buffer macro at 0.8 mW (estimates of the abstract SRAM models).
 Clock plan
 ^^^^^^^^^^
 
-The clock pins enter at the South edge in the channel of the middle lower
-tile, and the clock trunk runs up that channel to the spine's centre, where
-the root clock gates of all core units stand together. Each gate drives a
-balanced branch into its own region. The targets for the tree are these:
+The clock pins enter at the South edge below the lane channel of the middle
+tile, and the clock trunk runs up through the lower strip to the spine's
+centre, where the root clock gates of all core units stand together in two
+rows. Each gate drives a balanced branch into its own region. The targets for
+the tree are these:
 
 - insertion delay of about 300 ps at SS;
 - skew of at most 30 ps inside a tile and 40 ps between branches;
@@ -189,8 +190,10 @@ balanced branch into its own region. The targets for the tree are these:
 - the cfg_clk tree balanced to the core tree where the two meet, since paths
   between them are timed as synchronous.
 
-The flow stops at detailed placement for now, with ideal clocks. The tree
-and these targets belong to the clock tree stage.
+Run 008 gives the tree as built: an insertion delay of 377 to 400 ps with a
+skew of 23 ps at the registers, so the insertion target is missed by about
+90 ps, and the deinterleaver banks are clocked only 3 to 31 ps ahead of their
+registers at SS.
 
 Timing budget
 ^^^^^^^^^^^^^
