@@ -86,11 +86,15 @@ Caveats and open points
 - The proofs say nothing about the values read past the end of those arrays.
   Where such a read reaches a result, the netlist can differ from a simulation
   of the RTL without the proof showing it. No proof or assertion shows yet
-  that these reads are never used.
+  that these reads are never used. In the erasure marker the read is not
+  rare: while the count pass is idle, count_group rests at 11, and the shift
+  table is read for group 12, past the end for layer 2. count_shift, and with
+  it mk_erase, is then unknown while mk_valid is low.
 - The changed-gate copy shows that the target can fail. A change of an AND2
   in the register block (instance ``_1939_``) ended in a difference at
   s_axi_arready after 543 s and 665 s in two runs, inside the 900 s budget of
-  that check. A second change in the RS decoder (instance ``_49460_``) ended
+  that check. The proof target given that copy as its netlist failed with the
+  same difference after 564 s. A second change in the RS decoder (instance ``_49460_``) ended
   with no answer at 900 s. Its proof fails the target as well, because only a
   proof passes, but a real fault can end without a counterexample, and the
   time to one is long.
