@@ -8,7 +8,7 @@ TARGET_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
 
 .PHONY: targets targets-bad slvt-share slvt-share-bad port-latency port-latency-bad idle-power idle-power-bad \
-    idle-power-open-gates
+    idle-power-global idle-power-open-gates
 
 targets: slvt-share port-latency idle-power
 
@@ -58,6 +58,15 @@ IDLE_POWER = python3 scripts/idle_power/idle_power.py
 idle-power:
 	$(IDLE_POWER) --netlist $(POWER_NETLIST) $(addprefix --spef ,$(POWER_SPEF)) --work $(BUILD)/idle_power \
 	    --out $(TARGETS)/idle_power.txt
+
+# The globally routed view, with parasitics estimated from its placement, while no final netlist exists.
+POWER_GLOBAL = $(BUILD)/route/global
+POWER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(filter-out %/fakeregfile_128x64.lef,$(TARGET_LEFS)) \
+    $(firstword $(wildcard $(BUILD)/kit/fakeregfile_128x64.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef)
+
+idle-power-global:
+	$(IDLE_POWER) --netlist $(POWER_GLOBAL)/seedsnipe_fec.v --def $(POWER_GLOBAL)/seedsnipe_fec.def \
+	    $(addprefix --lef ,$(POWER_LEFS)) --work $(BUILD)/idle_power_global --out $(TARGETS)/idle_power_global.txt
 
 idle-power-bad:
 	$(call reject_each,$(IDLE_POWER) --reports,$(wildcard tests/cases/idle_power_bad/*),idle power: FAIL)

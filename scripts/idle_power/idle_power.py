@@ -125,6 +125,8 @@ def window_activity(early, late, window, start_ps, end_ps):
 def simulate(binary, work, test):
     arguments = [str(binary), f"+test={test}", f"+period_ns={PERIOD_NS}"]
     code, log = run(arguments, work / f"{test}.log", 1800)
+    if code != 0:
+        raise PowerError(f"run {test} ended with exit {code}, see {work / f'{test}.log'}")
     lines = log.splitlines()
     figures = dict(re.findall(r"^FIGURE (\w+) " + NUMBER + r"\s*$", log, re.M))
     verdict = next((line for line in reversed(lines) if line.startswith("BENCH ")), "no BENCH line")
@@ -142,12 +144,29 @@ def simulate(binary, work, test):
         dump.unlink(missing_ok=True)
         log = work / f"{test}_{name}.log"
         code, text = run(arguments + [f"+activity_end_ns={stop_ps / 1000}", f"+activity_file={dump}"], log, 1800)
-        if not re.search(r"^ACTIVITY END ", text, re.M) or not dump.is_file():
+        if code != 0 or not re.search(r"^ACTIVITY END ", text, re.M) or not dump.is_file():
             raise PowerError(f"run {test} wrote no activity up to {stop_ps} ps, see {log}")
         dumps.append(dump)
     activity = work / f"{test}.saif"
     window_activity(dumps[0], dumps[1], activity, start_ps, end_ps)
     return verdict, start, end, activity
+
+
+# Parasitics estimated from the placement of a DEF, for a layout view that
+# has no extracted ones yet.
+def estimate_spef(def_file, lefs, liberty, work):
+    spef = work / "estimate.spef"
+    environment = dict(os.environ, POWER_LIBERTY=" ".join(str(path) for path in liberty),
+                       POWER_LEF=" ".join(str(path) for path in lefs), INPUT_DEF=str(def_file),
+                       POWER_SDC=str(REPOSITORY / "constraints" / "func.sdc"), OUTPUT_SPEF=str(spef))
+    spef.unlink(missing_ok=True)
+    with open(work / "estimate_spef.log", "w") as handle:
+        result = subprocess.run(["openroad", "-no_init", "-exit", str(SCRIPT_DIR / "write_spef.tcl")],
+                                stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=REPOSITORY,
+                                timeout=3600)
+    if result.returncode != 0 or not spef.is_file():
+        raise PowerError(f"no parasitics estimated from {def_file}, see {work / 'estimate_spef.log'}")
+    return spef
 
 
 def report_power(netlist, spef, activity, liberty, report):
@@ -194,6 +213,8 @@ def main():
                                      "from the bench's sustained and idle runs.")
     parser.add_argument("--netlist", type=Path)
     parser.add_argument("--spef", type=Path, help="parasitics of the final layout")
+    parser.add_argument("--def", dest="def_file", type=Path, help="placed DEF of the netlist, to estimate parasitics from")
+    parser.add_argument("--lef", action="append", type=Path, default=[], help="LEF files for --def")
     parser.add_argument("--work", type=Path, help="build folder")
     parser.add_argument("--reports", type=Path, help="judge sustained.rpt and idle.rpt of this folder alone")
     parser.add_argument("--out", type=Path, help="figure file")
@@ -211,14 +232,24 @@ def main():
         else:
             if options.netlist is None or options.work is None:
                 raise PowerError("give --netlist and --work, or --reports")
-            for path in [options.netlist] + ([options.spef] if options.spef else []) + [BENCH] + MACRO_MODELS:
+            if options.spef and options.def_file:
+                raise PowerError("give --spef or --def, not both")
+            if options.def_file and not options.lef:
+                raise PowerError("--def needs the LEF files")
+            inputs = [options.netlist, BENCH] + MACRO_MODELS + [path for path in (options.spef, options.def_file) if path]
+            for path in inputs + options.lef:
                 if not path.is_file():
                     raise PowerError(f"{path} is missing")
             options.work.mkdir(parents=True, exist_ok=True)
             cell_liberty, macro_liberty = kit_liberty()
+            spef = options.spef
+            if options.def_file:
+                spef = estimate_spef(options.def_file, options.lef, cell_liberty + macro_liberty, options.work)
+                lines.append(f"parasitics estimated from the placement of {options.def_file} (estimate)")
+            else:
+                lines.append("parasitics " + (str(spef) if spef else "none (estimate)"))
             binary, netlist = build(options.netlist, options.work, cell_liberty)
-            lines.append(f"netlist {options.netlist}")
-            lines.append("parasitics " + (str(options.spef) if options.spef else "none (estimate)"))
+            lines.insert(0, f"netlist {options.netlist}")
             lines.append("corner TT, macros on their abstract models and left out of the figure")
             for test in WINDOWS:
                 verdict, start, end, activity = simulate(binary, options.work, test)
@@ -226,7 +257,7 @@ def main():
                 if verdict != "BENCH PASS":
                     raise PowerError(f"run {test} did not pass on the netlist ({verdict})")
                 reports[test] = options.work / f"{test}.rpt"
-                report_power(netlist, options.spef, activity, cell_liberty + macro_liberty, reports[test])
+                report_power(netlist, spef, activity, cell_liberty + macro_liberty, reports[test])
 
         power = {}
         for test, report in reports.items():
