@@ -152,9 +152,11 @@ malformed  starts every 3 cycles, missing beats, stray     framing count, then c
            beats, then 60 clean inner codewords
 threshold  the threshold stimulus at THRESH 2 with a        erasures differ with THRESH as the model says,   DR-9
            CONTROL write inside a frame, core reset, the   and a CONTROL write inside a frame leaves that
-           same stimulus at THRESH 1                       codeword at its setting
+           same stimulus at THRESH 1, another core         codeword at its setting
+           reset, and at THRESH 0
 corrlist   30 corrections in the last 100 symbols, then    both correction lists survive back to back       DR-9
-           20 in the first 100 of the next codeword
+           20 in the first 100 of the next codeword,
+           core reset, the two plans swapped
 registers  register accesses around the short case         see below                                        DR-9, DR-11
 resets     the short, sustained and idle cases with        see below                                        DR-5, DR-9
            resets

@@ -231,6 +231,17 @@ def case_corrlist(rng, cores):
     return stimulus, CONTROL_DEFAULT
 
 
+# The second RS codeword after a reset fills correction list 1, so here list 1
+# takes the full 30 corrections.
+def case_corrlist1(rng, cores):
+    transmitter = Transmitter(rng, 3)
+    plan_codeword(rng, transmitter, 0, 10, 0, 10, last_symbol=99)
+    plan_codeword(rng, transmitter, 1, 30, 0, 0, first_symbol=rs.N - 100)
+    stimulus = Stimulus()
+    send(stimulus, transmitter, -(-2 * rs.CODEWORD_BITS // DATA_BITS))
+    return stimulus, CONTROL_DEFAULT
+
+
 def pair_sharing_two_checks(rng):
     """Two data bits that share their checks in two layers (a 4-cycle)."""
     pairs = []
@@ -525,6 +536,10 @@ def check_corrlist(outcome, cores):
     require(results(outcome) == [(0, 30, 30, 0), (0, 20, 10, 0)], "corrlist decoded as %s" % results(outcome))
 
 
+def check_corrlist1(outcome, cores):
+    require(results(outcome) == [(0, 20, 10, 0), (0, 30, 30, 0)], "corrlist1 decoded as %s" % results(outcome))
+
+
 CASES = {
     "sustained": (stream_case(230), 101, check_light),
     "idle": (stream_case(45), 102, check_light),
@@ -540,6 +555,7 @@ CASES = {
     "threshold1": (case_threshold1, 108, check_threshold1),
     "threshold0": (case_threshold0, 108, check_threshold0),
     "corrlist": (case_corrlist, 109, check_corrlist),
+    "corrlist1": (case_corrlist1, 113, check_corrlist1),
     "short": (stream_case(25), 110, check_light),
 }
 
