@@ -122,14 +122,14 @@ number  draw     place                                   change
 
 Open items:
 
-- No bench has been improved for these survivors yet, so the check stays in
-  ``signoff/pending`` on its bars.
+- The cases threshold0 and corrlist1 below were added for survivors 10 and
+  95. The others have no new case.
 - Survivors 0, 4, 95 and 96 change the function and need cases that reach
   them. Survivor 95 shows only when list 1 holds 30 entries and the last has
-  a nonzero value, and the corrlist case puts its 30 corrections in list 0.
-  In survivor 96 a lane that is no root writes the denominator of the column
+  a nonzero value, and the corrlist case puts its 30 corrections in list 0
+  (see the corrlist1 case below). In survivor 96 a lane that is no root writes the denominator of the column
   that the next root takes, which a later root overwrites or no entry takes,
-  so it may have no effect at all. Neither was tried.
+  so it may have no effect at all. No case was tried for 0, 4 and 96.
 - Survivors 13, 92 and 111 only hold a root gate open, so they show as power
   and not at the outputs. Survivor 25 shows only when scan_en is high, which
   no bench run drives.
@@ -173,3 +173,29 @@ control logic    13 of 20, fails      13 of 20, fails
 
 Mutant 10 is now caught in the threshold run, and the other eleven survivors
 are unchanged. The control draw still misses its bar by one mutant.
+
+Correction list 1 case
+----------------------
+
+The corrlist1 case (``7dc29fc``) swaps the two plans of corrlist and is played
+after a core reset in the corrlist run. The second RS codeword after a reset
+fills correction list 1, so 30 wrong erasures now fill that list. The check
+was run again on the RTL and bench of ``7dc29fc`` (818 s in all):
+
+.. code-block:: none
+
+   PASS  bench        15 of 15 items passed, 283 s
+   FAIL  mutants      3 of 4 items passed, 815 s
+     fail pending/*: nothing fails under the pending row seedsnipe_fec:mutants: remove the row
+
+===============  ===================  ===================  ===================
+draw             ``ee235b7``          ``20e4a58``          ``7dc29fc``
+===============  ===================  ===================  ===================
+all modules      25 of 30, fails      26 of 30, passes     26 of 30, passes
+control logic    13 of 20, fails      13 of 20, fails      14 of 20, passes
+===============  ===================  ===================  ===================
+
+Mutant 95 is caught in the corrlist run. Both bars are met, and the check
+fails only because its row still stands in ``signoff/pending``. Survivors 0,
+4, 13, 25, 92, 96, 103, 106, 110 and 111 remain as listed above, and the
+control draw has no margin left.
