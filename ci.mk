@@ -1,15 +1,16 @@
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, the flow at full size to the routed and repaired design,
-# the flow's own checks, early sign-off on the placed design, and the short own simulations.
+# the flow's own checks, early sign-off on the placed design, the short own simulations and the
+# equivalence proofs.
 
 SIGNOFF_CONFIG = signoff/seedsnipe_fec.toml
 CI = $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FLOW_CHECK = python3 scripts/flow_check/flow_check.py
 
 .PHONY: ci ci-model ci-function ci-flow ci-flow-check ci-early ci-equivalence ci-own
 
-ci: ci-model ci-function ci-flow-check ci-early ci-own
+ci: ci-model ci-function ci-flow-check ci-early ci-own ci-equivalence
 
 ci-model:
 	python3 model/selftest.py

@@ -3,6 +3,9 @@ set_effort $repair_effort
 
 # REPAIR AND LEGALIZE
 
+# Every port meets a buffer of its own, so that its pin drives or loads one cell near the edge.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

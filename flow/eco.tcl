@@ -7,12 +7,15 @@ set reports $::env(REPORT_DIR)
 
 # ROUNDS
 
-# Each round times the routed design on extracted parasitics, repairs setup and hold in both modes,
-# and routes again what changed. Repair sees the changed nets only by estimate, so a round can leave
-# misses that the next extraction shows (hold buffers on the llr_* inputs cost 9 ps of setup once).
+# Each round times the routed design on extracted parasitics, repairs slew, setup and hold in both
+# modes, and routes again what changed. The first round always repairs, since hold buffers and
+# routes of the routing stage can break the slew limit with timing met. Repair sees the changed
+# nets only by estimate, so a round can leave misses that the next extraction shows (hold buffers
+# on the llr_* inputs cost 9 ps of setup once).
 set eco_setup_margin 5
 set eco_hold_margin 5
 set eco_rounds 5
+set eco_slew_margin 10           ;# percent below the Liberty slew limit, which sign-off holds
 
 proc worst_slacks {} {
     set slacks [list [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
@@ -33,7 +36,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set slacks [worst_slacks]
     set markers [count_markers $reports/round_$round/markers.rpt]
     puts "round $round: slow setup, fast hold, shift fast hold: $slacks, router markers $markers"
-    if {[tcl::mathfunc::min {*}$slacks] >= 0} {
+    if {$round > 1 && [tcl::mathfunc::min {*}$slacks] >= 0} {
         if {$markers == 0} {
             break
         }
@@ -52,6 +55,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Repair keeps a margin against the difference between this extraction and the sign-off one.
     remove_fillers
     global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     read_sdc $::env(SHIFT_SDC)

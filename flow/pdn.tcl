@@ -28,11 +28,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANK GRID
 
-# M5 straps cross the banks' M4 supply pins, and the core M6 straps pass over them.
-define_pdn_grid -name banks -macro -cells {fakeram7_64x256 fakeregfile_128x64}
+# M5 straps cross the banks' M4 supply pins, and the core M6 straps pass over them. The register
+# file macros are 8.36 um wide, so their straps stand closer, because two straps at the core pitch
+# left the odd RS buffer 6.7% below the supply in static IR analysis.
+define_pdn_grid -name banks -macro -cells fakeram7_64x256
 add_pdn_stripe -grid banks -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 2}]
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
+
+define_pdn_grid -name buffers -macro -cells fakeregfile_128x64
+add_pdn_stripe -grid buffers -layer M5 -width $m5_width -pitch $buffer_m5_pitch -offset [expr {$buffer_m5_pitch / 2}]
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
 
 pdngen
 

@@ -23,4 +23,7 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
 006    whole RTL, 2c2444a     global      -107.6  -1,446.4    +17.9    1 edge    --      102,031   188,331
                               route
 007    whole RTL, 2c2444a     proof       --      --          --       --        --      --        --
+       (054f927, CORES 3:
+       proved)
+008    CORES 3, d53e639       ECO         +11.9   0           -0.2     4 edges   0       93,079    128,808
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
