@@ -7,6 +7,7 @@ SIGNOFF_CONFIG = signoff/seedsnipe_fec.toml
 CI = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FLOW_CHECK = python3 scripts/flow_check/flow_check.py
+CI_JOBS = 4                     # jobs of the sign-off command, each a bench build of several GB
 
 .PHONY: ci ci-model ci-function ci-flow ci-flow-check ci-early ci-equivalence ci-own
 
@@ -16,7 +17,7 @@ ci-model:
 	python3 model/selftest.py
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI)/function
 
 # The flow must run through detailed routing and the ECO stage to the final views.
 ci-flow:
@@ -31,14 +32,15 @@ ci-flow-check: ci-flow check-floorplan check-floorplan-cases
 	$(FLOW_CHECK) --reports $(ECO)/reports --stage eco --drc $(ECO)/drc_count.txt
 
 ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/6_detail_place.def -j $(THREADS) --out $(CI)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/6_detail_place.def -j $(CI_JOBS) --out $(CI)/early
 
 # Proofs of the synthesized and the final netlist against the RTL, and a copy of the final netlist
 # with one gate changed, which must show a difference (runs/007_equivalence.rst).
 ci-equivalence: ci-flow
 	$(MAKE) equivalence
 
-# Scan shift through every chain of the placed design, and the four-state reset check with the copy
-# that must fail.
+# Scan shift through every chain of the placed design, the four-state reset check, the SLVT share
+# and the port latencies, each with the inputs that it must reject. The idle power ratio takes about
+# 15 minutes and runs in make signoff.
 ci-own: ci-flow
-	$(MAKE) scan-shift xprop xprop-bad
+	$(MAKE) scan-shift xprop xprop-bad slvt-share slvt-share-bad port-latency port-latency-bad idle-power-bad

@@ -5,7 +5,7 @@
 
 SIGNOFF_RUN = $(BUILD)/signoff/run
 SIGNOFF_JOBS = 4
-OWN_CHECKS = check-floorplan scan-shift xprop xprop-bad targets power-sources-check
+OWN_CHECKS = check-floorplan scan-shift xprop xprop-bad targets targets-bad power-sources-check
 
 .PHONY: signoff signoff-command own-checks power-sources power-sources-check
 

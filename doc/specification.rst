@@ -6,7 +6,8 @@ linear-drive port. Channel LLRs from the receive DSP are deinterleaved,
 decoded by a quasi-cyclic LDPC inner code on ``CORES`` layered min-sum cores,
 checked for unsatisfied parity to mark unreliable symbols, and decoded by an
 RS(544,514) errors-and-erasures decoder over GF(2^10). The block is one flat
-ASAP7 layout clocked at 1.35 GHz, with 48 SRAM macros at ``CORES = 6``.
+ASAP7 layout clocked at 1.35 GHz. It is built at ``CORES = 3``, with 27 SRAM
+macros, and has 48 at ``CORES = 6``.
 
 The port and register view is in the interface document. This document fixes
 the units, the arithmetic, the schedule and the timing contract between the
@@ -34,9 +35,12 @@ registers              fec_registers       1
 top                    seedsnipe_fec       1
 =====================  ==================  =========  =====================
 
-The sizing parameter is the top parameter ``CORES`` (3 to 6, default 6).
+The sizing parameter is the top parameter ``CORES`` (3 to 6, default 3).
 Each codeword gets ``CORES`` layer passes, so ``CORES = 6`` gives two
-iterations over the three layers.
+iterations over the three layers and ``CORES = 3`` one. At ``CORES = 6`` the
+design synthesized to 159,420 cells, above what a whole sign-off run fits on
+the build machine, and ``CORES = 3`` gives 108,142, the count in the range
+nearest the planned 85,000 (run 008).
 
 Inner code
 ----------

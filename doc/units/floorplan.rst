@@ -155,19 +155,31 @@ M1     rails         0.018     row        M2
 M2     rails         0.018     row        M5
 M5     straps        0.12      5.4        M6, and the banks' M4 supply pins
 M6     straps        0.288     5.4        M7
-M7     link          0.544     21.6       M8
+M7     link          0.544     10.8       M8
 M8     mesh          1.6       21.6       M9
 M9     mesh, pins    1.6       21.6
 =====  ============  ========  =========  ========================================
 
 Over each macro a grid of its own puts M5 straps across the macro's M4 supply
-pins, and the core M6 straps pass over it. M7 carries no more than the link
-from M6 to M8, so that it keeps its tracks for signals. The vias from M6 to
-M7 are spread to a cut pitch of 0.078 um and those from M8 to M9 to 0.114 um,
-because the default arrays break the kit's V6 and V8 spacing rules. For IR
-analysis the supply is fed at points on M9 at the bump pitch of the chip's
-grid, never along whole straps, and each bank is taken at 1.2 mW and each RS
-buffer macro at 0.8 mW (estimates of the abstract SRAM models).
+pins, and the core M6 straps pass over it. The straps over the 8.36 um wide
+register file macros stand at 2.7 um. M7 carries no more than the link from
+M6 to M8, so that it keeps most of its tracks for signals. The vias from M6
+to M7 are spread to a cut pitch of 0.078 um and those from M8 to M9 to
+0.114 um, because the default arrays break the kit's V6 and V8 spacing rules.
+
+For IR analysis the supply is fed at the chip's bumps, never along whole
+straps. The bumps of each rail stand 43.2 um apart in both directions, on
+every second M9 strap of the rail, with the VSS bumps offset by half a pitch
+from the VDD ones, and each bump feeds the M9 strap under its pad at three
+points 5.4 um apart. ``flow/power_sources.py`` writes these points from the
+final DEF into ``signoff/seedsnipe_fec.sources.toml``. Each bank is taken at
+1.2 mW and each RS buffer macro at 0.8 mW (estimates of the abstract SRAM
+models).
+
+In run 009 the static drop was 6.7% on VDD at the odd RS buffer and about 2%
+under the bumps themselves, so most of the drop lay in the stack below M8
+rather than along the mesh. The register file straps and the M7 pitch of
+10.8 um (from 21.6) followed from it.
 
 Clock plan
 ^^^^^^^^^^
