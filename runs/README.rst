@@ -25,5 +25,6 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
 007    whole RTL, 2c2444a     proof       --      --          --       --        --      --        --
        (054f927, CORES 3:
        proved)
-008    CORES 3, d53e639       ECO         +11.9   0           -0.2     4 edges   0       93,079    128,808
+008    CORES 3, d53e639       ECO         +11.9   0           -0.2     4 edges   0       59,368    128,808
+009    run 008's layout       sign-off    +14.6   0           -0.2     --        5 deck  59,368    128,808
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======

@@ -10,6 +10,7 @@ from pathlib import Path
 # FLOORPLAN AND SCAN TARGETS
 
 START_UTILIZATION = 0.62
+MAX_ASPECT = 1.6                 # of the rectangle, either way
 UTILIZATION_TOLERANCE = 0.01    # outline snapping to 2.16 um moves a 360 x 405 um core by 0.7 points at most
 CHAINS = 16
 CFG_CHAIN = 15
@@ -302,6 +303,12 @@ def check_utilization(report, floorplan, placed, masters, sites):
         problems.append(f"starting utilization {start:.3f} is outside {START_UTILIZATION} +- {UTILIZATION_TOLERANCE}")
     report.result("utilization_start", problems,
                   f"{start:.3f} of a {core:.0f} um2 core ({cells:.0f} um2 cells after scan, {blocks:.0f} um2 macros)")
+
+    box = core_box(floorplan, sites)
+    width, height = (box[2] - box[0]) / DBU, (box[3] - box[1]) / DBU
+    aspect = max(width, height) / min(width, height)
+    problems = [f"aspect {aspect:.3f} is over {MAX_ASPECT}"] if aspect > MAX_ASPECT else []
+    report.result("aspect", problems, f"{aspect:.3f} of a {width:.2f} x {height:.2f} um core")
 
     cells, blocks = areas(placed, False)
     core = box_area(core_box(placed, sites))

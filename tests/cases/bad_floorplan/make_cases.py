@@ -25,6 +25,7 @@ CELL_Y = BANK_Y + BANK_HEIGHT + 5400
 SETTINGS = {
     "target_utilization": "0.62",
     "macro_halo": "1.0",
+    "macro_halo_x": "1.0",
     "west_channel": "10.0",
     "tile_channel": "10.0",
     "macro_x_grid": "0.432",
@@ -262,6 +263,9 @@ def main():
     cases["signal_on_m8"] = dict(design=design, settings=high_layers, expect="routing_layers")
 
     cases["utilization"] = dict(design=design, floorplan=dict(design, rows=ROWS + 30), expect="utilization_start")
+
+    # A core 1.62 times as high as wide, which also leaves the macros far too little of it.
+    cases["aspect"] = dict(design=design, floorplan=dict(design, rows=460), expect="aspect utilization_start")
 
     for name in [path.name for path in HERE.iterdir() if path.is_dir() and path.name != "reference"]:
         shutil.rmtree(HERE / name)
