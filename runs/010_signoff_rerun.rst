@@ -24,7 +24,10 @@ ECO round 2             +13.4     +9.8      0
 ======================  ========  ========  ==============
 
 The shift mode gave the same hold figures. Placement put 295 buffers on the
-input ports.
+input ports. A CI run of 89db725 on a clean checkout, with the same flow,
+read -7.8 ps of hold and no router marker after detailed routing, so that
+stage does not repeat exactly at eight threads. Its ECO stage ended at the
+same +13.4 ps and +9.8 ps.
 
 Sign-off
 --------
