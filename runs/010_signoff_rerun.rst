@@ -45,18 +45,26 @@ Sign-off
    FAIL  ir           1 of 2 items passed, 1939 s
      fail drop/VDD: 4.0393 % (at most 3), 28.3 mV at u_rs.u_buffer_odd.u_macro (375.7, 20.232)
    PASS  routing      6 of 6 items passed, 2622 s
+   FAIL  drc          3 of 4 items passed, 5181 s
+     fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (310.15, 240.17) in seedsnipe_fec; stock blocks have none
+   SIGNOFF FAIL seedsnipe_fec (not signed off): 7 passed; failed: ir, drc, electrical
 
 ==========================  ================  ================
 item                        run 009           run 010
 ==========================  ================  ================
-setup slack, worst          +14.6 ps          met
-hold slack, worst           -0.2 ps           met
+setup slack, worst          +14.6 ps          +12.9 ps
+hold slack, worst           -0.2 ps           +9.6 ps
 unread inputs               30 not listed     30 listed
 pins over the slew limit    42                203
 ports without a buffer      223               0
 IR drop VDD                 6.74%             4.04%
 IR drop VSS                 3.06%             within 3%
+V0.M1.AUX.3 markers         5                 1
 ==========================  ================  ================
+
+The deck again sampled 203 of the 1,014 windows, so the count of V0.M1.AUX.3
+markers is a sample and not the whole die. The run wrote its figures to
+``runs/signoff.csv`` (``--record``).
 
 Every pin over the slew limit is a scan enable pin of a decoder core lane
 register, or one of their tree buffers. The stitch stage builds the scan_en
@@ -76,5 +84,3 @@ Not run
 - The function, logic, LVS, timing-mode, bench and mutant checks were not
   repeated here. They passed in run 009 on the same RTL, and CI runs the
   function checks, the equivalence proofs and early sign-off on every landing.
-- The DRC deck result is in the record line of ``runs/signoff.csv`` if the
-  run reached it, else it stands from run 009.
