@@ -27,6 +27,6 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
        proved)
 008    CORES 3, d53e639       ECO         +11.9   0           -0.2     4 edges   0       59,368    128,808
 009    run 008's layout       sign-off    +14.6   0           -0.2     --        5 deck  59,368    128,808
-010    CORES 3, 2447a88       sign-off    met     0           met      4 edges   0       --        129,273
+010    CORES 3, 2447a88       sign-off    +12.9   0           +9.6     4 edges   1 deck  59,448    129,273
                               (layout)
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
