@@ -31,7 +31,12 @@ module erasure_marker (
         input integer lane;
         input [3:0]   group;
         begin
-            shift_of = SHIFT[4*(36*layer + 3*group + lane) +: 4];
+            // The idle count pass rests on group 12, past the table.
+            if (group < 4'd12) begin
+                shift_of = SHIFT[4*(36*layer + 3*group + lane) +: 4];
+            end else begin
+                shift_of = 4'd0;
+            end
         end
     endfunction
 

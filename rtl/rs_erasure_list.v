@@ -145,7 +145,11 @@ module rs_erasure_list (
         end
     end
 
-    wire [17:0] entry = read_list ? list_odd[read_entry] : list_even[read_entry];
+    // The key equation fetches one entry ahead, up to index 30.
+    wire        entry_present = read_entry < 5'd30;
+    wire [17:0] entry_even = entry_present ? list_even[read_entry] : 18'd0;
+    wire [17:0] entry_odd = entry_present ? list_odd[read_entry] : 18'd0;
+    wire [17:0] entry = read_list ? entry_odd : entry_even;
 
     assign read_locator = entry[17:8];
     assign read_mask = entry[7:0];
