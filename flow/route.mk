@@ -66,7 +66,7 @@ $(FINAL)/seedsnipe_fec.odb $(FINAL)/seedsnipe_fec.def $(FINAL)/seedsnipe_fec.v &
 	INPUT_DB=$< SDC=constraints/func.sdc OUTPUT_DIR=$(FINAL) REPORT_DIR=$(FINAL) \
 	    $(call layout,flow/write_final.tcl,$(FINAL)/write_final.log)
 
-include tools/eqcheck.mk
+include tools/proof.mk
 include flow/views.mk
 
 # Views of the globally routed design, for a check of its netlist while detailed routing is stopped.

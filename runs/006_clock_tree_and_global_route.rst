@@ -157,8 +157,8 @@ Not run
   branches were not measured. The timer's own figure is 89.9 ps between
   any two core_clk registers, derates included.
 - Shift mode was not timed on the global routes.
-- The equivalence check of the netlist after global route (``make eqcheck``
-  with ``EQCHECK_NETLIST`` set to that netlist) was still searching at 1,380 s
+- The equivalence check of the netlist after global route (``make proof``
+  with ``PROOF_NETLIST`` set to that netlist) was still searching at 1,380 s
   of its 2,400 s budget when this record was written, so there is no verdict.
   A trial on the synthesis netlist in mode replace ended with no answer
   (exit 2): 254 inferred clock gates had no partner and no reset was named.

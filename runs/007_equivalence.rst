@@ -1,7 +1,7 @@
 007 Equivalence of the synthesized netlist
 ==========================================
 
-``make eqcheck EQCHECK_NETLIST=build/synth/seedsnipe_fec.v`` ran the
+``make proof PROOF_NETLIST=build/synth/seedsnipe_fec.v`` ran the
 equivalence checker on the synthesized netlist of the RTL at ``2c2444a``
 against the RTL, with scan_out taken off both sides and a reset mode that
 holds both resets for 8 cycles. It ended without an answer:

@@ -8,7 +8,8 @@ units=$root/tests/units
 rtl=$root/rtl
 failures=0
 
-if ! command -v poppy > /dev/null; then
+simulate=$root/tools/simulate.sh
+if ! "$simulate" --available; then
     echo "FAIL simulator not found"
     exit 1
 fi
@@ -26,7 +27,7 @@ check() {
         list=$out/lane.f
     fi
     local log=$out/$name.log got=fail
-    timeout 900 poppy sim --threads 4 --build-threads 4 -f "$list" --top $top "$@" > "$log" 2>&1
+    timeout 900 "$simulate" --threads 4 --build-threads 4 -f "$list" --top $top "$@" > "$log" 2>&1
     if [ $? -eq 0 ] && grep -q "^PASS $top" "$log" && ! grep -q -E "FAIL|ERROR" "$log"; then
         got=pass
     fi

@@ -5,6 +5,12 @@ units=$root/tests/units
 mkdir -p "$out"
 failures=0
 
+simulate=$root/tools/simulate.sh
+if ! "$simulate" --available; then
+    echo "FAIL simulator not found"
+    exit 1
+fi
+
 # FILE LIST
 list=$out/unit.f
 {
@@ -32,7 +38,7 @@ run() {
     local expect=$1
     local name=$2
     shift 2
-    timeout 900 poppy sim -f "$list" --top tb_rs_decoder "$@" > "$out/$name.log" 2>&1
+    timeout 900 "$simulate" --threads 4 --build-threads 4 -f "$list" --top tb_rs_decoder "$@" > "$out/$name.log" 2>&1
     local status=$?
     local verdict=fail
     if [ $status -eq 0 ] && grep -q "^PASS tb_rs_decoder" "$out/$name.log" && ! grep -q -E "FAIL|ERROR|Error|Assertion" "$out/$name.log"; then

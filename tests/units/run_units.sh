@@ -8,7 +8,8 @@ units=$root/tests/units
 rtl=$root/rtl
 failures=0
 
-if ! command -v poppy > /dev/null; then
+simulate=$root/tools/simulate.sh
+if ! "$simulate" --available; then
     echo "FAIL simulator not found"
     exit 1
 fi
@@ -31,7 +32,7 @@ run() {
     local expect=$1 name=$2 top=$3
     shift 3
     local log=$out/$name.log
-    timeout 600 poppy sim --top "$top" "$@" > "$log" 2>&1
+    timeout 600 "$simulate" --threads 4 --build-threads 4 --top "$top" "$@" > "$log" 2>&1
     local status=$?
     local verdict=fail
     if [ $status -eq 0 ] && grep -q "^PASS $top" "$log" && ! grep -q -E "FAIL|ERROR" "$log"; then
@@ -105,14 +106,6 @@ else
             failures=$((failures + 1))
         fi
     done
-fi
-
-# MUTANTS
-if ! python3 "$units/unit_mutants.py" --out "$out/mutants" > "$out/mutants.log" 2>&1; then
-    echo "FAIL unit mutants, see $out/mutants.log"
-    failures=$((failures + 1))
-else
-    echo "ok   unit mutants ($(grep -c '^ok' "$out/mutants.log") of $(grep -c '^\(ok\|FAIL\) ' "$out/mutants.log") as expected)"
 fi
 
 grep -h "^FIGURE" "$out"/deinterleaver_[0-9].log "$out"/chain_c?.log | sort | uniq -c

@@ -3,17 +3,15 @@
 # The checker refuses a path through a symbolic link, and build/ is one, so it runs in the real folder
 # with its inputs one folder below.
 EQCHECK_DIR = $(shell readlink -f $(BUILD))/eqcheck
-EQCHECK_NETLIST ?= $(FINAL)/seedsnipe_fec.v
+PROOF_NETLIST ?= $(FINAL)/seedsnipe_fec.v
 EQCHECK_LIBS = $(shell tclsh flow/libraries.tcl)
 EQCHECK_BOXES = fakeram7_64x256 fakeregfile_128x64
 EQCHECK_CHANGED_GATE = u_registers.
 EQCHECK_JOB = tools/eqcheck/job.yaml tools/eqcheck/without_scan_out.py
 
-.PHONY: eqcheck eqcheck-changed-gate equivalence
-eqcheck: $(EQCHECK_DIR)/synth/passed $(EQCHECK_DIR)/netlist/passed
-
-# Proofs and the changed gate under a name for the files outside tools/
-equivalence: eqcheck eqcheck-changed-gate
+.PHONY: proof proof-changed-gate equivalence
+proof: $(EQCHECK_DIR)/synth/passed $(EQCHECK_DIR)/netlist/passed
+equivalence: proof proof-changed-gate
 
 # REFERENCE
 $(EQCHECK_DIR)/ref/ref.v: $(RTL)
@@ -41,7 +39,7 @@ $(EQCHECK_DIR)/synth/passed: $(SYNTH)/seedsnipe_fec.v $(EQCHECK_DIR)/ref/ref.v $
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $(dir $@)log.txt
 	touch $@
 
-$(EQCHECK_DIR)/netlist/passed: $(EQCHECK_NETLIST) $(SYNTH)/seedsnipe_fec.v $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_JOB)
+$(EQCHECK_DIR)/netlist/passed: $(PROOF_NETLIST) $(SYNTH)/seedsnipe_fec.v $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_JOB)
 	$(call eqcheck_prepare,$(dir $@),$<,600)
 	$(call eqcheck_run,$(dir $@))
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $(dir $@)log.txt
@@ -51,7 +49,7 @@ $(EQCHECK_DIR)/netlist/passed: $(EQCHECK_NETLIST) $(SYNTH)/seedsnipe_fec.v $(EQC
 # A copy of the netlist with one gate of the register block swapped for another function must end
 # in a difference (exit 1). No answer (exit 2) fails here as well, because it would not show that
 # the proof sees a fault. The difference takes about 9 minutes to find, hence the longer budget.
-eqcheck-changed-gate: $(EQCHECK_NETLIST) $(SYNTH)/seedsnipe_fec.v $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_JOB) \
+proof-changed-gate: $(PROOF_NETLIST) $(SYNTH)/seedsnipe_fec.v $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_JOB) \
     tools/eqcheck/change_gate.py
 	@mkdir -p $(EQCHECK_DIR)
 	python3 tools/eqcheck/change_gate.py $< $(EQCHECK_CHANGED_GATE) > $(EQCHECK_DIR)/changed_gate.v
