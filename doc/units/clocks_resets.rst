@@ -149,8 +149,9 @@ assertion live:
 check                                       result
 ==========================================  ====================================
 unit runners (run_units.sh,                 every case as expected, apart from
-run_ldpc_core.sh, run_rs_decoder.sh)        the unit mutant check, whose gating
-                                            edits name the old enables
+run_ldpc_core.sh, run_rs_decoder.sh)        the mutation probe then run by
+                                            run_units.sh, whose gating edits
+                                            name the old enables
 deinterleaver proof, task prove             pass, the enable assertion included
 top-level testbench, 11 runs in the         BENCH PASS, no assertion failure
 four-state simulator

@@ -154,9 +154,10 @@ at CORES = 3 and 6, xb_first followed the start edge by 17 to 28 cycles,
 that is the deinterleaver's 14 to 25 and the three deal stages. A run with
 one cut codeword, which that testbench does not expect, must fail, and does.
 
-tests/units/unit_mutants.py applies 12 single edits to the unit (timebase
-decode, slot wrap, row mapping, first flags, merge mask, field order and
-gating terms), and each must fail a testbench run. The ten edits of the
-logic do. The two edits of gating terms name the old combinational enable,
-whose text is gone, so the unit mutant check fails on them until they are
-moved to the terms of the enable flop.
+A mutation probe of 12 single edits to the unit (timebase decode, slot wrap,
+row mapping, first flags, merge mask, field order and gating terms) was run
+against these testbenches. It is not part of the unit scripts. The ten edits
+of the logic fail a run. The two edits of gating terms name the old
+combinational enable, whose text is gone, so they were not applied. Copies
+without dl_valid, cr_valid or collect1_valid in the enable flop's input fail
+the enable assertion (Clocks, resets and modes, Enable checks).

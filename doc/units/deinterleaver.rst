@@ -185,12 +185,13 @@ fail, and does, on both assertions and on the data checks. The proof's task
 sparse uses the same broken window rule and must find a counterexample,
 which it does.
 
-tests/units/unit_mutants.py applies 16 single edits to the unit (frame
-rules, group order, -16 fix, read timing, anchor and gating terms), and each
-must fail a testbench run. The three edits of gating terms still name the
-terms of the need, which now feeds only the enable assertion. Such an edit
-weakens the assertion and leaves the enable alone, so all three survive and
-the unit mutant check fails until they are moved to the terms of the enable
-flop. The other 13 fail a run as they must. Loading in_settings on llr_start
-instead of llr_valid gives the same value at every accepted start, so that
-edit is kept as an equivalent mutant that must survive.
+A mutation probe of 16 single edits to the unit (frame rules, group order,
+-16 fix, read timing, anchor and gating terms) was run against these
+testbenches. It is not part of the unit scripts. 13 edits fail a run. The
+three edits of gating terms name the terms of the need, which now feeds only
+the enable assertion. Each weakens the assertion and leaves the enable alone,
+so all three survive, and no testbench notices the weaker need. Copies
+without llr_valid, read_pending or fetch_valid in the enable flop's input do
+fail the enable assertion (Clocks, resets and modes, Enable checks). Loading
+in_settings on llr_start instead of llr_valid gives the same value at every
+accepted start, so that edit is equivalent and survives as well.

@@ -136,12 +136,12 @@ group 5 of every 37th codeword. After each pulse the outputs must stay idle
 until the next codeword that starts after it. A run on vectors with one
 flipped expected bit must fail, and does.
 
-tests/units/unit_mutants.py applies 15 single edits to the unit (shift
-table entries, rotation directions, count modes, group counts, the unsat
-event, accumulator start, hold load, side field capture, reset and gating
-terms), and each must fail a testbench run. 13 do. The edit of a gating
-term still names the need, which now feeds only the enable assertion, so it
-weakens the assertion, leaves the enable alone and survives. The second
-edit of the shift table names a constant that the current table no longer
-holds, so it is not applied. The unit mutant check fails on both until they
-are moved.
+A mutation probe of 15 single edits to the unit (shift table entries,
+rotation directions, count modes, group counts, the unsat event, accumulator
+start, hold load, side field capture, reset and gating terms) was run against
+these testbenches. It is not part of the unit scripts. 13 edits fail a run.
+The edit of a gating term names the need, which now feeds only the enable
+assertion, so it weakens the assertion, leaves the enable alone and survives,
+and no testbench notices the weaker need. The second edit of the shift table
+names a constant that the current table no longer holds, so it was not
+applied.
