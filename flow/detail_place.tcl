@@ -8,6 +8,12 @@ buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design
+
+# Both modes hold scan_en by case analysis, which hides its tree from repair, so the tree is
+# repaired once with the case lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 estimate_parasitics -placement

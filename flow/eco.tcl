@@ -56,6 +56,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $eco_slew_margin
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     read_sdc $::env(SHIFT_SDC)

@@ -341,68 +341,132 @@ close $map
 
 # SCAN ENABLE TREE
 
-# Leaves take consecutive flops of each chain, which lie close together, and
-# the levels above group consecutive buffers until one level fits the port.
-set scan_en_net [scan_port_net $block scan_en]
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
-if {$buffer_master eq "NULL"} {
-    error "scan_stitch: BUFx4_ASAP7_75t_L is not loaded"
-}
-set loads {}
-foreach inst [concat {*}$chains] {
-    set se [$inst findITerm SE]
-    if {[$se getNet] eq $scan_en_net} {
-        lappend loads $se
+# Splits located items into clusters of at most limit, halving along the wider side each time.
+proc scan_clusters {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
     }
-}
-set chained [dict create]
-foreach iterm $loads {
-    dict set chained $iterm 1
-}
-set others {}
-foreach iterm [$scan_en_net getITerms] {
-    if {![dict exists $chained $iterm]} {
-        set box [[$iterm getInst] getBBox]
-        lappend others [list 1 [$box xMin] [$box yMin] $iterm]
-    }
-}
-foreach item [scan_serpentine $others $band_height] {
-    lappend loads [lindex $item 3]
+    set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+    set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set groups [expr {([llength $items] + $limit - 1) / $limit}]
+    set cut [expr {[llength $items] * (($groups + 1) / 2) / $groups}]
+    return [concat [scan_clusters [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+                [scan_clusters [lrange $sorted $cut end] $limit]]
 }
 
-set level 0
-set buffers 0
-while {[llength $loads] > $tree_fanout} {
-    set drivers {}
-    for {set first 0} {$first < [llength $loads]} {incr first $tree_fanout} {
-        set group [lrange $loads $first [expr {$first + $tree_fanout - 1}]]
-        set index [llength $drivers]
-        set net [odb::dbNet_create $block "scan_en_tree_${level}_${index}"]
-        set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_${index}"]
-        set x 0
-        set y 0
-        foreach iterm $group {
-            set box [[$iterm getInst] getBBox]
-            incr x [$box xMin]
-            incr y [$box yMin]
-            $iterm disconnect
-            $iterm connect $net
+proc scan_pin_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Synthesis buffers scan_en by its own estimate of the layout, with buffers and inverter pairs. That
+# tree is taken out. Each level of the new one clusters its loads by location and puts a buffer at
+# the centre of each cluster, until one level fits its driver. Loads that took the inverted enable
+# get a tree of their own behind one inverter.
+proc scan_tree_loads {net inverted removed loads} {
+    upvar $removed cells
+    upvar $loads found
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
         }
-        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm Y] connect $net
-        lappend drivers [$buffer findITerm A]
-        incr buffers
-    }
-    set loads $drivers
-    incr level
-}
-foreach iterm $loads {
-    if {[$iterm getNet] ne $scan_en_net} {
-        $iterm disconnect
-        $iterm connect $scan_en_net
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $name]} {
+            lappend cells $inst
+            scan_tree_loads [[$inst findITerm Y] getNet] $inverted cells found
+        } elseif {[regexp {^INV} $name]} {
+            lappend cells $inst
+            scan_tree_loads [[$inst findITerm Y] getNet] [expr {!$inverted}] cells found
+        } else {
+            dict lappend found $inverted $iterm
+        }
     }
 }
+
+proc scan_centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [scan_pin_location $iterm] item_x item_y
+        incr x $item_x
+        incr y $item_y
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc scan_tree {block root loads master fanout prefix} {
+    set level 0
+    set buffers 0
+    while {[llength $loads] > $fanout} {
+        set items {}
+        foreach iterm $loads {
+            lappend items [concat [scan_pin_location $iterm] [list $iterm]]
+        }
+        set drivers {}
+        foreach cluster [scan_clusters $items $fanout] {
+            set index [llength $drivers]
+            set net [odb::dbNet_create $block "${prefix}_tree_${level}_${index}"]
+            set buffer [odb::dbInst_create $block $master "${prefix}_buffer_${level}_${index}"]
+            set members [lmap item $cluster {lindex $item 2}]
+            foreach iterm $members {
+                $iterm connect $net
+            }
+            $buffer setLocation {*}[scan_centre $members]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm Y] connect $net
+            lappend drivers [$buffer findITerm A]
+            incr buffers
+        }
+        set loads $drivers
+        incr level
+    }
+    foreach iterm $loads {
+        $iterm connect $root
+    }
+    return [list $buffers $level]
+}
+
+set scan_en_net [scan_port_net $block scan_en]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set inverter_master [$db findMaster INVx2_ASAP7_75t_L]
+if {$buffer_master eq "NULL" || $inverter_master eq "NULL"} {
+    error "scan_stitch: BUFx4_ASAP7_75t_L or INVx2_ASAP7_75t_L is not loaded"
+}
+set synthesis_cells {}
+set tree_loads [dict create 0 {} 1 {}]
+scan_tree_loads $scan_en_net 0 synthesis_cells tree_loads
+set loads [dict get $tree_loads 0]
+set inverted_loads [dict get $tree_loads 1]
+foreach iterm [concat $loads $inverted_loads] {
+    $iterm disconnect
+}
+set tree_nets {}
+foreach inst $synthesis_cells {
+    lappend tree_nets [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+}
+foreach net $tree_nets {
+    if {[llength [$net getITerms]] > 0 || [llength [$net getBTerms]] > 0} {
+        error "scan_stitch: [$net getName] still has pins after its driver was taken out"
+    }
+    odb::dbNet_destroy $net
+}
+puts "scan_stitch: scan_en had [llength $synthesis_cells] buffers and inverters from synthesis, [llength $loads] loads and [llength $inverted_loads] inverted ones"
+
+if {[llength $inverted_loads] > 0} {
+    set inverted_net [odb::dbNet_create $block scan_en_inverted]
+    set inverter [odb::dbInst_create $block $inverter_master scan_en_inverter]
+    $inverter setLocation {*}[scan_centre $inverted_loads]
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm Y] connect $inverted_net
+    lassign [scan_tree $block $inverted_net $inverted_loads $buffer_master $tree_fanout scan_en_inverted] buffers level
+    puts "scan_stitch: inverted scan_en tree of $buffers buffers in $level levels"
+    lappend loads [$inverter findITerm A]
+}
+lassign [scan_tree $block $scan_en_net $loads $buffer_master $tree_fanout scan_en] buffers level
 
 set lengths {}
 foreach chain $chains {
