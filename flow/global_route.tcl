@@ -41,9 +41,7 @@ global_route -congestion_report_file $reports/congestion_final.rpt -congestion_i
 
 # OVERFLOW
 
-# A congested guide stops the flow here, before detailed routing. Single edges one track over the
-# capacity that the layer adjustments leave, with tracks still free, moved from run to run and are
-# left to the detailed router, whose violation count then judges the routing.
+# A congested guide stops the flow here, before detailed routing.
 set overflow 0
 if {[file exists $reports/congestion_final.rpt]} {
     set congestion [open $reports/congestion_final.rpt]

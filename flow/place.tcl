@@ -4,6 +4,9 @@ source flow/open.tcl
 # its cells are spread by a site on each side.
 set_placement_padding -left 1 -right 1 -instances [get_cells -hierarchical u_rs.*]
 
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+# At the placer's default aim, single gcell edges in the RS strip and at the deinterleaver banks'
+# pins stayed one track over capacity after global routing, so cells swell at a lower demand.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_rc_target \
+    -density $place_density -random_seed $place_seed
 
 write_db $::env(OUTPUT_DB)

@@ -50,17 +50,18 @@ set mesh_pitch 21.6
 
 # ROUTING LAYERS
 
-set signal_layers M1-M7
+set signal_layers M2-M7           ;# M1 holds the cell pins and the followpins only
 set supply_top_layer M9
 
 # PLACEMENT
 
 set place_density 0.60
+set place_rc_target 0.85         ;# routing demand over capacity at which the placer swells cells
 set place_seed 1
 set setup_margin 0
 set repair_effort high           ;# setup repair at placement, about 30 s at full size
 
 # ROUTING
 
-set max_overflow_edges 10       ;# gcell edges over the adjusted capacity that detailed routing may take
+set max_overflow_edges 0        ;# gcell edges over the adjusted capacity that detailed routing may take
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
