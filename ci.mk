@@ -7,40 +7,46 @@ SIGNOFF_CONFIG = signoff/seedsnipe_fec.toml
 CI = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FLOW_CHECK = python3 scripts/flow_check/flow_check.py
+TIMED = /usr/bin/time -f "ci step $@: %e s"
 CI_JOBS = 4                     # jobs of the sign-off command, each a bench build of several GB
 
-.PHONY: ci ci-model ci-function ci-flow ci-flow-check ci-early ci-equivalence ci-own
+.PHONY: ci ci-model ci-function ci-flow ci-flow-check ci-early ci-equivalence ci-own ci-layout
 
-ci: ci-model ci-function ci-flow-check ci-early ci-own ci-equivalence
+# The function checks read only the sources, so they run beside the flow (make -j 2 ci). The steps
+# on the layout follow the flow one at a time, because each one checks the stage stamps again.
+ci: ci-model ci-function ci-layout
+
+ci-layout:
+	$(TIMED) $(MAKE) -j 1 ci-flow-check ci-early ci-own ci-equivalence
 
 ci-model:
-	python3 model/selftest.py
+	$(TIMED) python3 model/selftest.py
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI)/function
+	$(TIMED) signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI)/function
 
 # The flow must run through detailed routing and the ECO stage to the final views.
 ci-flow:
-	$(MAKE) final
+	$(TIMED) $(MAKE) final
 
 # Timing of the routed design before and after the ECO stage, and router violations, against
 # signoff/pending. The check is first seen to reject a bad input.
 ci-flow-check: ci-flow check-floorplan check-floorplan-cases
-	! $(FLOW_CHECK) --reports tests/cases/flow_check_bad --stage place --pending tests/cases/flow_check_bad/pending
-	$(MAKE) route eco
-	$(FLOW_CHECK) --reports $(ROUTE)/reports --stage route --drc $(ROUTE)/drc_count.txt
-	$(FLOW_CHECK) --reports $(ECO)/reports --stage eco --drc $(ECO)/drc_count.txt
+	! $(TIMED) $(FLOW_CHECK) --reports tests/cases/flow_check_bad --stage place --pending tests/cases/flow_check_bad/pending
+	$(TIMED) $(MAKE) route eco
+	$(TIMED) $(FLOW_CHECK) --reports $(ROUTE)/reports --stage route --drc $(ROUTE)/drc_count.txt
+	$(TIMED) $(FLOW_CHECK) --reports $(ECO)/reports --stage eco --drc $(ECO)/drc_count.txt
 
 ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/6_detail_place.def -j $(CI_JOBS) --out $(CI)/early
+	$(TIMED) signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/6_detail_place.def -j $(CI_JOBS) --out $(CI)/early
 
 # Proofs of the synthesized and the final netlist against the RTL, and a copy of the final netlist
 # with one gate changed, which must show a difference (runs/007_equivalence.rst).
 ci-equivalence: ci-flow
-	$(MAKE) equivalence
+	$(TIMED) $(MAKE) equivalence
 
 # Scan shift through every chain of the placed design, the four-state reset check, the SLVT share
 # and the port latencies, each with the inputs that it must reject. The idle power ratio takes about
 # 15 minutes and runs in make signoff.
 ci-own: ci-flow
-	$(MAKE) scan-shift xprop xprop-bad slvt-share slvt-share-bad port-latency port-latency-bad idle-power-bad
+	$(TIMED) $(MAKE) scan-shift xprop xprop-bad slvt-share slvt-share-bad port-latency port-latency-bad idle-power-bad
