@@ -32,6 +32,13 @@ power-sources-check: $(FINAL)/seedsnipe_fec.def flow/power_sources.py
 	python3 flow/power_sources.py $< $(BUILD)/signoff/sources.toml
 	cmp $(BUILD)/signoff/sources.toml signoff/seedsnipe_fec.sources.toml
 
+# Maps of the static drop of each rail from the voltage files of the last whole sign-off run,
+# written by flow/ir_map.py.
+.PHONY: ir-map
+ir-map:
+	python3 flow/ir_map.py $(SIGNOFF_RUN)/ir/VDD.voltage.csv doc/images/ir_vdd.png --supply 0.7
+	python3 flow/ir_map.py $(SIGNOFF_RUN)/ir/VSS.voltage.csv doc/images/ir_vss.png --supply 0.7 --ground
+
 # Layout picture of the final design for the README, written by flow/picture.py.
 .PHONY: picture
 picture: $(FINAL)/seedsnipe_fec.def flow/picture.py

@@ -4,12 +4,12 @@ import argparse
 import re
 import sys
 
-BUMP_PITCH = 43.2        # um between bumps of one rail, two mesh periods
 PAD_POINTS = (-5.4, 0.0, 5.4)   # feed points along the strap under one bump pad
 
 
-def m9_straps(def_path):
+def mesh_straps(def_path):
     straps = {"VDD": [], "VSS": []}
+    rows = {"VDD": set(), "VSS": set()}
     units = None
     net = None
     in_special = False
@@ -25,30 +25,40 @@ def m9_straps(def_path):
                 found = re.match(r"\s*-\s+(\S+)", line)
                 if found:
                     net = found.group(1)
-                found = re.search(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+                found = re.search(r"(M8|M9) \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", line)
                 if found and net in straps:
-                    x1, y1, x2, y2 = (int(value) for value in found.groups())
-                    if x1 != x2:
+                    layer = found.group(1)
+                    x1, y1 = int(found.group(2)), int(found.group(3))
+                    x2 = x1 if found.group(4) == "*" else int(found.group(4))
+                    y2 = y1 if found.group(5) == "*" else int(found.group(5))
+                    if layer == "M9" and x1 != x2:
                         sys.exit(f"M9 strap of {net} at y {y1} is not vertical")
-                    straps[net].append((x1, min(y1, y2), max(y1, y2)))
+                    if layer == "M8" and y1 != y2:
+                        sys.exit(f"M8 strap of {net} at x {x1} is not horizontal")
+                    if layer == "M9":
+                        straps[net].append((x1, min(y1, y2), max(y1, y2)))
+                    else:
+                        rows[net].add(y1)
     if units is None:
         sys.exit(f"{def_path}: no UNITS line")
-    for net, found in straps.items():
-        if not found:
+    for net in straps:
+        if not straps[net]:
             sys.exit(f"{def_path}: no M9 strap of {net}")
-    return {net: sorted({(x / units, y1 / units, y2 / units) for x, y1, y2 in found}) for net, found in straps.items()}
+        if not rows[net]:
+            sys.exit(f"{def_path}: no M8 strap of {net}")
+    columns = {net: sorted({(x / units, y1 / units, y2 / units) for x, y1, y2 in found}) for net, found in straps.items()}
+    return columns, {net: sorted(y / units for y in found) for net, found in rows.items()}
 
 
-def feed_points(straps, column_offset, row_offset):
-    # Bumps stand on every second strap of the rail, in rows BUMP_PITCH apart.
+def feed_points(straps, rows, offset):
+    # Bumps stand on every second M9 strap and every second M8 strap of the rail, so that each bump
+    # lands on a crossing of its own rail's mesh.
     points = []
-    for x, bottom, top in straps[column_offset::2]:
-        y = bottom + row_offset
-        while y < top:
+    for x, bottom, top in straps[offset::2]:
+        for y in rows[offset::2]:
             for step in PAD_POINTS:
                 if bottom <= y + step <= top:
                     points.append((x, y + step))
-            y += BUMP_PITCH
     return points
 
 
@@ -58,14 +68,15 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
-    straps = m9_straps(args.def_path)
+    straps, rows = mesh_straps(args.def_path)
     points = {
-        "VDD": feed_points(straps["VDD"], 0, BUMP_PITCH / 4),
-        "VSS": feed_points(straps["VSS"], 1, 3 * BUMP_PITCH / 4),
+        "VDD": feed_points(straps["VDD"], rows["VDD"], 0),
+        "VSS": feed_points(straps["VSS"], rows["VSS"], 1),
     }
     with open(args.output, "w") as out:
         out.write("# Written by flow/power_sources.py from the placed DEF: supply feed points of the\n")
-        out.write(f"# bump grid ({BUMP_PITCH} um a rail), three along the M9 strap under each bump pad.\n")
+        out.write("# bump grid (every second M8 and M9 strap of each rail), three along the M9 strap under each\n")
+        out.write("# bump pad.\n")
         out.write("[power]\n")
         for net, found in points.items():
             if not found:

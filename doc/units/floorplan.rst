@@ -169,17 +169,23 @@ to M7 are spread to a cut pitch of 0.078 um and those from M8 to M9 to
 
 For IR analysis the supply is fed at the chip's bumps, never along whole
 straps. The bumps of each rail stand 43.2 um apart in both directions, on
-every second M9 strap of the rail, with the VSS bumps offset by half a pitch
-from the VDD ones, and each bump feeds the M9 strap under its pad at three
-points 5.4 um apart. ``flow/power_sources.py`` writes these points from the
-final DEF into ``signoff/seedsnipe_fec.sources.toml``. Each bank is taken at
-1.2 mW and each RS buffer macro at 0.8 mW (estimates of the abstract SRAM
-models).
+the crossings of every second M8 and every second M9 strap of that rail, so
+the VSS bumps sit 10.8 um right of and above the VDD ones. Each bump feeds
+the M9 strap under its pad at three points 5.4 um apart. ``flow/power_sources.py`` writes these points from the
+final DEF into ``signoff/seedsnipe_fec.sources.toml``. The sign-off power
+check adds 1.2 mW a bank and 0.8 mW a register file to the internal power of
+the abstract Liberty views, which came to about 5 mW a bank and 8.2 mW a
+register file in run 013 (estimates of the abstract SRAM models).
 
 In run 009 the static drop was 6.7% on VDD at the odd RS buffer and about 2%
 under the bumps themselves, so most of the drop lay in the stack below M8
 rather than along the mesh. The register file straps and the M7 pitch of
-10.8 um (from 21.6) followed from it.
+10.8 um (from 21.6) followed from it. Run 013 then found that the VDD bumps
+had stood over VSS M8 straps, 10.8 um from the nearest VDD one, while the
+VSS bumps stood on their own rail. With each rail's bumps on its own
+crossings the drop of run 013's layout fell from 4.04% to 2.53% on VDD, and
+VSS stayed at 2.72%. Both peaks are at the odd RS buffer, whose register
+file the abstract model takes at 8.2 mW in one place.
 
 Clock plan
 ^^^^^^^^^^
