@@ -427,6 +427,51 @@ def case_sweep(rng, cores):
     return sweep_stimulus(seed, garbage_end, total), control
 
 
+SLIP_CODEWORDS = 16          # RS codewords drawn, fixed so that the draws do not depend on the length
+SLIP_CUT = 12                # inner codeword cut after 7 beats, inside RS codeword 1
+SLIP_PAUSE = 480             # idle cycles ahead of the inner codeword that holds the new start
+SLIP_GAP = 48                # idle cycles behind it
+CHUNK_BITS = 16
+SLIP_FIRST_CHUNK = 6         # the new start lies behind the first two marker beats
+
+
+def slip_stimulus(seed, total, restart=None):
+    transmitter = Transmitter(np.random.default_rng(seed), SLIP_CODEWORDS)
+    stream = transmitter.stream_bits()
+    stimulus = Stimulus()
+    for n in range(total):
+        if n == restart:
+            stimulus.idle(SLIP_PAUSE)
+        llr = transmitter.llrs(n, stream, LIGHT_SIGMA)
+        stimulus.codeword(llr, beats=7 if n == SLIP_CUT else channel.BEATS)
+        if n == restart:
+            stimulus.idle(SLIP_GAP)
+    return stimulus
+
+
+def first_restart(outcome):
+    """First RS codeword that a frame slip moves away from the end of the one before."""
+    for before, codeword in zip(outcome.framed, outcome.framed[1:]):
+        if codeword.start != before.start + rs.CODEWORD_BITS:
+            return codeword
+    raise RuntimeError("no frame slip")
+
+
+# The cut moves the true boundary to b_L - 528, so the slip to trial 1 finds
+# it. The inner codeword that holds the new start is sent alone, after the
+# decoder has sent every RS codeword before it.
+def case_slipidle(rng, cores):
+    seed = int(rng.integers(1 << 30))
+    control = CONTROL_DEFAULT
+    outcome = receiver.run(slip_stimulus(seed, 160).cycles, control, cores)
+    restart = first_restart(outcome)
+    relocked = relock_point(outcome, restart.index)
+    last = outcome.framed[relocked.index + 2]
+    total = (last.start + rs.CODEWORD_BITS - 1) // DATA_BITS + 2
+    # Stimulus numbering runs one ahead of the stream after the cut codeword.
+    return slip_stimulus(seed, total, restart.start // DATA_BITS + 1), control
+
+
 # CASE CHECKS
 
 def require(condition, message):
@@ -492,6 +537,19 @@ def check_sweep(outcome, cores):
     require(len(locks) == 1 and framed[-1].locked, "sweep case does not lock again once at the end")
 
 
+def check_slipidle(outcome, cores):
+    restart = first_restart(outcome)
+    inner = restart.start // DATA_BITS
+    alone, following = (c.start_line for c in outcome.inner[inner:inner + 2])
+    require(restart.start % DATA_BITS >= SLIP_FIRST_CHUNK * CHUNK_BITS,
+            "new start at bit %d of its inner codeword" % (restart.start % DATA_BITS))
+    sent = outcome.framed[restart.index - 1].anchor + receiver.latency(cores) + rs.N // 8
+    require(alone >= sent, "the inner codeword of the new start comes before the decoder has sent the RS codeword ahead")
+    require(following - alone >= 4 * channel.BEATS, "the inner codeword of the new start is followed within three windows")
+    require(not restart.result.failed, "the RS codeword at the new phase fails")
+    require(outcome.framed[-1].locked and not outcome.framed[-1].result.failed, "slipidle case ends out of lock")
+
+
 def changed_decisions(outcome, cores):
     """Inner codewords whose decisions differ from those at the default NORM."""
     norm = receiver.control_fields(CONTROL_DEFAULT)[0]
@@ -550,6 +608,7 @@ CASES = {
     "erasures": (case_erasures, 105, check_erasures),
     "framelock": (case_framelock, 106, check_framelock),
     "sweep": (case_sweep, 111, check_sweep),
+    "slipidle": (case_slipidle, 114, check_slipidle),
     "malformed": (case_malformed, 107, check_malformed),
     "threshold": (case_threshold, 108, check_threshold),
     "threshold1": (case_threshold1, 108, check_threshold1),
