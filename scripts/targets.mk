@@ -76,3 +76,35 @@ idle-power-bad:
 idle-power-open-gates:
 	python3 scripts/idle_power/open_gates.py $(POWER_NETLIST) $(BUILD)/idle_power_open/open_gates.v --gates $$(($(CORES) + 4))
 	$(call reject_each,$(IDLE_POWER) --work $(BUILD)/idle_power_open --netlist,$(BUILD)/idle_power_open/open_gates.v,idle power: FAIL$(COMMA) idle at)
+
+# CLOCK TREE
+
+# The final layout's tree against the clock plan, one session for each corner. A miss of the plan is
+# listed in the report and is no error.
+CLOCK_TREE_DB ?= $(TARGET_FINAL)/seedsnipe_fec.odb
+CLOCK_TREE_WORK = $(BUILD)/clock_tree
+CLOCK_TREE_REPORT = $(BUILD)/reports/clock_tree.txt
+
+# $(1) database, $(2) corner, $(3) folder for the rows and the log
+clock_tree = INPUT_DB=$(1) SDC=constraints/func.sdc CORNER=$(2) OUTPUT=$(3)/$(2).txt THREADS=4 \
+    $(call layout,scripts/clock_tree/clock_tree.tcl,$(3)/$(2).log)
+
+.PHONY: clock-tree clock-tree-bad
+
+clock-tree:
+	@mkdir -p $(CLOCK_TREE_WORK) $(dir $(CLOCK_TREE_REPORT))
+	@rm -f $(CLOCK_TREE_REPORT) $(CLOCK_TREE_WORK)/slow.txt $(CLOCK_TREE_WORK)/fast.txt
+	$(call clock_tree,$(CLOCK_TREE_DB),slow,$(CLOCK_TREE_WORK)) || { tail -n 3 $(CLOCK_TREE_WORK)/slow.log; exit 1; }
+	$(call clock_tree,$(CLOCK_TREE_DB),fast,$(CLOCK_TREE_WORK)) || { tail -n 3 $(CLOCK_TREE_WORK)/fast.log; exit 1; }
+	cat $(CLOCK_TREE_WORK)/slow.txt $(CLOCK_TREE_WORK)/fast.txt > $(CLOCK_TREE_REPORT)
+	@cat $(CLOCK_TREE_REPORT)
+
+# The placed database has no clock tree, so the script must stop on it with its own FAIL line.
+CLOCK_TREE_BAD_DB ?= $(PLACE)/6_detail_place.odb
+
+clock-tree-bad:
+	@mkdir -p $(CLOCK_TREE_WORK)/bad
+	! $(call clock_tree,$(CLOCK_TREE_BAD_DB),slow,$(CLOCK_TREE_WORK)/bad)
+	grep '^clock tree: FAIL' $(CLOCK_TREE_WORK)/bad/slow.log
+
+include tools/latency_cores.mk
