@@ -5,7 +5,8 @@
 
 SIGNOFF_RUN = $(BUILD)/signoff/run
 SIGNOFF_JOBS = 4
-OWN_CHECKS = check-floorplan scan-shift xprop xprop-bad targets targets-bad power-sources-check
+OWN_CHECKS = check-floorplan scan-shift xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
+    power-sources-check
 
 .PHONY: signoff signoff-command own-checks power-sources power-sources-check
 
@@ -13,7 +14,7 @@ signoff:
 	$(MAKE) views
 	status=0; \
 	$(MAKE) signoff-command || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks SCAN_SHIFT_DB=$(FINAL)/seedsnipe_fec.odb POWER_SPEF=$(VIEWS)/seedsnipe_fec_slow.spef || status=1; \
 	exit $$status
 
 # A whole run needs about 40 GB at this size, so it takes four jobs.

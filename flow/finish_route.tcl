@@ -10,7 +10,10 @@ proc finish_route {reports stage} {
     check_placement -verbose
 
     set_routing_layers -signal $signal_layers -clock M5-M6
-    detailed_route -output_drc $reports/${stage}_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    # The detailed router takes the signal layers too, or it draws on M1 around the cells' pins.
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $reports/${stage}_drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
 
     set drc_count [count_markers $reports/${stage}_drc_final.rpt]
     puts "router DRC violations: $drc_count"
@@ -73,7 +76,9 @@ proc repair_markers {reports stage attempts} {
         }
         global_route -end_incremental
         set_routing_layers -signal $signal_layers -clock M5-M6
-        detailed_route -output_drc $reports/${stage}_markers_route.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+        lassign [split $signal_layers -] bottom_layer top_layer
+        detailed_route -output_drc $reports/${stage}_markers_route.rpt -bottom_routing_layer $bottom_layer \
+            -top_routing_layer $top_layer -verbose 1
         set count [count_markers $reports/${stage}_markers_$attempt.rpt]
         puts "marker repair $attempt: $ripped nets routed again, $count markers left"
     }
