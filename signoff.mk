@@ -17,9 +17,10 @@ signoff:
 	$(MAKE) -k own-checks SCAN_SHIFT_DB=$(FINAL)/seedsnipe_fec.odb POWER_SPEF=$(VIEWS)/seedsnipe_fec_slow.spef || status=1; \
 	exit $$status
 
-# A whole run needs about 40 GB at this size, so it takes four jobs.
+# A whole run needs about 40 GB at this size, so it takes four jobs. It writes its figures to
+# runs/signoff.csv, which the record check of later runs compares against.
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUN)
 
 own-checks: $(OWN_CHECKS)
 
