@@ -10,9 +10,12 @@ to the RTL, so a disagreement between the two is a design fault.
 Stimulus and expected results come from the reference model. Each case in
 ``tests/cases`` is a set of vector files written by ``model/gen_cases.py`` (see
 ``tests/cases/README.rst`` for the formats). The bench reads them with
-``$readmemh``, drives the stimulus one line a cycle, compares every output
-beat, measures every latency and reads the nine counters over AXI4-Lite once
-the pipeline has drained.
+``$readmemh`` from ``tests/cases``, or from the folder that ``+cases=DIR``
+names, made at the core count that its parameter ``VECTOR_CORES`` gives (3
+by default; ``make latency-cores`` sets both for CORES = 4 to 6). It drives
+the stimulus one line a cycle, compares every output beat, measures every
+latency and reads the nine counters over AXI4-Lite once the pipeline has
+drained.
 
 The sign-off command builds the bench with its simulator (``--binary
 --timing``) and runs it once per entry of ``bench.plusargs`` in
@@ -147,7 +150,9 @@ erasures   crafted RS codewords: up to 30 erasures,        flag on every beat an
 framelock  start two inner codewords off the RS boundary,  lock found, lock regained after a cut codeword   DR-3, DR-9
            a cut codeword, a noise burst, core reset,      and after a burst, latency fixed throughout,
            then the sweep case (random LLRs over 40        then the sweep case's retry of b_L at trial 40
-           trials)                                         and its relock
+           trials), core reset, then the slipidle case     and its relock, and the slip of slipidle while
+           (a cut codeword, then a codeword sent alone     the RS decoder is idle at fixed L
+           after 480 idle cycles)
 malformed  starts every 3 cycles, missing beats, stray     framing count, then clean decoding at fixed L    DR-4, DR-9
            beats, then 60 clean inner codewords
 threshold  the threshold stimulus at THRESH 2 with a        erasures differ with THRESH as the model says,   DR-9
