@@ -17,10 +17,13 @@ signoff:
 	$(MAKE) -k own-checks SCAN_SHIFT_DB=$(FINAL)/seedsnipe_fec.odb POWER_SPEF=$(VIEWS)/seedsnipe_fec_slow.spef || status=1; \
 	exit $$status
 
-# A whole run needs about 40 GB at this size, so it takes four jobs. It writes its figures to
-# runs/signoff.csv, which the record check of later runs compares against.
+# A whole run needs about 40 GB at this size, so it takes four jobs. With SIGNOFF_RECORD=--record
+# it writes its figures to runs/signoff.csv. Without it, the record check compares the run's figures
+# with that file, as a release run must.
+SIGNOFF_RECORD ?=
+
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUN)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_RUN)
 
 own-checks: $(OWN_CHECKS)
 

@@ -78,7 +78,7 @@ $(VIEWS)/manifest.txt: $(VIEW_FILES)
 	    grep -q 'cell *( *"\?seedsnipe_fec"\? *)' $(VIEWS)/seedsnipe_fec_$$corner.lib || { echo "views: the $$corner model has no cell seedsnipe_fec"; exit 1; }; \
 	    grep -q '^\*D_NET' $(VIEWS)/seedsnipe_fec_$$corner.spef || { echo "views: the $$corner SPEF has no net"; exit 1; }; \
 	done
-	@lef_pins=$$(grep -c 'USE \(SIGNAL\|CLOCK\)' $(VIEWS)/seedsnipe_fec.lef); table_pins=$$(($$(wc -l < $(VIEWS)/pin_order.txt) - 1)); \
+	@lef_pins=$$(grep -c 'USE \(SIGNAL\|CLOCK\)' $(VIEWS)/seedsnipe_fec.lef); table_pins=$$(($$(grep -vc '^#' $(VIEWS)/pin_order.txt) - 1)); \
 	    test "$$lef_pins" -gt 0 -a "$$lef_pins" -eq "$$table_pins" || { echo "views: $$lef_pins signal pins in the abstract, $$table_pins in the pin order"; exit 1; }
 	@echo "parasitics: $(PARASITICS)" > $@.new
 	@sha256sum $^ >> $@.new

@@ -44,6 +44,7 @@ if {![llength $rows]} {
 }
 
 set table [open $views/pin_order.txt w]
+puts $table "# Pin order of seedsnipe_fec, written by flow/write_views.tcl (make views) from the final layout"
 puts $table [format "%-24s %-9s %-4s %-5s %10s %10s" pin direction edge layer x_um y_um]
 foreach row [lsort -index 0 [lsort -index 1 -integer $rows]] {
     lassign $row edge along name direction layer x y

@@ -15,6 +15,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# HAND-OFF VIEWS
+# The pin order is the one text view without a tool's header, so it is committed and compared.
+[[rebuilt]]
+committed = "views/pin_order.txt"
+built = "build/views/pin_order.txt"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.v"]
