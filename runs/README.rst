@@ -29,4 +29,10 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
 009    run 008's layout       sign-off    +14.6   0           -0.2     --        5 deck  59,368    128,808
 010    CORES 3, 2447a88       sign-off    +12.9   0           +9.6     4 edges   1 deck  59,448    129,273
                               (layout)
+011    RTL 23c696e            mutants     --      --          --       --        --      --        --
+012    CORES 3 to 6, 3ed9eba  simulation  --      --          --       --        --      --        --
+013    CORES 3, 68b71b9       ECO         +6.8    0           +5.5     0 edges   0       59,557    132,700
+014    CORES 3, a869639       sign-off    +14.3   0           +4.3     0 edges   0 deck  59,557    132,700
+015    a869639, clock tree    clock tree  --      --          --       --        --      --        --
+       attempts
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
