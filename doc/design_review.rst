@@ -4,9 +4,10 @@ Design review
 The plan was broken against concrete cases before the RTL was written, in
 three passes: ordinary operation, limits and mode changes, and the budgets. A
 second pass of cases on the RS framer, the erasure threshold and the
-correction list followed. Each row gives the failing case, its severity, the
-fix now in the specification, and the test or run that covers it. A row whose
-cover has not run yet says so.
+correction list followed, and the closure of the layout added the CL rows
+(runs 013 and 014). Each row gives the failing case, its severity, the fix
+now in the specification or the flow, and the test or run that covers it. A
+row whose cover has not run yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,10 @@ cover has not run yet says so.
      - 31-multiplier key equation at two cycles a step, 6-wide Chien and
        Forney ahead of readout, about 22,000 cells. CORES is set from the
        first synthesis.
-     - first synthesis cell count per unit (runs/)
+     - first synthesis cell count per unit (runs 002 and 008). Outcome: the
+       RS decoder came to 46,554 cells against the 22,000 of the fix, and the
+       design to 159,420 to 171,867 cells at CORES = 6, so CORES was set to 3
+       (108,142 cells, run 008; 108,793 with the table guards of CL-4)
    * - DR-3
      - After a core reset at superframe phase 1 every RS boundary is 528 bits
        off and every RS codeword fails for ever.
@@ -79,8 +83,10 @@ cover has not run yet says so.
      - serious
      - The early macro clock offset is specified at FF (at least 45 ps), and
        the write and address paths keep about 480 ps at SS.
-     - hold at FF in sign-off, with the hold-buffer count at the banks per
-       run (not run yet)
+     - hold at FF in sign-off (met, runs 010 and 014) and the clock tree
+       report (``make clock-tree``, run 014): the offset reaches 45 ps at FF
+       only in part, +5.3 to +73.1 ps by bank, with 10,292 hold buffers, 271
+       of them at macro inputs. The offset of the plan stays open (run 015).
    * - DR-8
      - Back to back, the marker's count pass of codeword n and its syndrome
        pass of codeword n + 1 both need nine rotations a cycle. Nine rotators
@@ -117,7 +123,9 @@ cover has not run yet says so.
      - Port budgets count from the mean clock arrival at the registers, so
        insertion does not count. Port registers must still arrive within
        30 ps of that mean, so they get no early or late branch.
-     - clocks check (port skew) in sign-off (not run yet)
+     - clocks check (port skew) in sign-off (run 014) and the clock tree
+       report (run 014): port registers -15.3 to -6.3 ps from the mean
+       core_clk arrival and -1.8 to +1.2 ps from the cfg_clk mean
    * - RV-1
      - After a core reset the frame search starts, but results come about
        179 cycles after a codeword's last bits while codewords arrive every
@@ -154,3 +162,42 @@ cover has not run yet says so.
      - While searching, the last locked phase and the phase one inner
        codeword earlier are tried first and again every eighth trial.
      - bench run framelock (discarded codeword, then a noise burst)
+   * - CL-1
+     - 203 scan enable pins over the 0.32 ns slew limit at SS (run 010).
+       Synthesis had buffered scan_en by its own estimate, and the stitch
+       stage grouped loads in list order, while repair passes over a net held
+       by case analysis.
+     - serious
+     - The stitch stage replaces the tree by one clustered by location, and
+       repair runs on scan_en with its case lifted at placement and in every
+       ECO round.
+     - electrical check in sign-off (run 014), worst SE slew at placement
+       90 ps (run 013)
+   * - CL-2
+     - Static drop 4.04% on VDD against 3% (run 010). The VDD bumps of the
+       bump plan stood over VSS M8 straps, 10.8 um from the nearest VDD one.
+     - serious
+     - Each rail's bumps stand on crossings of its own M8 and M9 straps.
+     - ir check in sign-off (run 014); 2.53% on the same layout (run 013)
+   * - CL-3
+     - V0.M1.AUX.3 markers of the deck in cell rows (runs 009, 010 and 013).
+       The detailed router drew M1 wires at cell pins.
+     - serious
+     - Signal routing from M2 up in global and detailed routing.
+     - drc check in sign-off (run 014)
+   * - CL-4
+     - The erasure marker's shift table and the RS erasure lists were read
+       one entry past their end while idle, which four-state simulation gives
+       as unknown and the proof took as don't care (run 007).
+     - minor
+     - Both reads return zero past the last entry.
+     - bench, four-state reset check and both proofs in CI; gatesim in
+       sign-off (run 014)
+   * - CL-5
+     - Global routing left up to 10 gcell edges one track over capacity to
+       the detailed router (run 010), in the RS strip and at the
+       deinterleaver banks' pin edge.
+     - minor
+     - The placer swells cells from a routing demand of 0.85, and detailed
+       routing starts only with no edge over capacity.
+     - global route of every flow run (run 013: 0 edges)

@@ -208,10 +208,12 @@ the tree are these:
 - the cfg_clk tree balanced to the core tree where the two meet, since paths
   between them are timed as synchronous.
 
-Run 008 gives the tree as built: an insertion delay of 377 to 400 ps with a
-skew of 23 ps at the registers, so the insertion target is missed by about
-90 ps, and the deinterleaver banks are clocked only 3 to 31 ps ahead of their
-registers at SS.
+The tree as built on the final layout (run 014) has an insertion delay of
+372 to 441 ps at SS (mean 404 ps), 37 to 53 ps of skew inside the tiles and
+42 ps between branches, and the deinterleaver banks are clocked only 5 to 45
+ps ahead of their registers at FF. The port registers meet the plan. The
+insertion is set by the wire from the South clock pins to the far corners of
+the tiles, about 430 um, and the changes tried on the tree are in run 015.
 
 Timing budget
 ^^^^^^^^^^^^^

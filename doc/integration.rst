@@ -1,0 +1,548 @@
+Seedsnipe-FEC integration
+=========================
+
+Seedsnipe-FEC is placed on the chip as a hard block, one instance for each
+50G stream, 1,024 instances in all. Each instance is the same flat ASAP7
+layout, built at ``CORES = 3`` with 27 SRAM macros and clocked at 1.35 GHz.
+Its die is 382.32 x 250.56 um around a core of 378.00 x 246.24 um, the
+outline frozen at RTL freeze. The receive DSP abuts the West edge with the
+LLR input, the PCS abuts the East edge and takes the decoded symbols, and the
+AXI4-Lite port, the clocks, the resets and the scan pins stand on the South
+edge. The North edge has no pins.
+
+The port protocol and the registers are in the Seedsnipe-FEC interface. The
+floorplan, the clock plan and the power grid are derived in the Seedsnipe-FEC
+specification, section Floorplan and clocking. These notes give what the chip
+needs on top of that. The block is signed off by run 014, with the items of
+section Estimates and open items left out. The figures that a layout run measures stand once, in the table of
+section Measured figures, with the run that made them, and the other sections
+refer to that table.
+
+The end-to-end latency L is a constant of the design and can be read from
+the PARAMS register. At ``CORES = 3`` the testbench measures L = 358
+core_clk cycles on all codewords of all its runs. Views exist for
+``CORES = 3`` only, and another core count needs a new layout.
+
+Hand-off views
+--------------
+
+The views are built from the final database of the flow and are not kept
+in the repository. ``make views`` builds all of them and then checks them.
+It fails when a file is missing or empty, when the abstract holds no
+``MACRO seedsnipe_fec``, when a corner's model has no cell or its SPEF no
+net, and when the abstract and the pin order list a different number of
+signal pins. It then writes ``build/views/manifest.txt`` with the SHA-256 of
+each view and the way the parasitics were made. Run 014 built all views
+from its final database.
+
+=============  ========================================  ============
+view           file                                      corner, mode
+=============  ========================================  ============
+layout         ``build/final/seedsnipe_fec.gds``
+abstract       ``build/views/seedsnipe_fec.lef``
+pin order      ``build/views/pin_order.txt``
+timing model   ``build/views/seedsnipe_fec_slow.lib``    slow, func
+timing model   ``build/views/seedsnipe_fec_fast.lib``    fast, func
+parasitics     ``build/views/seedsnipe_fec_slow.spef``   slow
+parasitics     ``build/views/seedsnipe_fec_fast.spef``   fast
+constraints    ``build/views/seedsnipe_fec_func.sdc``    func
+constraints    ``build/views/seedsnipe_fec_shift.sdc``   shift
+netlist        ``build/views/seedsnipe_fec.v``
+=============  ========================================  ============
+
+``make gds`` builds the layout alone, and any other view is made by naming
+its path, for example ``make build/views/seedsnipe_fec_slow.lib``. The
+abstract and the pin order come from one session, and each model from one
+session with the SPEF of its corner. The SDC files and the netlist are
+copies of ``constraints/func.sdc``, ``constraints/shift.sdc`` and
+``build/final/seedsnipe_fec.v``. ``VIEWS_FROM`` names another folder of
+final views and ``VIEWS_GDS`` another GDS path. ``PARASITICS=estimate``
+takes the parasitics from the global routes instead of extracting them, and
+the manifest and the model logs then say so. The fast model waits for the
+slow one, so that the two sessions do not share the memory.
+
+The corners are those of the kit:
+
+========  ===============  ======  ===========  =====================================
+corner    kit Liberty      supply  temperature  used for
+========  ===============  ======  ===========  =====================================
+slow      SS               0.63 V  100 C        setup and hold, slow model and SPEF
+fast      FF               0.77 V  0 C          setup and hold, fast model and SPEF
+typical   TT               0.7 V   25 C         power and static IR drop
+========  ===============  ======  ===========  =====================================
+
+The SRAM macros have only a typical view, which is read at all three corners.
+
+Notes on the views:
+
+- The GDS holds both SRAM macros (``fakeram7_64x256``,
+  ``fakeregfile_128x64``) as empty cells, because the kit ships no layout for
+  them. The merge stops on any other cell without layout and on any via of
+  the DEF routing that is missing from the GDS (``build/views/gds_check.txt``).
+- The abstract blocks each layer that the block uses over its whole area.
+  The chip routes nothing over an instance and connects to it only at its
+  pins.
+- Each timing model is written in a session for its corner alone, with the
+  clock tree propagated, from the func constraints without their
+  ``set_driving_cell`` lines, since the driving cell of the clock port would
+  count into each arc. There is no model of the shift mode.
+- The model's delays carry no derate. A reader must apply the derates of
+  ``constraints/func.sdc`` (5% early and late), or the output paths of the
+  block come out about 5% optimistic at setup and hold.
+- Both SPEF files hold the same wires, because the kit's extraction rules
+  have a single model. The corners differ in their cells only. Extraction
+  refuses a design with a signal net that has no detailed wires.
+- The two SDC files are the committed constraints. They source
+  ``/opt/signoff/sdc.tcl`` of the sign-off command, whose procedure
+  ``at_mean_arrival`` sets the reference of the port budgets (section
+  Clocks). A reader without that file must replace those lines with a
+  reference at the mean register arrival.
+- The netlist leaves out the taps, fill and decap cells, which carry no
+  logic. It is the netlist that the equivalence proof reads. The GDS and the
+  final DEF hold them.
+- The pin order has one line for each signal pin, with the pin, its
+  direction, its edge (the nearest one), its layer and the centre of its
+  shape in die coordinates. Lines are sorted by edge and then along it, by y
+  on the West and East edges and by x on the South edge. The script stops on
+  a pin with more than one shape.
+- The scan chain map is not among the views. The flow writes it at scan
+  stitching into ``build/place/scan_chains.txt`` (section Scan).
+
+No run has compared the timing models with the flat timing of the layout.
+
+Pins and abutment
+-----------------
+
+Pins are placed by edge from queries on the port names and keep 5 um clear
+of the die corners. West and East pins are on M4 and M6, South pins on M5 and
+M7. The supply pins are the M9 straps of the mesh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - edge
+     - layers
+     - span
+   * - llr_data, llr_valid, llr_start
+     - 242
+     - West
+     - M4, M6
+     - whole edge
+   * - dec_data, dec_valid, dec_start, dec_uncorrectable
+     - 83
+     - East
+     - M4, M6
+     - whole edge above the two RS buffer macros, which stand at the East
+       edge beside the spine
+   * - s_axi_* (65 inputs, 41 outputs)
+     - 106
+     - South
+     - M5, M7
+     - 5 um to 120 um from the West die corner
+   * - core_clk, cfg_clk, core_rst_n, cfg_rst_n, scan_en, scan_in, scan_out
+     - 37
+     - South
+     - M5, M7
+     - 30 um centred below the lane channel of the middle tile (core 1)
+   * - VDD, VSS
+     -
+     - over the block
+     - M9
+     - straps of the M8 and M9 mesh (section Power)
+
+The pin placer chooses the slot of each pin inside its span, so the order and
+the positions along an edge follow the layout and can change from run to run.
+The receive DSP and the PCS must take their pin positions from the pin order
+file of the views that they are integrated with, and a new layout needs a new
+check of both abutments. The West pins face the deinterleaver's 30 um logic
+channel, and the East pins face the East column of the RS decoder.
+
+The constraints time the inputs as driven by a ``BUFx4_ASAP7_75t_R`` and
+the outputs with a load of 5 fF (10 fF on the AXI outputs in func mode). The
+neighbour's driver must be at least as strong, and its load no larger. All
+outputs are driven from registers, and placement puts a buffer on each port.
+
+Thirty AXI inputs are not read by the design: bits 1:0 of both addresses
+and the bits of ``s_axi_wdata`` that CONTROL does not hold. They still need
+a defined level at the chip.
+
+The instances should be placed in R0, or in MX, which keeps the inputs on
+the West and the outputs on the East. MX moves the South pins to the North
+edge and mirrors the bump plan, and no IR analysis has been run on it.
+
+Clocks
+------
+
+=============  ==========  =========  ==================================================
+clock          period      frequency  at the pins
+=============  ==========  =========  ==================================================
+core_clk       740.7 ps    1.35 GHz   decoder clock
+cfg_clk        1,481.4 ps  675 MHz    core_clk divided by two at the same source, rising
+                                      edges coincident with those of core_clk
+both (shift)   5,000 ps    200 MHz    test clock on both pins, rising edges together
+=============  ==========  =========  ==================================================
+
+The constraints time core_clk and cfg_clk as synchronous, with no clock
+groups, and check each path between them over one core_clk period. The chip
+must therefore derive cfg_clk from the core_clk source by an exact division
+by two, with the rising edges aligned at the block's pins. The analysis puts
+no skew between the two pins, so whatever skew the chip leaves between them
+has to fit, together with the jitter, in the clock uncertainty of the
+constraints (22 ps for setup, 8 ps for hold). In shift mode both pins run at
+200 MHz with their rising edges together, so the chip's clock path must
+switch cfg_clk from the divided clock to the test clock.
+
+Inside the block the clock trunk runs from the South pins to the root clock
+gates at the centre of the spine, and each gate drives the balanced branch of
+its unit. The cfg_clk tree is built to balance with the core_clk tree. The
+specification asks for an insertion delay of about 300 ps at SS and a skew
+of at most 30 ps inside a tile and 40 ps between branches. The tree as built
+misses the insertion target (Measured figures), and timing is met with it.
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pin (DR-12 of the design review). An input budget of 260 ps
+means that the data may reach the pin up to 260 ps after the clock edge
+reaches the block's registers on average. An output budget of 330 ps means
+that the outside needs the data 330 ps before the next such edge. The
+insertion delay therefore costs the ports nothing inside the block, but the
+DSP's launching registers and the PCS's capturing registers must be clocked
+at the block's mean register arrival. In the chip's clock tree the clock pins
+of each instance should carry the mean register arrival of the Measured
+figures as their insertion delay, so that the tree is balanced against the
+block's registers and not against its pins. The timing model's arcs count
+from the clock pin and hold that delay already.
+
+The clocks of the port registers should arrive within 30 ps of the mean,
+with no early or late branch, and they do (Measured figures).
+
+Resets
+------
+
+Both reset pins are asynchronous and active low. Each is taken into its
+clock by a two-flop synchronizer of plain scan flops, and inside the block
+both resets act synchronously, so both clocks must run through the whole
+reset. A reset of one domain acts on that domain only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - clears
+     - goes on
+   * - core_rst_n
+     - core_clk
+     - 8 core_clk cycles
+     - every core unit, with the codewords in flight, the RS framer (which
+       restarts locked at phase 0) and the core side of the event path, and
+       the output goes idle
+     - the registers, the AXI port and the counters
+   * - cfg_rst_n
+     - cfg_clk
+     - 8 cfg_clk cycles
+     - the AXI port, CONTROL and the counters, to their reset values
+     - decoding, with the reset settings for codewords that start after it
+
+A pin held low for N cycles gives an internal reset of at least N - 1 cycles,
+because the pin is not aligned to the clock. Seven cycles cover what each
+reset must clear with a margin of at least three (Seedsnipe-FEC specification,
+section Clocks, resets and modes). Events during a cfg reset are not
+counted.
+
+With the pin rising before edge E of its clock, the first accepted llr_start
+is the one sampled at core_clk edge E + 3, and the first AXI handshake can be
+at cfg_clk edge E + 3. The AXI master should be idle when cfg_rst_n falls,
+because a handshake at either of the next two cfg_clk edges can lose its
+response.
+
+The constraints bound each pin to its first synchronizer stage by one period
+of its clock, counted without clock latency (740.7 ps for core_rst_n and
+1,481.4 ps for cfg_rst_n), and remove the hold check of the asynchronous
+pins. Two instances on one reset net can therefore leave reset a cycle
+apart. A chip that needs its instances to start in the same cycle has to time
+the release into each first stage itself. In shift mode both pins are held
+at 1.
+
+Port budgets
+------------
+
+The budgets below are those of the specification, as locked in
+``signoff/seedsnipe_fec.limits.toml``. Delays are in ps and count from the
+mean register arrival of the port's clock (section Clocks).
+
+=====  ================================  ========  ===============  ===============
+mode   ports                             clock     input min, max   output min, max
+=====  ================================  ========  ===============  ===============
+func   llr_*                             core_clk  0, 260
+func   dec_*                             core_clk                   0, 330
+func   s_axi_*                           cfg_clk   0, 740           0, 740
+func   scan_in[0:14], scan_out[0:14]     core_clk  0, 100           0, 100
+func   scan_in[15], scan_out[15]         cfg_clk   0, 100           0, 100
+shift  llr_*, scan_en, scan_in[0:14],    core_clk  0, 2,000
+       core_rst_n, cfg_rst_n
+shift  dec_*, scan_out[0:14]             core_clk                   0, 2,000
+shift  s_axi_*, scan_in[15],             cfg_clk   0, 2,000         0, 2,000
+       scan_out[15]
+=====  ================================  ========  ===============  ===============
+
+In func mode scan_en is held at 0 by case analysis and the scan ports carry
+no traffic. Their short budget keeps them timed. In shift mode scan_en is
+held at 1 and both resets at 1. Drives and loads are those of section Pins
+and abutment.
+
+After the clock uncertainty of 22 ps, an LLR input leaves about 459 ps from
+the pin to its register inside the block, and a decoded output about 389 ps
+from its register to the pin, both before derates and the register's own
+setup or clock-to-output time.
+
+Scan
+----
+
+The flow replaces every flop with its scan twin and stitches 16 chains by
+location, from scan_in[k] to scan_out[k]. In the RTL scan_out is tied low
+and scan_in is not read, so only the final netlist holds the chains.
+
+========  ========  =====================================================================
+chains    clock     flops
+========  ========  =====================================================================
+0 to 14   core_clk  the core_clk flops, cut into three columns of five regions of equal
+                    count, each walked as a serpentine in 5.4 um bands
+15        cfg_clk   the cfg_clk flops, 368 in the RTL (366 of fec_registers and the two of
+                    u_cfg_rst_sync)
+========  ========  =====================================================================
+
+A chain may hold at most 2,400 flops, and the core chains agree within 1% or
+two flops. The flow stops on a longer chain. The length of each chain in a
+given layout is in its chain map (Measured figures).
+
+Shift runs both clock pins at 200 MHz with scan_en at 1 and both resets
+held at 1. scan_en opens the root clock gates through their test enable, and
+the gates that synthesis inferred take it too. The first stage of each reset
+synchronizer is stitched just ahead of its second stage, so no chain ends on
+a first stage. The scan flops have only an inverted output, so each stage
+inverts, and a flop's value appears at scan_out inverted or not by its
+position.
+
+The chain map has one line for each flop, with its chain, its position
+counted from scan_in, its instance name and whether it holds the complement
+of the bit that entered. It must go to the chip's test flow together with the
+netlist of the same build.
+
+``make scan-shift`` flushes all chains of the placed netlist in four-state
+simulation and must then fail on a copy with one break in chain 7. ``make
+signoff`` flushes the chains of the final database in the same way (run
+014). No capture cycle is simulated, no capture mode is constrained and no
+test patterns exist. The scan_en tree is built from the placement, 24 loads
+to a buffer at the centre of their cluster, in three levels.
+
+Power
+-----
+
+The block has one supply domain, VDD and VSS, with no power switch and no
+retention. The grid runs from the M1 and M2 rails to a mesh on M8 and M9,
+and the block pins of both rails are the M9 straps. Signal wires stay on M7
+and below.
+
+=====  ==============  ========  ========
+layer  use             width um  pitch um
+=====  ==============  ========  ========
+M7     link M6 to M8   0.544     10.8
+M8     mesh            1.6       21.6
+M9     mesh and pins   1.6       21.6
+=====  ==============  ========  ========
+
+The layers below M7 and the grids over the macros are given in the
+Seedsnipe-FEC specification, section Power grid.
+
+The IR analysis feeds each rail at the chip's bumps, not along whole
+straps. The bumps of each rail stand 43.2 um apart in both directions, on
+the crossings of every second M8 and every second M9 strap of the rail, and
+each bump feeds the M9 strap under its pad at three points 5.4 um apart. ``flow/power_sources.py`` writes the points
+from the final DEF into ``signoff/seedsnipe_fec.sources.toml``.
+
+======  =============================  =====  ============  ===========
+rail    first bump from the die's      bumps  columns by    feed points
+        lower-left corner (x, y um)           rows
+======  =============================  =====  ============  ===========
+VDD     23.76, 23.76                   54     9 x 6         162
+VSS     34.56, 34.56                   45     9 x 5         135
+======  =============================  =====  ============  ===========
+
+An instance matches this plan only when the chip's bump grid stands at the
+same phase to its die corner, which needs instance origins 43.2 um apart, or
+a multiple of that, in both directions. The die width of 382.32 um and height
+of 250.56 um are no such multiple. An instance at another phase sees other
+feed points, and its drop has not been analysed. The worst drop lies at
+input buffers of the deinterleaver on the West edge for VDD and at the odd
+RS buffer macro in the South-East corner for VSS (Measured figures).
+
+The IR analysis takes the SRAM macros at one access per cycle. Both figures
+are estimates of the abstract models.
+
+==================  =========  ======  =======
+macro               instances  each    all
+==================  =========  ======  =======
+fakeram7_64x256     25         1.2 mW  30.0 mW
+fakeregfile_128x64  2          0.8 mW  1.6 mW
+==================  =========  ======  =======
+
+The full-load power of the sign-off run and the idle ratio of the project's
+idle power check are in the Measured figures. The idle power check counts
+standard cells and reports the macros apart, and the sign-off total adds the
+macro powers of the IR analysis (31.6 mW) to the same sum. Power in shift
+mode has not been measured.
+
+Keep-outs and halos
+-------------------
+
+Inside the block:
+
+- The die edge stands 2.16 um outside the core on all sides, and that
+  margin holds no cells.
+- Rows are cut 3 um from the sides of each macro, where the pins need room
+  for their wires and hold buffers, and 1 um from its top and bottom.
+- Each gap between two stacked macros (2.016 um) and between two bank
+  columns back to back (2.16 um) has a hard placement blockage.
+- No pin stands within 5 um of a die corner, and no output pin in front of
+  the RS buffer macros.
+
+At the chip level the abstract blocks all layers that the block uses, M9
+included, over the whole instance. No chip wire crosses an instance, and the
+chip's supply reaches it only at the M9 pins. The specification sets no
+halo around an instance, and none has been analysed.
+
+Estimates and open items
+------------------------
+
+What rests on estimates:
+
+- All layout, timing and power figures rest on the abstract SRAM models
+  (``fakeram7_64x256``, ``fakeregfile_128x64``), which have a typical view
+  only. Their delays and checks carry a derate of 10% in the direction that
+  costs slack. The macro powers of the IR analysis are assumptions.
+- The GDS holds the macros as empty cells, so no DRC or LVS covers them.
+- The register file is read through a run-time copy of its abstract, in
+  which the M4 supply rails end 72 nm from the signal pins instead of 24 nm.
+  Real memories would change the size, the pins and the timing of the block,
+  and need a new layout.
+
+What the sign-off run leaves out:
+
+- Run 014 gave ``SIGNOFF PASS`` on the final layout, with the own checks
+  passing on the same database. The block is signed off at the targets of
+  the specification that the sign-off command and the own checks measure.
+- The DRC deck samples windows of the die (Measured figures), so its count
+  is not that of the whole die.
+- The clock insertion delay, the skew inside the tiles and between branches,
+  and the early clock of the deinterleaver banks (DR-7) miss the clock plan
+  (run 015). Timing is met with the tree as built.
+- The design is over its planned 85,000 cells (Measured figures).
+- Current density is not judged by any check, and no check covers the chip's
+  alignment of bumps or an orientation other than R0.
+- The timing models have not been compared with the flat timing, no own
+  check compares the LEF pins with the layout, and no capture mode or test
+  pattern exists.
+
+Measured figures
+----------------
+
+The figures come from run 014, the whole sign-off run on the final layout of
+the flow at ``a869639``, unless a row names another run. They rest on the
+abstract SRAM models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - cells after synthesis
+     - 108,766
+     - 014
+   * - placed standard cells, without taps and fill
+     - 132,700 (LVT 58,683, RVT 74,017, SLVT 0)
+     - 014
+   * - area of cells and macros
+     - 59,557 um² (cells 20,093 um², macros 39,464 um²)
+     - 014
+   * - worst setup slack, SS, both modes
+     - +14.3 ps
+     - 014
+   * - worst hold slack, SS and FF, both modes
+     - +4.3 ps (FF)
+     - 014
+   * - clock insertion delay, SS
+     - core_clk 372.3 to 440.8 ps, mean 404.4 ps; cfg_clk mean 406.7 ps
+     - 014
+   * - mean register arrival as the sign-off clocks check reports it
+     - core_clk 373.1 ps at SS, 278.4 ps at TT, 226.1 ps at FF
+     - 014
+   * - skew inside a unit, SS
+     - tiles 36.6, 43.1 and 53.3 ps, deinterleaver 51.6 ps, crossbar 30.4 ps,
+       others up to 28.2 ps; between branches 42.0 ps
+     - 014
+   * - port registers against the mean arrival, SS
+     - -15.3 to -6.3 ps (llr and dec), -1.8 to +1.2 ps (AXI)
+     - 014
+   * - bank clocks ahead of their unit's registers, FF
+     - +5.3 to +45.2 ps (deinterleaver), +20.7 to +73.1 ps (tiles and RS)
+     - 014
+   * - hold buffers
+     - 10,292, of them 271 at macro inputs
+     - 014
+   * - pins over the slew limit, both modes, all corners
+     - 0, worst 0.269 ns at SS against 0.32 ns
+     - 014
+   * - clock pin slew at TT
+     - 34.4 ps (limit 60 ps)
+     - 014
+   * - ports without a port buffer
+     - 0
+     - 014
+   * - router markers after the ECO stage
+     - 0
+     - 014
+   * - DRC deck markers beyond the rules that stock blocks break
+     - 0, in the 203 windows of 1,014 that the deck sampled
+     - 014
+   * - static IR drop, TT
+     - VDD 2.77% (19.4 mV) at input buffers of the deinterleaver,
+       (28.7, 140.7) um; VSS 2.72% (19.1 mV) at the odd RS buffer macro,
+       (375.7, 20.6) um
+     - 014
+   * - total power of the sustained run, TT
+     - 254.53 mW, or 260.6 W for 1,024 instances
+     - 014
+   * - standard-cell power, TT, extracted parasitics
+     - 112.57 mW sustained (clock tree 25.20 mW), 3.76 mW idle (clock tree
+       2.21 mW), ratio 3.34%
+     - 014
+   * - macro power on the abstract models, TT
+     - 109.27 mW sustained, 5.60 mW idle
+     - 014
+   * - signal wire length
+     - 1,464,190 um
+     - 014
+   * - scan chains
+     - 15 core_clk chains of 1,467 or 1,468 flops, one cfg_clk chain of 368,
+       22,380 scan flops
+     - 014
+   * - end-to-end latency L
+     - 358 cycles at CORES = 3 (bench); 394, 430 and 466 at CORES = 4, 5
+       and 6 (simulator)
+     - 014, 012
+
+Notes on the rows:
+
+- The clock rows other than the mean register arrival come from the project's
+  clock tree report (``make clock-tree``) on the final database. The mean
+  arrivals come from the sign-off command's clocks check.
+- The standard-cell and macro power come from the project's idle power check
+  on the final netlist with the extracted parasitics of the views
+  (``scripts/idle_power/README.rst``). The sign-off total includes the
+  macros with the 1.2 mW and 0.8 mW of the IR assumptions, so the two
+  totals differ.
+- The pin positions of the final layout are in ``views/pin_order.txt``.
