@@ -35,4 +35,6 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
 014    CORES 3, a869639       sign-off    +14.3   0           +4.3     0 edges   0 deck  59,557    132,700
 015    a869639, clock tree    clock tree  --      --          --       --        --      --        --
        attempts
+016    release v1.0,          sign-off    +14.3   0           +4.3     --        0 deck  59,557    132,700
+       0bd53f5, clean
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
