@@ -39,7 +39,8 @@ row whose cover has not run yet says so.
      - first synthesis cell count per unit (runs 002 and 008). Outcome: the
        RS decoder came to 46,554 cells against the 22,000 of the fix, and the
        design to 159,420 to 171,867 cells at CORES = 6, so CORES was set to 3
-       (108,142 cells, run 008; 108,793 with the table guards of CL-4)
+       (108,142 cells, run 008; 108,766 in the sign-off count of run 014, with
+       the table guards of CL-4)
    * - DR-3
      - After a core reset at superframe phase 1 every RS boundary is 528 bits
        off and every RS codeword fails for ever.
