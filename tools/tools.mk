@@ -9,3 +9,14 @@ synthesize = /usr/bin/time -f "stage wall %e s, peak %M kB" gatesyn tools/synth.
 layout = /usr/bin/time -f "stage wall %e s, peak %M kB" laypnr -exit $(1) > $(2) 2>&1
 
 TOOL_VERSIONS = $(shell gatesyn --version 2>&1 | head -1) $(shell laypnr -version 2>&1 | head -1)
+
+# TARGET CHECKS
+
+# Bench binary from Verilator's options
+BENCH_BUILD = poppy verilate
+
+# One layout script, then exit
+LAYOUT_SCRIPT = laypnr -no_init -exit
+
+# Programs that .ci/run requires
+TOOL_PROGRAMS = gatesyn laypnr poppy eqcheck
