@@ -1,6 +1,7 @@
 # SPECIFICATION TARGETS THAT THE SIGN-OFF RUN DOES NOT MEASURE
 
-# Included by the Makefile after SYNTH and PLACE are set. Figures go to $(TARGETS).
+# Included by the Makefile after SYNTH and PLACE are set. Figures go to $(TARGETS). The simulator and
+# layout commands come from tools/tools.mk.
 TARGETS = $(BUILD)/targets
 TARGET_FINAL = $(BUILD)/final
 COMMA := ,
@@ -38,7 +39,7 @@ slvt-share-bad:
 
 # DEAL AND COLLECT LATENCY
 
-PORT_LATENCY = python3 scripts/port_latency/port_latency.py
+PORT_LATENCY = python3 scripts/port_latency/port_latency.py --simulator "$(BENCH_BUILD)"
 
 port-latency:
 	$(PORT_LATENCY) --cores $(CORES) --work $(BUILD)/port_latency/cores$(CORES) --out $(TARGETS)/port_latency.txt
@@ -53,7 +54,7 @@ port-latency-bad:
 
 POWER_NETLIST ?= $(if $(wildcard $(TARGET_FINAL)/seedsnipe_fec.v),$(TARGET_FINAL)/seedsnipe_fec.v,$(SYNTH)/seedsnipe_fec.v)
 POWER_SPEF ?= $(wildcard $(TARGET_FINAL)/seedsnipe_fec.spef)
-IDLE_POWER = python3 scripts/idle_power/idle_power.py
+IDLE_POWER = python3 scripts/idle_power/idle_power.py --simulator "$(BENCH_BUILD)" --layout "$(LAYOUT_SCRIPT)"
 
 idle-power:
 	$(IDLE_POWER) --netlist $(POWER_NETLIST) $(addprefix --spef ,$(POWER_SPEF)) --work $(BUILD)/idle_power \

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 
 import argparse
+import hashlib
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -59,9 +61,19 @@ def run(command, log, timeout, cwd=REPOSITORY):
     return result.returncode, Path(log).read_text()
 
 
+# The bench is built again only when the stamp beside it changes. The stamp
+# holds the hash of every source, the build command and the simulator's version.
+def build_stamp(simulator, sources, command):
+    version = subprocess.run(simulator + ["--version"], capture_output=True, text=True, timeout=60)
+    if version.returncode != 0 or not version.stdout.strip():
+        raise PowerError(f"'{shlex.join(simulator)} --version' ended with exit {version.returncode}")
+    lines = [f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {path}" for path in sources]
+    return "\n".join(lines + [shlex.join(command), version.stdout.strip()]) + "\n"
+
+
 # The netlist is copied first, so that the simulation and the power report
 # read the same file while the flow may write a new one.
-def build(netlist, work, cell_liberty):
+def build(simulator, netlist, work, cell_liberty):
     copy = work / "netlist.v"
     if not copy.is_file() or copy.read_bytes() != netlist.read_bytes():
         shutil.copyfile(netlist, copy)
@@ -74,22 +86,32 @@ def build(netlist, work, cell_liberty):
         fresh.replace(models)
     sources = [SCRIPT_DIR / "power_harness.sv", BENCH, copy, models] + MACRO_MODELS
     binary = work / "obj" / "Vpower_harness"
-    if binary.exists() and all(binary.stat().st_mtime > path.stat().st_mtime for path in sources):
+
+    # The dump must reach the pins of the cells in tb.dut, which are the
+    # fourth level from the harness. At three it holds only the ports of dut.
+    command = simulator + ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                           "--trace-saif", "--trace-underscore", "--trace-depth", "4", "-j", "4",
+                           "--top-module", "power_harness", "-Mdir", str(work / "obj")] \
+        + [str(path) for path in sources]
+    stamp = work / "build.sha"
+    inputs = build_stamp(simulator, sources, command)
+    if binary.exists() and stamp.is_file() and stamp.read_text() == inputs:
         return binary, copy
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--trace-saif", "--trace-underscore", "--trace-depth", "3", "-j", "4",
-               "--top-module", "power_harness", "-Mdir", str(work / "obj")] + [str(path) for path in sources]
+    stamp.unlink(missing_ok=True)
+    shutil.rmtree(work / "obj", ignore_errors=True)
     code, _ = run(command, work / "build.log", 3600)
     if code != 0 or not binary.exists():
         raise PowerError(f"the netlist bench did not build, see {work / 'build.log'}")
+    stamp.write_text(inputs)
     return binary, copy
 
 
 # Activity is dumped from time zero to each end of the window, and the
 # window is the difference of the two, so that the values and toggles that
 # the dump records at its start cancel. Both files come from the same binary
-# and have the same lines. The clock ports are recorded with one toggle, so
-# they are dropped and take their activity from the SDC clocks.
+# and have the same lines. The clock ports are dropped and take their
+# activity from the SDC clocks, because a simulator may record core_clk with
+# a single toggle.
 STATES = ("T0", "T1", "TZ", "TX", "TB", "TC")
 NET_LINE = re.compile(r"^(\s*\((\S+))\s+" + r"\s+".join(rf"\({state} (\d+)\)" for state in STATES) + r"\)\s*$")
 
@@ -154,14 +176,14 @@ def simulate(binary, work, test):
 
 # Parasitics estimated from the placement of a DEF, for a layout view that
 # has no extracted ones yet.
-def estimate_spef(def_file, lefs, liberty, work):
+def estimate_spef(layout, def_file, lefs, liberty, work):
     spef = work / "estimate.spef"
     environment = dict(os.environ, POWER_LIBERTY=" ".join(str(path) for path in liberty),
                        POWER_LEF=" ".join(str(path) for path in lefs), INPUT_DEF=str(def_file),
                        POWER_SDC=str(REPOSITORY / "constraints" / "func.sdc"), OUTPUT_SPEF=str(spef))
     spef.unlink(missing_ok=True)
     with open(work / "estimate_spef.log", "w") as handle:
-        result = subprocess.run(["openroad", "-no_init", "-exit", str(SCRIPT_DIR / "write_spef.tcl")],
+        result = subprocess.run(layout + [str(SCRIPT_DIR / "write_spef.tcl")],
                                 stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=REPOSITORY,
                                 timeout=3600)
     if result.returncode != 0 or not spef.is_file():
@@ -169,13 +191,13 @@ def estimate_spef(def_file, lefs, liberty, work):
     return spef
 
 
-def report_power(netlist, spef, activity, liberty, report):
+def report_power(layout, netlist, spef, activity, liberty, report):
     environment = dict(os.environ, POWER_LIBERTY=" ".join(str(path) for path in liberty),
                        POWER_NETLIST=str(netlist), POWER_SDC=str(REPOSITORY / "constraints" / "func.sdc"),
                        POWER_SPEF=str(spef) if spef else "", POWER_ACTIVITY=str(activity),
                        POWER_SCOPE="power_harness/tb/dut")
     with open(report, "w") as handle:
-        result = subprocess.run(["sta", "-no_init", "-exit", str(SCRIPT_DIR / "report_power.tcl")],
+        result = subprocess.run(layout + [str(SCRIPT_DIR / "report_power.tcl")],
                                 stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=REPOSITORY,
                                 timeout=3600)
     if result.returncode != 0:
@@ -216,6 +238,9 @@ def main():
     parser.add_argument("--def", dest="def_file", type=Path, help="placed DEF of the netlist, to estimate parasitics from")
     parser.add_argument("--lef", action="append", type=Path, default=[], help="LEF files for --def")
     parser.add_argument("--work", type=Path, help="build folder")
+    parser.add_argument("--simulator", help="command that builds the bench binary, to which the script adds "
+                        "--binary, -Mdir and the sources")
+    parser.add_argument("--layout", help="command that runs a layout Tcl script and exits, given the script last")
     parser.add_argument("--reports", type=Path, help="judge sustained.rpt and idle.rpt of this folder alone")
     parser.add_argument("--out", type=Path, help="figure file")
     options = parser.parse_args()
@@ -232,6 +257,9 @@ def main():
         else:
             if options.netlist is None or options.work is None:
                 raise PowerError("give --netlist and --work, or --reports")
+            if not options.simulator or not options.layout:
+                raise PowerError("give --simulator and --layout with --netlist")
+            simulator, layout = shlex.split(options.simulator), shlex.split(options.layout)
             if options.spef and options.def_file:
                 raise PowerError("give --spef or --def, not both")
             if options.def_file and not options.lef:
@@ -244,11 +272,12 @@ def main():
             cell_liberty, macro_liberty = kit_liberty()
             spef = options.spef
             if options.def_file:
-                spef = estimate_spef(options.def_file, options.lef, cell_liberty + macro_liberty, options.work)
+                spef = estimate_spef(layout, options.def_file, options.lef, cell_liberty + macro_liberty,
+                                     options.work)
                 lines.append(f"parasitics estimated from the placement of {options.def_file} (estimate)")
             else:
                 lines.append("parasitics " + (str(spef) if spef else "none (estimate)"))
-            binary, netlist = build(options.netlist, options.work, cell_liberty)
+            binary, netlist = build(simulator, options.netlist, options.work, cell_liberty)
             lines.insert(0, f"netlist {options.netlist}")
             lines.append("corner TT, macros on their abstract models and left out of the figure")
             for test in WINDOWS:
@@ -257,7 +286,7 @@ def main():
                 if verdict != "BENCH PASS":
                     raise PowerError(f"run {test} did not pass on the netlist ({verdict})")
                 reports[test] = options.work / f"{test}.rpt"
-                report_power(netlist, spef, activity, cell_liberty + macro_liberty, reports[test])
+                report_power(layout, netlist, spef, activity, cell_liberty + macro_liberty, reports[test])
 
         power = {}
         for test, report in reports.items():

@@ -5,10 +5,11 @@ module power_harness;
   seedsnipe_fec_tb tb ();
 
   // ACTIVITY FROM TIME ZERO
-  real end_ns;
-  string activity_file;
-
-  initial begin
+  // The plusargs are held in automatic variables, which no dump records,
+  // because they differ between the two dumps of a window.
+  initial begin : activity
+    automatic real end_ns;
+    automatic string activity_file;
     if ($value$plusargs("activity_end_ns=%f", end_ns) && $value$plusargs("activity_file=%s", activity_file)) begin
       $dumpfile(activity_file);
       $dumpvars(1, tb.dut);

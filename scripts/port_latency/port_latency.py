@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 
 import argparse
+import hashlib
 import re
+import shlex
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -17,18 +20,33 @@ class RunError(Exception):
     pass
 
 
-def build_and_run(cores, rtl, work):
+# The bench is built again only when the stamp beside it changes. The stamp
+# holds the hash of every source, the build command and the simulator's version.
+def build_stamp(simulator, sources, command):
+    version = subprocess.run(simulator + ["--version"], capture_output=True, text=True, timeout=60)
+    if version.returncode != 0 or not version.stdout.strip():
+        raise RunError(f"'{shlex.join(simulator)} --version' ended with exit {version.returncode}")
+    lines = [f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {path}" for path in sources]
+    return "\n".join(lines + [shlex.join(command), version.stdout.strip()]) + "\n"
+
+
+def build_and_run(simulator, cores, rtl, work):
     work.mkdir(parents=True, exist_ok=True)
     sources = [SCRIPT_DIR / "port_latency_tb.sv"] + sorted(rtl.glob("*.v")) \
         + sorted((REPOSITORY / "rtl" / "macros").glob("*.v"))
     binary = work / "obj" / "Vport_latency_tb"
-    build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
-             "--top-module", "port_latency_tb", f"-GCORES={cores}", "-Mdir", str(work / "obj")] \
+    build = simulator + ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
+                         "--top-module", "port_latency_tb", f"-GCORES={cores}", "-Mdir", str(work / "obj")] \
         + [str(path) for path in sources]
-    if not binary.exists() or any(path.stat().st_mtime > binary.stat().st_mtime for path in sources):
+    stamp = work / "build.sha"
+    inputs = build_stamp(simulator, sources, build)
+    if not binary.exists() or not stamp.is_file() or stamp.read_text() != inputs:
+        stamp.unlink(missing_ok=True)
+        shutil.rmtree(work / "obj", ignore_errors=True)
         with open(work / "build.log", "w") as log:
             if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT, timeout=1800).returncode != 0:
                 raise RunError(f"the bench did not build, see {work / 'build.log'}")
+        stamp.write_text(inputs)
     with open(work / "run.log", "w") as log:
         result = subprocess.run([str(binary)], stdout=log, stderr=subprocess.STDOUT, timeout=600)
     if result.returncode != 0:
@@ -63,6 +81,8 @@ def read_samples(log, cores):
 def main():
     parser = argparse.ArgumentParser(description="Deal and collect latencies of every core from an RTL run.")
     parser.add_argument("--cores", type=int, default=3)
+    parser.add_argument("--simulator", help="command that builds the bench binary, to which the script adds "
+                        "--binary, -Mdir and the sources")
     parser.add_argument("--work", type=Path, help="build folder; the bench is built and run there")
     parser.add_argument("--rtl", type=Path, default=REPOSITORY / "rtl", help="RTL folder, macro models aside")
     parser.add_argument("--log", type=Path, help="judge an existing run log instead")
@@ -75,7 +95,9 @@ def main():
                 raise RunError(f"{options.log} is missing")
             log = options.log
         elif options.work is not None:
-            log = build_and_run(options.cores, options.rtl, options.work)
+            if not options.simulator:
+                raise RunError("give --simulator with --work")
+            log = build_and_run(shlex.split(options.simulator), options.cores, options.rtl, options.work)
         else:
             raise RunError("give --work or --log")
         samples = read_samples(log, options.cores)
