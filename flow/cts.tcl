@@ -108,6 +108,15 @@ puts "trunk nets with the double rule: $trunk_nets"
 # to about half of its SS value.
 set macro_offset 80
 set macro_buffer BUFx12f_ASAP7_75t_L
+set tap_buffer BUFx4f_ASAP7_75t_L
+proc driver_pin {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+    return NULL
+}
 set tap_candidates 8
 estimate_parasitics -placement
 proc clock_arrival {pin_name} {
@@ -171,13 +180,16 @@ foreach entry $macro_pins {
     set target [expr {$mean - $macro_offset}]
     lassign [$pin getAvgXY] found macro_x macro_y
 
-    # candidates by a first guess of 30 ps for the own buffer and 0.5 ps for each um of wire
+    # Candidates by a first guess of 50 ps for the two own buffers and 0.5 ps for each um of wire.
+    # The root gate's own net is one of them, for banks whose branch is shallow.
     set ranked {}
-    foreach candidate $branches($net_name) {
+    set root_driver [driver_pin [$block findNet $net_name]]
+    set root_candidate [list [$block findNet $net_name] "[[$root_driver getInst] getName]/[[$root_driver getMTerm] getName]" [$root_driver getInst]]
+    foreach candidate [concat [list $root_candidate] $branches($net_name)] {
         lassign $candidate net driver driver_inst
         lassign [$driver_inst getLocation] x y
         set distance [$block dbuToMicrons [expr {abs($x - $macro_x) + abs($y - $macro_y)}]]
-        set guess [expr {[clock_arrival $driver] + 30 + 0.5 * $distance}]
+        set guess [expr {[clock_arrival $driver] + 50 + 0.5 * $distance}]
         lappend ranked [list [expr {abs($guess - $target)}] $net]
     }
     set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$tap_candidates - 1}]]
@@ -198,13 +210,23 @@ foreach entry $macro_pins {
         }
     }
 
-    # each candidate timed with the buffer in place
+    # A small buffer at the tap keeps the bank's wire and buffer off the tapped net, whose registers
+    # would otherwise arrive later than the rest of the branch.
+    set buffer_pin_name "[[$buffer_input getInst] getName]/[[$buffer_input getMTerm] getName]"
+    insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $buffer_pin_name] \
+        -location [list [$block dbuToMicrons $macro_x] [$block dbuToMicrons $macro_y]] \
+        -buffer_name macro_clock_tap -net_name macro_clock_tap
+    set tap_inst [[driver_pin [$buffer_input getNet]] getInst]
+    set tap_input [$tap_inst findITerm A]
+
+    # each candidate timed with the buffers in place
     set best ""
     set best_error 1e30
     foreach candidate $ranked {
         set net [lindex $candidate 1]
-        $buffer_input disconnect
-        $buffer_input connect $net
+        $tap_input disconnect
+        $tap_input connect $net
+        $tap_inst setLocation {*}[[[driver_pin $net] getInst] getLocation]
         estimate_parasitics -placement
         set error [expr {abs([clock_arrival $pin_name] - $target)}]
         if {$error < $best_error} {
@@ -212,8 +234,9 @@ foreach entry $macro_pins {
             set best $net
         }
     }
-    $buffer_input disconnect
-    $buffer_input connect $best
+    $tap_input disconnect
+    $tap_input connect $best
+    $tap_inst setLocation {*}[[[driver_pin $best] getInst] getLocation]
 
     # A far tap reaches the bank's buffer through a repeater halfway. Unrepeated, the wire from a
     # root-level buffer to the West column left the deinterleaver banks later than their registers.
@@ -270,6 +293,14 @@ while {[mean_arrival cfg_clk] < $core_mean - 10 && $cfg_buffers < 40} {
 puts [format "cfg_clk root buffers %d, mean arrival core %.1f cfg %.1f" $cfg_buffers $core_mean [mean_arrival cfg_clk]]
 detailed_placement
 
+# SCAN ORDER FROM THE TREE
+
+# The chains stitched at placement link flops on different branches of the tree, which took most
+# of the hold buffers. They are stitched again by leaf, with a lockup latch where a chain passes
+# from one root branch to the next.
+source flow/scan_restitch.tcl
+detailed_placement
+
 # REPAIR AFTER THE TREE
 
 # The port budgets count from the mean arrival at the registers, which the func constraints take
@@ -280,7 +311,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
-set hold_margin 10
+# The margin covers the error of the placement estimate against extraction on the routed database,
+# taken at the 99th percentile of the hold slack over the paths that need hold buffers (8.2 ps at FF,
+# run 018).
+set hold_margin 9
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

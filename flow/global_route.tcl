@@ -27,11 +27,13 @@ check_antennas -report_file $reports/antenna_after.txt
 # REPAIR ON GLOBAL ROUTES
 
 estimate_parasitics -global_routing
-set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# Hold is left to the ECO stage, which repairs it on extracted parasitics. The estimate on global
+# routes reads the hold slack of the paths that need buffers 19.8 ps too well at the 99th percentile
+# at FF, most of it at the macro inputs, and a margin of that size padded 11,763 endpoints (run 018).
 
 # The incremental update after repair left a few edges over capacity, so all nets are routed again.
 # The router writes its congestion report only when edges stay over capacity, so an old report

@@ -15,10 +15,11 @@ eco: $(ECO)/reports/func/summary.txt $(ECO)/reports/shift/summary.txt
 final: $(FINAL)/seedsnipe_fec.def $(FINAL)/seedsnipe_fec.v
 
 $(CTS)/7_cts.sha: $(PLACE)/6_detail_place.odb FORCE
-	$(call stamp,$(PLACE)/6_detail_place.odb flow/cts.tcl constraints/func.sdc constraints/shift.sdc $(ROUTE_KIT),cts)
+	$(call stamp,$(PLACE)/6_detail_place.odb $(PLACE)/scan_chains.txt flow/cts.tcl flow/scan_restitch.tcl constraints/func.sdc constraints/shift.sdc $(ROUTE_KIT),cts)
 
-$(CTS)/7_cts.odb: $(CTS)/7_cts.sha
-	INPUT_DB=$(PLACE)/6_detail_place.odb SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc OUTPUT_DB=$@ \
+$(CTS)/7_cts.odb $(CTS)/scan_chains.txt &: $(CTS)/7_cts.sha
+	INPUT_DB=$(PLACE)/6_detail_place.odb SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc OUTPUT_DB=$(CTS)/7_cts.odb \
+	    SCAN_CHAIN_PLACED=$(PLACE)/scan_chains.txt SCAN_CHAIN_MAP=$(CTS)/scan_chains.txt \
 	    REPORT_DIR=$(CTS) $(call layout,flow/cts.tcl,$(CTS)/7_cts.log)
 
 $(ROUTE)/8_global_route.sha: $(CTS)/7_cts.odb FORCE

@@ -91,3 +91,8 @@ reason = "the locator has degree 30 at most, so the search finds at most 30 root
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[3]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "the registers are 32-bit words at word addresses, so the byte offset of an address is not decoded, and CONTROL holds only NORM (bits 2:0), THRESH (bits 5:4) and ERASE_EN (bit 8); the counters are cleared by any write and take no data (Seedsnipe-FEC interface, section Registers)"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one root clock branch to another. Each is transparent while the launching clock is low, so a shifted bit leaves it half a cycle after the launching edge, and it drives only an SI pin"

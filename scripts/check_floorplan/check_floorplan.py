@@ -2,6 +2,7 @@
 
 import argparse
 import bisect
+import fnmatch
 import re
 import sys
 import tomllib
@@ -25,6 +26,10 @@ SYNC_FIRST_STAGE = re.compile(r"_sync[^A-Za-z0-9]+stage1([^0-9]|$)")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
 INVERTING = re.compile(r"^(INV|CKINV)")
+ROOT_GATE = "*u_clock_gate*.u_icg"
+LOCKUP_PREFIX = "scan_lockup_"
+LOCKUP_CELL = re.compile(r"^DLLx1_ASAP7_75t_")
+LATCH = re.compile(r"^D[LH]Lx")
 
 
 class CheckError(Exception):
@@ -473,18 +478,23 @@ def check_layers(report, design, values, limits):
 
 def read_chain_map(path):
     chains = {}
+    flops = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
             fields = text.split()
-            if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit() or fields[3] not in ("0", "1"):
+            lockup = len(fields) == 5 and fields[4] == "lockup"
+            if len(fields) not in (4, 5) or (len(fields) == 5 and not lockup) or not fields[0].isdigit() \
+                    or not fields[1].isdigit() or fields[3] not in ("0", "1"):
                 raise CheckError(f"{path}:{number}: unparsed line")
-            entries = chains.setdefault(int(fields[0]), [])
-            if int(fields[1]) != len(entries):
-                raise CheckError(f"{path}:{number}: position {fields[1]} of chain {fields[0]} is out of order")
-            entries.append((fields[2].replace("\\", ""), int(fields[3])))
+            chain, position = int(fields[0]), int(fields[1])
+            if not lockup:
+                if position != flops.get(chain, 0):
+                    raise CheckError(f"{path}:{number}: position {position} of chain {chain} is out of order")
+                flops[chain] = position + 1
+            chains.setdefault(chain, []).append((fields[2].replace("\\", ""), int(fields[3]), lockup, position))
     return chains
 
 
@@ -507,6 +517,7 @@ class Netlist:
                 master = masters.get(component["master"])
                 if master and master["pins"].get(pin, {}).get("direction") == "OUTPUT":
                     self.driver[net] = (owner, pin)
+        self.branches = {}
 
     # Walks back from an input pin through buffers, counting inverters.
     def source(self, owner, pin, through):
@@ -530,16 +541,50 @@ class Netlist:
                 return (owner, pin), inversions
         return None, inversions
 
+    # The root branch above a clock net: the first root gate met on the way
+    # back, or the clock port for the ungated part of the tree.
+    def branch(self, net):
+        visited = []
+        found = None
+        for _ in range(64):
+            if net in self.branches:
+                found = self.branches[net]
+                break
+            visited.append(net)
+            driver = self.driver.get(net)
+            if driver is None:
+                break
+            owner, pin = driver
+            if owner == "PIN":
+                found = pin
+                break
+            if fnmatch.fnmatchcase(owner, ROOT_GATE):
+                found = owner
+                break
+            cell = self.design["components"][owner]["master"]
+            if cell.startswith("ICG"):
+                net = self.pin_net.get((owner, "CLK"))
+            elif INVERTING.match(cell) or PASS_THROUGH.match(cell):
+                net = self.pin_net.get((owner, "A"))
+            else:
+                break
+        for name in visited:
+            self.branches[name] = found
+        return found
 
-def check_chains(report, design, masters, chains):
+
+def check_chains(report, design, masters, chains, crossings_need_latches):
     netlist = Netlist(design, masters)
     problems = []
     flops = set()
+    latches = set()
     for name, component in design["components"].items():
         master = masters.get(component["master"], {"pins": {}})
         clocked = any(pin["use"] == "CLOCK" for pin in master["pins"].values())
         if component["master"].startswith("SDFH"):
             flops.add(name)
+        elif LATCH.match(component["master"]) and name.startswith(LOCKUP_PREFIX):
+            latches.add(name)
         elif clocked and not component["master"].startswith("ICG") and "BLOCK" not in master["class"]:
             problems.append(f"{name} ({component['master']}) is no scan flop")
 
@@ -560,18 +605,28 @@ def check_chains(report, design, masters, chains):
             problems.append(f"no synchronizer first stage found by name on {clock}, so chain ends can't be judged")
 
     lengths = []
+    lockups = 0
+    crossings = 0
     for chain in sorted(chains):
         entries = chains[chain]
-        lengths.append(len(entries))
-        if not entries:
+        chain_flops = [entry for entry in entries if not entry[2]]
+        lengths.append(len(chain_flops))
+        if not chain_flops:
             problems.append(f"chain {chain} is empty")
             continue
-        if len(entries) > CHAIN_LIMIT:
-            problems.append(f"chain {chain} has {len(entries)} flops, over {CHAIN_LIMIT}")
+        if len(chain_flops) > CHAIN_LIMIT:
+            problems.append(f"chain {chain} has {len(chain_flops)} flops, over {CHAIN_LIMIT}")
         wanted = "cfg_clk" if chain == CFG_CHAIN else "core_clk"
         previous = ("PIN", f"scan_in[{chain}]")
-        previous_inverted = 1
-        for position, (name, inverted) in enumerate(entries):
+        passed_inverted = 0
+        for index, (name, inverted, lockup, position) in enumerate(entries):
+            if lockup:
+                lockups += 1
+                problems += check_lockup(netlist, entries, index, chain, seen)
+                if name in design["components"]:
+                    previous = (name, "Q")
+                    passed_inverted = inverted
+                continue
             if name not in flops:
                 problems.append(f"chain {chain} position {position}: {name} is no scan flop of the DEF")
                 continue
@@ -584,23 +639,90 @@ def check_chains(report, design, masters, chains):
             if source != previous:
                 problems.append(f"chain {chain} position {position}: SI of {name} comes from {source}, not {previous}")
             parity = inversions & 1
-            expected = (previous_inverted ^ 1 ^ parity) if position else parity
+            expected = passed_inverted ^ parity
             if inverted != expected:
                 problems.append(f"chain {chain} position {position}: recorded inversion {inverted}, the netlist gives {expected}")
             previous = (name, "QN")
-            previous_inverted = inverted
+            passed_inverted = inverted ^ 1
         source, _ = netlist.source("PIN", f"scan_out[{chain}]", "data")
         if source != previous:
             problems.append(f"scan_out[{chain}] is driven by {source}, not {previous[0]}")
-        if SYNC_FIRST_STAGE.search(entries[-1][0]):
-            problems.append(f"chain {chain} ends on the synchronizer first stage {entries[-1][0]}")
+        if SYNC_FIRST_STAGE.search(chain_flops[-1][0]):
+            problems.append(f"chain {chain} ends on the synchronizer first stage {chain_flops[-1][0]}")
+
+        for index, (name, _, _, position) in enumerate(chain_flops[:-1]):
+            follower = chain_flops[index + 1][0]
+            if SYNC_FIRST_STAGE.search(name):
+                partner = SYNC_FIRST_STAGE.sub(lambda match: match.group(0).replace("stage1", "stage2"), name)
+                if follower != partner:
+                    problems.append(f"chain {chain} position {position}: synchronizer first stage {name} is followed by {follower}, not {partner}")
+
+        # Consecutive flops below different root branches need a lockup latch between them.
+        between = {entry[3] for entry in entries if entry[2]}
+        for index, (name, _, _, position) in enumerate(chain_flops[:-1]):
+            follower = chain_flops[index + 1][0]
+            if name not in flops or follower not in flops:
+                continue
+            launching = netlist.branch(netlist.pin_net.get((name, "CLK")))
+            capturing = netlist.branch(netlist.pin_net.get((follower, "CLK")))
+            if launching is None or capturing is None:
+                problems.append(f"chain {chain} position {position}: the root branch of {name} or {follower} is unknown")
+                continue
+            if launching != capturing:
+                crossings += 1
+                if crossings_need_latches and position not in between:
+                    problems.append(f"chain {chain} position {position}: no lockup latch between {name} below {launching} "
+                                    f"and {follower} below {capturing}")
+            elif position in between:
+                problems.append(f"chain {chain} position {position}: lockup latch between {name} and {follower}, "
+                                f"both below {launching}")
     missing = flops - set(seen)
     for name in sorted(missing)[:20]:
         problems.append(f"{name} is on no chain")
+    for name in sorted(latches - set(seen))[:20]:
+        problems.append(f"lockup latch {name} of the DEF is on no chain")
     core_lengths = lengths[:CFG_CHAIN]
     if core_lengths and max(core_lengths) - min(core_lengths) > max(2, max(core_lengths) // 100):
         problems.append(f"core_clk chains are unbalanced, {min(core_lengths)} to {max(core_lengths)} flops")
-    report.result("scan_chains", problems, f"{len(chains)} chains of {lengths}, {len(flops)} scan flops")
+    report.result("scan_chains", problems, f"{len(chains)} chains of {lengths}, {len(flops)} scan flops, "
+                                           f"{crossings} root branch crossings, {lockups} lockup latches on the map")
+
+
+# A lockup latch stands between the flop that launches into it and the next
+# flop. Its CLK is on the launching clock net. D and Q are traced through
+# buffers and inverters, because repair may add them on scan nets after the
+# latch is put in.
+def check_lockup(netlist, entries, index, chain, seen):
+    name, inverted, _, position = entries[index]
+    where = f"chain {chain} lockup {name}"
+    if name in seen:
+        return [f"{name} is on chain {seen[name]} and chain {chain}"]
+    seen[name] = chain
+    launching = entries[index - 1] if index > 0 else None
+    capturing = entries[index + 1] if index + 1 < len(entries) else None
+    if launching is None or launching[2] or capturing is None or capturing[2]:
+        return [f"{where} does not stand between two flops of the chain"]
+    if position != launching[3]:
+        return [f"{where} has position {position}, not {launching[3]} of the flop that launches into it"]
+    component = netlist.design["components"].get(name)
+    if component is None:
+        return [f"{where} is not in the DEF"]
+    problems = []
+    if not LOCKUP_CELL.match(component["master"]):
+        problems.append(f"{where} is {component['master']}, not DLLx1_ASAP7_75t_*")
+    clock = netlist.pin_net.get((name, "CLK"))
+    wanted = netlist.pin_net.get((launching[0], "CLK"))
+    if clock is None or clock != wanted:
+        problems.append(f"{where}: CLK is on net {clock}, not on {wanted} of {launching[0]}")
+    source, inversions = netlist.source(name, "D", "data")
+    if source != (launching[0], "QN"):
+        problems.append(f"{where}: D comes from {source}, not from QN of {launching[0]}")
+    elif inverted != launching[1] ^ 1 ^ (inversions & 1):
+        problems.append(f"{where}: recorded inversion {inverted}, the netlist gives {launching[1] ^ 1 ^ (inversions & 1)}")
+    source, _ = netlist.source(capturing[0], "SI", "data")
+    if source != (name, "Q"):
+        problems.append(f"{where}: Q does not drive SI of {capturing[0]}, which comes from {source}")
+    return problems
 
 
 def check_scan_enable(report, design, masters):
@@ -625,39 +747,48 @@ def check_scan_enable(report, design, masters):
 
 def main():
     global DBU
-    parser = argparse.ArgumentParser(description="Hold the placed design and the flow settings to the floorplan and scan targets.")
-    parser.add_argument("--placed-def", required=True, type=Path)
-    parser.add_argument("--floorplan-def", required=True, type=Path)
-    parser.add_argument("--chains", required=True, type=Path, help="chain map written by flow/scan_stitch.tcl")
-    parser.add_argument("--settings", required=True, type=Path, action="append", help="flow Tcl file with set lines")
+    parser = argparse.ArgumentParser(description="Hold the placed design and the flow settings to the floorplan and scan targets. "
+                                     "With --stage routed, only the scan rules are run, on the DEF of a later stage.")
+    parser.add_argument("--placed-def", "--def", dest="design_def", required=True, type=Path, help="DEF under check")
+    parser.add_argument("--floorplan-def", type=Path)
+    parser.add_argument("--chains", required=True, type=Path, help="chain map of the stage")
+    parser.add_argument("--settings", type=Path, action="append", default=[], help="flow Tcl file with set lines")
     parser.add_argument("--lef", required=True, type=Path, action="append")
-    parser.add_argument("--limits", required=True, type=Path, help="signoff limits file with the [routing] layers")
+    parser.add_argument("--limits", type=Path, help="signoff limits file with the [routing] layers")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed",
+                        help="routed: chains after the clock tree, with lockup latches at root branch crossings")
     options = parser.parse_args()
 
     report = Report()
     try:
-        for path in [options.placed_def, options.floorplan_def, options.chains, options.limits] + options.settings + options.lef:
+        inputs = [options.design_def, options.chains] + options.lef
+        if options.stage == "placed":
+            if options.floorplan_def is None or options.limits is None or not options.settings:
+                raise CheckError("the placed stage needs --floorplan-def, --settings and --limits")
+            inputs += [options.floorplan_def, options.limits] + options.settings
+        for path in inputs:
             if not path.is_file():
                 raise CheckError(f"{path} does not exist")
         masters, sites, grid = read_lefs(options.lef)
-        values = read_settings(options.settings)
-        limits = tomllib.loads(options.limits.read_text())
-        if "routing" not in limits or not {"top_layer", "top_supply_layer"} <= set(limits["routing"]):
-            raise CheckError(f"{options.limits} has no [routing] top_layer and top_supply_layer")
-        floorplan = read_def(options.floorplan_def)
-        placed = read_def(options.placed_def)
-        if floorplan["dbu"] != placed["dbu"]:
-            raise CheckError("the two DEFs have different units")
-        DBU = placed["dbu"]
+        design = read_def(options.design_def)
+        DBU = design["dbu"]
         chains = read_chain_map(options.chains)
 
-        check_utilization(report, floorplan, placed, masters, sites)
-        blocks = check_macros(report, placed, masters, grid, values, sites)
-        check_keepouts(report, placed, masters, values, blocks)
-        check_pins(report, placed)
-        check_layers(report, placed, values, limits)
-        check_chains(report, placed, masters, chains)
-        check_scan_enable(report, placed, masters)
+        if options.stage == "placed":
+            values = read_settings(options.settings)
+            limits = tomllib.loads(options.limits.read_text())
+            if "routing" not in limits or not {"top_layer", "top_supply_layer"} <= set(limits["routing"]):
+                raise CheckError(f"{options.limits} has no [routing] top_layer and top_supply_layer")
+            floorplan = read_def(options.floorplan_def)
+            if floorplan["dbu"] != design["dbu"]:
+                raise CheckError("the two DEFs have different units")
+            check_utilization(report, floorplan, design, masters, sites)
+            blocks = check_macros(report, design, masters, grid, values, sites)
+            check_keepouts(report, design, masters, values, blocks)
+            check_pins(report, design)
+            check_layers(report, design, values, limits)
+        check_chains(report, design, masters, chains, options.stage == "routed")
+        check_scan_enable(report, design, masters)
     except CheckError as error:
         print(f"FAIL input: {error}")
         sys.exit(2)

@@ -13,14 +13,19 @@ CASES = REPOSITORY / "tests" / "cases" / "bad_floorplan"
 INPUTS = ("placed.def", "floorplan.def", "scan_chains.txt", "settings.tcl")
 
 
-def run_checker(folder, lefs, missing=None):
+# A case of the routed stage gives the checker only the DEF, the chain map and
+# the LEFs, as make check-chains does.
+def run_checker(folder, lefs, missing=None, stage="placed"):
     files = {name: folder / name if (folder / name).exists() else CASES / "reference" / name for name in INPUTS}
     if missing is not None:
         files[missing] = folder / "absent" / missing
     command = [sys.executable, str(SCRIPT_DIR / "check_floorplan.py"),
-               "--placed-def", str(files["placed.def"]), "--floorplan-def", str(files["floorplan.def"]),
-               "--chains", str(files["scan_chains.txt"]), "--settings", str(files["settings.tcl"]),
-               "--limits", str(REPOSITORY / "signoff" / "seedsnipe_fec.limits.toml")]
+               "--placed-def", str(files["placed.def"]), "--chains", str(files["scan_chains.txt"])]
+    if stage == "placed":
+        command += ["--floorplan-def", str(files["floorplan.def"]), "--settings", str(files["settings.tcl"]),
+                    "--limits", str(REPOSITORY / "signoff" / "seedsnipe_fec.limits.toml")]
+    else:
+        command += ["--stage", stage]
     for lef in lefs:
         command += ["--lef", str(lef)]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -53,13 +58,29 @@ def main():
     else:
         print("PASS reference: every check passes")
 
+    code, failed, log = run_checker(CASES / "reference", lefs, stage="routed")
+    if code != 0 or failed:
+        print(f"MISS reference, routed stage: exit {code}, failing {sorted(failed)}")
+        print(log)
+        misses += 1
+    else:
+        print("PASS reference, routed stage: every check passes")
+
+    # An empty expect.txt marks a good case, which must pass. A message.txt
+    # holds text that the failure must print.
     for folder in folders:
         expected = set((folder / "expect.txt").read_text().split())
-        code, failed, log = run_checker(folder, lefs)
-        if code == 1 and failed == expected:
-            print(f"PASS {folder.name}: rejected by {' '.join(sorted(failed))}")
+        stage = (folder / "stage.txt").read_text().strip() if (folder / "stage.txt").exists() else "placed"
+        message = (folder / "message.txt").read_text().strip() if (folder / "message.txt").exists() else ""
+        code, failed, log = run_checker(folder, lefs, stage=stage)
+        if not expected and code == 0 and not failed:
+            print(f"PASS {folder.name}: every check passes ({stage})")
+        elif expected and code == 1 and failed == expected and message in log:
+            print(f"PASS {folder.name}: rejected by {' '.join(sorted(failed))} ({stage})")
         else:
-            print(f"MISS {folder.name}: exit {code}, failing {sorted(failed)}, expected {sorted(expected)}")
+            print(f"MISS {folder.name}: exit {code}, failing {sorted(failed)}, expected {sorted(expected)} ({stage})")
+            if message and message not in log:
+                print(f"     the log lacks: {message}")
             print(log)
             misses += 1
 
@@ -72,7 +93,7 @@ def main():
             print(log)
             misses += 1
 
-    print(f"test_bad_inputs: {len(folders) + 1 + len(INPUTS)} runs, {misses} missed")
+    print(f"test_bad_inputs: {len(folders) + 2 + len(INPUTS)} runs, {misses} missed")
     sys.exit(1 if misses else 0)
 
 

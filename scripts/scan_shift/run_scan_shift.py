@@ -22,36 +22,60 @@ def fail(message):
     sys.exit(1)
 
 
+# Returns the flops of each chain as (instance, inverted) and the lockup
+# latches as (latch, launching flop, next flop).
 def read_chain_map(path):
     chains = {}
+    lockups = {}
     seen = set()
+    pending = None
+    last_line = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
             fields = text.split()
-            if len(fields) != 4:
-                fail(f"{path}:{number}: expected chain, position, instance, inverted")
+            lockup = len(fields) == 5 and fields[4] == "lockup"
+            if len(fields) != 4 and not lockup:
+                fail(f"{path}:{number}: expected chain, position, instance, inverted and an optional lockup")
             try:
                 chain, position, inverted = int(fields[0]), int(fields[1]), int(fields[3])
             except ValueError:
                 fail(f"{path}:{number}: unparsed line")
             if not 0 <= chain < CHAINS or inverted not in (0, 1):
                 fail(f"{path}:{number}: chain or inversion out of range")
-            if fields[2] in seen:
-                fail(f"{path}:{number}: {fields[2]} is on a chain twice")
-            seen.add(fields[2])
+            name = fields[2].replace("\\", "")
+            if name in seen:
+                fail(f"{path}:{number}: {name} is on a chain twice")
+            seen.add(name)
             entries = chains.setdefault(chain, [])
+            if pending is not None:
+                if pending[0] != chain or lockup:
+                    fail(f"{path}:{pending[2]}: lockup latch {pending[1]} is not followed by a flop of chain {pending[0]}")
+                lockups[chain][-1] += (name,)
+                pending = None
+            if lockup:
+                if last_line != (chain, False) or position != len(entries) - 1:
+                    fail(f"{path}:{number}: lockup latch {name} does not follow the flop at position {position} of chain {chain}")
+                if inverted != entries[-1][1] ^ 1:
+                    fail(f"{path}:{number}: lockup latch {name} records inversion {inverted}, its launching flop gives {entries[-1][1] ^ 1}")
+                lockups.setdefault(chain, []).append((name, entries[-1][0]))
+                pending = (chain, name, number)
+                last_line = (chain, True)
+                continue
             if position != len(entries):
                 fail(f"{path}:{number}: chain {chain} position {position} is out of order")
-            entries.append((fields[2], inverted))
+            entries.append((name, inverted))
+            last_line = (chain, False)
+    if pending is not None:
+        fail(f"{path}:{pending[2]}: lockup latch {pending[1]} ends chain {pending[0]}")
     for chain in range(CHAINS):
         if not chains.get(chain):
             fail(f"chain {chain} is missing from {path}")
         if len(chains[chain]) > MAX_LENGTH:
             fail(f"chain {chain} has {len(chains[chain])} flops, over {MAX_LENGTH}")
-    return chains
+    return chains, lockups
 
 
 def run_tool(command, timeout, **streams):
@@ -85,26 +109,27 @@ def clock_gate_cells(libraries):
     return cells
 
 
-# Liberty gives the functions of every cell but the clock gates, whose
-# statetable read_liberty leaves out. Those are written here.
-def write_cell_models(libraries, work):
-    script = work / "cells.ys"
+# The model writer leaves out the clock gates, whose function is a
+# statetable. Those are written here.
+def write_cell_models(libraries, work, options):
     models = work / "cells.v"
-    lines = [f"read_liberty -ignore_miss_func {library}" for library in libraries]
-    lines.append(f"write_verilog -noattr {models}")
-    script.write_text("\n".join(lines) + "\n")
-    result = run_tool(["yosys", "-q", "-s", str(script)], 300, capture_output=True, text=True)
+    models.unlink(missing_ok=True)
+    command = shlex.split(options.models) + [str(models)]
+    with open(work / "cells.log", "w") as handle:
+        result = run_tool(command, 300, stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not models.is_file():
-        print(result.stdout[-2000:] + result.stderr[-2000:])
+        print((work / "cells.log").read_text()[-2000:])
         fail("the cell models could not be written from the Liberty files")
 
     written = modelled_cells(models)
+    if not written:
+        fail(f"{models} holds no cell model")
     gates = []
     for name, kind in clock_gate_cells(libraries):
         if kind != "latch_posedge_precontrol":
             continue
         if name in written:
-            fail(f"read_liberty wrote a model of the clock gate {name}")
+            fail(f"the model writer wrote a model of the clock gate {name}")
         gates.append(f"""
 module {name} (CLK, ENA, SE, GCLK);
   input CLK;
@@ -139,20 +164,63 @@ def netlist_cells(netlist):
     return cells
 
 
-def scan_flops(netlist):
-    return {name.lstrip("\\") for name in re.findall(r"^\s*SDF\w+\s+(\\\S+|\w+)\s*\(", netlist, re.M)}
+def plain_name(name):
+    return name.strip().lstrip("\\").strip()
 
 
-def check_chain_map(netlist, chains):
-    flops = scan_flops(netlist)
-    mapped = {instance.replace("\\", "") for entries in chains.values() for instance, _ in entries}
-    missing = sorted(mapped - flops)
+# Pin connections of every instance of the cells that match prefix.
+def instances(netlist, prefix):
+    found = {}
+    pattern = re.compile(r"^\s*(" + prefix + r"\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    for match in pattern.finditer(netlist):
+        pins = {pin: plain_name(net) for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(3))}
+        found[plain_name(match.group(2))] = (match.group(1), pins)
+    return found
+
+
+def check_chain_map(netlist, chains, lockups):
+    flops = instances(netlist, "SDF")
+    mapped = {instance for entries in chains.values() for instance, _ in entries}
+    missing = sorted(mapped - set(flops))
     if missing:
         fail(f"{len(missing)} flops of the chain map are not scan flops of the netlist, first {missing[0]}")
-    unmapped = sorted(flops - mapped)
+    unmapped = sorted(set(flops) - mapped)
     if unmapped:
         fail(f"{len(unmapped)} scan flops of the netlist are on no chain, first {unmapped[0]}")
-    return len(flops)
+
+    # A lockup latch takes D from the launching QN, is clocked from the
+    # launching clock net and drives the next SI. D and SI are traced back
+    # through buffers and inverters, which repair may add on scan nets.
+    latches = instances(netlist, "D[LH]L")
+    repeaters = instances(netlist, "(?:BUF|HB|INV|CKINV)")
+    driven = {pins["Y"]: pins.get("A") for _, pins in repeaters.values() if "Y" in pins}
+
+    def upstream(net):
+        for _ in range(64):
+            if net not in driven:
+                break
+            net = driven[net]
+        return net
+
+    on_chains = set()
+    for chain, entries in sorted(lockups.items()):
+        for latch, launching, following in entries:
+            on_chains.add(latch)
+            if latch not in latches:
+                fail(f"lockup latch {latch} of chain {chain} is not in the netlist")
+            cell, pins = latches[latch]
+            if not cell.startswith("DLLx1_ASAP7_75t_"):
+                fail(f"lockup latch {latch} of chain {chain} is {cell}, not DLLx1_ASAP7_75t_*")
+            found = {"D": upstream(pins.get("D")), "CLK": pins.get("CLK"), "Q": pins.get("Q")}
+            wanted = {"D": flops[launching][1].get("QN"), "CLK": flops[launching][1].get("CLK"),
+                      "Q": upstream(flops[following][1].get("SI"))}
+            for pin, net in wanted.items():
+                if net is None or found[pin] != net:
+                    fail(f"lockup latch {latch} of chain {chain} has {pin} on {found[pin]}, not {net}")
+    stray = sorted(latch for latch in latches if latch.startswith("scan_lockup_") and latch not in on_chains)
+    if stray:
+        fail(f"{len(stray)} lockup latches of the netlist are on no chain, first {stray[0]}")
+    return len(flops), len(on_chains)
 
 
 def verilog_name(name):
@@ -216,8 +284,9 @@ def main():
     parser = argparse.ArgumentParser(description="Flush every scan chain of a stitched netlist in shift mode. "
                                      "With --break, one SI pin of a copy is tied low and the run must fail on that chain.")
     parser.add_argument("--netlist", required=True, type=Path)
-    parser.add_argument("--chains", required=True, type=Path, help="chain map written by flow/scan_stitch.tcl")
+    parser.add_argument("--chains", required=True, type=Path, help="chain map of the stage, lockup latches included")
     parser.add_argument("--liberty", required=True, type=Path, action="append", help="cell library, once a file")
+    parser.add_argument("--models", required=True, help="command that writes the cell models, completed by the output file")
     parser.add_argument("--work", required=True, type=Path, help="build folder for the run")
     parser.add_argument("--break", dest="broken_chain", type=int, help="tie one SI of this chain low and expect a failure")
     parser.add_argument("--simulator", required=True, help="simulator command, completed by the file list")
@@ -229,9 +298,9 @@ def main():
             fail(f"{path} does not exist")
     options.work.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
-    chains = read_chain_map(options.chains)
-    flops = check_chain_map(options.netlist.read_text(), chains)
-    models = write_cell_models(options.liberty, options.work)
+    chains, lockups = read_chain_map(options.chains)
+    flops, latches = check_chain_map(options.netlist.read_text(), chains, lockups)
+    models = write_cell_models(options.liberty, options.work, options)
     netlist = options.netlist
     if options.broken_chain is not None:
         if not 0 <= options.broken_chain < CHAINS:
@@ -242,7 +311,7 @@ def main():
     for line in log.splitlines():
         if line.startswith("scan shift:"):
             print(line)
-    print(f"scan shift: {flops} scan flops on {CHAINS} chains, run in {time.monotonic() - started:.0f} s")
+    print(f"scan shift: {flops} scan flops and {latches} lockup latches on {CHAINS} chains, run in {time.monotonic() - started:.0f} s")
 
     if options.broken_chain is None:
         if not passed:

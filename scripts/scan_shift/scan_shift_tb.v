@@ -124,8 +124,9 @@ module scan_shift_tb;
     // SHIFT AND COMPARE
 
     // A bit driven at negedge n is expected at scan_out at negedge n + length,
-    // after exactly length rising edges. Every chain sees at least its own
-    // length plus EXTRA_BITS compared bits.
+    // after exactly length rising edges. Lockup latches add no edge, so the
+    // length counts flops alone. Every chain sees at least its own length plus
+    // EXTRA_BITS compared bits.
     initial begin
         scan_in = 16'd0;
         total_errors = 0;

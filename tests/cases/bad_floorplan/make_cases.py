@@ -34,7 +34,11 @@ SETTINGS = {
 }
 
 
-def reference(chain_length=2, reorder=None, first_chain_length=None):
+# A lockup rule, when given, is asked at each link of a chain whether the link
+# crosses root branches and returns None (no latch), "good", or the one fault
+# to put into that latch: "capture_clock", "wrong_d", "wrong_cell", "map_only".
+# "buffered" is a good latch with a buffer after it, as repair may add.
+def reference(chain_length=2, reorder=None, first_chain_length=None, lockup=None):
     components = []
     nets = {}
 
@@ -94,6 +98,30 @@ def reference(chain_length=2, reorder=None, first_chain_length=None):
             inverted = inversions if position == 0 else inverted ^ 1 ^ inversions
             map_lines.append(f"{chain} {position} {name} {inverted}")
             previous = (name, "QN")
+
+            if lockup is None or position + 1 == len(names):
+                continue
+            follower = names[position + 1]
+            kind = lockup(chain, position, clocks[name] != clocks[follower])
+            if kind is None:
+                continue
+            latch = f"scan_lockup_{chain}_{position}"
+            map_lines.append(f"{chain} {position} {latch} {inverted ^ 1} lockup")
+            if kind == "map_only":
+                continue
+            master = "DHLx1_ASAP7_75t_L" if kind == "wrong_cell" else "DLLx1_ASAP7_75t_L"
+            components.append((latch, master, x, y, "N"))
+            x += 1080
+            connect(f"{latch}_d", name, "QN")
+            connect(net if kind == "wrong_d" else f"{latch}_d", latch, "D")
+            connect(clocks[follower] if kind == "capture_clock" else clocks[name], latch, "CLK")
+            previous = (latch, "Q")
+            if kind == "buffered":
+                components.append((f"{latch}_buffer", "BUFx2_ASAP7_75t_L", x, y, "N"))
+                x += 1080
+                connect(f"{latch}_q", latch, "Q")
+                connect(f"{latch}_q", f"{latch}_buffer", "A")
+                previous = (f"{latch}_buffer", "Y")
         connect(f"scan_out_{chain}", *previous)
         connect(f"scan_out_{chain}", "PIN", f"scan_out[{chain}]")
     for net in ("core_clk", "cfg_clk", "scan_en"):
@@ -183,8 +211,12 @@ def write_settings(path, values):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def write_case(folder, design, settings=None, floorplan=None, chain_map=None, expect=None):
+def write_case(folder, design, settings=None, floorplan=None, chain_map=None, expect=None, stage=None, message=None):
     folder.mkdir(parents=True, exist_ok=True)
+    if stage is not None:
+        (folder / "stage.txt").write_text(stage + "\n")
+    if message is not None:
+        (folder / "message.txt").write_text(message + "\n")
     write_def(folder / "placed.def", design)
     if floorplan is not None:
         write_def(folder / "floorplan.def", floorplan)
@@ -258,6 +290,52 @@ def main():
     loose_enable = dict(design)
     loose_enable["nets"] = {net: [pin for pin in connections if pin != (first_flop, "SE")] for net, connections in design["nets"].items()}
     cases["scan_enable_open"] = dict(design=loose_enable, expect="scan_enable")
+
+    # LOCKUP LATCHES
+
+    # Chains 7 and 8 trade their second flops, so each crosses from core_clk
+    # to the gated branch or back between positions 0 and 1.
+    def cross_branches(chains):
+        chains[7][1], chains[8][1] = chains[8][1], chains[7][1]
+
+    def latches(fault=None, faulty_chain=7):
+        def rule(chain, position, crossing):
+            if chain == faulty_chain and fault is not None:
+                if fault == "missing":
+                    return None
+                if fault == "extra":
+                    return "good" if crossing or position == 0 else None
+                return fault if crossing else None
+            if crossing:
+                return "buffered" if chain == 8 else "good"
+            return None
+        return rule
+
+    good = reference(reorder=cross_branches, lockup=latches())
+    cases["lockup_good"] = dict(design=good, chain_map=good["map"], stage="routed", expect="")
+    lockup_cases = {
+        "lockup_missing": ("missing", "no lockup latch between"),
+        "lockup_capture_clock": ("capture_clock", "CLK is on net gated_clk, not on core_clk of gen_core[7].word[0]$_DFF_P_"),
+        "lockup_wrong_d": ("wrong_d", "D comes from ('PIN', 'scan_in[7]'), not from QN of gen_core[7].word[0]$_DFF_P_"),
+        "lockup_wrong_cell": ("wrong_cell", "is DHLx1_ASAP7_75t_L, not DLLx1_ASAP7_75t_*"),
+        "lockup_not_in_def": ("map_only", "lockup scan_lockup_7_0 is not in the DEF"),
+    }
+    for name, (fault, message) in lockup_cases.items():
+        bad = reference(reorder=cross_branches, lockup=latches(fault))
+        cases[name] = dict(design=bad, chain_map=bad["map"], stage="routed", expect="scan_chains", message=message)
+    extra = reference(lockup=latches("extra", faulty_chain=2))
+    cases["lockup_without_crossing"] = dict(design=extra, chain_map=extra["map"], stage="routed", expect="scan_chains",
+                                            message="lockup latch between gen_core[2].word[0]$_DFF_P_ and gen_core[2].word[1]$_DFF_P_, both below core_clk")
+    ending = [line for line in good["map"] if not line.startswith("7 0 scan_lockup_7_0")] + ["7 1 scan_lockup_7_0 1 lockup"]
+    cases["lockup_at_chain_end"] = dict(design=good, chain_map=ending, stage="routed", expect="scan_chains",
+                                        message="lockup scan_lockup_7_0 does not stand between two flops")
+
+    def sync_apart(chains):
+        chains[0][1], chains[0][2] = chains[0][2], chains[0][1]
+
+    apart = reference(reorder=sync_apart)
+    cases["sync_stages_apart"] = dict(design=apart, chain_map=apart["map"], expect="scan_chains",
+                                      message="is followed by gen_core[0].word[0]$_DFF_P_, not u_core_rst_sync.stage2$_DFF_P_")
 
     high_layers = dict(SETTINGS, signal_layers="M1-M8")
     cases["signal_on_m8"] = dict(design=design, settings=high_layers, expect="routing_layers")
