@@ -28,7 +28,8 @@ include tools/xprop.mk tools/scan_shift.mk
 
 # Continuous integration, the project's own target checks and the sign-off run
 -include ci.mk
-include scripts/targets.mk signoff.mk
+include scripts/targets.mk signoff.mk scripts/views_check/views_check.mk
+include scripts/hold_buffers/hold_buffers.mk scripts/clock_arrival/clock_arrival.mk
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds the hashes of
 # those files and the settings named on the line, and keeps its date otherwise.

@@ -31,7 +31,7 @@ ci-flow:
 
 # Timing of the routed design before and after the ECO stage, and router violations, against
 # signoff/pending. The check is first seen to reject a bad input.
-ci-flow-check: ci-flow check-floorplan check-floorplan-cases
+ci-flow-check: ci-flow check-floorplan check-floorplan-cases check-chains
 	! $(TIMED) $(FLOW_CHECK) --reports tests/cases/flow_check_bad --stage place --pending tests/cases/flow_check_bad/pending
 	$(TIMED) $(MAKE) route eco
 	$(TIMED) $(FLOW_CHECK) --reports $(ROUTE)/reports --stage route --drc $(ROUTE)/drc_count.txt
@@ -45,8 +45,9 @@ ci-early: ci-flow
 ci-equivalence: ci-flow
 	$(TIMED) $(MAKE) equivalence
 
-# Scan shift through every chain of the placed design, the four-state reset check, the SLVT share
-# and the port latencies, each with the inputs that it must reject. The idle power ratio takes about
-# 15 minutes and runs in make signoff.
+# Scan shift through every chain of the final design, the four-state reset check, the SLVT share
+# and the port latencies, each with the inputs that it must reject, and the view checks' bad inputs.
+# The idle power ratio takes about 15 minutes and runs in make signoff.
 ci-own: ci-flow
-	$(TIMED) $(MAKE) scan-shift xprop xprop-bad slvt-share slvt-share-bad port-latency port-latency-bad idle-power-bad
+	$(TIMED) $(MAKE) scan-shift SCAN_SHIFT_DB=$(FINAL)/seedsnipe_fec.odb
+	$(TIMED) $(MAKE) xprop xprop-bad slvt-share slvt-share-bad port-latency port-latency-bad idle-power-bad views-check-bad

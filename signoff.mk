@@ -5,8 +5,8 @@
 
 SIGNOFF_RUN = $(BUILD)/signoff/run
 SIGNOFF_JOBS = 4
-OWN_CHECKS = check-floorplan scan-shift xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
-    power-sources-check
+OWN_CHECKS = check-floorplan check-chains scan-shift xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
+    power-sources-check views-check views-check-bad
 
 .PHONY: signoff signoff-command own-checks power-sources power-sources-check
 
