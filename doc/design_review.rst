@@ -5,7 +5,10 @@ The plan was broken against concrete cases before the RTL was written, in
 three passes: ordinary operation, limits and mode changes, and the budgets. A
 second pass of cases on the RS framer, the erasure threshold and the
 correction list followed, and the closure of the layout added the CL rows
-(runs 013 and 014). Each row gives the failing case, its severity, the fix
+(runs 013 and 014). The plan of release 1.1, which reorders the scan chains
+and rebuilds the clock tree for hold, was broken the same way against the
+layout of release 1.0 (JR rows), and the work on it added the RL rows (runs
+017 and 018). Each row gives the failing case, its severity, the fix
 now in the specification or the flow, and the test or run that covers it. A
 row whose cover has not run yet says so.
 
@@ -202,3 +205,95 @@ row whose cover has not run yet says so.
      - The placer swells cells from a routing demand of 0.85, and detailed
        routing starts only with no edge over capacity.
      - global route of every flow run (run 013: 0 edges)
+   * - JR-1
+     - An ECO hold margin set from estimate against extraction would come to
+       about 0 to 1 ps, since each ECO round times on extraction already. The
+       5 ps cover the gap to sign-off (1.2 ps on the worst hold path of 1.0)
+       and to the chip's timing of the block, so a cut would fail hold there.
+     - serious
+     - Only the clock tree and global routing margins come from measured
+       error (clock arrival per register against extraction, 99th
+       percentile). The ECO margin stays at 5 ps.
+     - make clock-arrival (runs 017 and 018); hold in the sign-off run of
+       release 1.1 (run 020)
+   * - JR-2
+     - Chains kept inside one gate domain cannot be balanced (root domains of
+       4,274, 6,610, 885, 277 and 191 flops, no multiple of 1,467), a new
+       chain boundary needs a 17th scan port, and a lockup latch fails the
+       structure check, the stitch stage and the chain rules as they stood.
+     - serious
+     - No gate domain rule. Leaf order inside each root branch, and a DLLx1
+       lockup latch where a chain passes to another branch, with an allow
+       entry in the sign-off configuration and the chain rules and the flush
+       taught the latch.
+     - bad cases lockup_* of the chain rules; make check-chains and the
+       flush of the final database; structure check (run 020)
+   * - JR-3
+     - Below an own trunk the builder balances neither the gated branches nor
+       the taps, and a gated net that is not listed gets no tree. With about
+       148 gates a tile that gives more skew and more hold buffers.
+     - serious
+     - Latency matching of every gated branch and of the taps is part of the
+       trunk attempt, judged against the builder's own tree at the clock tree
+       stage and after routing.
+     - run 019
+   * - JR-4
+     - A trunk on M7 with the trunk rule cannot be built as the flow stands.
+       The rule covers M5 and M6, every stage keeps clock nets there, the
+       estimate prices M5 and the clock plan names M5 and M6, while VDD drop
+       is 0.23 points under its limit.
+     - serious
+     - The trunk stays on the plan's layers M5 and M6.
+     - run 019; ir check of run 020
+   * - JR-5
+     - An aim of 3,000 hold buffers is out of reach. About 6,500 of 10,292
+       sit on chain links and about 3,750 on data paths, macro pins and
+       ports, about 860 of them on the LLR input paths, which are also the
+       flow's worst setup paths.
+     - serious
+     - Aims of at most 600 on chain links, no more than 1.0 on the rest and
+       at most 4,500 in all, none reached by a margin below JR-1's.
+     - hold buffer account of the final 1.1 netlist (run 020)
+   * - RL-1
+     - The chains were stitched at placement, before the tree existed, and
+       6,428 of 10,292 hold buffers sat on chain links, 3,850 of them on the
+       1,522 links across root branches (run 017).
+     - serious
+     - The clock tree stage stitches the chains again by leaf inside each
+       root branch, with 7 lockup latches.
+     - run 018 (402 on chain links), hold buffer account of run 020
+   * - RL-2
+     - Repair after the tree resized three lockup latches to DLLx2 and
+       DLLx3, which the chain rules and the flush reject (run 018).
+     - minor
+     - The latches are held with dont_touch once they are wired.
+     - bad case lockup_wrong_cell; make check-chains (run 020)
+   * - RL-3
+     - Each branch's walk started at the die corner, so a latch drove a wire
+       across half the die in half a cycle (-15.9 ps to an SI pin, run 018).
+     - minor
+     - Each branch's walk starts next to the last flop of the branch before.
+     - setup in both modes at sign-off (run 020)
+   * - RL-4
+     - Bank clock buffers and their wires loaded nets inside the tile trees,
+       so the subtrees with taps came up to 18 ps late on the estimate (tile
+       skew 38.8 ps at the clock tree stage, run 018).
+     - serious
+     - Each tap goes through a BUFx4f beside the tapped buffer. The
+       deinterleaver banks then lose most of their early clock (DR-7 stays
+       missed).
+     - make clock-tree on the final layout (run 020)
+   * - RL-5
+     - A hold margin at global routing of its measured error (19.8 ps at the
+       99th percentile) inserted 11,763 hold buffers (run 018).
+     - serious
+     - Global routing repairs setup only, and the ECO stage repairs hold on
+       extracted parasitics.
+     - hold at FF in the ECO stage and in sign-off (run 020)
+   * - RL-6
+     - The timing models carry the constraints' derates in their setup and
+       hold arcs and none in their delay arcs, so a top that derates the
+       checks again counts them twice (make views-check, run 020).
+     - minor
+     - The integration notes say which arcs carry derates.
+     - make views-check (run 020)

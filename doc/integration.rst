@@ -105,10 +105,19 @@ Notes on the views:
   shape in die coordinates. Lines are sorted by edge and then along it, by y
   on the West and East edges and by x on the South edge. The script stops on
   a pin with more than one shape.
-- The scan chain map is not among the views. The flow writes it at scan
-  stitching into ``build/place/scan_chains.txt`` (section Scan).
+- The scan chain map is not among the views. The clock tree stage writes it
+  into ``build/cts/scan_chains.txt`` (section Scan).
 
-No run has compared the timing models with the flat timing of the layout.
+``make views-check`` compares the abstract's pins with the final DEF (name,
+direction, use, layer and shape) and each corner's timing model with flat
+timing of the final layout at every port, within 1 ps for setup and hold
+arcs and 3 ps for clock-to-output arcs (``scripts/views_check``). Note that
+the setup and hold arcs of the models carry the 5% derates of the
+constraints and the delay arcs carry none, so a top must derate the delays
+and not the checks. The reset pins core_rst_n and cfg_rst_n appear as setup
+arcs against the clock pin that include the first synchronizer stage's clock
+latency. The top must keep their own bound of one period, counted without
+clock latency.
 
 Pins and abutment
 -----------------
@@ -302,21 +311,26 @@ Scan
 ----
 
 The flow replaces every flop with its scan twin and stitches 16 chains by
-location, from scan_in[k] to scan_out[k]. In the RTL scan_out is tied low
-and scan_in is not read, so only the final netlist holds the chains.
+location after placement, from scan_in[k] to scan_out[k]. The clock tree
+stage stitches them again in the order of the tree. In the RTL scan_out is
+tied low and scan_in is not read, so only the final netlist holds the chains.
 
 ========  ========  =====================================================================
 chains    clock     flops
 ========  ========  =====================================================================
-0 to 14   core_clk  the core_clk flops, cut into three columns of five regions of equal
-                    count, each walked as a serpentine in 5.4 um bands
+0 to 14   core_clk  the core_clk flops, leaf by leaf inside each root branch, the
+                    branches from West to East, cut into 15 chains of equal count
 15        cfg_clk   the cfg_clk flops, 368 in the RTL (366 of fec_registers and the two of
                     u_cfg_rst_sync)
 ========  ========  =====================================================================
 
-A chain may hold at most 2,400 flops, and the core chains agree within 1% or
-two flops. The flow stops on a longer chain. The length of each chain in a
-given layout is in its chain map (Measured figures).
+A chain may hold at most 2,400 flops, and the core chains agree within one
+flop. The flow stops on a longer chain. Where a chain passes from one root
+branch to another, a lockup latch DLLx1 (``scan_lockup_<chain>_<n>``) on the
+launching flop's leaf clock passes the bit while that clock is low. It adds
+no shift cycle, and the chip's test flow must treat it as a lockup latch. The
+length of each chain and its latches in a given layout are in its chain map
+(Measured figures).
 
 Shift runs both clock pins at 200 MHz with scan_en at 1 and both resets
 held at 1. scan_en opens the root clock gates through their test enable, and
@@ -328,13 +342,15 @@ position.
 
 The chain map has one line for each flop, with its chain, its position
 counted from scan_in, its instance name and whether it holds the complement
-of the bit that entered. It must go to the chip's test flow together with the
-netlist of the same build.
+of the bit that entered. A lockup latch has a line of its own after the flop
+that launches into it, with that flop's position, the polarity of the bit it
+passes and the word ``lockup``. The map must go to the chip's test flow
+together with the netlist of the same build.
 
-``make scan-shift`` flushes all chains of the placed netlist in four-state
-simulation and must then fail on a copy with one break in chain 7. ``make
-signoff`` flushes the chains of the final database in the same way (run
-014). No capture cycle is simulated, no capture mode is constrained and no
+``make scan-shift`` flushes all chains of a netlist in four-state simulation
+and must then fail on a copy with one break in chain 7. CI and ``make
+signoff`` flush the chains of the final database, and ``make check-chains``
+holds the final DEF to the map, latches included. No capture cycle is simulated, no capture mode is constrained and no
 test patterns exist. The scan_en tree is built from the placement, 24 loads
 to a buffer at the centre of their cluster, in three levels.
 

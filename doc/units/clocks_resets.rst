@@ -274,6 +274,17 @@ stage of a synchronizer. The cfg_clk domain has 368 flops in the RTL (366 in
 fec_registers and the two of u_cfg_rst_sync), so chain 15 is short. The
 planned 30,000 core flops give about 2,000 a chain.
 
+Once the clock tree is built, the chains are stitched again in the order of
+the tree. Consecutive flops share a leaf buffer wherever they can, and the
+leaves of each root branch are walked by location, so that a chain link sees
+almost no skew. Gate domains do not bind the order, because scan_en opens
+every gate while the chains shift. Where a chain passes from one root branch
+to the next, a lockup latch (DLLx1) clocked from the launching flop's leaf
+passes the bit while that clock is low. The bit then reaches the next branch
+half a cycle after the launching edge, whatever the skew between the
+branches, and the latch adds no shift cycle. The latches are the only
+latches of the netlist.
+
 Four-state reset check
 ^^^^^^^^^^^^^^^^^^^^^^
 

@@ -225,6 +225,34 @@ and wire (DR-6). The RTL is pipelined to 550 ps inside a tile and 525 ps
 between regions. A bank read with its 10% derate is about 240 ps, so every
 lane registers its read data in the channel beside the banks.
 
+Hold repair
+^^^^^^^^^^^
+
+Hold is repaired at FF on top of the specification's 8 ps of hold
+uncertainty, in func mode, where the scan inputs are timed as well. The
+flow's timer passes no edge through a clock gate whose enable is held at 1,
+so its shift mode figures cover the ungated registers alone, while sign-off
+times them all.
+
+=============  ==========  =================================================================
+stage          margin ps   reason
+=============  ==========  =================================================================
+clock tree     9           the placement estimate reads the hold slack of the paths that need
+                           buffers up to 8.2 ps too well at the 99th percentile, against the
+                           routed database's extraction (run 018)
+global route   none        its estimate reads that slack up to 19.8 ps too well (99th
+                           percentile, mostly at the macro inputs), and a margin of that size
+                           inserted 11,763 hold buffers (run 018), so hold waits for extraction
+ECO rounds     5           on extraction, for the gap to the sign-off timing (1.2 ps on the
+                           worst hold path of release 1.0) and to the chip's timing around the
+                           block
+=============  ==========  =================================================================
+
+Each bank's clock buffer is fed through a BUFx4f beside the tree buffer that
+it taps, so that the bank's wire and buffer do not slow part of a branch.
+Taps on the branch nets had left the subtrees with banks up to 18 ps behind
+the others (run 018).
+
 Placement
 ^^^^^^^^^
 
