@@ -47,7 +47,7 @@ ci-equivalence: ci-flow
 
 # Scan shift through every chain of the final design, the four-state reset check, the SLVT share
 # and the port latencies, each with the inputs that it must reject, and the view checks' bad inputs.
-# The idle power ratio takes about 15 minutes and runs in make signoff.
+# The idle power ratio reads the SPEF of the views, which CI does not write, and runs in make signoff.
 ci-own: ci-flow
 	$(TIMED) $(MAKE) scan-shift SCAN_SHIFT_DB=$(FINAL)/seedsnipe_fec.odb
 	$(TIMED) $(MAKE) xprop xprop-bad slvt-share slvt-share-bad port-latency port-latency-bad idle-power-bad views-check-bad

@@ -12,7 +12,11 @@ set reports $::env(REPORT_DIR)
 # routes of the routing stage can break the slew limit with timing met. Repair sees the changed
 # nets only by estimate, so a round can leave misses that the next extraction shows (hold buffers
 # on the llr_* inputs cost 9 ps of setup once).
-set eco_setup_margin 5
+# The setup margin of 12 ps keeps the aim of +10 ps at sign-off: with 5 ps the flow ended at
+# +5.1 ps and the sign-off command read +3.3 ps on the same path, llr_valid into the
+# deinterleaver's input register (run 020); with 12 ps the flow ends at +12.8 ps, sign-off reads
+# +11.2 ps, and the hold buffers of the ECO stage stay 943 (run 021).
+set eco_setup_margin 12
 set eco_hold_margin 5
 set eco_rounds 5
 set eco_slew_margin 10           ;# percent below the Liberty slew limit, which sign-off holds

@@ -33,7 +33,8 @@ detailed_placement
 
 # Hold is left to the ECO stage, which repairs it on extracted parasitics. The estimate on global
 # routes reads the hold slack of the paths that need buffers 19.8 ps too well at the 99th percentile
-# at FF, most of it at the macro inputs, and a margin of that size padded 11,763 endpoints (run 018).
+# at FF, most of it at the macro inputs, and a margin of 20 ps there inserted 11,763 hold buffers
+# (run 018, build e).
 
 # The incremental update after repair left a few edges over capacity, so all nets are routed again.
 # The router writes its congestion report only when edges stay over capacity, so an old report
