@@ -8,7 +8,7 @@ correction list followed, and the closure of the layout added the CL rows
 (runs 013 and 014). The plan of release 1.1, which reorders the scan chains
 and rebuilds the clock tree for hold, was broken the same way against the
 layout of release 1.0 (JR rows), and the work on it added the RL rows (runs
-017 and 018). Each row gives the failing case, its severity, the fix
+017 to 021). Each row gives the failing case, its severity, the fix
 now in the specification or the flow, and the test or run that covers it. A
 row whose cover has not run yet says so.
 
@@ -215,7 +215,7 @@ row whose cover has not run yet says so.
        error (clock arrival per register against extraction, 99th
        percentile). The ECO margin stays at 5 ps.
      - make clock-arrival (runs 017 and 018); hold in the sign-off run of
-       release 1.1 (run 020)
+       release 1.1 (run 021)
    * - JR-2
      - Chains kept inside one gate domain cannot be balanced (root domains of
        4,274, 6,610, 885, 277 and 191 flops, no multiple of 1,467), a new
@@ -227,7 +227,7 @@ row whose cover has not run yet says so.
        entry in the sign-off configuration and the chain rules and the flush
        taught the latch.
      - bad cases lockup_* of the chain rules; make check-chains and the
-       flush of the final database; structure check (run 020)
+       flush of the final database; structure check (run 021)
    * - JR-3
      - Below an own trunk the builder balances neither the gated branches nor
        the taps, and a gated net that is not listed gets no tree. With about
@@ -244,7 +244,7 @@ row whose cover has not run yet says so.
        is 0.23 points under its limit.
      - serious
      - The trunk stays on the plan's layers M5 and M6.
-     - run 019; ir check of run 020
+     - run 019; ir check of run 021
    * - JR-5
      - An aim of 3,000 hold buffers is out of reach. About 6,500 of 10,292
        sit on chain links and about 3,750 on data paths, macro pins and
@@ -253,7 +253,7 @@ row whose cover has not run yet says so.
      - serious
      - Aims of at most 600 on chain links, no more than 1.0 on the rest and
        at most 4,500 in all, none reached by a margin below JR-1's.
-     - hold buffer account of the final 1.1 netlist (run 020)
+     - hold buffer account of the final 1.1 netlist (run 021)
    * - RL-1
      - The chains were stitched at placement, before the tree existed, and
        6,428 of 10,292 hold buffers sat on chain links, 3,850 of them on the
@@ -261,19 +261,19 @@ row whose cover has not run yet says so.
      - serious
      - The clock tree stage stitches the chains again by leaf inside each
        root branch, with 7 lockup latches.
-     - run 018 (402 on chain links), hold buffer account of run 020
+     - run 018 (402 on chain links), hold buffer account of run 021
    * - RL-2
      - Repair after the tree resized three lockup latches to DLLx2 and
        DLLx3, which the chain rules and the flush reject (run 018).
      - minor
      - The latches are held with dont_touch once they are wired.
-     - bad case lockup_wrong_cell; make check-chains (run 020)
+     - bad case lockup_wrong_cell; make check-chains (run 021)
    * - RL-3
      - Each branch's walk started at the die corner, so a latch drove a wire
        across half the die in half a cycle (-15.9 ps to an SI pin, run 018).
      - minor
      - Each branch's walk starts next to the last flop of the branch before.
-     - setup in both modes at sign-off (run 020)
+     - setup in both modes at sign-off (run 021)
    * - RL-4
      - Bank clock buffers and their wires loaded nets inside the tile trees,
        so the subtrees with taps came up to 18 ps late on the estimate (tile
@@ -282,18 +282,37 @@ row whose cover has not run yet says so.
      - Each tap goes through a BUFx4f beside the tapped buffer. The
        deinterleaver banks then lose most of their early clock (DR-7 stays
        missed).
-     - make clock-tree on the final layout (run 020)
+     - make clock-tree on the final layout (run 021)
    * - RL-5
      - A hold margin at global routing of its measured error (19.8 ps at the
        99th percentile) inserted 11,763 hold buffers (run 018).
      - serious
      - Global routing repairs setup only, and the ECO stage repairs hold on
        extracted parasitics.
-     - hold at FF in the ECO stage and in sign-off (run 020)
+     - hold at FF in the ECO stage and in sign-off (run 021)
    * - RL-6
      - The timing models carry the constraints' derates in their setup and
        hold arcs and none in their delay arcs, so a top that derates the
-       checks again counts them twice (make views-check, run 020).
+       checks again counts them twice (make views-check, run 021).
      - minor
      - The integration notes say which arcs carry derates.
-     - make views-check (run 020)
+     - make views-check (run 021)
+   * - RL-7
+     - The first candidate of release 1.1 read +3.3 ps of setup at sign-off
+       on ``llr_valid`` into the deinterleaver's input register, against the
+       aim of +10 ps. The ECO stage had repaired setup with a 5 ps margin to
+       +5.1 ps, and the sign-off command reads that path 1.8 ps worse
+       (run 020).
+     - serious
+     - The ECO stage repairs setup with a margin of 12 ps.
+     - setup +11.2 ps at sign-off (run 021)
+   * - RL-8
+     - On the tree of release 1.1 the placement estimate reads hold slack
+       10.9 ps too well at the 99th percentile, above the clock tree stage's
+       margin of 9 ps. A margin of 11 ps added 105 hold buffers at that
+       stage and left two gcell edges over capacity at global routing
+       (run 021).
+     - minor
+     - The margin stays at 9 ps, and the ECO stage repairs the paths that the
+       stage leaves short on extracted parasitics.
+     - hold at FF in the ECO stage and in sign-off (run 021)

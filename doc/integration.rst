@@ -13,8 +13,11 @@ edge. The North edge has no pins.
 The port protocol and the registers are in the Seedsnipe-FEC interface. The
 floorplan, the clock plan and the power grid are derived in the Seedsnipe-FEC
 specification, section Floorplan and clocking. These notes give what the chip
-needs on top of that. The block is signed off by run 014, with the items of
-section Estimates and open items left out. The figures that a layout run measures stand once, in the table of
+needs on top of that. They describe release 1.1 (``a486ba4``), signed off by
+run 021, with the items of section Estimates and open items left out.
+Release 1.0 (``0bd53f5``, run 016) has the same ports, pins, outline,
+constraints and RTL, and its figures stand beside those of 1.1 in section
+Measured figures. The figures that a layout run measures stand once, in the table of
 section Measured figures, with the run that made them, and the other sections
 refer to that table.
 
@@ -32,7 +35,7 @@ It fails when a file is missing or empty, when the abstract holds no
 ``MACRO seedsnipe_fec``, when a corner's model has no cell or its SPEF no
 net, and when the abstract and the pin order list a different number of
 signal pins. It then writes ``build/views/manifest.txt`` with the SHA-256 of
-each view and the way the parasitics were made. Run 014 built all views
+each view and the way the parasitics were made. Run 021 built all views
 from its final database.
 
 =============  ========================================  ============
@@ -163,6 +166,9 @@ M7. The supply pins are the M9 straps of the mesh.
 
 The pin placer chooses the slot of each pin inside its span, so the order and
 the positions along an edge follow the layout and can change from run to run.
+The pin order of release 1.1 equals that of release 1.0 line for line
+(``views/pin_order.txt``, which the sign-off run compares with the rebuilt
+one, run 021).
 The receive DSP and the PCS must take their pin positions from the pin order
 file of the views that they are integrated with, and a new layout needs a new
 check of both abutments. The West pins face the deinterleaver's 30 um logic
@@ -447,109 +453,123 @@ What rests on estimates:
 
 What the sign-off run leaves out:
 
-- Run 014 gave ``SIGNOFF PASS`` on the final layout, with the own checks
-  passing on the same database. The block is signed off at the targets of
-  the specification that the sign-off command and the own checks measure.
+- Run 021 gave ``SIGNOFF PASS`` on the final layout of release 1.1 from a
+  clean checkout, with the own checks passing on the same database. The
+  block is signed off at the targets of the specification that the sign-off
+  command and the own checks measure.
 - The DRC deck samples windows of the die (Measured figures), so its count
   is not that of the whole die.
-- The clock insertion delay, the skew inside the tiles and between branches,
-  and the early clock of the deinterleaver banks (DR-7) miss the clock plan
-  (run 015). Timing is met with the tree as built.
+- The clock insertion delay, the skew inside tiles 0 and 2, the
+  deinterleaver and the crossbar, and the early clock of the deinterleaver
+  banks (DR-7) miss the clock plan (runs 015, 018 and 021). The skew between
+  branches meets it. Timing is met with the tree as built.
 - The design is over its planned 85,000 cells (Measured figures).
 - Current density is not judged by any check, and no check covers the chip's
   alignment of bumps or an orientation other than R0.
-- The timing models have not been compared with the flat timing, no own
-  check compares the LEF pins with the layout, and no capture mode or test
-  pattern exists.
+- ``make views-check`` compares the abstract's pins with the final DEF and
+  each corner's model with flat timing at the ports (section Hand-off
+  views). No capture mode or test pattern exists.
 
 Measured figures
 ----------------
 
-The figures come from run 014, the whole sign-off run on the final layout of
-the flow at ``a869639``, unless a row names another run. They rest on the
-abstract SRAM models and are estimates.
+The 1.1 column comes from run 021, the sign-off of release 1.1 from a clean
+checkout of ``a486ba4``, and the 1.0 column from run 014, whose flow was
+released unchanged as ``0bd53f5`` (run 016), unless a row names another
+run. They rest on the abstract SRAM models and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-     - run
+     - release 1.1 (run 021)
+     - release 1.0 (run 014)
    * - cells after synthesis
      - 108,766
-     - 014
+     - 108,766
    * - placed standard cells, without taps and fill
+     - 125,831 (LVT 64,887, RVT 60,944, SLVT 0)
      - 132,700 (LVT 58,683, RVT 74,017, SLVT 0)
-     - 014
    * - area of cells and macros
+     - 59,088 um² (cells 19,624 um², macros 39,464 um²)
      - 59,557 um² (cells 20,093 um², macros 39,464 um²)
-     - 014
    * - worst setup slack, SS, both modes
+     - +11.2 ps (func, SS, ``llr_valid`` to ``u_deinterleaver.in_data[155]``)
      - +14.3 ps
-     - 014
    * - worst hold slack, SS and FF, both modes
+     - +9.3 ps (FF)
      - +4.3 ps (FF)
-     - 014
    * - clock insertion delay, SS
+     - core_clk 371.8 to 434.6 ps, mean 404.4 ps; cfg_clk mean 406.4 ps
      - core_clk 372.3 to 440.8 ps, mean 404.4 ps; cfg_clk mean 406.7 ps
-     - 014
    * - mean register arrival as the sign-off clocks check reports it
+     - core_clk 375.6 ps at SS, 279.6 ps at TT, 226.5 ps at FF
      - core_clk 373.1 ps at SS, 278.4 ps at TT, 226.1 ps at FF
-     - 014
    * - skew inside a unit, SS
+     - tiles 44.8, 29.1 and 52.2 ps, deinterleaver 49.3 ps, crossbar 34.5 ps,
+       others up to 22.5 ps; between branches 34.8 ps
      - tiles 36.6, 43.1 and 53.3 ps, deinterleaver 51.6 ps, crossbar 30.4 ps,
        others up to 28.2 ps; between branches 42.0 ps
-     - 014
    * - port registers against the mean arrival, SS
+     - -19.0 to -6.1 ps (llr and dec), -2.0 to +1.0 ps (AXI)
      - -15.3 to -6.3 ps (llr and dec), -1.8 to +1.2 ps (AXI)
-     - 014
    * - bank clocks ahead of their unit's registers, FF
+     - -23.5 to +44.1 ps (deinterleaver), +33.7 to +78.2 ps (tiles and RS)
      - +5.3 to +45.2 ps (deinterleaver), +20.7 to +73.1 ps (tiles and RS)
-     - 014
+   * - clock network cells
+     - 3,082 (run 021's clock arrival report)
+     - 3,046 (run 017)
    * - hold buffers
-     - 10,292, of them 271 at macro inputs
-     - 014
+     - 3,574, of them 249 at macro inputs; 402 on scan chain links
+     - 10,292, of them 271 at macro inputs; 6,428 on scan chain links
+       (run 017)
    * - pins over the slew limit, both modes, all corners
+     - 0, worst 0.266 ns at SS against 0.32 ns
      - 0, worst 0.269 ns at SS against 0.32 ns
-     - 014
    * - clock pin slew at TT
+     - 33.8 ps (limit 60 ps)
      - 34.4 ps (limit 60 ps)
-     - 014
    * - ports without a port buffer
      - 0
-     - 014
+     - 0
    * - router markers after the ECO stage
      - 0
-     - 014
+     - 0
    * - DRC deck markers beyond the rules that stock blocks break
      - 0, in the 203 windows of 1,014 that the deck sampled
-     - 014
+     - 0, in the same 203 windows
    * - static IR drop, TT
+     - VDD 2.57% (18.0 mV) at input buffers of the deinterleaver,
+       (28.7, 140.7) um; VSS 2.72% (19.0 mV) at the odd RS buffer macro,
+       (375.7, 20.6) um
      - VDD 2.77% (19.4 mV) at input buffers of the deinterleaver,
        (28.7, 140.7) um; VSS 2.72% (19.1 mV) at the odd RS buffer macro,
        (375.7, 20.6) um
-     - 014
    * - total power of the sustained run, TT
+     - 253.54 mW, or 259.6 W for 1,024 instances
      - 254.53 mW, or 260.6 W for 1,024 instances
-     - 014
    * - standard-cell power, TT, extracted parasitics
+     - 112.07 mW sustained (clock tree 25.68 mW), 3.77 mW idle (clock tree
+       2.22 mW), ratio 3.36%
      - 112.57 mW sustained (clock tree 25.20 mW), 3.76 mW idle (clock tree
-       2.21 mW), ratio 3.34%
-     - 014
+       2.21 mW), ratio 3.34%; 113.06 mW sustained on the layout program's
+       power report, which 1.1 uses
    * - macro power on the abstract models, TT
+     - 111.76 mW sustained, 5.60 mW idle (the layout program's report counts
+       2.47 mW of switching on the macros' output nets here)
      - 109.27 mW sustained, 5.60 mW idle
-     - 014
    * - signal wire length
+     - 1,464,863 um
      - 1,464,190 um
-     - 014
    * - scan chains
      - 15 core_clk chains of 1,467 or 1,468 flops, one cfg_clk chain of 368,
-       22,380 scan flops
-     - 014
+       22,380 scan flops, 7 lockup latches, 7 links across root branches
+     - the same lengths and flops, no latch, 1,522 links across root
+       branches
    * - end-to-end latency L
+     - 358 cycles at CORES = 3 (bench)
      - 358 cycles at CORES = 3 (bench); 394, 430 and 466 at CORES = 4, 5
-       and 6 (simulator)
-     - 014, 012
+       and 6 (simulator, run 012)
 
 Notes on the rows:
 

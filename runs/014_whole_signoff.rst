@@ -62,8 +62,9 @@ The worst drop on VDD moved from the odd RS buffer to a cluster of input
 buffers of the deinterleaver on the West edge (``rebuffer10873`` at
 (28.7, 140.7) um), where 9 cell pins lie over 2.7%. VSS peaks at the odd RS
 buffer (375.7, 20.6) um. Both rails meet the 3% limit and miss the 2.7% that
-closure aimed at, by 0.07 and 0.02 points. The maps are
-``doc/images/ir_vdd.png`` and ``doc/images/ir_vss.png`` (``make ir-map``).
+closure aimed at, by 0.07 and 0.02 points. The maps were
+``doc/images/ir_vdd.png`` and ``doc/images/ir_vss.png`` (``make ir-map``),
+which now hold those of run 021.
 
 The mutant check's survivors are 0, 4, 13, 25, 92, 96, 103, 110 and 111,
 those of run 011 without 106, which the slipidle case now catches.

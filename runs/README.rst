@@ -37,4 +37,16 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
        attempts
 016    release v1.0,          sign-off    +14.3   0           +4.3     --        0 deck  59,557    132,700
        0bd53f5, clean
+017    release 1.0 layout,    account     --      --          --       --        --      --        --
+       hold buffers
+018    scan order and         ECO         +5.1    0           +9.9     0 edges   0       59,088    125,831
+       margins, builds a-f
+       (f shown)
+019    own clock trunk on     global      --      --          --       1 edge    --      --        --
+       the 1.0 flow           route
+020    release 1.1            sign-off    +3.3    0           +9.3     0 edges   0 deck  59,088    125,831
+       candidate, 981951d,
+       clean
+021    release 1.1,           sign-off    +11.2   0           +9.3     0 edges   0 deck  59,088    125,831
+       a486ba4, clean
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======

@@ -208,12 +208,19 @@ the tree are these:
 - the cfg_clk tree balanced to the core tree where the two meet, since paths
   between them are timed as synchronous.
 
-The tree as built on the final layout (run 014) has an insertion delay of
-372 to 441 ps at SS (mean 404 ps), 37 to 53 ps of skew inside the tiles and
-42 ps between branches, and the deinterleaver banks are clocked only 5 to 45
-ps ahead of their registers at FF. The port registers meet the plan. The
-insertion is set by the wire from the South clock pins to the far corners of
-the tiles, about 430 um, and the changes tried on the tree are in run 015.
+The tree as built on the final layout of release 1.1 (run 021) has an
+insertion delay of 372 to 435 ps at SS (mean 404 ps), 29 to 52 ps of skew
+inside the tiles (44.8, 29.1 and 52.2 ps), 49.3 ps in the deinterleaver and
+34.5 ps in the crossbar, and 34.8 ps between branches. Only tile 1 and
+the skew between branches meet the plan. The deinterleaver banks are clocked -23.5 to +44.1 ps against their
+registers at FF, and the port registers meet the plan. The insertion is set
+by the wire from the South clock pins to the far corners of the tiles,
+about 430 um (run 015). Inside tiles 0 and 2 the eight ungated registers of
+each tile come 28 to 30 ps earlier on extraction than the placement
+estimate says, against 9 to 20 ps for the gated ones, and they alone keep
+those tiles above 30 ps (run 018). Release 1.0 (run 014) had 37 to 53 ps
+inside the tiles and 42 ps between branches. An own buffered trunk to each
+tile was built and not kept (run 019).
 
 Timing budget
 ^^^^^^^^^^^^^
@@ -239,7 +246,8 @@ stage          margin ps   reason
 =============  ==========  =================================================================
 clock tree     9           the placement estimate reads the hold slack of the paths that need
                            buffers up to 8.2 ps too well at the 99th percentile, against the
-                           routed database's extraction (run 018)
+                           routed database's extraction (run 018); on the tree of release 1.1
+                           it is 10.9 ps, and 11 ps left global routing over capacity (run 021)
 global route   none        its estimate reads that slack up to 19.8 ps too well (99th
                            percentile, mostly at the macro inputs), and a margin of that size
                            inserted 11,763 hold buffers (run 018), so hold waits for extraction
@@ -247,6 +255,10 @@ ECO rounds     5           on extraction, for the gap to the sign-off timing (1.
                            worst hold path of release 1.0) and to the chip's timing around the
                            block
 =============  ==========  =================================================================
+
+The ECO stage repairs setup with a margin of 12 ps at SS: the sign-off
+command reads the worst path, an LLR input, 1.8 ps worse than the flow, and
+release 1.1 aims at +10 ps at sign-off (run 021).
 
 Each bank's clock buffer is fed through a BUFx4f beside the tree buffer that
 it taps, so that the bank's wire and buffer do not slow part of a branch.
