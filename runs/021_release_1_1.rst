@@ -103,6 +103,10 @@ pins equal, the slow model within 0.93 ps on checks and 1.20 ps on delays of
 flat timing, the fast one within 0.48 and 0.67 ps (tolerances 1 and 3 ps).
 ``make signoff`` ended with 0.
 
+CI (``.ci/run`` with an empty environment and HOME) on another clean
+checkout of ``a486ba4`` passed in 25 minutes, the flow checks with the four
+pending rows of the routed stage's hold among them.
+
 Before and after
 ----------------
 
