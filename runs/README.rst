@@ -49,4 +49,6 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
        clean
 021    release 1.1,           sign-off    +11.2   0           +9.3     0 edges   0 deck  59,088    125,831
        a486ba4, clean
+022    release 1.1 layout,    clock tree  --      --          --       --        --      --        --
+       skew by branch
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======

@@ -88,7 +88,9 @@ CLOCK_TREE_REPORT = $(BUILD)/reports/clock_tree.txt
 
 # $(1) database, $(2) corner, $(3) folder for the rows and the log
 clock_tree = INPUT_DB=$(1) SDC=constraints/func.sdc CORNER=$(2) OUTPUT=$(3)/$(2).txt THREADS=4 \
-    $(call layout,scripts/clock_tree/clock_tree.tcl,$(3)/$(2).log)
+    ARRIVALS=$(3)/$(2)_arrivals.tsv $(call layout,scripts/clock_tree/clock_tree.tcl,$(3)/$(2).log)
+SKEW_BY_BRANCH = python3 scripts/clock_tree/skew_by_branch.py
+SKEW_BY_BRANCH_REPORT = $(BUILD)/reports/skew_by_branch.txt
 
 .PHONY: clock-tree clock-tree-bad
 
@@ -99,6 +101,7 @@ clock-tree:
 	$(call clock_tree,$(CLOCK_TREE_DB),fast,$(CLOCK_TREE_WORK)) || { tail -n 3 $(CLOCK_TREE_WORK)/fast.log; exit 1; }
 	cat $(CLOCK_TREE_WORK)/slow.txt $(CLOCK_TREE_WORK)/fast.txt > $(CLOCK_TREE_REPORT)
 	@cat $(CLOCK_TREE_REPORT)
+	$(SKEW_BY_BRANCH) $(CLOCK_TREE_WORK)/slow_arrivals.tsv --out $(SKEW_BY_BRANCH_REPORT)
 
 # The placed database has no clock tree, so the script must stop on it with its own FAIL line.
 CLOCK_TREE_BAD_DB ?= $(PLACE)/6_detail_place.odb
@@ -107,5 +110,8 @@ clock-tree-bad:
 	@mkdir -p $(CLOCK_TREE_WORK)/bad
 	! $(call clock_tree,$(CLOCK_TREE_BAD_DB),slow,$(CLOCK_TREE_WORK)/bad)
 	grep '^clock tree: FAIL' $(CLOCK_TREE_WORK)/bad/slow.log
+	for case in tests/cases/clock_tree_bad/*.tsv; do \
+	    ! $(SKEW_BY_BRANCH) $$case --out $(CLOCK_TREE_WORK)/bad/skew_by_branch.txt || exit 1; \
+	done
 
 include tools/latency_cores.mk

@@ -218,7 +218,9 @@ by the wire from the South clock pins to the far corners of the tiles,
 about 430 um (run 015). Inside tiles 0 and 2 the eight ungated registers of
 each tile come 28 to 30 ps earlier on extraction than the placement
 estimate says, against 9 to 20 ps for the gated ones, and they alone keep
-those tiles above 30 ps (run 018). Release 1.0 (run 014) had 37 to 53 ps
+those tiles above 30 ps (run 018). The deinterleaver's 249 input registers
+hang on the trunk too, 28 ps ahead of its gated branch, and each unit's
+gated branch meets 30 ps by itself (run 022). Release 1.0 (run 014) had 37 to 53 ps
 inside the tiles and 42 ps between branches. An own buffered trunk to each
 tile was built and not kept (run 019).
 

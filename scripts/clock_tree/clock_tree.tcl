@@ -56,6 +56,7 @@ foreach clock {core_clk cfg_clk} {
 }
 set visited {}
 set branch {}
+set leaf_driver {}
 set drivers {}
 set unwired {}
 set untreed 0
@@ -79,6 +80,7 @@ while {[llength $queue] > 0} {
         set pin "$name/[[$load getMTerm] getName]"
         if {[dict exists $domains $pin]} {
             dict set branch $pin $label
+            dict set leaf_driver $pin $driver
             if {$source ne "cell"} {
                 incr untreed
             }
@@ -368,6 +370,18 @@ if {$corner eq "slow"} {
     }
     line "hold buffers" - "none, counted (DR-7)" "$hold_buffers, [dict size $bank_holds] of them at macro inputs" \
         "no target"
+}
+
+# With ARRIVALS set, one line for each register: clock pin, unit, branch, the driver of its clock
+# net and the late arrival in ps, for a breakdown of the skew.
+if {[info exists ::env(ARRIVALS)]} {
+    set channel [open $::env(ARRIVALS) w]
+    puts $channel "pin\tunit\tbranch\tdriver\tarrival_ps"
+    dict for {pin label} $branch {
+        puts $channel [format "%s\t%s\t%s\t%s\t%.2f" $pin [unit_of $pin] $label \
+            [dict get $leaf_driver $pin] [dict get $arrivals $pin]]
+    }
+    close $channel
 }
 
 set report [open $::env(OUTPUT) w]
