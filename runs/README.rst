@@ -51,4 +51,6 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
        a486ba4, clean
 022    release 1.1 layout,    clock tree  --      --          --       --        --      --        --
        skew by branch
+023    8aba242, clean,        sign-off    +11.2   0           +9.3     0 edges   0 deck  59,088    125,831
+       against the record
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
