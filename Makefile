@@ -23,6 +23,9 @@ all: place
 # Checks of the RTL and of the placed design
 include tools/xprop.mk tools/scan_shift.mk
 
+# Synthesis with the submodules of the units kept apart, for the area table by module
+include tools/units.mk
+
 # Clock tree, routing and the equivalence proof
 -include flow/route.mk
 

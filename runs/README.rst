@@ -53,4 +53,6 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
        skew by branch
 023    8aba242, clean,        sign-off    +11.2   0           +9.3     0 edges   0 deck  59,088    125,831
        against the record
+024    72dfd7e, cells by      synthesis   --      --          --       --        --      --        --
+       submodule
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
