@@ -67,8 +67,17 @@ $(SYNTH)/cell_counts.txt: $(SYNTH)/seedsnipe_fec.v flow/cell_counts.py
 
 floorplan: $(FLOORPLAN)/3_pdn.odb
 
+# Core outline in um, frozen at RTL freeze for CORES = 3. Empty values derive it from the netlist.
+ifeq ($(CORES),3)
+CORE_WIDTH ?= 378.00
+CORE_HEIGHT ?= 246.24
+endif
+CORE_WIDTH ?=
+CORE_HEIGHT ?=
+export CORE_WIDTH CORE_HEIGHT
+
 $(FLOORPLAN)/1_floorplan.sha: $(SYNTH)/seedsnipe_fec.v FORCE
-	$(call stamp,$(SYNTH)/seedsnipe_fec.v $(SYNTH)/seedsnipe_fec.sdc flow/floorplan.tcl $(KIT),CORES=$(CORES))
+	$(call stamp,$(SYNTH)/seedsnipe_fec.v $(SYNTH)/seedsnipe_fec.sdc flow/floorplan.tcl $(KIT),CORES=$(CORES) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT))
 
 $(FLOORPLAN)/1_floorplan.odb: $(FLOORPLAN)/1_floorplan.sha
 	NETLIST=$(SYNTH)/seedsnipe_fec.v SDC=$(SYNTH)/seedsnipe_fec.sdc OUTPUT_DB=$@ REPORT_DIR=$(FLOORPLAN) \

@@ -14,7 +14,7 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# OUTLINE FROM AREA
+# NETLIST AREA
 
 # Each flop grows by its scan twin, which the swap after this stage puts in.
 set cell_area 0.0
@@ -38,12 +38,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-set aspect [expr {$plan_height / $plan_width}]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
-set width [expr {sqrt($core_area / $aspect)}]
-set height [expr {$width * $aspect}]
+# BANK PLAN FLOORS
 
-# The bank plan sets a floor under the outline.
 set bank [$db findMaster fakeram7_64x256]
 set bank_width [expr {double([$bank getWidth]) / $dbu}]
 set bank_height [expr {double([$bank getHeight]) / $dbu}]
@@ -59,23 +55,61 @@ set min_width [expr {$west_width + 3 * $tile_width + $east_min}]
 set cores [llength [lsort -unique [lmap cell [get_cells -hierarchical *gen_core*u_msg_bank*u_macro] {
     regexp -inline {gen_core\[\d+\]} [get_full_name $cell]
 }]]]
+if {$cores > 6} {
+    error "$cores cores do not fit two rows of three tiles"
+}
 set lower_row [expr {$cores > 3}]
 if {$lower_row} {
     set min_height [expr {2 * $tile_height + $spine_min}]
 } else {
     set min_height [expr {$tile_height + $spine_min + $lower_strip_min}]
 }
-if {$width < $min_width} {
-    set width $min_width
-    set height [expr {$core_area / $width}]
-}
-if {$height < $min_height} { set height $min_height }
 
-set width [expr {ceil($width / $outline_grid) * $outline_grid}]
-set height [expr {ceil($height / $outline_grid) * $outline_grid}]
+# OUTLINE
+
+# CORE_WIDTH and CORE_HEIGHT give the outline frozen at RTL freeze, which is taken as it stands for
+# any later netlist. Left empty, the outline is derived from this netlist at the target utilization.
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
+set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
+if {$width ne "" && $height ne ""} {
+    set outline given
+    foreach side {width height} {
+        set steps [expr {[set $side] / $outline_grid}]
+        if {abs($steps - round($steps)) > 1e-6} {
+            error "core $side [set $side] um is off the $outline_grid um outline grid"
+        }
+        set $side [expr {round($steps) * $outline_grid}]
+    }
+    if {$width < $min_width || $height < $min_height} {
+        error [format "core %.2f x %.2f um is smaller than the bank plan's %.2f x %.2f um" $width $height $min_width $min_height]
+    }
+} elseif {$width eq "" && $height eq ""} {
+    set outline derived
+    if {$lower_row} {
+        # Two rows of tiles and the spine set the height, so the width follows from the area.
+        set height $min_height
+        set width [expr {max($min_width, $core_area / $height)}]
+    } else {
+        set aspect [expr {$plan_height / $plan_width}]
+        set width [expr {sqrt($core_area / $aspect)}]
+        set height [expr {$width * $aspect}]
+        if {$width < $min_width} {
+            set width $min_width
+            set height [expr {$core_area / $width}]
+        }
+        if {$height < $min_height} { set height $min_height }
+    }
+    set width [expr {ceil($width / $outline_grid) * $outline_grid}]
+    set height [expr {ceil($height / $outline_grid) * $outline_grid}]
+} else {
+    error "CORE_WIDTH and CORE_HEIGHT are given together or not at all"
+}
 if {$height / $width > $max_aspect || $width / $height > $max_aspect} {
     error "outline $width x $height breaks the aspect limit of $max_aspect"
 }
+puts [format "outline %s: core %.2f x %.2f um, aspect %.3f, starting utilization %.3f" $outline $width $height \
+    [expr {max($width, $height) / min($width, $height)}] [expr {($cell_area + $scan_growth + $macro_area) / $width / $height}]]
 
 set report [open $::env(REPORT_DIR)/outline.txt w]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
@@ -117,10 +151,13 @@ proc snap {value step} {
 
 # Tiles stand flush with the North core edge, and with the South edge where a lower row exists. The
 # spine takes the height between two rows, and the lower strip the height under a single row.
-# Extra width widens the tile channels and the East column alike.
+# Extra width widens the tile channels and the East column alike under one row. With two rows it
+# all goes to the East column, which then holds the whole RS decoder.
 set extra_width [expr {$width - $min_width}]
-set tile_channel [expr {$tile_channel + $extra_width / 4}]
-set tile_width [expr {2 * $bank_width + $tile_channel + $column_gap}]
+if {!$lower_row} {
+    set tile_channel [expr {$tile_channel + $extra_width / 4}]
+    set tile_width [expr {2 * $bank_width + $tile_channel + $column_gap}]
+}
 set core_top [expr {$core_margin + $height}]
 set spine_top [expr {floor(($core_top - $tile_height) / $macro_y_grid) * $macro_y_grid}]
 if {$lower_row} {
@@ -276,9 +313,16 @@ set middle_channel [expr {$tiles_x + $tile_width + $bank_width + $tile_channel /
 set test_begin [expr {$middle_channel - $test_pin_span / 2}]
 set test_end [expr {$middle_channel + $test_pin_span / 2}]
 
+# Two rows leave the South edge free of banks only below the West column, where the register block
+# stands.
+set axi_pin_end $axi_pin_span
+if {$lower_row} {
+    set axi_pin_end [expr {min($axi_pin_span, $west_width - $pin_corner_keepout)}]
+}
+
 set_io_pin_constraint -pin_names $llr_pins -region left:*
 set_io_pin_constraint -pin_names $dec_pins -region right:*
-set_io_pin_constraint -pin_names $axi_pins -region bottom:$pin_corner_keepout-$axi_pin_span
+set_io_pin_constraint -pin_names $axi_pins -region bottom:$pin_corner_keepout-$axi_pin_end
 set_io_pin_constraint -pin_names $test_pins -region bottom:$test_begin-$test_end
 
 # The RS buffer stands at the East edge, so no output pin lands in front of it.

@@ -1,7 +1,8 @@
 # FLOORPLAN
 
+# The outline is given by CORE_WIDTH and CORE_HEIGHT when frozen. These derive it otherwise.
 set target_utilization 0.62     ;# cells after scan and macros over the core
-set plan_width 360.0            ;# first pick of the core, which sets the aspect
+set plan_width 360.0            ;# first pick of a single-row core, which sets the aspect
 set plan_height 405.0
 set max_aspect 1.6
 set core_margin 2.16            ;# core to die, on the row and M4 track grid

@@ -35,7 +35,7 @@ The bank plan sets a floor under the outline:
   376.9 um in all.
 - Height: one row of tiles of 193.25 um, a spine of at least 18 um and a
   lower strip of at least 34 um for the odd RS buffer macro (33.6 um high),
-  245.6 um in all.
+  245.25 um in all.
 
 The width floor binds, and the height follows from the area. Each side is
 rounded up to 2.16 um, the common step of the 0.27 um rows and the 0.048 um
@@ -53,6 +53,29 @@ die                       382.32 x 250.56 um
 starting utilization      61.6%
 aspect                    1.54 (limit 1.6)
 ========================  =====================
+
+Frozen outline
+^^^^^^^^^^^^^^
+
+The outline is fixed at RTL freeze, so every later netlist at ``CORES = 3``
+is placed in the same core. The Makefile passes it to the floorplan stage as
+``CORE_WIDTH`` and ``CORE_HEIGHT`` in um, 378.00 and 246.24 at ``CORES = 3``,
+and both are part of the stage's stamp. The floorplan takes a given outline
+as it stands. It stops when a side is off the 2.16 um grid, when the core is
+smaller than the bank plan's floor, or when only one side is given. Left
+empty, which is the default at every other core count, the outline is
+derived from the netlist as above and printed in the stage log and in
+``outline.txt``.
+
+On the release 1.1 netlist the floorplan stage writes the same DEF,
+``outline.txt`` and databases, byte for byte, with the outline given, with
+it derived, and as it did before the outline became a setting.
+
+A netlist made smaller by area recovery starts below 62% in the frozen
+core. The floorplan check therefore holds the core to its frozen size, and
+the 62% target to the release 1.1 netlist that the outline was derived from
+(17,877.5 um² of cells after scan and 39,464.3 um² of macros). It only
+reports the figure of a later netlist (``scripts/check_floorplan/README.rst``).
 
 Tiles and columns
 ^^^^^^^^^^^^^^^^^
@@ -279,3 +302,85 @@ with the scan flops, clock gates, derates and uncertainty in place and ideal
 clocks. The reports in build/place/reports/func and build/place/reports/shift
 list the worst 20 setup and hold paths and the failing setup endpoints by
 unit.
+
+Six cores
+^^^^^^^^^
+
+At ``CORES = 6`` the block holds 48 macros (42 core banks, four
+deinterleaver banks and two RS buffer macros, 72,142 um²). Only the outline
+of ``CORES = 3`` is frozen, so this outline is derived from the netlist at
+62%. The same scripts build it, with the core count and the outline as make
+variables:
+
+``make place CORES=6 BUILD=<folder>``
+
+The plan follows the data flow from the West input to the East output:
+
+- Two rows of three tiles stand on either side of the spine. Cores 0 to 2
+  are flush with the North edge and cores 3 to 5 with the South edge, and
+  core c is in column c mod 3. The lower tiles are the mirror image of the
+  upper ones, so lane 0 of every core is next to the spine.
+- The two rows and the spine set the height (2 x 193.25 + 18 = 404.5 um), and
+  the width follows from the area. The tile channels keep 23.5 um, and the
+  width above the floor goes to the East column, because the RS decoder has
+  no lower strip there.
+- The deinterleaver banks take slots 0 and 1 of the West column, two above
+  and two below the spine, so the read bus turns straight into the spine. The
+  free slots under them, in the South-West corner, take the register block.
+- The RS buffer macros stand at the East edge on either side of the spine,
+  pins West toward the decoder logic. No output pin lands in front of them.
+- The AXI pins stay on the South edge under the West column (5 um to
+  60.4 um from the corner), because the lower tiles reach the South edge. The
+  clock, reset and scan pins are under the lane channel of core 4, which is
+  open to the South edge, so the clock trunk runs up that channel to the
+  root gates at the spine's centre.
+
+Macros, halos, blockages, taps and pins are placed by the same queries as at
+``CORES = 3``, and the power grid needs no change.
+
+========================  ==========================================
+figure                    value
+========================  ==========================================
+core                      395.28 x 406.08 um
+die                       399.60 x 410.40 um
+East column               53.39 um
+spine                     19.58 um
+starting utilization      61.5% (24,026 um² of cells, 2,583 um² of
+                          scan growth, 72,142 um² of macros)
+aspect                    1.03 (limit 1.6)
+========================  ==========================================
+
+We built the trial from the release 1.1 sources (159,406 cells after
+synthesis) through placement. The timing figures rest on the abstract SRAM
+models and are estimates.
+
+- Placed timing at SS in func mode meets with +20.2 ps of setup slack, and
+  hold (ideal clocks) with +26.4 ps. The worst 20 setup paths are in the RS
+  decoder but one, all with 12 to 19 cells of logic. The key equation to
+  Chien paths also carry 27 to 47 ps of wire across 126 to 161 um of the
+  East column, and the column walker paths 54 ps across 160 um of the spine,
+  where the placer put the decoder's input logic beside the crossbar.
+- The floorplan check passes all 12 checks, with 15 core chains of 2,337 or
+  2,338 flops.
+- The power grid connects every shape. The grid generator leaves out 72 M5
+  to M6 vias on VSS where a core M6 strap meets the lower edge of slot 2 in
+  the upper tiles, against six at ``CORES = 3`` at the deinterleaver banks.
+  Static IR drop was not analysed.
+
+The crossbar deals 240 bits a core rather than 512 bits a bank, so the wide
+buses end at the tile channels. The wire lengths below are the sums of the
+Manhattan distances from each driver to its load along the longest
+register-to-register path of each stage, at placement.
+
+==============================  ========  ========  ======================
+stage                           wire um   slack ps  longest path
+==============================  ========  ========  ======================
+deal 1 to deal 2                65        498       select of core 2
+deal 2 to deal 3                403       193       bus bit 202, upper row
+deal 3 to core input            443       139       first flag to core 2
+core output to collect 1        396       169       valid of core 2
+collect 1 to collect 2          170       210       merge of core 1
+collect 2 to collect 3          183       426       first flag
+collect 3 to RS decoder         264       267       valid
+RS writer to RS buffer          88        410       write enable, odd
+==============================  ========  ========  ======================

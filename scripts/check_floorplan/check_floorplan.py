@@ -13,6 +13,15 @@ from pathlib import Path
 START_UTILIZATION = 0.62
 MAX_ASPECT = 1.6                 # of the rectangle, either way
 UTILIZATION_TOLERANCE = 0.01    # outline snapping to 2.16 um moves a 360 x 405 um core by 0.7 points at most
+OUTLINE_TOLERANCE = 0.001       # um, one DEF unit
+
+# Outlines frozen at RTL freeze, by core count. Each holds the areas of the netlist it was derived
+# from, as this check counts them: the synthesized netlist of release 1.1 (run 021), read from the
+# floorplan DEF of that netlist.
+FROZEN_OUTLINES = {
+    3: {"core_um": (378.00, 246.24), "cells_um2": 17877.5, "macros_um2": 39464.3, "netlist": "release 1.1 netlist of run 021"},
+}
+CORE_MACRO = re.compile(r"gen_core\[(\d+)\]\.")
 CHAINS = 16
 CFG_CHAIN = 15
 CHAIN_LIMIT = 2400
@@ -300,17 +309,44 @@ def check_utilization(report, floorplan, placed, masters, sites):
             cells += master["width"] * master["height"]
         return cells, blocks
 
-    cells, blocks = areas(floorplan, True)
-    core = box_area(core_box(floorplan, sites))
-    start = (cells + blocks) / core
-    problems = []
-    if abs(start - START_UTILIZATION) > UTILIZATION_TOLERANCE:
-        problems.append(f"starting utilization {start:.3f} is outside {START_UTILIZATION} +- {UTILIZATION_TOLERANCE}")
-    report.result("utilization_start", problems,
-                  f"{start:.3f} of a {core:.0f} um2 core ({cells:.0f} um2 cells after scan, {blocks:.0f} um2 macros)")
-
     box = core_box(floorplan, sites)
     width, height = (box[2] - box[0]) / DBU, (box[3] - box[1]) / DBU
+    cores = set()
+    for name, component in floorplan["components"].items():
+        match = CORE_MACRO.match(name)
+        if match and "BLOCK" in master_of(floorplan, masters, name)["class"]:
+            cores.add(int(match.group(1)))
+    frozen = FROZEN_OUTLINES.get(len(cores))
+    problems = []
+    if frozen is None:
+        summary = f"{width:.2f} x {height:.2f} um core derived for {len(cores)} cores, none frozen"
+    else:
+        frozen_width, frozen_height = frozen["core_um"]
+        summary = f"{width:.2f} x {height:.2f} um core, frozen at {frozen_width:.2f} x {frozen_height:.2f} um for {len(cores)} cores"
+        if abs(width - frozen_width) > OUTLINE_TOLERANCE or abs(height - frozen_height) > OUTLINE_TOLERANCE:
+            problems.append(f"core {width:.3f} x {height:.3f} um moved from the frozen {frozen_width:.2f} x {frozen_height:.2f} um")
+    report.result("outline", problems, summary)
+
+    # A frozen outline holds the target for the netlist it was derived from. A later netlist's
+    # figure is only reported.
+    cells, blocks = areas(floorplan, True)
+    core = box_area(box)
+    start = (cells + blocks) / core
+    measured = f"{start:.3f} of a {core:.0f} um2 core ({cells:.0f} um2 cells after scan, {blocks:.0f} um2 macros)"
+    if frozen is not None:
+        held = (frozen["cells_um2"] + frozen["macros_um2"]) / core
+        held_by = frozen["netlist"]
+        summary = (f"{held:.3f} held for the {held_by} ({frozen['cells_um2']:.0f} um2 cells after scan, "
+                   f"{frozen['macros_um2']:.0f} um2 macros), and this netlist reads {measured}")
+    else:
+        held = start
+        held_by = "this netlist"
+        summary = measured
+    problems = []
+    if abs(held - START_UTILIZATION) > UTILIZATION_TOLERANCE:
+        problems.append(f"starting utilization {held:.3f} of the {held_by} is outside {START_UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+    report.result("utilization_start", problems, summary)
+
     aspect = max(width, height) / min(width, height)
     problems = [f"aspect {aspect:.3f} is over {MAX_ASPECT}"] if aspect > MAX_ASPECT else []
     report.result("aspect", problems, f"{aspect:.3f} of a {width:.2f} x {height:.2f} um core")

@@ -139,12 +139,12 @@ def reference(chain_length=2, reorder=None, first_chain_length=None, lockup=None
             "rows": ROWS, "scale": 1}
 
 
-def pin_location(side, index):
+def pin_location(side, index, die):
     offset = 10000 + index * 1000
     return {
-        "West": (DIE[0], DIE[1] + offset),
-        "East": (DIE[2], DIE[1] + offset),
-        "South": (DIE[0] + offset, DIE[1]),
+        "West": (die[0], die[1] + offset),
+        "East": (die[2], die[1] + offset),
+        "South": (die[0] + offset, die[1]),
     }[side]
 
 
@@ -153,13 +153,15 @@ def pin_location(side, index):
 def write_def(path, design):
     scale = design["scale"]
     rows = design["rows"]
-    die = [value * scale for value in DIE]
+    sites = design.get("sites", SITES)
+    outline = design.get("die", DIE)
+    die = [value * scale for value in outline]
     lines = [HEADER, "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN seedsnipe_fec ;",
              f"UNITS DISTANCE MICRONS {1000 * scale} ;", f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} ) ;"]
     for row in range(rows):
         orientation = "FS" if row % 2 == 0 else "N"
         lines.append(f"ROW ROW_{row} asap7sc7p5t {MARGIN * scale} {(MARGIN + row * ROW_HEIGHT) * scale} {orientation} "
-                     f"DO {SITES} BY 1 STEP {SITE_WIDTH * scale} 0 ;")
+                     f"DO {sites} BY 1 STEP {SITE_WIDTH * scale} 0 ;")
 
     lines.append(f"COMPONENTS {len(design['components'])} ;")
     for name, master, x, y, orientation in design["components"]:
@@ -176,9 +178,9 @@ def write_def(path, design):
     for index, (rail, use) in enumerate((("VDD", "POWER"), ("VSS", "GROUND"))):
         lines.append(f"    - {rail} + NET {rail} + SPECIAL + DIRECTION INOUT + USE {use}")
         lines.append(f"      + PORT + LAYER M9 ( {-800 * scale} {-20000 * scale} ) ( {800 * scale} {20000 * scale} ) "
-                     f"+ FIXED ( {(DIE[2] // 2 + index * 10800) * scale} {DIE[3] // 2 * scale} ) N ;")
+                     f"+ FIXED ( {(outline[2] // 2 + index * 10800) * scale} {outline[3] // 2 * scale} ) N ;")
     for index, (name, direction, side) in enumerate(design["pins"]):
-        x, y = pin_location(side, index)
+        x, y = pin_location(side, index, outline)
         lines.append(f"    - {name} + NET {pin_nets[name]} + DIRECTION {direction} + USE SIGNAL")
         lines.append(f"      + PORT + LAYER M5 ( {-12 * scale} 0 ) ( {12 * scale} {48 * scale} ) + PLACED ( {x * scale} {y * scale} ) N ;")
     lines.append("END PINS")
@@ -192,9 +194,9 @@ def write_def(path, design):
     for index, (rail, use) in enumerate((("VDD", "POWER"), ("VSS", "GROUND"))):
         offset = index * 10800
         lines.append(f"    - {rail} ( * {rail} ) + USE {use}")
-        lines.append(f"      + ROUTED M1 {18 * scale} + SHAPE FOLLOWPIN ( {MARGIN * scale} {(MARGIN + index * ROW_HEIGHT) * scale} ) ( {(DIE[2] - MARGIN) * scale} * )")
-        lines.append(f"      NEW M8 {1600 * scale} + SHAPE STRIPE ( {MARGIN * scale} {(DIE[3] // 2 + offset) * scale} ) ( {(DIE[2] - MARGIN) * scale} * )")
-        lines.append(f"      NEW M9 {1600 * scale} + SHAPE STRIPE ( {(DIE[2] // 2 + offset) * scale} {MARGIN * scale} ) ( * {(DIE[3] - MARGIN) * scale} ) ;")
+        lines.append(f"      + ROUTED M1 {18 * scale} + SHAPE FOLLOWPIN ( {MARGIN * scale} {(MARGIN + index * ROW_HEIGHT) * scale} ) ( {(outline[2] - MARGIN) * scale} * )")
+        lines.append(f"      NEW M8 {1600 * scale} + SHAPE STRIPE ( {MARGIN * scale} {(outline[3] // 2 + offset) * scale} ) ( {(outline[2] - MARGIN) * scale} * )")
+        lines.append(f"      NEW M9 {1600 * scale} + SHAPE STRIPE ( {(outline[2] // 2 + offset) * scale} {MARGIN * scale} ) ( * {(outline[3] - MARGIN) * scale} ) ;")
     lines.append("END SPECIALNETS")
 
     lines.append(f"NETS {len(design['nets'])} ;")
@@ -226,6 +228,22 @@ def write_case(folder, design, settings=None, floorplan=None, chain_map=None, ex
         (folder / "scan_chains.txt").write_text("\n".join(chain_map) + "\n")
     if expect is not None:
         (folder / "expect.txt").write_text(expect + "\n")
+
+
+# The reference with its two banks named as banks of cores 0 and 2 and a third bank for core 1 in the
+# middle, in a core of the given size. The checker takes three cores for the frozen outline of the block.
+def three_cores(design, sites, rows):
+    width = sites * SITE_WIDTH
+    names = {"u_buffer_west.u_macro": ("gen_core\\[0\\].u_core.u_msg_bank.u_macro", MARGIN),
+             "u_buffer_east.u_macro": ("gen_core\\[2\\].u_core.u_msg_bank.u_macro", MARGIN + width - BANK_WIDTH)}
+    components = []
+    for name, master, x, y, orientation in design["components"]:
+        if name in names:
+            name, x = names[name]
+        components.append((name, master, x, y, orientation))
+    components.append(("gen_core\\[1\\].u_core.u_msg_bank.u_macro", "fakeram7_64x256", MARGIN + width // 2, BANK_Y, "N"))
+    return dict(design, components=components, sites=sites, rows=rows,
+                die=(0, 0, width + 2 * MARGIN, rows * ROW_HEIGHT + 2 * MARGIN))
 
 
 def moved(design, name, **changes):
@@ -344,6 +362,16 @@ def main():
 
     # A core 1.62 times as high as wide, which also leaves the macros far too little of it.
     cases["aspect"] = dict(design=design, floorplan=dict(design, rows=460), expect="aspect utilization_start")
+
+    # OUTLINE
+
+    # Three cores in the frozen 378.00 x 246.24 um core pass with a netlist far smaller than the one
+    # the outline was derived from. The same design in a core 2.16 um wider fails on the outline alone.
+    frozen = three_cores(design, 7000, 912)
+    cases["outline_frozen"] = dict(design=frozen, floorplan=frozen, expect="")
+    wider = three_cores(design, 7040, 912)
+    cases["outline_moved"] = dict(design=wider, floorplan=wider, expect="outline",
+                                  message="core 380.160 x 246.240 um moved from the frozen 378.00 x 246.24 um")
 
     for name in [path.name for path in HERE.iterdir() if path.is_dir() and path.name != "reference"]:
         shutil.rmtree(HERE / name)
