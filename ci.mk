@@ -10,11 +10,11 @@ FLOW_CHECK = python3 scripts/flow_check/flow_check.py
 TIMED = /usr/bin/time -f "ci step $@: %e s"
 CI_JOBS = 4                     # jobs of the sign-off command, each a bench build of several GB
 
-.PHONY: ci ci-model ci-function ci-flow ci-flow-check ci-early ci-equivalence ci-own ci-layout
+.PHONY: ci ci-model ci-function ci-latency ci-flow ci-flow-check ci-early ci-equivalence ci-own ci-layout
 
 # The function checks read only the sources, so they run beside the flow (make -j 2 ci). The steps
 # on the layout follow the flow one at a time, because each one checks the stage stamps again.
-ci: ci-model ci-function ci-layout
+ci: ci-model ci-function ci-latency ci-layout
 
 ci-layout:
 	$(TIMED) $(MAKE) -j 1 ci-flow-check ci-early ci-own ci-equivalence
@@ -24,6 +24,12 @@ ci-model:
 
 ci-function:
 	$(TIMED) signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI)/function
+
+# The latency bound at CORES = 3 on the L that PARAMS gives, from the registers run on the committed
+# vectors, then a design one cycle over it. The release run checks every core count.
+ci-latency:
+	$(TIMED) $(MAKE) latency-cores LATENCY_CORES=3 LATENCY_RUNS=registers LATENCY_VECTORS=tests/cases LATENCY_WORK=$(CI)/latency
+	$(TIMED) $(MAKE) latency-bound-bad LATENCY_WORK=$(CI)/latency
 
 # The flow must run through detailed routing and the ECO stage to the final views.
 ci-flow:

@@ -6,7 +6,7 @@
 SIGNOFF_RUN = $(BUILD)/signoff/run
 SIGNOFF_JOBS = 4
 OWN_CHECKS = check-floorplan check-chains scan-shift xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
-    power-sources-check views-check views-check-bad
+    power-sources-check views-check views-check-bad latency-cores latency-cores-bad
 
 .PHONY: signoff signoff-command own-checks power-sources power-sources-check
 

@@ -352,6 +352,61 @@ dec_uncorrectable is 1 where norm0 corrects it. With norm7's stimulus
 decoded at NORM 2, the run fails on CNT_UNSAT, CNT_ERASED and CNT_CORRECTED
 after norm7.
 
+Other core counts
+-----------------
+
+The bench holds L to 480 at whatever core count it runs, while the
+specification states that limit at CORES = 6. L grows by 36 cycles a core, so
+``make latency-cores`` (``tools/latency_cores.mk``) holds the L that PARAMS
+gives to a bound of its own at each core count:
+
+``L <= 480 - 36 (6 - CORES)``
+
+The bound is 372 at CORES = 3 and 480 at CORES = 6, so LATENCY_BASE can rise
+to 264 at most. A run over the bound fails even when the bench passes it. The
+target also requires L to equal ``LATENCY_BASE + 36 CORES`` and the sustained
+run to give 12 cycles per inner codeword (run 012). It builds the RTL in the
+simulator with a configuration that sets CORES of dut and VECTOR_CORES of the
+bench.
+
+========================  ===========  ==========  ===============================
+target                    core counts  runs        vectors
+========================  ===========  ==========  ===============================
+``make ci-latency``       3            registers   ``tests/cases``
+``make latency-cores``    3 to 6       all eleven  written by the model into the
+                                                   build folder
+``make bench-cores6``     6            all eleven  ``tests/cases/cores6``
+========================  ===========  ==========  ===============================
+
+CI runs the first, and the release run (``make signoff``) the second with its
+own checks. ``make latency-bound-bad``, which CI and ``make latency-cores-bad``
+both run, copies the RTL with LATENCY_BASE 265. That puts L one cycle over the
+bound at every core count. The copy runs at CORES = 3, where the bench passes
+it, and the target must print this line:
+
+.. code-block:: none
+
+   bound: cores 3  registers  FAIL: PARAMS gives L 373, above the bound of 372
+
+``tests/cases/cores6`` holds the model's vectors at CORES = 6. Seven of their
+files differ from those of ``tests/cases``, in the noisy, norm0, framelock and
+sweep cases. The block at CORES = 6 fails the noisy and framelock runs on the
+CORES = 3 vectors, on decoded data. On the RTL of 72dfd7e, all 44 runs of
+``make latency-cores`` and all eleven of ``make bench-cores6`` pass, with L =
+358, 394, 430 and 466 at CORES = 3 to 6.
+
+The sign-off command sets no parameter of dut or of the bench. For a CORES = 6
+build, ``make signoff-cores6-sources`` therefore writes copies of the RTL and of
+the bench into the build folder, which differ from the sources only in the
+default of CORES and of VECTOR_CORES (6), and a design JSON that names them
+and the vectors of ``tests/cases/cores6``. ``signoff/cores6/seedsnipe_fec.toml``
+reads them with the same limits, for the function and logic groups only. That
+build stops at placement, so the placed DEF stands in for the final layout.
+On the RTL of 72dfd7e its design and bench checks passed, 14 of 14 and 15 of
+15 items, with all eleven runs in the sign-off simulator,
+``bench_max_latency_cycles`` 466 and ``bench_codeword_cycles`` 12. The other
+checks of the two groups have not been run at CORES = 6.
+
 Not checked by the bench
 ------------------------
 
@@ -364,9 +419,9 @@ Not checked by the bench
 - NORM values other than 0, 2 and 7. ERASE_EN 0 is run only in the norm0
   case, together with NORM 0.
 - Scan shift (scan_en is held at 0) and the scan_out ports.
-- CORES other than 3, because the vectors are made at 3. The reference
-  model meets every case plan at CORES = 4 to 6 as well, but no bench run
-  builds the block at those counts.
+- CORES other than 3 in the sign-off command's runs of the release
+  configuration. The simulator runs the bench at CORES = 4 to 6 (section
+  Other core counts).
 - Latency and counters against the model in cases with a cfg reset in
   mid-traffic, where the bench checks bounds only.
 - Timing. The bench is a zero-delay simulation of the RTL, and of the
