@@ -86,7 +86,7 @@ bit of it, and both the RTL and the reference model follow them exactly.
 - A check record of layer l holds, for each of its 16 rows: ``min1`` and
   ``min2`` (4 bits each, already normalized), ``idx`` (block column of the
   minimum, 6 bits) and ``par`` (XOR of the signs), 15 bits a row.
-- Beside each variable v the core keeps one sign bit per layer, ``sgn(l,v)``,
+- Beside each variable v the definitions keep one sign bit per layer, ``sgn(l,v)``,
   the sign of Q when layer l last processed v.
 - The message of a record to variable v in block column j:
   magnitude ``min2`` if ``j = idx``, else ``min1``; negative when
@@ -111,8 +111,9 @@ Pass k = 1 to CORES of a codeword uses layer ``l_k = (k - 1) mod 3``:
 
 After pass CORES the posterior is ``Q_{C,v} + msg(R_C, v)`` and the decision
 bit is its sign. With 5-bit LLRs and at most six passes, ``|Q|`` stays below 46 and
-``|P|`` below 61, so the saturation never acts at CORES <= 6. The core still saturates Q at 127, and holds P in 8 bits, which the bound
-allows.
+``|P|`` below 61, so the saturation never acts at CORES <= 6. The core holds
+Q and P in 7 bits without saturation, which the bound allows, and at
+CORES = 3 keeps no sign bits, since no pass there reads an R_{k-3}.
 
 Decoder core schedule
 ---------------------

@@ -22,8 +22,7 @@ module ldpc_control #(
     output wire       load_new_par,
     output wire       load_old,
     output wire       read_odd,
-    output wire [3:0] next_select_group,
-    output wire [1:0] next_add_layer,
+    output wire [3:0] select_group,       // group in the cycle after its bank read
     output reg        take_llr,
     output wire       shift_first,
     output wire       shift_follow,
@@ -32,7 +31,7 @@ module ldpc_control #(
     output wire [1:0] pass_layer,
     output wire [3:0] next_rotate_group,
     output reg        use_old,
-    output wire [1:0] next_layer,
+    output wire [3:0] old_group,          // group in stage S
     output wire       tree_start,
     output wire [3:0] tree_group,
     output wire [2:0] tree_norm,
@@ -288,10 +287,8 @@ module ldpc_control #(
     reg  [WIDE-1:0]   add_word;
     reg  [WIDE-1:0]   rotate_word;
     reg  [NARROW-1:0] update_word;
-    reg  [NARROW-1:0] tree_word;
     reg  [NARROW-1:0] sort_word;
     reg  [NARROW-1:0] merge_word;
-    reg  [NARROW-1:0] store_word;
     wire [NARROW-1:0] first_word = {first_now_valid, 1'b1, 2'd0, round_region, first_now_group};
 
     always @(posedge clk) begin
@@ -301,20 +298,16 @@ module ldpc_control #(
             add_word    <= {WIDE{1'b0}};
             rotate_word <= {WIDE{1'b0}};
             update_word <= {NARROW{1'b0}};
-            tree_word   <= {NARROW{1'b0}};
             sort_word   <= {NARROW{1'b0}};
             merge_word  <= {NARROW{1'b0}};
-            store_word  <= {NARROW{1'b0}};
         end else begin
             read_word   <= issue_word;
             lane_word   <= read_word;
             add_word    <= lane_word;
             rotate_word <= add_word;
             update_word <= first_now ? first_word : rotate_word[NARROW-1:0];
-            tree_word   <= update_word;
-            sort_word   <= tree_word;
+            sort_word   <= update_word;
             merge_word  <= sort_word;
-            store_word  <= merge_word;
         end
     end
 
@@ -348,9 +341,10 @@ module ldpc_control #(
 
     // MESSAGE BANK
     // R(k-1) is read at cycle 11 of the window before and R(k-3) at cycle 1,
-    // and the record of the previous window is written at cycle 8. R(k-1) is
-    // taken from the macro output in two steps, so cycle 0 stays free.
-    wire store_now = store_word[PASS] & (store_word[GROUP +: 4] == 4'd11);
+    // and the record of the previous window is written at cycle 6, the cycle
+    // after group 11 has merged. R(k-1) is taken from the macro output in two
+    // steps, so cycle 0 stays free.
+    wire store_now = merge_word[PASS] & (merge_word[GROUP +: 4] == 4'd11);
     wire read_new  = (plan_word[PASS] | plan_word[READOUT]) & (issue_group == 4'd11);
     wire read_old  = issue_word[PASS] & ~issue_word[EARLY] & (issue_group == 4'd1);
 
@@ -367,7 +361,7 @@ module ldpc_control #(
     reg [3:0] store_address;
 
     always @(posedge clk) begin
-        store_address <= record_address(merge_word[REGION +: 2], merge_word[LAYER +: 2]);
+        store_address <= record_address(sort_word[REGION +: 2], sort_word[LAYER +: 2]);
         if (store_now) begin
             message_addr <= {2'd0, store_address};
         end else if (issue_group == 4'd11) begin
@@ -382,10 +376,9 @@ module ldpc_control #(
     assign load_old        = (lane_word[GROUP +: 4] == 4'd1);
 
     // LANE CONTROLS
-    assign read_odd       = lane_word[GROUP];
-    assign next_select_group = read_word[GROUP +: 4];
-    assign next_add_layer    = lane_word[LAYER +: 2];
-    assign next_layer     = first_now ? 2'd0 : rotate_word[LAYER +: 2];
+    assign read_odd     = lane_word[GROUP];
+    assign select_group = lane_word[GROUP +: 4];
+    assign old_group    = rotate_word[GROUP +: 4];
 
     // Stage S takes xb_data whenever it has no pass of a held codeword, so the
     // select is a register and xb_sync stays off the wide bypass mux.

@@ -25,6 +25,11 @@ module ldpc_core #(
     // Decisions of group 0 are visible this many cycles after xb_sync.
     localparam CORE_OUT_DELAY = 1;
 
+    // A bank entry is Q in 7 bits, then from four passes on the signs of the
+    // last three passes, which give the sign of msg(R(k-3)).
+    localparam ENTRY = (CORES > 3) ? 10 : 7;
+    localparam WORD  = 16 * ENTRY;
+
     // CONTROL
     wire [1:0] bank_ce;
     wire [1:0] bank_we;
@@ -37,8 +42,7 @@ module ldpc_core #(
     wire       load_new_par;
     wire       load_old;
     wire       read_odd;
-    wire [3:0] next_select_group;
-    wire [1:0] next_add_layer;
+    wire [3:0] select_group;
     wire       take_llr;
     wire       shift_first;
     wire       shift_follow;
@@ -47,7 +51,7 @@ module ldpc_core #(
     wire [1:0] pass_layer;
     wire [3:0] next_rotate_group;
     wire       use_old;
-    wire [1:0] next_layer;
+    wire [3:0] old_group;
     wire       tree_start;
     wire [3:0] tree_group;
     wire [2:0] tree_norm;
@@ -77,8 +81,7 @@ module ldpc_core #(
         .load_new_par     (load_new_par),
         .load_old         (load_old),
         .read_odd         (read_odd),
-        .next_select_group(next_select_group),
-        .next_add_layer   (next_add_layer),
+        .select_group     (select_group),
         .take_llr         (take_llr),
         .shift_first      (shift_first),
         .shift_follow     (shift_follow),
@@ -87,7 +90,7 @@ module ldpc_core #(
         .pass_layer       (pass_layer),
         .next_rotate_group(next_rotate_group),
         .use_old          (use_old),
-        .next_layer       (next_layer),
+        .old_group        (old_group),
         .tree_start       (tree_start),
         .tree_group       (tree_group),
         .tree_norm        (tree_norm),
@@ -102,7 +105,7 @@ module ldpc_core #(
 
     // POSTERIOR BANKS
     wire [6*256-1:0] post_rdata;      // bank 3p + i
-    wire [3*176-1:0] lane_updated;
+    wire [3*WORD-1:0] lane_updated;
 
     genvar p;
     genvar i;
@@ -115,7 +118,7 @@ module ldpc_core #(
                     .ce    (bank_ce[p]),
                     .we    (bank_we[p]),
                     .addr  ((p == 0) ? even_addr : odd_addr),
-                    .wdata ({80'd0, lane_updated[176*i +: 176]}),
+                    .wdata ({{(256-WORD){1'b0}}, lane_updated[WORD*i +: WORD]}),
                     .rdata (post_rdata[256*(3*p+i) +: 256])
                 );
             end
@@ -129,10 +132,11 @@ module ldpc_core #(
     reg  [63:0]  new_min1;
     reg  [63:0]  new_min2;
     reg  [15:0]  new_par;
-    reg  [95:0]  old_idx;
-    reg  [63:0]  old_min1;
-    reg  [63:0]  old_min2;
-    reg  [15:0]  old_par;
+    wire [47:0]  new_hit;         // row r of lane i in bit 16i + r
+    wire [47:0]  old_hit;
+    wire [63:0]  old_min1;
+    wire [63:0]  old_min2;
+    wire [15:0]  old_par;
 
     sram_64x256_sp u_msg_bank (
         .clk   (gated_clk),
@@ -158,13 +162,50 @@ module ldpc_core #(
                 if (load_new_par) begin
                     new_par[r] <= message_rdata[15*r+14];
                 end
-                if (load_old) begin
-                    old_idx[6*r +: 6]  <= message_rdata[15*r+8 +: 6];
-                    old_min1[4*r +: 4] <= message_rdata[15*r +: 4];
-                    old_min2[4*r +: 4] <= message_rdata[15*r+4 +: 4];
-                    old_par[r]         <= message_rdata[15*r+14];
+            end
+
+            // idx is {g, i}, so the group compare is shared by the three lanes
+            wire new_group_hit = (new_idx[6*r+2 +: 4] == select_group);
+
+            for (i = 0; i < 3; i = i + 1) begin : gen_lane_hit
+                assign new_hit[16*i+r] = new_group_hit & (new_idx[6*r +: 2] == i);
+            end
+        end
+    endgenerate
+
+    // R(k-3) exists only from pass 4 on.
+    generate
+        if (CORES > 3) begin : gen_old_record
+            reg [95:0] idx;
+            reg [63:0] min1;
+            reg [63:0] min2;
+            reg [15:0] par;
+
+            for (r = 0; r < 16; r = r + 1) begin : gen_row
+                always @(posedge gated_clk) begin
+                    if (load_old) begin
+                        idx[6*r +: 6]  <= message_rdata[15*r+8 +: 6];
+                        min1[4*r +: 4] <= message_rdata[15*r +: 4];
+                        min2[4*r +: 4] <= message_rdata[15*r+4 +: 4];
+                        par[r]         <= message_rdata[15*r+14];
+                    end
+                end
+
+                wire old_group_hit = (idx[6*r+2 +: 4] == old_group);
+
+                for (i = 0; i < 3; i = i + 1) begin : gen_lane_hit
+                    assign old_hit[16*i+r] = old_group_hit & (idx[6*r +: 2] == i);
                 end
             end
+
+            assign old_min1 = min1;
+            assign old_min2 = min2;
+            assign old_par  = par;
+        end else begin : gen_no_old
+            assign old_hit  = 48'd0;
+            assign old_min1 = 64'd0;
+            assign old_min2 = 64'd0;
+            assign old_par  = 16'd0;
         end
     endgenerate
 
@@ -173,18 +214,17 @@ module ldpc_core #(
         for (i = 0; i < 3; i = i + 1) begin : gen_path
             ldpc_lane #(
                 .CORES (CORES),
-                .LANE  (i)
+                .LANE  (i),
+                .ENTRY (ENTRY)
             ) u_lane (
                 .clk              (gated_clk),
-                .even_rdata       (post_rdata[256*i +: 176]),
-                .odd_rdata        (post_rdata[256*(3+i) +: 176]),
+                .even_rdata       (post_rdata[256*i +: WORD]),
+                .odd_rdata        (post_rdata[256*(3+i) +: WORD]),
                 .read_odd         (read_odd),
-                .new_idx          (new_idx),
+                .new_hit          (new_hit[16*i +: 16]),
                 .new_min1         (new_min1),
                 .new_min2         (new_min2),
                 .new_par          (new_par),
-                .next_select_group(next_select_group),
-                .next_add_layer   (next_add_layer),
                 .take_llr         (take_llr),
                 .llr              (xb_data[80*i +: 80]),
                 .shift_first      (shift_first),
@@ -193,24 +233,25 @@ module ldpc_core #(
                 .shift_pass       (shift_pass),
                 .pass_layer       (pass_layer),
                 .next_rotate_group(next_rotate_group),
-                .old_idx          (old_idx),
+                .old_hit          (old_hit[16*i +: 16]),
                 .old_min1         (old_min1),
                 .old_min2         (old_min2),
                 .old_par          (old_par),
                 .use_old          (use_old),
-                .next_layer       (next_layer),
-                .updated          (lane_updated[176*i +: 176]),
+                .updated          (lane_updated[WORD*i +: WORD]),
                 .decision         (cr_data[16*i +: 16])
             );
         end
     endgenerate
 
     // MIN TREE
-    ldpc_min_tree u_min_tree (
+    ldpc_min_tree #(
+        .ENTRY (ENTRY)
+    ) u_min_tree (
         .clk         (gated_clk),
-        .lane0       (lane_updated[175:0]),
-        .lane1       (lane_updated[351:176]),
-        .lane2       (lane_updated[527:352]),
+        .lane0       (lane_updated[WORD-1:0]),
+        .lane1       (lane_updated[2*WORD-1:WORD]),
+        .lane2       (lane_updated[3*WORD-1:2*WORD]),
         .next_start  (tree_start),
         .merge_group (tree_group),
         .next_norm   (tree_norm),

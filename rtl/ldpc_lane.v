@@ -1,37 +1,37 @@
 // Datapath of one decoder-core lane, block column 3g + LANE of group g.
 module ldpc_lane #(
     parameter CORES = 6,
-    parameter LANE  = 0
+    parameter LANE  = 0,
+    parameter ENTRY = (CORES > 3) ? 10 : 7     // Q, then the sign bits of the last three passes
 ) (
-    input  wire         clk,
-    input  wire [175:0] even_rdata,
-    input  wire [175:0] odd_rdata,
-    input  wire         read_odd,
-    input  wire [95:0]  new_idx,          // R(k-1), rows in the stored order
-    input  wire [63:0]  new_min1,
-    input  wire [63:0]  new_min2,
-    input  wire [15:0]  new_par,
-    input  wire [3:0]   next_select_group,
-    input  wire [1:0]   next_add_layer,
-    input  wire         take_llr,
-    input  wire [79:0]  llr,
-    input  wire         shift_first,      // group 1 of a first pass next
-    input  wire         shift_follow,     // group follow_group + 1 of a first pass next
-    input  wire [3:0]   follow_group,
-    input  wire         shift_pass,       // a pass of layer pass_layer next
-    input  wire [1:0]   pass_layer,
-    input  wire [3:0]   next_rotate_group,
-    input  wire [95:0]  old_idx,          // R(k-3)
-    input  wire [63:0]  old_min1,
-    input  wire [63:0]  old_min2,
-    input  wire [15:0]  old_par,
-    input  wire         use_old,          // a pass with k >= 4 in stage S
-    input  wire [1:0]   next_layer,
-    output reg  [175:0] updated,          // Q(k) and sign bits, bank write data
-    output reg  [15:0]  decision
+    input  wire                 clk,
+    input  wire [16*ENTRY-1:0]  even_rdata,
+    input  wire [16*ENTRY-1:0]  odd_rdata,
+    input  wire                 read_odd,
+    input  wire [15:0]          new_hit,           // R(k-1) has its minimum in this column
+    input  wire [63:0]          new_min1,
+    input  wire [63:0]          new_min2,
+    input  wire [15:0]          new_par,
+    input  wire                 take_llr,
+    input  wire [79:0]          llr,
+    input  wire                 shift_first,       // group 1 of a first pass next
+    input  wire                 shift_follow,      // group follow_group + 1 of a first pass next
+    input  wire [3:0]           follow_group,
+    input  wire                 shift_pass,        // a pass of layer pass_layer next
+    input  wire [1:0]           pass_layer,
+    input  wire [3:0]           next_rotate_group,
+    input  wire [15:0]          old_hit,           // R(k-3) has its minimum in this column
+    input  wire [63:0]          old_min1,
+    input  wire [63:0]          old_min2,
+    input  wire [15:0]          old_par,
+    input  wire                 use_old,           // a pass with k >= 4 in stage S
+    output reg  [16*ENTRY-1:0]  updated,           // Q(k) and sign bits, bank write data
+    output reg  [15:0]          decision
 );
 
-    localparam [1:0] LANE_INDEX = LANE;
+    localparam Q_WIDTH = 7;
+    localparam SIGNS = ENTRY - Q_WIDTH;
+    localparam [ENTRY-1:0] Q_MASK = (1 << Q_WIDTH) - 1;
     localparam [5:0] LANE_COLUMN = LANE;
     localparam integer LAST_PASS_LAYER = (CORES - 1) % 3;
     localparam [1:0]   LAST_LAYER = LAST_PASS_LAYER[1:0];
@@ -129,53 +129,40 @@ module ldpc_lane #(
     genvar r;
 
     // LANE READ REGISTER
-    reg [175:0] lane_read;
+    reg [16*ENTRY-1:0] lane_read;
 
     always @(posedge clk) begin
         lane_read <= read_odd ? odd_rdata : even_rdata;
     end
 
     // MESSAGE MAGNITUDES OF R(k-1), a stage ahead of their use
-    reg  [3:0]  select_group;
-    reg  [63:0] add_magnitude;
-
-    always @(posedge clk) begin
-        select_group <= next_select_group;
-    end
+    reg [63:0] add_magnitude;
 
     generate
         for (r = 0; r < 16; r = r + 1) begin : gen_select
             always @(posedge clk) begin
-                add_magnitude[4*r +: 4] <= (new_idx[6*r +: 6] == {select_group, LANE_INDEX}) ? new_min2[4*r +: 4] : new_min1[4*r +: 4];
+                add_magnitude[4*r +: 4] <= new_hit[r] ? new_min2[4*r +: 4] : new_min1[4*r +: 4];
             end
         end
     endgenerate
 
     // STAGE A, P = Q + msg(R(k-1))
-    // The sign of msg(R(k-1)) uses Q[7], which always equals sgn(l(k-1)), and
-    // the sign bits leave in the order l(k), l(k)+1, l(k)+2 so that stage B
-    // finds sgn(l(k)) at a fixed place. P is kept in 8 bits, because it holds
-    // the LLR and at most three messages and stays below 61.
-    reg  [2:0]   add_layer;          // l(k), one-hot
-    wire [175:0] add_result;
-    reg  [175:0] added;
-
-    always @(posedge clk) begin
-        add_layer <= 3'd1 << next_add_layer;
-    end
+    // The sign of msg(R(k-1)) uses Q[6], which always equals the sign of the
+    // pass that wrote R(k-1). P holds the LLR and at most three messages, so
+    // |P| <= 60 and 7 bits hold it without a carry out.
+    wire [16*ENTRY-1:0] add_result;
+    reg  [16*ENTRY-1:0] added;
 
     generate
         for (r = 0; r < 16; r = r + 1) begin : gen_add
-            wire [7:0] q         = lane_read[11*r +: 8];
-            wire [2:0] signs     = lane_read[11*r+8 +: 3];
-            wire       negative  = new_par[r] ^ q[7];
-            wire [7:0] sum       = q + ({4'd0, add_magnitude[4*r +: 4]} ^ {8{negative}}) + {7'd0, negative};
-            wire [2:0] ordered;
+            wire [6:0] q        = lane_read[ENTRY*r +: Q_WIDTH];
+            wire       negative = new_par[r] ^ q[6];
+            wire [6:0] sum      = q + (({3'd0, add_magnitude[4*r +: 4]} ^ {7{negative}}) + {6'd0, negative});
 
-            assign ordered[0] = |(signs & add_layer);
-            assign ordered[1] = |(signs & {add_layer[1:0], add_layer[2]});
-            assign ordered[2] = |(signs & {add_layer[0], add_layer[2:1]});
-            assign add_result[11*r +: 11] = {ordered, sum};
+            assign add_result[ENTRY*r +: Q_WIDTH] = sum;
+            if (SIGNS > 0) begin : gen_signs
+                assign add_result[ENTRY*r+Q_WIDTH +: SIGNS] = lane_read[ENTRY*r+Q_WIDTH +: SIGNS];
+            end
         end
     endgenerate
 
@@ -184,14 +171,11 @@ module ldpc_lane #(
     end
 
     // STAGE S, ROTATE TO THE ROWS OF THIS LAYER
-    reg  [3:0]   shift_amount;
-    wire [175:0] llr_entries;
-    wire [175:0] rotate_in;
-    wire [175:0] rotate_out;
-    reg  [175:0] rotated;
-    reg  [3:0]   rotate_group;
-    reg  [63:0]  old_magnitude;
-    reg  [15:0]  old_sign;
+    reg  [3:0]          shift_amount;
+    wire [16*ENTRY-1:0] llr_entries;
+    wire [16*ENTRY-1:0] rotate_in;
+    wire [16*ENTRY-1:0] rotate_out;
+    reg  [16*ENTRY-1:0] rotated;
 
     always @(posedge clk) begin
         if (shift_first) begin
@@ -210,67 +194,54 @@ module ldpc_lane #(
             wire [4:0] value   = llr[5*r +: 5];
             wire [4:0] clamped = (value == 5'b10000) ? 5'b10001 : value;
 
-            assign llr_entries[11*r +: 11] = {3'd0, {3{clamped[4]}}, clamped};
+            assign llr_entries[ENTRY*r +: ENTRY] = {{(ENTRY-5){clamped[4]}}, clamped} & Q_MASK;
         end
     endgenerate
 
     assign rotate_in = take_llr ? llr_entries : added;
 
     ldpc_rotator #(
-        .WIDTH (11)
+        .WIDTH (ENTRY)
     ) u_rotator (
         .data_in  (rotate_in),
         .amount   (shift_amount),
         .data_out (rotate_out)
     );
 
-    // msg(R(k-3)) is resolved here, a stage early, to keep stage B short. It
-    // is zero unless a pass with k >= 4 is in the stage.
-    always @(posedge clk) begin
-        rotate_group <= next_rotate_group;
-    end
-
-    generate
-        for (r = 0; r < 16; r = r + 1) begin : gen_old
-            wire hit = (old_idx[6*r +: 6] == {rotate_group, LANE_INDEX});
-
-            always @(posedge clk) begin
-                old_magnitude[4*r +: 4] <= {4{use_old}} & (hit ? old_min2[4*r +: 4] : old_min1[4*r +: 4]);
-                old_sign[r]             <= use_old & old_par[r];
-            end
-        end
-    endgenerate
-
     always @(posedge clk) begin
         rotated <= rotate_out;
     end
 
-    // STAGE B, Q(k) = sat127(P - msg(R(k-3)))
-    reg  [2:0]   layer;
-    wire [175:0] update_result;
-
-    always @(posedge clk) begin
-        layer <= 3'd1 << next_layer;
-    end
+    // STAGE B, Q(k) = P - msg(R(k-3))
+    // Q(k) is the LLR and the messages of passes k - 1 and k - 2, so |Q(k)|
+    // <= 45 and the difference never leaves 7 bits. The sign bits move up one
+    // place, so the oldest is always the sign of pass k - 3. With CORES = 3
+    // no pass has an R(k-3), and stage B only holds P.
+    wire [16*ENTRY-1:0] update_result;
 
     generate
-        for (r = 0; r < 16; r = r + 1) begin : gen_update
-            wire [7:0] p          = rotated[11*r +: 8];
-            wire [2:0] ordered    = rotated[11*r+8 +: 3];
-            wire [3:0] magnitude  = old_magnitude[4*r +: 4];
-            wire       negative   = old_sign[r] ^ ordered[0];
-            wire [8:0] difference = {p[7], p} + ({5'd0, magnitude} ^ {9{~negative}}) + {8'd0, ~negative};
-            wire       over       = ~difference[8] & difference[7];
-            wire       under      = difference[8] & (~difference[7] | (difference[6:0] == 7'd0));
-            wire [7:0] q          = over ? 8'd127 : (under ? 8'h81 : difference[7:0]);
-            wire       sign       = difference[8];
-            wire [2:0] new_signs;
+        if (SIGNS > 0) begin : gen_old
+            reg [63:0] old_magnitude;
+            reg [15:0] old_sign;
 
-            // back to the order of the layers, with sgn(l(k)) replaced
-            assign new_signs[0] = (layer[0] & sign) | (layer[2] & ordered[1]) | (layer[1] & ordered[2]);
-            assign new_signs[1] = (layer[1] & sign) | (layer[0] & ordered[1]) | (layer[2] & ordered[2]);
-            assign new_signs[2] = (layer[2] & sign) | (layer[1] & ordered[1]) | (layer[0] & ordered[2]);
-            assign update_result[11*r +: 11] = {new_signs, q};
+            // msg(R(k-3)) is resolved in stage S, to keep stage B short. It is
+            // zero unless a pass with k >= 4 is in the stage.
+            for (r = 0; r < 16; r = r + 1) begin : gen_row
+                wire [6:0] p          = rotated[ENTRY*r +: Q_WIDTH];
+                wire [2:0] signs      = rotated[ENTRY*r+Q_WIDTH +: 3];
+                wire [3:0] magnitude  = old_magnitude[4*r +: 4];
+                wire       negative   = old_sign[r] ^ signs[2];
+                wire [6:0] difference = p + (({3'd0, magnitude} ^ {7{~negative}}) + {6'd0, ~negative});
+
+                always @(posedge clk) begin
+                    old_magnitude[4*r +: 4] <= {4{use_old}} & (old_hit[r] ? old_min2[4*r +: 4] : old_min1[4*r +: 4]);
+                    old_sign[r]             <= use_old & old_par[r];
+                end
+
+                assign update_result[ENTRY*r +: ENTRY] = {signs[1:0], difference[6], difference};
+            end
+        end else begin : gen_hold
+            assign update_result = rotated;
         end
     endgenerate
 
@@ -289,7 +260,7 @@ module ldpc_lane #(
 
     generate
         for (r = 0; r < 16; r = r + 1) begin : gen_out
-            assign out_signs[r] = added[11*r+7];
+            assign out_signs[r] = added[ENTRY*r+Q_WIDTH-1];
         end
     endgenerate
 

@@ -1,24 +1,26 @@
 // Check-node accumulation of one layer pass into a normalized record.
-module ldpc_min_tree (
-    input  wire         clk,
-    input  wire [175:0] lane0,
-    input  wire [175:0] lane1,
-    input  wire [175:0] lane2,
-    input  wire         next_start,    // group 0 in the merge stage next cycle
-    input  wire [3:0]   merge_group,
-    input  wire [2:0]   next_norm,
-    output reg  [239:0] record
+module ldpc_min_tree #(
+    parameter ENTRY = 10                   // width of a bank entry, Q in its low 7 bits
+) (
+    input  wire                clk,
+    input  wire [16*ENTRY-1:0] lane0,
+    input  wire [16*ENTRY-1:0] lane1,
+    input  wire [16*ENTRY-1:0] lane2,
+    input  wire                next_start,    // group 0 in the merge stage next cycle
+    input  wire [3:0]          merge_group,
+    input  wire [2:0]          next_norm,
+    output wire [239:0]        record
 );
 
     // min(|q|, 15), negative values through ~q to keep the increment at 4 bits
     function [3:0] clipped;
-        input [7:0] q;
-        reg   [7:0] inverted;
+        input [6:0] q;
+        reg   [6:0] inverted;
         begin
             inverted = ~q;
-            if (!q[7]) begin
-                clipped = (q[6:4] != 3'd0) ? 4'd15 : q[3:0];
-            end else if ((inverted[6:4] != 3'd0) || (inverted[3:0] == 4'd15)) begin
+            if (!q[6]) begin
+                clipped = (q[5:4] != 2'd0) ? 4'd15 : q[3:0];
+            end else if ((inverted[5:4] != 2'd0) || (inverted[3:0] == 4'd15)) begin
                 clipped = 4'd15;
             end else begin
                 clipped = inverted[3:0] + 4'd1;
@@ -36,10 +38,12 @@ module ldpc_min_tree (
         end
     endfunction
 
-    reg start;
+    reg       start;
+    reg [2:0] norm;
 
     always @(posedge clk) begin
         start <= next_start;
+        norm  <= next_norm;
     end
 
     genvar r;
@@ -48,17 +52,12 @@ module ldpc_min_tree (
         for (r = 0; r < 16; r = r + 1) begin : gen_row
 
             // MAGNITUDES
-            reg  [3:0] m0;
-            reg  [3:0] m1;
-            reg  [3:0] m2;
-            reg        signs;
-
-            always @(posedge clk) begin
-                m0    <= clipped(lane0[11*r +: 8]);
-                m1    <= clipped(lane1[11*r +: 8]);
-                m2    <= clipped(lane2[11*r +: 8]);
-                signs <= lane0[11*r+7] ^ lane1[11*r+7] ^ lane2[11*r+7];
-            end
+            // They come straight from the lane output registers, and the sort
+            // below takes them in the same cycle.
+            wire [3:0] m0    = clipped(lane0[ENTRY*r +: 7]);
+            wire [3:0] m1    = clipped(lane1[ENTRY*r +: 7]);
+            wire [3:0] m2    = clipped(lane2[ENTRY*r +: 7]);
+            wire       signs = lane0[ENTRY*r+6] ^ lane1[ENTRY*r+6] ^ lane2[ENTRY*r+6];
 
             // LOCAL SORT OF THREE COLUMNS
             wire       le01 = (m0 <= m1);
@@ -111,16 +110,10 @@ module ldpc_min_tree (
             end
 
             // NORMALIZED RECORD
-            // Every row keeps its own copy of NORM, to keep the multiplier
-            // inputs off a wide fan-out. The record register loads in every
-            // cycle, so it holds the finished row in the cycle after group 11
-            // has merged, which is when the record is written.
-            reg [2:0] norm;
-
-            always @(posedge clk) begin
-                norm <= next_norm;
-                record[15*r +: 15] <= {run_par, run_idx, scaled(run_min2, norm), scaled(run_min1, norm)};
-            end
+            // The running row holds the finished row for one cycle after
+            // group 11 has merged, and the record is written from it in that
+            // cycle, through the normalization.
+            assign record[15*r +: 15] = {run_par, run_idx, scaled(run_min2, norm), scaled(run_min1, norm)};
         end
     endgenerate
 

@@ -56,37 +56,52 @@ R      g         bank read
 R      g + 1     lane read register behind the 2:1 set mux, and the magnitude
                  of msg(R(k-1)) chosen for each row
 A      g + 2     ``P = Q + msg(R(k-1))``
-S      g + 3     rotate 16 entries of 11 bits by ``s(l_k, j) - s(l_(k-1), j)``,
-                 and msg(R(k-3)) resolved for each row
-B      g + 4     ``Q_k = sat127(P - msg(R(k-3)))``, new sign bit, bank write data
+S      g + 3     rotate 16 entries by ``s(l_k, j) - s(l_(k-1), j)``, and
+                 msg(R(k-3)) resolved for each row
+B      g + 4     ``Q_k = P - msg(R(k-3))``, sign bits moved up, bank write data
 W      g + 5     bank write
-T0     g + 5     ``min(|Q_k|, 15)`` of the three columns, XOR of their signs
-T1     g + 6     per row, sort of the three columns
-T2     g + 7     per row, merge into the running min1, min2, idx and par
-N      g + 8     normalization into the record register
+T1     g + 5     ``min(|Q_k|, 15)`` of the three columns, XOR of their signs,
+                 and per row the sort of the three columns
+T2     g + 6     per row, merge into the running min1, min2, idx and par
+N      g + 7     normalization of the running row into the message bank
+                 write data
 =====  ========  ==============================================================
 
-The record of the pass is complete in the record register in cycle 20 and is
-written to the message bank then, which is cycle 8 of the next window.
+The record of the pass is at the message bank inputs in cycle 18 and is
+written then, which is cycle 6 of the next window.
+
+The width of a bank entry depends on CORES. From four passes on, stage B
+needs the sign of msg(R(k-3)), so an entry holds Q and three sign bits
+(10 bits). With CORES = 3 no pass has an R(k-3), and an entry is Q alone
+(7 bits). The R(k-3) registers, the resolution in stage S and the subtraction
+in stage B are then left out, and stage B only holds P.
 
 We keep these choices in the arithmetic, none of which changes a result:
 
-- P is held in 8 bits. It holds the LLR and at most three messages, so ``|P|``
-  stays below 61 (specification, section Arithmetic). The difference in
-  stage B is formed in 9 bits and saturated to -127..127.
-- Stage A takes the sign of msg(R(k-1)) from Q[7]. The bank word was written
-  by pass k - 1 with sgn(l_(k-1)) = sign(Q_(k-1)), so the two bits are always
-  equal.
-- Stage A passes the three sign bits on in the order l_k, l_k + 1, l_k + 2.
-  Stage B then finds sgn(l_k) at a fixed place and puts the bits back in
-  layer order when it writes sgn(l_k).
+- Q and P are held in 7 bits. Q_k is the LLR and the messages of passes
+  k - 1 and k - 2, because stage B removes exactly the message of the same
+  layer that stage A of pass k - 2 added. So ``|Q_k| <= 45``, and P holds one
+  message more, ``|P| <= 60``. The saturation at 127 of the specification
+  (section Arithmetic) is never reached, and the core has none.
+- Stage A takes the sign of msg(R(k-1)) from Q[6]. The bank word was written
+  by pass k - 1 with the sign of Q_(k-1) as its newest sign bit, so the two
+  bits are always equal.
+- The sign bits of an entry are kept in pass order rather than layer order.
+  Bit 7 is the sign of the pass that wrote the entry, bits 8 and 9 those of
+  the two passes before. Pass k finds the sign of pass k - 3, which is the
+  sign that goes with R(k-3), in bit 9, and stage B writes bits 7 and 8 up
+  one place with the new sign in bit 7. No stage needs the layer to place a
+  sign bit.
 
 A control word (group, region, layers, pass flags) travels beside the data
-through registers from stage I to stage N, so each stage has the context of
+through registers from stage I to stage T2, so each stage has the context of
 its own group across window boundaries. The context of the next window is
 prepared from the round table in every cycle and taken at group 0 of stage I.
-Controls with a wide fan-out (group, layer, rotator amount) are registered
-again inside each lane, and NORM inside each row of the minimum tree.
+The rotator amount and the readout amount are registered inside each lane,
+because each lane has its own table. The group compare of the record idx is
+made once per row in ldpc_core for the three lanes, because idx is
+``{g, i}``, and only the lane field is decoded per lane. NORM is held in one
+register of the minimum tree for all rows.
 
 Posterior banks
 ^^^^^^^^^^^^^^^
@@ -96,11 +111,12 @@ column 3g + i. Bank gen_set[p].gen_lane[i].u_post_bank uses 18 of its 64
 words:
 
 - address ``6 region + floor(g/2)``
-- entry r (bits 11r to 11r + 10) is Q in bits 7:0 and sgn(0), sgn(1) and
-  sgn(2) in bits 8, 9 and 10
-- bits 255:176 are written as 0
+- entry r is bits ``E r`` to ``E r + E - 1``, with E = 10 for CORES >= 4 and
+  E = 7 for CORES = 3. Q is in its bits 6:0, and for E = 10 the sign bits of
+  the last three passes are in bits 7, 8 and 9, newest first
+- the bits above 16 E are written as 0
 - entry r is row r of the layer last applied. The first pass rotates the
-  natural-order LLRs by s(0, j).
+  natural-order LLRs by s(0, j), with the sign bits at 0.
 
 Group g is read in cycle g and written in cycle g + 5. Both sets see one access
 in every busy cycle, and because five is odd the read and the write of a cycle
@@ -136,7 +152,7 @@ cycle      access                          taken into registers
 11 before  read R(k-1), or R(C) of the     idx, min1 and min2 at the end of
            departing codeword in N1        cycle 0, par at the end of cycle 1
 1          read R(k-3), only for k >= 4    all fields at the end of cycle 2
-8          write the record of the
+6          write the record of the
            previous window
 =========  ==============================  ==================================
 
@@ -146,10 +162,11 @@ magnitudes for stage A are chosen a stage ahead, while stage A of the previous
 window's group 11 still uses the old par in cycle 1.
 
 Pass k + 1 is at least two windows after pass k, in window w + 2 or later
-when pass k is in window w. R(k) is written at cycle 8 of window w + 1 and read
+when pass k is in window w. R(k) is written at cycle 6 of window w + 1 and read
 for pass k + 1 at cycle 11 of window w + 1 or later, so it is in place at
-least three cycles ahead. msg(R(k-3)) is forced to zero in stage S unless a pass with
-k >= 4 is there, whatever the registers hold.
+least five cycles ahead. msg(R(k-3)) is forced to zero in stage S unless a
+pass with k >= 4 is there, whatever the registers hold. The R(k-3) registers
+exist only for CORES >= 4.
 
 Regions and window schedule
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -166,8 +183,8 @@ Window N1
 ^^^^^^^^^
 
 The arriving codeword bypasses stage A. From xb_sync on, its groups come from
-xb_data into stage S in consecutive cycles, -16 read as -15, with the sign
-bits at 0, and are rotated by s(0, j). Stage B sees R(k-3) = 0, and the
+xb_data into stage S in consecutive cycles, -16 read as -15 and sign-extended
+to 7 bits, with the sign bits at 0, and are rotated by s(0, j). Stage B sees R(k-3) = 0, and the
 codeword writes each word five cycles after the departing codeword has read
 it.
 
@@ -231,47 +248,87 @@ Timing notes
 ^^^^^^^^^^^^
 
 - The lane read register takes the macro output through the 2:1 set mux only.
-- Bank and message bank address, ce, we and write data come straight from
-  registers.
+- Bank and message bank address, ce and we come straight from registers, and
+  so does the posterior bank write data.
+- The message bank write data is the running row of the minimum tree through
+  the normalization, with NORM from one register. The macro setup on wd_in is
+  part of that path.
 - xb_data is the only input that feeds logic between regions: the row
   register of the crossbar, the LLR clamp, the bypass mux and the four rotator
   levels of stage S.
-- Stages A and B each hold an XOR pair, one adder and, in B, the saturation.
-  The message magnitudes and signs are chosen in the stage before.
+- Stages A and B each hold an XOR pair and one 7-bit adder. The message
+  magnitudes and signs are chosen in the stage before.
+- Stage T1 clips the three magnitudes and sorts them in one cycle, from the
+  lane output registers.
 
-Synthesis of ldpc_core alone at CORES = 6 (settings of tools/synth.tcl, slow
-corner, the clock on gated_clk, 5% derate, 200 ps input and output delay, RTL
-of commit 37421e6) met the 740.7 ps clock by the synthesis layout estimate
-with a setup uncertainty of 190 ps, which stands for the 550 ps stage budget.
-This is an estimate, and its macro paths rest on the abstract SRAM models.
+Placed timing at the slow corner (flow through detailed placement with
+constraints/func.sdc, on this RTL over commit 72dfd7e, not a release run)
+gives these worst setup slacks into the core's registers and macros. The
+CORES = 3 run uses the frozen outline, and the CORES = 6 run an outline
+derived from its netlist (384.48 x 406.08 um, starting utilization 0.614).
+They rest on the abstract SRAM models, so the macro paths are estimates.
 
-Sizes
-^^^^^
+========================================  ==========  ==========
+endpoint                                  CORES = 3   CORES = 6
+========================================  ==========  ==========
+stage A register (added)                  +41.4 ps    +7.9 ps
+T1 sort registers (local_min1, ...)       +28.4 ps    +22.8 ps
+stage S register (rotated)                +65.0 ps    +38.5 ps
+magnitude of msg(R(k-1)) (add_magnitude)  +67.1 ps    +39.5 ps
+rotator amount (shift_amount)             +61.6 ps    +39.7 ps
+ldpc_control registers                    +44.0 ps    +47.6 ps
+message bank write data (wd_in)           +56.1 ps    +49.3 ps
+stage B register (updated)                +333.6 ps   +58.3 ps
+magnitude of msg(R(k-3)) (old_magnitude)  none        +78.5 ps
+decision register                         +109.8 ps   +87.0 ps
+lane read register                        +203.4 ps   +94.0 ps
+T2 running row                            +183.6 ps   +136.2 ps
+posterior bank pins                       +359.6 ps   +308.9 ps
+========================================  ==========  ==========
 
-The same synthesis run with the 22 ps uncertainty of the functional
-constraints gave 17,349 cells, of which 4,274 are registers. Built for the
-190 ps margin, the core takes 18,260 cells. Both are well above the
-architecture's estimate of 11,000 cells for a core.
+Size
+^^^^
 
-=====================  =========  ==================================================
-part                   registers  content
-=====================  =========  ==================================================
-three lanes            2,658      read register (176), A, S and B registers (176
-                                  each), magnitudes and signs of both messages (144),
-                                  decisions (16), local controls (22), per lane
-minimum tree           913        per row 13 bits after T0, 11 after T1, 15 running,
-                                  15 record, NORM copy (3)
-record registers       480        R(k-1) and R(k-3), 240 bits each
-control                about 220  control words, window context, region state,
-                                  bank and message bank control, cr side fields
-=====================  =========  ==================================================
+Synthesis of this RTL (tools/synth.tcl, whole design, on commit 72dfd7e, not
+a release run) gives these figures per core. The figures at CORES = 6 come
+from the same settings with CORES = 6.
 
-The largest blocks of logic are the three 11-bit rotators (2,112 generic
-gates in a generic-gate synthesis of the same RTL) and the 32 normalizers
-(about 1,800 generic gates, 56 for the normalizer function alone).
+=======  ======================  ======================
+CORES    cells (registers)       RTL of release 1.1
+=======  ======================  ======================
+3        10,901 (2,479)          17,412 (4,282)
+6        14,503 (3,539)          17,401 (4,282)
+=======  ======================  ======================
 
-Memory use is 18 of 64 words of each posterior bank (176 of 256 bits) and
-9 of 64 words of the message bank (240 of 256 bits).
+The CORES = 3 core is within the architecture's estimate of 11,000 cells a
+core. The CORES = 6 core is not, because it holds the R(k-3) path and the
+sign bits.
+
+With the submodules kept apart at CORES = 3, which costs about 330 cells,
+the parts are:
+
+=====================  =====  =========  ==========================================
+part                   cells  registers  content
+=====================  =====  =========  ==========================================
+three lanes            6,314  1,608      read, A, S and B registers (112 each),
+                                         magnitudes of msg(R(k-1)) (64), decisions
+                                         (16), rotator and readout amounts (8),
+                                         per lane, and the two rotators
+minimum tree           3,691  420        sort (11) and running row (15) per row,
+                                         start and NORM
+ldpc_core top          634    248        R(k-1) registers (240), gate enable and
+                                         sync countdown
+control                592    203        control words, window context, region
+                                         state, memory control, cr side fields
+=====================  =====  =========  ==========================================
+
+At CORES = 6 each lane adds the sign bits (48 in each of its four stage
+registers) and the R(k-3) magnitudes and signs (80), and ldpc_core adds the
+R(k-3) registers (240).
+
+Memory use is 18 of 64 words of each posterior bank (112 of 256 bits at
+CORES = 3, 160 at CORES >= 4) and 9 of 64 words of the message bank (240 of
+256 bits).
 
 Verification
 ^^^^^^^^^^^^
@@ -286,23 +343,31 @@ THRESH, ERASE_EN and anchor. The testbench checks in every cycle:
 - cr_valid and cr_first against arrival + 36 CORES + CORE_OUT_DELAY
 - cr_data of every beat, and the side fields with cr_first
 - every record at the message bank inputs against the reference record of
-  that pass (idx as ``{g, i}``), in the cycle that the round table of the
-  specification gives, and no record write at any other cycle
+  that pass (idx as ``{g, i}``), in cycle 18 of the pass's window as the round
+  table of the specification places it, and no record write at any other
+  cycle
 - cr_valid low whenever clock_enable is low
 - that no bank set has a read and a write request in one cycle, and that the
   message bank never has a read and a write in one cycle
 
-tests/units/tb_ldpc_lane.sv drives stages A and B of one lane with 5,472
-directed cases of Q, message magnitudes and signs, 1,008 of which saturate.
+tests/units/tb_ldpc_lane.sv drives stages A and B of one lane (CORES = 6)
+with 19,904 directed cases: Q within +-45, every message magnitude and sign,
+all eight sign-bit patterns, and results up to the 7-bit limits. 832 cases
+have ``|P|`` of 56 to 60 and 4,120 have ``|Q|`` of 45 or more.
 
 tests/units/run_ldpc_core.sh runs the lane testbench and the core testbench
 at CORES = 3, 4, 5 and 6 with 48 rounds of full, gapped and random traffic,
 one run whose first xb_sync comes at another phase after reset, and one with
 a core reset in the middle of the run. The gapped traffic leaves the core
 empty for four rounds and more, so codewords arrive at a stopped counter.
-Five runs on broken inputs must fail, and do: a corrupted expected beat, a
-corrupted record, a missing vector folder, vectors made for another CORES and
-a lane reference that saturates at 126.
+core_vectors.py refuses to write vectors in which the reference's Q passes
+45 and prints the highest ``|Q|`` of each set. The CORES = 6 full and gapped
+sets reach 45, the CORES = 3 sets 30.
+
+Six runs on broken inputs must fail, and do: a corrupted expected beat, a
+corrupted record, a missing vector folder, vectors made for another CORES, a
+lane reference that takes the sign of msg(R(k-3)) from the middle sign bit,
+and the vector script with its Q limit lowered to 30.
 
 A mutation probe of 25 single changes to the RTL (tie rules, normalization,
 clamp of -16, saturation, sign handling, masks, schedule flags, gating terms,
@@ -310,14 +375,17 @@ restart defaults) was run against these tests. 23 are caught.
 
 Known weaknesses:
 
-- The saturation in stage B never acts with 5-bit LLRs, so only the lane
-  testbench reaches it, not a run through the core's ports.
-- Two mutants survive, both without an effect on any output. side_region may
-  be taken from the stage R word as well as from the lane word, because both
-  hold the same window. The held window context term of the gating need is
-  covered by the readout flag of stage R in every cycle, so the term is
-  redundant. The probe was run on the combinational enable, before the enable
-  flop, and has not been repeated since.
+- The bound ``|Q| <= 45`` is checked on the reference's Q of every vector
+  set, not inside the core. An overflow of the 7-bit arithmetic would show
+  only as a wrong decision or record.
+- The mutation probe of 25 changes was run on the RTL of release 1.1 (8-bit
+  Q with saturation, sign bits in layer order, a separate T0 stage) and has
+  not been repeated on this RTL. Its side_region survivor still applies here,
+  and its saturation mutants have no target in this RTL.
+- The held window context term of the gating need is covered by the readout
+  flag of stage R in every cycle, so the term is redundant.
 - Four-state runs start from a reset. X propagation from the banks is seen
   only where the testbench compares outputs and records.
-- The timing figures come from synthesis alone, not from a placed design.
+- Stage A has 7.9 ps of placed setup slack at CORES = 6, from the new_par
+  register through the sign XOR and the adder. Routing and the clock tree
+  have not been run at CORES = 6.

@@ -82,15 +82,17 @@ module port_latency_tb;
   // DEAL SIDE
   // Group 0 of codeword k carries the tag (k mod 15) + 1 in all 48 lanes. A
   // positive constant enters the banks unchanged in pass 1, so the first bank
-  // word of 16 equal entries {3'b000, tag} marks that codeword's first write.
+  // word of 16 equal entries, each the tag with zeros above it, marks that
+  // codeword's first write. An entry is 7 bits at CORES = 3 and 10 bits above.
+  localparam ENTRY = (CORES > 3) ? 10 : 7;
   integer deal_cycle [1:15];
   reg deal_pending [1:15];
 
-  function automatic [175:0] tagged_word(input [4:0] tag);
+  function automatic [16*ENTRY-1:0] tagged_word(input [4:0] tag);
     integer r;
     begin
       for (r = 0; r < 16; r = r + 1)
-        tagged_word[11*r +: 11] = {6'd0, tag};
+        tagged_word[ENTRY*r +: ENTRY] = {{(ENTRY-5){1'b0}}, tag};
     end
   endfunction
 
@@ -135,7 +137,7 @@ module port_latency_tb;
               dut.gen_core[core].u_core.gen_set[set].gen_lane[2].u_post_bank.we) begin
             for (tag = 1; tag <= 15; tag = tag + 1)
               if (deal_pending[tag] &&
-                  dut.gen_core[core].u_core.gen_set[set].gen_lane[2].u_post_bank.wdata[175:0] == tagged_word(tag[4:0])) begin
+                  dut.gen_core[core].u_core.gen_set[set].gen_lane[2].u_post_bank.wdata[16*ENTRY-1:0] == tagged_word(tag[4:0])) begin
                 record(0, core, cycle - deal_cycle[tag]);
                 dealt = dealt + 1;
                 deal_pending[tag] = 1'b0;

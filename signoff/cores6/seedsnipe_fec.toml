@@ -76,11 +76,6 @@ text = ["clamped = (value == 5'b10000)"]
 reason = "the deinterleaver turns lane value -16 into -15 ahead of its input register, so no -16 reaches a decoder core"
 
 [[coverage.exclude]]
-module = "ldpc_lane"
-text = ["q = over ? 8'd127 : (under ? 8'h81"]
-reason = "|Q| stays below 46 for 5-bit LLRs and up to six passes (Seedsnipe-FEC specification, section Arithmetic), so the saturation to 127 and -127 never acts"
-
-[[coverage.exclude]]
 module = "rs_correction_list"
 text = ["(count_sum > 6'd30) ? 5'd30"]
 reason = "the locator has degree 30 at most, so the search finds at most 30 roots and the count never passes 30"

@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--pattern", choices=("full", "gaps", "random"), default="random")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--q-limit", type=int, default=45,
+                        help="largest |Q| that the core's 7-bit arithmetic is built for")
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
 
@@ -76,12 +78,14 @@ def main():
         present = [int(x != 0) for x in rng.integers(0, 4, args.rounds)]
 
     control, llr_words, expected, records = [], [], [], []
+    highest = 0
     for r in range(args.rounds):
         norm, thresh, erase, anchor = (int(x) for x in rng.integers([0, 0, 0, 0], [8, 4, 2, 512]))
         if present[r]:
             llr = make_llr(rng, KINDS[int(rng.integers(0, len(KINDS)))])
             bits, trace = ldpc.run(llr, args.cores, norm)
             records += [record_word(step["record"]) for step in trace]
+            highest = max([highest] + [int(np.abs(step["q"]).max()) for step in trace])
         else:
             llr = np.zeros(code.BITS, dtype=np.int64)
             bits = np.zeros(code.BITS, dtype=np.int64)
@@ -89,6 +93,11 @@ def main():
         control.append((present[r] << 15) | (norm << 12) | (thresh << 10) | (erase << 9) | anchor)
         llr_words += group_words(llr, 5)
         expected += group_words(bits, 1)
+
+    # P adds one message of at most 15 to Q, so this bound also holds P within 60.
+    if highest > args.q_limit:
+        sys.exit("core_vectors: |Q| reaches %d, above the core's limit of %d" % (highest, args.q_limit))
+    print("highest |Q| %d" % highest)
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

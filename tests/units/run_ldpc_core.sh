@@ -44,11 +44,13 @@ check pass lane
 for cores in 3 4 5 6; do
     for pattern in full gaps random; do
         vectors=$out/c${cores}_$pattern
-        if ! python3 "$units/core_vectors.py" --cores $cores --rounds 48 --seed $cores --pattern $pattern --out "$vectors"; then
-            echo "FAIL vectors c${cores}_$pattern"
+        if ! python3 "$units/core_vectors.py" --cores $cores --rounds 48 --seed $cores --pattern $pattern --out "$vectors" \
+            > "$out/c${cores}_$pattern.vectors.log" 2>&1; then
+            echo "FAIL vectors c${cores}_$pattern (see $out/c${cores}_$pattern.vectors.log)"
             failures=$((failures + 1))
             continue
         fi
+        echo "     c${cores}_$pattern vectors: $(cat "$out/c${cores}_$pattern.vectors.log")"
         check pass c${cores}_$pattern -G CORES=$cores --seed $cores +vectors="$vectors"
     done
     check pass c${cores}_offset0 -G CORES=$cores +vectors="$out/c${cores}_gaps" +offset=0
@@ -75,8 +77,20 @@ check fail bad_expectation -G CORES=6 +vectors="$out/bad_expectation"
 broken bad_record core_records.hex 40 8
 check fail bad_record -G CORES=6 +vectors="$out/bad_record"
 check fail no_vectors -G CORES=6 +vectors="$out/missing"
-check fail lane_wrong_limit +limit=126
+check fail lane_wrong_slot +old_slot=1
 check fail wrong_cores -G CORES=5 +vectors="$out/c6_full"
+
+# The c6_full vectors with the Q limit of the vector script lowered to 30
+if python3 "$units/core_vectors.py" --cores 6 --rounds 48 --seed 6 --pattern full --q-limit 30 --out "$out/q_limit" \
+    > "$out/q_limit.log" 2>&1; then
+    echo "FAIL q_limit (expected fail, got pass, see $out/q_limit.log)"
+    failures=$((failures + 1))
+elif grep -q "above the core's limit" "$out/q_limit.log"; then
+    echo "ok   q_limit (expected fail) $(cat "$out/q_limit.log")"
+else
+    echo "FAIL q_limit (failed without the limit message, see $out/q_limit.log)"
+    failures=$((failures + 1))
+fi
 
 if [ $failures -ne 0 ]; then
     echo "FAIL $failures core runs"

@@ -137,7 +137,7 @@ module tb_ldpc_core;
                 end
             end
             // Window cycle 0 of a pass is 3 cycles ahead of the xb_sync of its
-            // round, and its record is at the message bank inputs in cycle 20.
+            // round, and its record is at the message bank inputs in cycle 18.
             if (record_due[cycle] != 0) begin
                 if (u_dut.u_msg_bank.ce !== 1'b1 || u_dut.u_msg_bank.we !== 1'b1
                     || u_dut.u_msg_bank.wdata[239:0] !== records[record_due[cycle] - 1]) begin
@@ -216,7 +216,7 @@ module tb_ldpc_core;
                         due_round[sent] = round;
                         sent = sent + 1;
                         for (clear = 1; clear <= CORES; clear = clear + 1) begin
-                            record_due[cycle - 3 + ROUND * (window_of_pass(clear) / 8) + 12 * (window_of_pass(clear) % 8) + 20]
+                            record_due[cycle - 3 + ROUND * (window_of_pass(clear) / 8) + 12 * (window_of_pass(clear) % 8) + 18]
                                 = CORES * round + clear;
                         end
                     end
