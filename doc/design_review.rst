@@ -8,7 +8,10 @@ correction list followed, and the closure of the layout added the CL rows
 (runs 013 and 014). The plan of release 1.1, which reorders the scan chains
 and rebuilds the clock tree for hold, was broken the same way against the
 layout of release 1.0 (JR rows), and the work on it added the RL rows (runs
-017 to 021). Each row gives the failing case, its severity, the fix
+017 to 021). The plan of release 1.2, which recovers area in the RS decoder
+and the cores and tries CORES = 6, was broken against the 1.1 documents and
+records (RA rows), and the new structure of the RS chapter against the
+requirements alone (RS rows). Each row gives the failing case, its severity, the fix
 now in the specification or the flow, and the test or run that covers it. A
 row whose cover has not run yet says so.
 
@@ -316,3 +319,90 @@ row whose cover has not run yet says so.
      - The margin stays at 9 ps, and the ECO stage repairs the paths that the
        stage leaves short on extracted parasitics.
      - hold at FF in the ECO stage and in sign-off (run 021)
+   * - RA-1
+     - The floorplan check held starting utilization to 0.62 +- 0.01 (0.616
+       in 1.1: 17,842 um² of cells after scan and 39,464 um² of macros in a
+       93,079 um² core). The RS decoder at its plan alone gives 0.577 and the
+       cores at theirs 0.553, while the outline is fixed at RTL freeze, so
+       the check fails a correct change of area.
+     - blocking
+     - At CORES = 3 the outline is the frozen one (make variables). The
+       check holds the outline to its frozen size and holds 62% to the
+       netlist from which it was derived, and for a later netlist it
+       reports the utilization and fails only on a moved outline.
+     - bad case outline_moved of the floorplan check; floorplan check in CI
+       and in the release 1.2 run
+   * - RA-2
+     - The mutant check sat on its bars (26 of 30, bar 26; 15 of 20, bar
+       14), and five of the nine survivors lay in the RS modules that
+       release 1.2 rewrites, so one new survivor fails CI and sign-off.
+     - serious
+     - Logic that no input shows at the ports is removed. A survivor that
+       shows at the ports gets a case that the sign-off bench runs, from
+       vectors that the model writes into a folder of their own.
+     - mutant check in sign-off on the 1.2 RTL
+   * - RA-3
+     - With every area aim met the design is about 67,200 cells at CORES = 3
+       and 103,500 at 6, and 48 macros need 72,142 um², 77.5% of the frozen
+       core, so a release at CORES = 3 alone leaves CORES = 6 as far away
+       as before.
+     - serious
+     - A CORES = 6 trial beside the release: sizing table at CORES = 3 to 6,
+       its own outline at 62%, a floorplan of two rows of three tiles,
+       placement at SS, the model's vectors and the testbench at CORES = 6,
+       and a timed sign-off of the function and logic groups. CORES = 6 is
+       chosen when the design synthesizes to at most 105,000 cells.
+     - CORES = 6 trial record
+   * - RA-4
+     - A search of five positions a cycle or a key equation on 21
+       multipliers puts L at CORES = 6 at 482 or more, while the locked
+       testbench and its latency goal judge CORES = 3 only.
+     - minor
+     - CI checks L at CORES = 3 from PARAMS against 372 (480 at CORES = 6),
+       and the release run runs make latency-cores at CORES = 3 to 6.
+     - bad case of make latency-cores; CI; release 1.2 run
+   * - RA-5
+     - Removing one core pipeline register makes the write of group 0 fall
+       in cycle 4, on the bank set that group 4 reads in the same cycle: a
+       read and a write in one cycle of a single-port bank.
+     - minor
+     - The read-to-write offset stays odd. Core stages between read and
+       write-back are removed in pairs or not at all.
+     - core unit testbench with its bank set check at CORES = 3 to 6
+   * - RS-1
+     - The RS chapter of 1.2 did not say when the key equation takes the
+       syndromes. With one set of syndrome registers and MARKER_DELAY = 30,
+       the first step of codeword k + 1 clears them at about cycle 273,
+       before the key equation of k starts at 302.
+     - serious
+     - The key equation loads the syndromes in the cycle after they are
+       done, while it is idle, and inserts the erasures later.
+     - RS unit check at MARKER_DELAY 30 and full rate
+   * - RS-2
+     - No case reached the mask of lanes 4 and 5 in the last search cycle.
+       Thirty symbol errors at positions 514 to 543 can give the syndromes
+       of one error at position 544, so a search that counted lane 4 would
+       find one root for L = 1 and send 30 wrong symbols as corrected.
+     - serious
+     - Cases with those errors for positions 544 and 545 in the unit's
+       ``ends`` run, which must fail the codeword.
+     - RS unit check, ``ends``, and the lane 4 and lane 5 mutants of it
+   * - RS-3
+     - The search and the divider can write the same bank of the correction
+       list in one cycle (24 erasures at positions 0 to 5 and 36 to 53).
+     - minor
+     - Every entry has its own write enable, and the value field takes the
+       search or the divider.
+     - RS unit check, collision case
+   * - RS-4
+     - The chapter gave 26 cycles of buffer reuse margin at L = 466; the
+       figure is 27.
+     - minor
+     - Corrected.
+     - none needed
+   * - RS-5
+     - The chapter counted 180 constant multipliers in the syndrome stage;
+       five symbols a step need 150 (145 without S_0).
+     - minor
+     - Corrected.
+     - none needed

@@ -161,16 +161,13 @@ module rs_chien (
     // sum_base + r with 544, which kept an adder in the root count path.
     reg [5:0] root;
     reg [2:0] root_count;
-    reg [2:0] change_count;
     integer   r;
 
     always @(*) begin
         root_count = 3'd0;
-        change_count = 3'd0;
         for (r = 0; r < 6; r = r + 1) begin
             root[r] = sum_valid && (even_q[10*r +: 10] == odd_q[10*r +: 10]) && (r < 4 || !sum_last);
             root_count = root_count + {2'd0, root[r]};
-            change_count = change_count + {2'd0, root[r] && (omega_q[10*r +: 10] != 10'd0)};
         end
     end
 
@@ -182,28 +179,58 @@ module rs_chien (
     // zero. An assertion holds this. For the same reason the count of changed
     // symbols stays within L and needs no saturation.
     reg  [4:0] budget;
-    reg  [4:0] changes;
+    reg        lane_first;
+    reg        lane_last;
     wire [4:0] budget_base = sum_first ? degree_held : budget;
-    wire [5:0] changes_next = sum_first ? {3'd0, change_count} : {1'b0, changes} + {3'd0, change_count};
 
     always @(posedge clk) begin
         if (rst) begin
             lane_valid <= 1'b0;
-            done <= 1'b0;
+            lane_last <= 1'b0;
         end else begin
             lane_valid <= sum_valid;
-            done <= sum_last;
+            lane_last <= sum_last;
         end
         if (sum_valid) begin
             budget <= budget_base - {2'd0, root_count};
-            changes <= changes_next[4:0];
         end
+        lane_first <= sum_first;
         lane_base <= sum_base;
         lane_root <= root;
         lane_omega <= omega_q;
         lane_odd <= odd_q;
         if (sum_last) begin
             failed <= degree_failed_held || (budget_base != {2'd0, root_count});
+        end
+    end
+
+    // CHANGED SYMBOLS
+    // The count of roots with a nonzero Omega(y) is taken from the lane
+    // registers, one stage after the roots, to keep it out of the root path.
+    // done waits for it.
+    reg  [2:0] change_count;
+    reg  [4:0] changes;
+    integer    c;
+
+    always @(*) begin
+        change_count = 3'd0;
+        for (c = 0; c < 6; c = c + 1) begin
+            change_count = change_count + {2'd0, lane_root[c] && (lane_omega[10*c +: 10] != 10'd0)};
+        end
+    end
+
+    wire [5:0] changes_next = lane_first ? {3'd0, change_count} : {1'b0, changes} + {3'd0, change_count};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            done <= 1'b0;
+        end else begin
+            done <= lane_valid && lane_last;
+        end
+        if (lane_valid) begin
+            changes <= changes_next[4:0];
+        end
+        if (lane_valid && lane_last) begin
             corrected <= changes_next[4:0];
         end
     end
@@ -213,7 +240,7 @@ module rs_chien (
     always @(posedge clk) begin
         if (!rst) begin
             assert (!(sum_valid && budget_base < {2'd0, root_count}));
-            assert (!(sum_valid && changes_next > 6'd31));
+            assert (!(lane_valid && changes_next > 6'd31));
         end
     end
 

@@ -194,9 +194,8 @@ module rs_decoder #(
     wire [299:0] syndromes;
     wire         syndromes_done;
     wire         read_list;
-    wire [4:0]   read_entry;
-    wire [9:0]   read_locator;
-    wire [7:0]   read_mask;
+    wire         read_take;
+    wire [19:0]  read_locators;
     wire         erasure_done;
     wire [9:0]   erasure_erased;
     wire         erasure_overflow;
@@ -224,9 +223,8 @@ module rs_decoder #(
         .chunk_slot    (mk_slot),
         .chunk_number  (mk_number),
         .read_list     (read_list),
-        .read_entry    (read_entry),
-        .read_locator  (read_locator),
-        .read_mask     (read_mask),
+        .read_take     (read_take),
+        .read_locators (read_locators),
         .done          (erasure_done),
         .done_erased   (erasure_erased),
         .done_overflow (erasure_overflow),
@@ -252,9 +250,8 @@ module rs_decoder #(
         .erasure_erased   (erasure_erased),
         .erasure_overflow (erasure_overflow),
         .read_list        (read_list),
-        .read_entry       (read_entry),
-        .read_locator     (read_locator),
-        .read_mask        (read_mask),
+        .read_take        (read_take),
+        .read_locators    (read_locators),
         .scaled           (scaled),
         .load_omega       (load_omega),
         .load_lambda      (load_lambda),

@@ -8,9 +8,8 @@ module rs_key_equation (
     input  wire [9:0]   erasure_erased,
     input  wire         erasure_overflow,
     output reg          read_list,
-    output wire [4:0]   read_entry,
-    input  wire [9:0]   read_locator,
-    input  wire [7:0]   read_mask,
+    output wire         read_take,         // the insertion of the head is done
+    input  wire [19:0]  read_locators,     // X of the next erasure of each list, list 1 above list 0
     output wire [309:0] scaled,            // coefficient m times alpha^(-543m)
     output wire         load_omega,        // scaled holds the evaluator
     output wire         load_lambda,       // scaled holds the locator, the search starts
@@ -27,16 +26,14 @@ module rs_key_equation (
     // theta = delta / w, and w^-1 has two cycles in the inverse pipeline.
 
     localparam [3:0] IDLE     = 4'd0;
-    localparam [3:0] FETCH    = 4'd1;
-    localparam [3:0] PREPARE  = 4'd2;
-    localparam [3:0] INSERT_A = 4'd3;
-    localparam [3:0] INSERT_B = 4'd4;
-    localparam [3:0] INIT_A   = 4'd5;
-    localparam [3:0] INIT_B   = 4'd6;
-    localparam [3:0] STEP_A   = 4'd7;
-    localparam [3:0] STEP_B   = 4'd8;
-    localparam [3:0] SCALE_A  = 4'd9;
-    localparam [3:0] SCALE_B  = 4'd10;
+    localparam [3:0] INSERT_A = 4'd1;
+    localparam [3:0] INSERT_B = 4'd2;
+    localparam [3:0] INIT_A   = 4'd3;
+    localparam [3:0] INIT_B   = 4'd4;
+    localparam [3:0] STEP_A   = 4'd5;
+    localparam [3:0] STEP_B   = 4'd6;
+    localparam [3:0] SCALE_A  = 4'd7;
+    localparam [3:0] SCALE_B  = 4'd8;
 
     reg [3:0]   state;
     reg [3:0]   state_next;
@@ -49,7 +46,8 @@ module rs_key_equation (
     reg [4:0]   use_lower_b;
     reg [4:0]   use_own_p;
     reg [4:0]   use_own_lambda;
-    reg [3:0]   use_insert_value;
+    reg [3:0]   use_insert_list_0;
+    reg [3:0]   use_insert_list_1;
     reg [3:0]   use_theta;
     reg [3:0]   use_scale;
     reg [309:0] lambda;
@@ -66,10 +64,6 @@ module rs_key_equation (
     reg         change;
     reg [9:0]   delta_next;        // delta_(r+1)
     reg [9:0]   weight_inverse;
-    reg [9:0]   locator;
-    reg [7:0]   mask;
-    reg [4:0]   entry;
-    reg [9:0]   insert_value;      // X of the erasure being inserted
 
     // MULTIPLIERS
     wire [309:0] product;
@@ -114,7 +108,8 @@ module rs_key_equation (
             // its fanout tree stay out of the multiplier path. Outside the
             // six working states both operands are 0.
             assign operand_a = ({10{use_scale[m / 8]}} & scale_constant[10*m +: 10])
-                             | ({10{use_insert_value[m / 8]}} & insert_value)
+                             | ({10{use_insert_list_0[m / 8]}} & read_locators[9:0])
+                             | ({10{use_insert_list_1[m / 8]}} & read_locators[19:10])
                              | ({10{use_theta[m / 8]}} & theta);
             assign operand_b = ({10{use_lower_p[m / 8]}} & lower_p)
                              | ({10{use_lower_lambda[m / 8]}} & lower_lambda)
@@ -179,36 +174,7 @@ module rs_key_equation (
         .product (theta_next)
     );
 
-    // ERASURE LOCATORS
-    reg  [2:0] lowest;
-    integer    bit_index;
-
-    always @(*) begin
-        lowest = 3'd0;
-        for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1) begin
-            if (mask[bit_index]) begin
-                lowest = bit_index[2:0];
-            end
-        end
-    end
-
-    wire [79:0] shifted_locator;
-
-    genvar e;
-    generate
-        for (e = 0; e < 8; e = e + 1) begin : gen_symbol_locator
-            rs_gf_constant_multiplier #(
-                .EXPONENT (1023 - e)
-            ) u_symbol_locator (
-                .value   (locator),
-                .product (shifted_locator[10*e +: 10])
-            );
-        end
-    endgenerate
-
-    wire [7:0] mask_rest = mask & ~(8'd1 << lowest);
-
-    assign read_entry = (state == FETCH) ? 5'd0 : entry + 5'd1;
+    assign read_take = (state == INSERT_B);
 
     // SEQUENCE
     wire start = have_syndromes && have_erasures;
@@ -218,11 +184,9 @@ module rs_key_equation (
         case (state)
             IDLE: begin
                 if (start) begin
-                    state_next = (erasures == 5'd0) ? INIT_A : FETCH;
+                    state_next = (erasures == 5'd0) ? INIT_A : INSERT_A;
                 end
             end
-            FETCH:    state_next = PREPARE;
-            PREPARE:  state_next = INSERT_A;
             INSERT_A: state_next = INSERT_B;
             INSERT_B: state_next = (inserted + 5'd1 == erasures) ? INIT_A : INSERT_A;
             INIT_A:   state_next = INIT_B;
@@ -243,7 +207,8 @@ module rs_key_equation (
             use_lower_b <= 5'd0;
             use_own_p <= 5'd0;
             use_own_lambda <= 5'd0;
-            use_insert_value <= 4'd0;
+            use_insert_list_0 <= 4'd0;
+            use_insert_list_1 <= 4'd0;
             use_theta <= 4'd0;
             use_scale <= 4'd0;
             have_syndromes <= 1'b0;
@@ -257,7 +222,8 @@ module rs_key_equation (
             use_lower_b <= {5{state_next == STEP_B}};
             use_own_p <= {5{state_next == SCALE_A}};
             use_own_lambda <= {5{state_next == SCALE_B}};
-            use_insert_value <= {4{(state_next == INSERT_A) || (state_next == INSERT_B)}};
+            use_insert_list_0 <= {4{((state_next == INSERT_A) || (state_next == INSERT_B)) && !read_list}};
+            use_insert_list_1 <= {4{((state_next == INSERT_A) || (state_next == INSERT_B)) && read_list}};
             use_theta <= {4{(state_next == STEP_A) || (state_next == STEP_B)}};
             use_scale <= {4{(state_next == SCALE_A) || (state_next == SCALE_B)}};
 
@@ -276,28 +242,11 @@ module rs_key_equation (
                 have_erasures <= 1'b0;
                 inserted <= 5'd0;
             end
-            if (state == FETCH) begin
-                entry <= 5'd0;
-                locator <= read_locator;
-                mask <= read_mask;
-            end
             if (state == INSERT_B) begin
                 inserted <= inserted + 5'd1;
             end
             if (state == SCALE_B) begin
                 read_list <= ~read_list;
-            end
-        end
-
-        // NEXT ERASURE
-        if (state == PREPARE || state == INSERT_B) begin
-            insert_value <= shifted_locator[10*lowest +: 10];
-            if (mask_rest == 8'd0) begin
-                entry <= entry + 5'd1;
-                locator <= read_locator;
-                mask <= read_mask;
-            end else begin
-                mask <= mask_rest;
             end
         end
 
@@ -348,7 +297,7 @@ module rs_key_equation (
 
     always @(posedge clk) begin
         if (!rst) begin
-            assert (!(syndromes_done && (have_syndromes || (state != IDLE && state != SCALE_B))));
+            assert (!(syndromes_done && (have_syndromes || state != IDLE)));
             assert (!(erasure_done && have_erasures));
         end
     end

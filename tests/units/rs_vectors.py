@@ -17,7 +17,33 @@ from fec_model import framer, rs  # noqa: E402
 
 INNER_BITS = 528
 BEATS = 12
-PLANS = ("clean", "mixed", "errors15", "errors16", "edge31", "erase30", "overflow", "burst", "ends")
+PLANS = ("clean", "mixed", "errors15", "errors16", "edge31", "erase30", "overflow", "burst", "ends",
+         "beyond544", "beyond545", "collide", "collide_bank0", "erase_tail", "erase_head", "beat_errors", "last_group")
+
+# Values on positions 514 to 543 whose syndromes equal those of a single error
+# of value 1 at position 544. The generator solves for them again and stops on
+# a difference, as a check of its own GF arithmetic.
+BEYOND_544 = [798, 758, 562, 770, 780, 562, 798, 388, 5, 905, 782, 327, 24, 293, 546, 34, 915, 233, 360,
+              156, 527, 245, 760, 348, 75, 291, 311, 871, 123, 278]
+
+
+def beyond(position):
+    """Values on the last 30 positions with the syndromes of a unit error at a position past 543."""
+    first = rs.N - rs.PARITY
+    rows = []
+    for j in range(rs.PARITY):
+        row = [rs.power(j * (rs.N - 1 - p)) for p in range(first, rs.N)]
+        rows.append(row + [rs.power(j * (rs.N - 1 - position))])
+    for column in range(rs.PARITY):
+        pivot = next(r for r in range(column, rs.PARITY) if rows[r][column])
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        scale = rs.div(1, rows[column][column])
+        rows[column] = [rs.mul(scale, x) for x in rows[column]]
+        for r in range(rs.PARITY):
+            if r != column and rows[r][column]:
+                factor = rows[r][column]
+                rows[r] = [x ^ rs.mul(factor, y) for x, y in zip(rows[r], rows[column])]
+    return [row[rs.PARITY] for row in rows]
 
 
 def impair(codeword, kind, rnd):
@@ -49,6 +75,41 @@ def impair(codeword, kind, rnd):
         # first and last search cycles, including the last position (543)
         positions = list(range(0, 5)) + list(range(rs.N - 5, rs.N))
         errors = 10
+    if kind in ("beyond544", "beyond545"):
+        # The locator is 1 + alpha^(-1) x or 1 + alpha^(-2) x, whose root lies in
+        # lane 4 or 5 of the last search cycle. The codeword must fail.
+        values = beyond(int(kind[-3:]))
+        if kind == "beyond544" and values != BEYOND_544:
+            raise SystemExit("the values for position 544 differ from the typed ones")
+        for k, value in enumerate(values):
+            received[rs.N - rs.PARITY + k] ^= value
+        return received, flags
+    if kind == "collide":
+        # roots in search cycles 0 and 6 to 8, the scatter beside the first quotients
+        positions = list(range(0, 6)) + list(range(36, 54))
+        errors = 0
+    if kind == "collide_bank0":
+        # roots in search cycles 0 and 8: the scatter writes entry 8 in the
+        # cycle in which the quotient of entry 0 is written, both in bank 0
+        positions = list(range(0, 6)) + list(range(48, 54))
+        errors = 0
+    if kind == "erase_tail":
+        # 30 erasures in the last six search cycles, the longest wait for a division
+        positions = list(range(rs.N - 30, rs.N))
+        errors = 0
+    if kind == "erase_head":
+        # 30 erasures in the first positions, so the scatter writes entries
+        # that the divider still reads for the codeword before
+        positions = list(range(0, 30))
+        errors = 0
+    if kind == "beat_errors":
+        # eight errors in beat 20, a hit in every bank
+        positions = list(range(160, 168))
+        errors = 8
+    if kind == "last_group":
+        # erasures only in the last group, so entry 0 is written by it
+        positions = [17] + list(range(rs.N - 8, rs.N - 3))
+        errors = 1
     for position in positions[:errors]:
         received[position] ^= rnd.randrange(1, 1024)
     for position in positions[errors:]:

@@ -60,18 +60,30 @@ generate short_marker --seed 7 --codewords 12 --upstream 250 --marker-delay 1 --
 generate phase99 --seed 4 --codewords 30 --skip-bits 3856 --plan clean,mixed
 generate phase_back --seed 5 --codewords 14 --skip-bits 528 --plan mixed
 generate idle --seed 8 --codewords 12 --idle 17 --plan mixed,errors16
-generate ends --seed 9 --codewords 8 --plan ends,mixed
-generate tight --seed 2 --codewords 24 --plan mixed,errors15,errors16,edge31,erase30,overflow,burst,clean --latency 463
+generate ends --seed 9 --codewords 8 --plan ends,beyond544,beyond545,mixed
+generate lists --seed 10 --codewords 14 --plan collide,collide_bank0,erase_tail,erase_head,beat_errors,last_group,mixed
+generate divider --seed 10 --codewords 10 --plan collide,erase_tail,beat_errors,last_group,mixed
+generate positions --seed 11 --codewords 36 --plan mixed,erase30,errors15
+for delay in 2 3 4 5; do
+    generate marker_$delay --seed $((20 + delay)) --codewords 8 --upstream 250 --marker-delay $delay --plan mixed,last_group,erase30
+done
+
+# The worst case at the least L of the specification and below it
+for latency in 463 462 461; do
+    generate tight_$latency --seed 2 --codewords 24 --plan mixed,errors15,errors16,edge31,erase30,overflow,burst,clean --latency $latency
+done
 
 # PASSING RUNS
-for name in full early gaps short_marker phase99 phase_back idle ends; do
+for name in full early gaps short_marker phase99 phase_back idle ends lists divider positions marker_2 marker_3 marker_4 marker_5; do
     run pass $name +vectors="$out/$name"
 done
+run pass latency_463 -G LATENCY=463 +vectors="$out/tight_463"
 run pass reset_traffic +vectors="$out/full" +reset_at=2000 +after="$out/phase_back"
 run pass reset_idle +vectors="$out/idle" +reset_at=3500 +after="$out/full"
 
 # FAILING RUNS
-run fail latency_463 -G LATENCY=463 +vectors="$out/tight"
+run fail latency_462 -G LATENCY=462 +vectors="$out/tight_462"
+run fail latency_461 -G LATENCY=461 +vectors="$out/tight_461"
 
 mkdir -p "$out/bad"
 cp "$out/full/rs_stimulus.hex" "$out/full/rs_sizes.txt" "$out/bad/"
