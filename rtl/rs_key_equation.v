@@ -8,7 +8,7 @@ module rs_key_equation (
     input  wire [9:0]   erasure_erased,
     input  wire         erasure_overflow,
     output reg          read_list,
-    output wire         read_take,         // the insertion of the head is done
+    output reg          read_take,         // the insertion of the head is done
     input  wire [19:0]  read_locators,     // X of the next erasure of each list, list 1 above list 0
     output wire [309:0] scaled,            // coefficient m times alpha^(-543m)
     output wire         load_omega,        // scaled holds the evaluator
@@ -174,8 +174,6 @@ module rs_key_equation (
         .product (theta_next)
     );
 
-    assign read_take = (state == INSERT_B);
-
     // SEQUENCE
     wire start = have_syndromes && have_erasures;
 
@@ -214,8 +212,10 @@ module rs_key_equation (
             have_syndromes <= 1'b0;
             have_erasures <= 1'b0;
             read_list <= 1'b0;
+            read_take <= 1'b0;
         end else begin
             state <= state_next;
+            read_take <= (state_next == INSERT_B);
             use_lower_p <= {5{state_next == INSERT_A}};
             use_lower_lambda <= {5{state_next == INSERT_B}};
             use_lower_q <= {5{state_next == STEP_A}};
