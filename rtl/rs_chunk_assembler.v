@@ -38,10 +38,17 @@ module rs_chunk_assembler #(
             // Each slot is written at a constant offset. The mutant check
             // netlists a variable part-select as a select at a negative
             // offset, and its simulator reads that as offset 0.
-            for (s = 0; s < SLOTS - 1; s = s + 1) begin
+            for (s = 0; s < SLOTS - 2; s = s + 1) begin
                 if (chunk_keep[i] && slot == s[2:0]) begin
                     fill[16*s +: 16] = chunk_data[16*i +: 16];
                 end
+            end
+
+            // The last held slot takes every kept chunk. Its own chunk is
+            // always the last one kept before the group completes, because
+            // the slots of a codeword count up from 0 with every kept chunk.
+            if (chunk_keep[i]) begin
+                fill[16*(SLOTS-2) +: 16] = chunk_data[16*i +: 16];
             end
         end
     end

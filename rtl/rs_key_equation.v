@@ -136,7 +136,8 @@ module rs_key_equation (
     wire [29:0]  erasures_select = 30'd1 << erasures;
     wire [9:0]   p_first = select_coefficient(p, erasures_select);
     wire [9:0]   p_ahead = select_coefficient(p, {step_select[28:0], 1'b0});
-    wire [9:0]   q_ahead = select_coefficient(q_raw, step_select);
+    // The discrepancy after step 29 is never used, so Q_29 stays out of the lookahead.
+    wire [9:0]   q_ahead = select_coefficient(q_raw, {1'b0, step_select[28:0]});
     wire [9:0]   correction_ahead;
     wire [9:0]   delta_inverse;
     wire [9:0]   weight_inverse_next = change ? delta_inverse : weight_inverse;

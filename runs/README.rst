@@ -55,4 +55,9 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
        against the record
 024    72dfd7e, cells by      synthesis   --      --          --       --        --      --        --
        submodule
+025    RTL d5961e2, area      ECO         +15.1   0           +9.7     0 edges   0       --        --
+       recovery (cores,
+       RS decoder)
+026    RTL 3acd2a5 and the    mutants     --      --          --       --        --      --        --
+       two removals
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
