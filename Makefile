@@ -71,13 +71,15 @@ floorplan: $(FLOORPLAN)/3_pdn.odb
 ifeq ($(CORES),3)
 CORE_WIDTH ?= 378.00
 CORE_HEIGHT ?= 246.24
+PIN_ORDER ?= views/pin_order.txt
 endif
 CORE_WIDTH ?=
 CORE_HEIGHT ?=
-export CORE_WIDTH CORE_HEIGHT
+PIN_ORDER ?=
+export CORE_WIDTH CORE_HEIGHT PIN_ORDER
 
 $(FLOORPLAN)/1_floorplan.sha: $(SYNTH)/seedsnipe_fec.v FORCE
-	$(call stamp,$(SYNTH)/seedsnipe_fec.v $(SYNTH)/seedsnipe_fec.sdc flow/floorplan.tcl $(KIT),CORES=$(CORES) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT))
+	$(call stamp,$(SYNTH)/seedsnipe_fec.v $(SYNTH)/seedsnipe_fec.sdc flow/floorplan.tcl $(PIN_ORDER) $(KIT),CORES=$(CORES) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) PIN_ORDER=$(PIN_ORDER))
 
 $(FLOORPLAN)/1_floorplan.odb: $(FLOORPLAN)/1_floorplan.sha
 	NETLIST=$(SYNTH)/seedsnipe_fec.v SDC=$(SYNTH)/seedsnipe_fec.sdc OUTPUT_DB=$@ REPORT_DIR=$(FLOORPLAN) \

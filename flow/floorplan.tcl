@@ -330,9 +330,55 @@ set buffer [$db findMaster fakeregfile_128x64]
 set buffer_height [expr {double([$buffer getHeight]) / $dbu}]
 set buffer_top [expr {$spine_top + $buffer_height + $pin_corner_keepout}]
 set buffer_bottom [expr {max(0.0, $spine_bottom - $buffer_height - $pin_corner_keepout)}]
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
-    -corner_avoidance $pin_corner_keepout \
-    -exclude right:$buffer_bottom-$buffer_top
+
+# A frozen outline keeps the pins of the hand-off pin order, because the pin placer's choice inside
+# a region follows the netlist. Each shape runs from the die edge inward, as the pin placer draws it.
+set pin_order [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : ""}]
+if {$pin_order ne ""} {
+    set pin_depth {M4 84 M5 84 M6 69 M7 69}
+    set pin_half_width {M4 12 M5 12 M6 16 M7 16}
+    set die_right [expr {round($die_width * $dbu)}]
+    set die_top [expr {round($die_height * $dbu)}]
+    set frozen_pins 0
+    set order_file [open $pin_order]
+    foreach line [split [read $order_file] \n] {
+        if {$line eq "" || [string index $line 0] eq "#" || [lindex $line 0] eq "pin"} continue
+        lassign $line name direction edge layer_name x_um y_um
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pin $name of $pin_order is not a port"
+        }
+        set layer [[$db getTech] findLayer $layer_name]
+        set x [expr {round($x_um * $dbu)}]
+        set y [expr {round($y_um * $dbu)}]
+        set depth [dict get $pin_depth $layer_name]
+        set half [dict get $pin_half_width $layer_name]
+        switch $edge {
+            W { set box [list 0 [expr {$y - $half}] $depth [expr {$y + $half}]] }
+            E { set box [list [expr {$die_right - $depth}] [expr {$y - $half}] $die_right [expr {$y + $half}]] }
+            S { set box [list [expr {$x - $half}] 0 [expr {$x + $half}] $depth] }
+            N { set box [list [expr {$x - $half}] [expr {$die_top - $depth}] [expr {$x + $half}] $die_top] }
+            default { error "pin $name has no edge in $pin_order" }
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}$box
+        $bpin setPlacementStatus PLACED
+        incr frozen_pins
+    }
+    close $order_file
+    set signal_ports [llength [lmap bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set bterm
+    }]]
+    if {$frozen_pins != $signal_ports} {
+        error "$pin_order places $frozen_pins pins, the block has $signal_ports"
+    }
+    puts "placed $frozen_pins pins from $pin_order"
+} else {
+    place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
+        -corner_avoidance $pin_corner_keepout \
+        -exclude right:$buffer_bottom-$buffer_top
+}
 
 # TAPS
 

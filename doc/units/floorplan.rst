@@ -71,6 +71,16 @@ On the release 1.1 netlist the floorplan stage writes the same DEF,
 ``outline.txt`` and databases, byte for byte, with the outline given, with
 it derived, and as it did before the outline became a setting.
 
+The pins are frozen with the outline. The pin placer chooses each pin's
+slot inside its edge region from the netlist, and on the release 1.2 netlist
+it moved 354 of the 468 signal pins within their edges. At ``CORES = 3`` the floorplan
+stage therefore places every pin from the committed pin order
+(``views/pin_order.txt``, the Makefile's ``PIN_ORDER``), each shape drawn
+from the die edge inward as the pin placer draws it, and stops when a port
+is missing from the file or a pin of the file is not a port. The pin order
+that the views write from the final layout must then equal the committed
+file, which the sign-off command checks.
+
 A netlist made smaller by area recovery starts below 62% in the frozen
 core. The floorplan check therefore holds the core to its frozen size, and
 the 62% target to the release 1.1 netlist that the outline was derived from
