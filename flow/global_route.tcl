@@ -38,8 +38,13 @@ detailed_placement
 
 # The incremental update after repair left a few edges over capacity, so all nets are routed again.
 # The router writes its congestion report only when edges stay over capacity, so an old report
-# goes first.
+# goes first. It also writes the markers of the first route into the report of a clean second
+# route, so their category goes too.
 file delete $reports/congestion_final.rpt
+set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $old_markers
+}
 global_route -congestion_report_file $reports/congestion_final.rpt -congestion_iterations 100 -allow_congestion
 
 # OVERFLOW
