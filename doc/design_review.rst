@@ -331,7 +331,7 @@ row whose cover has not run yet says so.
        netlist from which it was derived, and for a later netlist it
        reports the utilization and fails only on a moved outline.
      - bad case outline_moved of the floorplan check; floorplan check in CI
-       and in the release 1.2 run
+       and in the release 1.2 run (run 028)
    * - RA-2
      - The mutant check sat on its bars (26 of 30, bar 26; 15 of 20, bar
        14), and five of the nine survivors lay in the RS modules that
@@ -340,7 +340,7 @@ row whose cover has not run yet says so.
      - Logic that no input shows at the ports is removed. A survivor that
        shows at the ports gets a case that the sign-off bench runs, from
        vectors that the model writes into a folder of their own.
-     - mutant check in sign-off on the 1.2 RTL
+     - mutant check on the 1.2 RTL (runs 026 and 028)
    * - RA-3
      - With every area aim met the design is about 67,200 cells at CORES = 3
        and 103,500 at 6, and 48 macros need 72,142 um², 77.5% of the frozen
@@ -352,7 +352,7 @@ row whose cover has not run yet says so.
        placement at SS, the model's vectors and the testbench at CORES = 6,
        and a timed sign-off of the function and logic groups. CORES = 6 is
        chosen when the design synthesizes to at most 105,000 cells.
-     - CORES = 6 trial record
+     - CORES = 6 trial (run 027)
    * - RA-4
      - A search of five positions a cycle or a key equation on 21
        multipliers puts L at CORES = 6 at 482 or more, while the locked
@@ -360,7 +360,7 @@ row whose cover has not run yet says so.
      - minor
      - CI checks L at CORES = 3 from PARAMS against 372 (480 at CORES = 6),
        and the release run runs make latency-cores at CORES = 3 to 6.
-     - bad case of make latency-cores; CI; release 1.2 run
+     - bad case of make latency-cores; CI; release 1.2 run (run 028)
    * - RA-5
      - Removing one core pipeline register makes the write of group 0 fall
        in cycle 4, on the bank set that group 4 reads in the same cycle: a
@@ -369,6 +369,7 @@ row whose cover has not run yet says so.
      - The read-to-write offset stays odd. Core stages between read and
        write-back are removed in pairs or not at all.
      - core unit testbench with its bank set check at CORES = 3 to 6
+       (run 025)
    * - RS-1
      - The RS chapter of 1.2 did not say when the key equation takes the
        syndromes. With one set of syndrome registers and MARKER_DELAY = 30,
@@ -377,7 +378,7 @@ row whose cover has not run yet says so.
      - serious
      - The key equation loads the syndromes in the cycle after they are
        done, while it is idle, and inserts the erasures later.
-     - RS unit check at MARKER_DELAY 30 and full rate
+     - RS unit check at MARKER_DELAY 30 and full rate (run 025)
    * - RS-2
      - No case reached the mask of lanes 4 and 5 in the last search cycle.
        Thirty symbol errors at positions 514 to 543 can give the syndromes
@@ -387,13 +388,15 @@ row whose cover has not run yet says so.
      - Cases with those errors for positions 544 and 545 in the unit's
        ``ends`` run, which must fail the codeword.
      - RS unit check, ``ends``, and the lane 4 and lane 5 mutants of it
+       (run 025)
    * - RS-3
      - The search and the divider can write the same bank of the correction
        list in one cycle (24 erasures at positions 0 to 5 and 36 to 53).
      - minor
      - Every entry has its own write enable, and the value field takes the
        search or the divider.
-     - RS unit check, collision case
+     - RS unit check, case ``lists`` with erasures at positions 0 to 5 and
+       48 to 53, which hits one bank twice in this pipeline (run 025)
    * - RS-4
      - The chapter gave 26 cycles of buffer reuse margin at L = 466; the
        figure is 27.

@@ -13,10 +13,11 @@ edge. The North edge has no pins.
 The port protocol and the registers are in the Seedsnipe-FEC interface. The
 floorplan, the clock plan and the power grid are derived in the Seedsnipe-FEC
 specification, section Floorplan and clocking. These notes give what the chip
-needs on top of that. They describe release 1.1 (``a486ba4``), signed off by
-run 021, with the items of section Estimates and open items left out.
-Release 1.0 (``0bd53f5``, run 016) has the same ports, pins, outline,
-constraints and RTL, and its figures stand beside those of 1.1 in section
+needs on top of that. They describe release 1.2 (``adb9ca5``), signed off by
+run 028, with the items of section Estimates and open items left out.
+Releases 1.1 (``a486ba4``, run 021) and 1.0 (``0bd53f5``, run 016) have the
+same ports, pins, outline and constraints, and an RTL of the same function
+with more area, and their figures stand beside those of 1.2 in section
 Measured figures. The figures that a layout run measures stand once, in the table of
 section Measured figures, with the run that made them, and the other sections
 refer to that table.
@@ -164,11 +165,12 @@ M7. The supply pins are the M9 straps of the mesh.
      - M9
      - straps of the M8 and M9 mesh (section Power)
 
-The pin placer chooses the slot of each pin inside its span, so the order and
-the positions along an edge follow the layout and can change from run to run.
-The pin order of release 1.1 equals that of release 1.0 line for line
-(``views/pin_order.txt``, which the sign-off run compares with the rebuilt
-one, run 021).
+The pins were placed by the pin placer in release 1.0, and since release
+1.2 the floorplan places every pin from that committed pin order
+(``views/pin_order.txt``), because the placer moved 354 of them on the 1.2
+netlist. The pin order of releases 1.0, 1.1 and 1.2 is the same line for
+line, and the sign-off run compares it with the rebuilt one (runs 021 and
+028).
 The receive DSP and the PCS must take their pin positions from the pin order
 file of the views that they are integrated with, and a new layout needs a new
 check of both abutments. The West pins face the deinterleaver's 30 um logic
@@ -453,10 +455,11 @@ What rests on estimates:
 
 What the sign-off run leaves out:
 
-- Run 021 gave ``SIGNOFF PASS`` on the final layout of release 1.1 from a
-  clean checkout, with the own checks passing on the same database. The
-  block is signed off at the targets of the specification that the sign-off
-  command and the own checks measure.
+- Run 028 gave ``SIGNOFF PASS`` on the final layout of release 1.2 from a
+  clean checkout, with the own checks passing on the same database except
+  one: the slow timing model holds two AXI setup arcs up to 1.14 ps above
+  flat timing (tolerance 1.0 ps), pessimistically, from the model writer's
+  handling of input slews (run 028).
 - The DRC deck samples windows of the die (Measured figures), so its count
   is not that of the whole die.
 - The clock insertion delay, the skew inside tiles 0 and 2, the
@@ -473,8 +476,10 @@ What the sign-off run leaves out:
 Measured figures
 ----------------
 
-The 1.1 column comes from run 021, the sign-off of release 1.1 from a clean
-checkout of ``a486ba4``, and the 1.0 column from run 014, whose flow was
+The 1.2 column comes from run 028, the sign-off of release 1.2 from a clean
+checkout of ``adb9ca5``, the 1.1 column from run 021, the sign-off of
+release 1.1 from a clean checkout of ``a486ba4``, and the 1.0 column from
+run 014, whose flow was
 released unchanged as ``0bd53f5`` (run 016), unless a row names another
 run. They rest on the abstract SRAM models and are estimates.
 
@@ -482,63 +487,84 @@ run. They rest on the abstract SRAM models and are estimates.
    :header-rows: 1
 
    * - figure
+     - release 1.2 (run 028)
      - release 1.1 (run 021)
      - release 1.0 (run 014)
    * - cells after synthesis
+     - 85,666
      - 108,766
      - 108,766
    * - placed standard cells, without taps and fill
+     - 99,598 (LVT 49,694, RVT 49,904, SLVT 0)
      - 125,831 (LVT 64,887, RVT 60,944, SLVT 0)
      - 132,700 (LVT 58,683, RVT 74,017, SLVT 0)
    * - area of cells and macros
+     - 54,800 um² (cells 15,336 um², macros 39,464 um²)
      - 59,088 um² (cells 19,624 um², macros 39,464 um²)
      - 59,557 um² (cells 20,093 um², macros 39,464 um²)
    * - worst setup slack, SS, both modes
+     - +26.6 ps (func, SS, ``llr_valid`` to ``u_deinterleaver.in_data[60]``)
      - +11.2 ps (func, SS, ``llr_valid`` to ``u_deinterleaver.in_data[155]``)
      - +14.3 ps
    * - worst hold slack, SS and FF, both modes
+     - +6.8 ps (FF)
      - +9.3 ps (FF)
      - +4.3 ps (FF)
    * - clock insertion delay, SS
+     - core_clk 349.0 to 430.0 ps, mean 386.7 ps; cfg_clk mean 388.1 ps
      - core_clk 371.8 to 434.6 ps, mean 404.4 ps; cfg_clk mean 406.4 ps
      - core_clk 372.3 to 440.8 ps, mean 404.4 ps; cfg_clk mean 406.7 ps
    * - mean register arrival as the sign-off clocks check reports it
+     - core_clk 354.4 ps at SS, 262.6 ps at TT, 212.4 ps at FF
      - core_clk 375.6 ps at SS, 279.6 ps at TT, 226.5 ps at FF
      - core_clk 373.1 ps at SS, 278.4 ps at TT, 226.1 ps at FF
    * - skew inside a unit, SS
+     - tiles 69.4, 67.8 and 33.2 ps, deinterleaver 46.9 ps, crossbar 28.7 ps,
+       registers 38.7 ps, others up to 27.8 ps; between branches 67.5 ps
      - tiles 44.8, 29.1 and 52.2 ps, deinterleaver 49.3 ps, crossbar 34.5 ps,
        others up to 22.5 ps; between branches 34.8 ps
      - tiles 36.6, 43.1 and 53.3 ps, deinterleaver 51.6 ps, crossbar 30.4 ps,
        others up to 28.2 ps; between branches 42.0 ps
    * - port registers against the mean arrival, SS
+     - -33.2 to -10.9 ps (llr and dec), -3.2 to +1.0 ps (AXI)
      - -19.0 to -6.1 ps (llr and dec), -2.0 to +1.0 ps (AXI)
      - -15.3 to -6.3 ps (llr and dec), -1.8 to +1.2 ps (AXI)
    * - bank clocks ahead of their unit's registers, FF
+     - -9.8 to +41.5 ps (deinterleaver), +35.0 to +81.6 ps (tiles and RS)
      - -23.5 to +44.1 ps (deinterleaver), +33.7 to +78.2 ps (tiles and RS)
      - +5.3 to +45.2 ps (deinterleaver), +20.7 to +73.1 ps (tiles and RS)
    * - clock network cells
+     - 2,627 (run 028's clock arrival report)
      - 3,082 (run 021's clock arrival report)
      - 3,046 (run 017)
    * - hold buffers
+     - 2,915, of them 186 at macro inputs; 326 on scan chain links
      - 3,574, of them 249 at macro inputs; 402 on scan chain links
      - 10,292, of them 271 at macro inputs; 6,428 on scan chain links
        (run 017)
    * - pins over the slew limit, both modes, all corners
+     - 0, worst 0.264 ns at SS against 0.32 ns
      - 0, worst 0.266 ns at SS against 0.32 ns
      - 0, worst 0.269 ns at SS against 0.32 ns
    * - clock pin slew at TT
+     - 30.9 ps (limit 60 ps)
      - 33.8 ps (limit 60 ps)
      - 34.4 ps (limit 60 ps)
    * - ports without a port buffer
      - 0
      - 0
+     - 0
    * - router markers after the ECO stage
+     - 0
      - 0
      - 0
    * - DRC deck markers beyond the rules that stock blocks break
      - 0, in the 203 windows of 1,014 that the deck sampled
+     - 0, in the 203 windows of 1,014 that the deck sampled
      - 0, in the same 203 windows
    * - static IR drop, TT
+     - VDD 2.55% (17.8 mV) and VSS 2.71% (19.0 mV), both at the odd RS buffer
+       macro, (375.7, 20.2) and (375.7, 20.6) um
      - VDD 2.57% (18.0 mV) at input buffers of the deinterleaver,
        (28.7, 140.7) um; VSS 2.72% (19.0 mV) at the odd RS buffer macro,
        (375.7, 20.6) um
@@ -546,27 +572,36 @@ run. They rest on the abstract SRAM models and are estimates.
        (28.7, 140.7) um; VSS 2.72% (19.1 mV) at the odd RS buffer macro,
        (375.7, 20.6) um
    * - total power of the sustained run, TT
+     - 223.96 mW, or 229.3 W for 1,024 instances
      - 253.54 mW, or 259.6 W for 1,024 instances
      - 254.53 mW, or 260.6 W for 1,024 instances
    * - standard-cell power, TT, extracted parasitics
+     - 82.67 mW sustained (clock tree 20.87 mW), 3.35 mW idle (clock tree
+       2.07 mW), ratio 4.06%
      - 112.07 mW sustained (clock tree 25.68 mW), 3.77 mW idle (clock tree
        2.22 mW), ratio 3.36%
      - 112.57 mW sustained (clock tree 25.20 mW), 3.76 mW idle (clock tree
        2.21 mW), ratio 3.34%; 113.06 mW sustained on the layout program's
        power report, which 1.1 uses
    * - macro power on the abstract models, TT
+     - 111.06 mW sustained, 5.60 mW idle
      - 111.76 mW sustained, 5.60 mW idle (the layout program's report counts
        2.47 mW of switching on the macros' output nets here)
      - 109.27 mW sustained, 5.60 mW idle
    * - signal wire length
+     - 1,082,624 um
      - 1,464,863 um
      - 1,464,190 um
    * - scan chains
+     - 15 core_clk chains of 1,125 or 1,126 flops, one cfg_clk chain of 368,
+       17,255 scan flops, 7 lockup latches, 7 links across root branches
      - 15 core_clk chains of 1,467 or 1,468 flops, one cfg_clk chain of 368,
        22,380 scan flops, 7 lockup latches, 7 links across root branches
      - the same lengths and flops, no latch, 1,522 links across root
        branches
    * - end-to-end latency L
+     - 358 cycles at CORES = 3 (bench); 394, 430 and 466 at CORES = 4, 5 and 6
+       (simulator, ``make latency-cores`` in run 028)
      - 358 cycles at CORES = 3 (bench)
      - 358 cycles at CORES = 3 (bench); 394, 430 and 466 at CORES = 4, 5
        and 6 (simulator, run 012)

@@ -290,9 +290,15 @@ c98066e     1,251 of 1,259      559 of 567          the CORES = 3 vectors
             (99.7 %)            (98.8 %)
 108e37c     1,255 of 1,259      560 of 567          norm0 and norm7 added to the noisy run
             (99.7 %)            (98.8 %)
+e21608c     1,334 of 1,338      604 of 608          release 1.2 RTL (run 026)
+            (99.7 %)            (99.3 %)
 ==========  ==================  ==================  ==========================================
 
-The totals differ because the RTL changed between the commits. Constant
+The totals differ because the RTL changed between the commits. On the
+release 1.2 RTL the same four points as before are missed, none of them in
+the changed units, and the mutant check catches 28 of 30 over all modules and
+19 of 20 in control logic. Its three survivors only hold a root clock gate
+open (run 026). Constant
 functions and code that CORES = 3 switches off (35 points) are not counted.
 No exclusion is set. At 108e37c these points were not reached:
 

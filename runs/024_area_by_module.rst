@@ -249,3 +249,37 @@ Not checked
 - The comparator counts of the small modules (control, framer, walkers,
   readout) are approximate. None of them is a large part.
 - CORES = 4 to 6 were not synthesized by module.
+
+The table again on release 1.2
+------------------------------
+
+``make synth-units`` on ``e21608c``, the RTL of release 1.2 after runs 025
+and 026, with the same settings. The largest parts, own cells and flops of
+each module, against the table above:
+
+==========  ==============================  ===============  ===============
+unit        submodule                       72dfd7e          e21608c
+                                            cells / flops    cells / flops
+==========  ==============================  ===============  ===============
+rs_decoder  rs_key_equation                 13,030 / 1,384   12,589 / 1,355
+rs_decoder  rs_chien                        10,803 / 971     10,428 / 973
+rs_decoder  rs_correction_list              7,421 / 1,776    6,769 / 1,794
+rs_decoder  its inverse                     1,478 / 93       824 / 80
+rs_decoder  rs_syndrome                     6,136 / 384      4,623 / 612
+rs_decoder  rs_erasure_list                 2,171 / 1,129    2,761 / 1,207
+rs_decoder  total                           47,328 / 6,902   44,276 / 7,186
+ldpc_core   ldpc_lane (9)                   28,505 / 7,974   14,241 / 4,824
+ldpc_core   ldpc_min_tree (3)               13,565 / 2,739   11,037 / 1,260
+ldpc_core   ldpc_rotator (18)               7,023 / 0        4,716 / 0
+ldpc_core   own logic (3)                   3,256 / 1,464    1,882 / 744
+ldpc_core   ldpc_control (3)                1,912 / 669      1,765 / 609
+ldpc_core   total (3)                       54,261 / 12,846  33,641 / 7,437
+==========  ==============================  ===============  ===============
+
+The release synthesis of ``e21608c`` gives 85,666 cells for the whole design,
+44,038 for the RS decoder and 32,484 for the three cores; kept submodules
+add 1,442 cells (1.7%). The multipliers of the RS decoder are unchanged in
+kind: the key equation keeps its 31 general multipliers and the search its
+six lanes. The syndromes hold 145 constant multipliers with logic instead of
+232, and the Forney divider's inverse is a five-stage chain of general
+multipliers and fixed power maps instead of a table.

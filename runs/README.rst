@@ -60,4 +60,8 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
        RS decoder)
 026    RTL 3acd2a5 and the    mutants     --      --          --       --        --      --        --
        two removals
+027    CORES = 6 trial,       placed      -48.3   -2,938.7    +21.0    --        --      --        159,712
+       d5961e2
+028    release 1.2,           sign-off    +26.6   0           +6.8     0 edges   0 deck  54,800    99,598
+       adb9ca5, clean
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======

@@ -583,15 +583,13 @@ Size and timing
 
 Synthesis of the whole design counted 58,938 cells for the unit in run 002,
 46,556 in run 004 and 46,554 in run 008, against 22,000 in the plan. The
-figures below come from a synthesis of the whole design at CORES = 3
-(``make synth`` and ``make synth-units``) of the RTL of this chapter, and of
-the release 1.1 RTL of the unit with the same tools and settings. They are
-not yet part of a recorded run. In the release netlist the unit has 44,510
-cells and 7,182 flops, against 47,037 cells and 6,902 flops for release 1.1.
-
-With each submodule kept as a block of its own (a kept submodule moves by up
-to about 150 cells between two syntheses of the same RTL, so small
-differences below mean little):
+structure of this chapter brings it to 44,534 cells and 7,187 flops at
+CORES = 3 (run 025), and the removal of two pieces of dead logic under the
+mutant check takes 225 more (run 026). The table compares the stages of
+this RTL before those removals with release 1.1, each submodule kept as a
+block of its own (``make synth-units``). A kept submodule moves by up to
+about 150 cells between two syntheses of the same RTL, so small differences
+mean little.
 
 ===============================  ==========  ========  ==========  ========
 stage                            release     flops     this RTL    flops
@@ -629,32 +627,21 @@ The stages compare with the estimate that the structure was chosen on
 - Chien search and readout are unchanged apart from the count of changed
   symbols, which moved one stage.
 
-The unit stays near 44,500 cells, twice the plan. The latency bound holds
+The unit stays near 44,000 cells, twice the plan. The latency bound holds
 the key equation at 31 multipliers and the search at six lanes, and the
 readout of k and the search of k + 1 need 60 list entries, so together with
 the syndromes these parts come to about 38,000 cells whatever their selects.
-The plan's 22,000 cells cannot be reached by this structure. The next step
-in size would be a key equation that updates only the live coefficients of P
-and Lambda on about 16 multipliers and forms Omega after Lambda, about 3,000
-cells less at about 10 more cycles. It moves Omega off the key equation and
-cuts the division margin to a few cycles, so it needs its own derivation
-before it is taken up.
+Two further structures were modelled and prototyped (run 025): a key
+equation without P and Q, whose error values need Omega formed after the
+steps and put LATENCY_BASE at 276 or more, and a search of five positions a
+cycle, which saves about 1,000 cells net with no cycle of latency to spare.
+Neither was built.
 
-Timing. This RTL has not been placed. The count of changed symbols, the
-worst path of run 004 (-20.6 ps), moves one stage after the roots. Every
-stage of the new inverse holds one general multiplier and one fixed power
-map. Alone, the stage of y^255 had only 30 ps of setup slack, so it may
-need a stage of its own after placement, which costs one cycle of the
-division margin. The read select of the symbol queue has a stage of its
-own. Three paths are new and are to be checked after placement: the issue
-select of the divider (issue counts, list choice and the 30-entry select),
-the head step of the erasure lists (the lowest bit of the shared group
-mask and the select of one of eight products) and the operand of the key
-equation, which now comes from the head register of the erasure list
-through a select of the list. The root budget into failed (-8.5 ps) and
-the lane sums (-7.5 ps) stay as they were. Before placement, without
-buffering, the synthesis timing check gives a worst slack of -219 ps for
-this RTL and -213 ps for release 1.1, both on the scatter into the entries
-of the correction lists. A first version that decoded the write of entry 0
-of an erasure list from the full store condition gave -349 ps there, so
-that write is decoded from the mask and the erasure count alone.
+Timing. At CORES = 3 in the frozen outline the unit places with +15.7 ps of
+setup at SS, on the key equation's products into the search load, and the
+flow ends with no setup or hold miss (run 025). Two paths of the first
+version of this RTL missed at placement in the CORES = 6 trial, where the
+unit spreads along a 406 um column (run 027): the select of the list bit
+ahead of the key equation's multipliers, now two one-hot selects, and the
+state decode of the erasure list's take, now a flop. The products into the
+search load still miss there by 48.3 ps.
