@@ -290,7 +290,7 @@ c98066e     1,251 of 1,259      559 of 567          the CORES = 3 vectors
             (99.7 %)            (98.8 %)
 108e37c     1,255 of 1,259      560 of 567          norm0 and norm7 added to the noisy run
             (99.7 %)            (98.8 %)
-e21608c     1,334 of 1,338      604 of 608          release 1.2 RTL (run 026)
+adb9ca5     1,334 of 1,338      604 of 608          release 1.2 RTL (runs 026 and 028)
             (99.7 %)            (99.3 %)
 ==========  ==================  ==================  ==========================================
 
