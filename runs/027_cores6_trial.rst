@@ -136,6 +136,44 @@ detail place    55.1    1.54
 Sign-off of the function and logic groups
 -----------------------------------------
 
-Not run yet at the time of writing.
+``make CORES=6 BUILD=<B> place signoff-cores6-sources`` on ``adb9ca5``, then
+
+.. code-block:: none
+
+   signoff run signoff/cores6/seedsnipe_fec.toml --only function,logic -j 4 -D build=<B> --out <B>/signoff/function_logic
+
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 65 s
+   PASS  design       14 of 14 items passed, 103 s
+   PASS  crossings    4 of 4 items passed, 187 s
+   PASS  equiv        6 of 6 items passed, 247 s
+   PASS  bench        15 of 15 items passed, 512 s
+   PASS  coverage     5 of 5 items passed, 948 s
+   PASS  gatesim      22 of 22 items passed, 1098 s
+   PASS  mutants      3 of 3 items passed, 1355 s
+   PASS  rtl          7 of 7 items passed, 1356 s
+   Elapsed (wall clock) time: 22:54.40
+   Maximum resident set size (kbytes): 9631200
+
+The design counts 139,997 cells there. The groups took 23 minutes with four
+jobs, and no process grew above 9.6 GB; the machine ran CI beside it and
+never had less than 20 GB free. So the function and logic groups fit the
+machine at this size. The layout groups were not run, since the design has
+no routed layout at CORES = 6, so a whole run at 140,000 cells is not shown
+to fit. The bench
+measures L = 466 and one codeword per 12 cycles, and coverage reaches 99.7%
+of lines and 99.3% of branches.
+
+The mutant check catches 27 of 30 and 19 of 20. Besides the three
+survivors of the release, which only hold a clock gate open, one survives
+in the cores' minimum tree (``ldpc_min_tree.v:23``, the clip of magnitudes
+above 15 stuck off). At CORES = 3 the draw does not hold it. It needs a
+better case at CORES = 6, and none was written.
+
+The configuration reads build copies of the RTL and of the testbench in
+which only ``CORES`` and ``VECTOR_CORES`` are 6 (``make
+signoff-cores6-sources`` fails unless each copy differs in exactly that
+line), because the sign-off command sets no top parameter. The locked
+testbench itself is not changed.
 
 Not done: clock tree, routing and the static drop at CORES = 6.
