@@ -2,6 +2,7 @@
 import argparse
 import os
 import sys
+from unittest import mock
 
 import numpy as np
 
@@ -472,6 +473,69 @@ def case_slipidle(rng, cores):
     return slip_stimulus(seed, total, restart.start // DATA_BITS + 1), control
 
 
+# CLIP OF LARGE MAGNITUDES
+
+CLIP_LAYER = 2               # the last layer of the passes at CORES = 3 and 6
+CLIP_ROW = 9
+CLIP_LANE = 2
+CLIP_STRONG = 15
+CLIP_TRAP = 11               # two messages of 11 take its Q to -33, which a 4-bit wrap reads as 1
+CLIP_WRONG = 8
+CLIP_INNER = 11              # the fewest that complete one RS codeword
+CLIP_DRAWS = 20
+MAKE_RECORD = ldpc.make_record
+
+
+def wrapped_record(layer, q, norm):
+    """Record of a min tree that takes negative Q below -16 in row CLIP_ROW of lane
+    CLIP_LANE modulo 16, as with the clip above 15 stuck off."""
+    members = ldpc.MEMBERS[layer, CLIP_ROW, CLIP_LANE::3]
+    wrap = members[q[members] < -16]
+    q = q.copy()
+    q[wrap] = -((-q[wrap] - 1) % 16 + 1)
+    return MAKE_RECORD(layer, q, norm)
+
+
+def wrapped_decode(llr, cores, norm):
+    with mock.patch.object(ldpc, "make_record", wrapped_record):
+        return ldpc.decode(llr, cores, norm)
+
+
+def clip_llr(rng, word, cores, norm):
+    """LLRs of one inner codeword with a wrong bit that the decoder corrects and the
+    wrapped record leaves wrong."""
+    row = ldpc.MEMBERS[CLIP_LAYER, CLIP_ROW]
+    traps = [bit for bit in row[CLIP_LANE::3] if word[bit]]
+    for _ in range(CLIP_DRAWS):
+        trap = traps[int(rng.integers(len(traps)))]
+        wrong = int(rng.choice([bit for bit in row if bit < DATA_BITS and bit != trap]))
+
+        # weak everywhere, strong in the three checks of the trap bit
+        llr = channel.hard_llr(word, WEAK)
+        for layer, check in bit_checks(trap):
+            strong = ldpc.MEMBERS[layer, check]
+            llr[strong] = channel.hard_llr(word[strong], CLIP_STRONG)
+        llr[trap] = -CLIP_TRAP
+        llr[wrong] = CLIP_WRONG if word[wrong] else -CLIP_WRONG
+
+        # A wrong bit in a second check of the trap bit is corrected by that check alone, so it is drawn again.
+        if (ldpc.decode(llr, cores, norm) == word).all() and (wrapped_decode(llr, cores, norm) != word).any():
+            return llr
+    raise RuntimeError("no clip trap within %d draws" % CLIP_DRAWS)
+
+
+# Every inner codeword carries its own trap, so the case does not depend on
+# the core that the deal gives it.
+def case_clip(rng, cores):
+    transmitter = Transmitter(rng, 2)
+    stream = transmitter.stream_bits()
+    norm = receiver.control_fields(CONTROL_DEFAULT)[0]
+    stimulus = Stimulus()
+    for n in range(CLIP_INNER):
+        stimulus.codeword(clip_llr(rng, transmitter.inner_word(n, stream), cores, norm))
+    return stimulus, CONTROL_DEFAULT
+
+
 # CASE CHECKS
 
 def require(condition, message):
@@ -598,6 +662,13 @@ def check_corrlist1(outcome, cores):
     require(results(outcome) == [(0, 20, 10, 0), (0, 30, 30, 0)], "corrlist1 decoded as %s" % results(outcome))
 
 
+def check_clip(outcome, cores):
+    counts = outcome.counts
+    require(counts["CNT_UNSAT"] == 0 and counts["CNT_ERASED"] == 0 and counts["CNT_CORRECTED"] == 0,
+            "clip case leaves a wrong bit: %s" % results(outcome))
+    require(len(outcome.framed) == 1, "clip case outputs %d RS codewords" % len(outcome.framed))
+
+
 CASES = {
     "sustained": (stream_case(230), 101, check_light),
     "idle": (stream_case(45), 102, check_light),
@@ -616,6 +687,11 @@ CASES = {
     "corrlist": (case_corrlist, 109, check_corrlist),
     "corrlist1": (case_corrlist1, 113, check_corrlist1),
     "short": (stream_case(25), 110, check_light),
+}
+
+# Cases of their own folders, each written under the name of the bench test that plays it
+EXTRA_CASES = {
+    "clip": (case_clip, 115, check_clip, "short"),
 }
 
 
@@ -665,12 +741,19 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--extra", choices=sorted(EXTRA_CASES), default=None)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     print("CORES %d, L = %d with LATENCY_BASE %d (anchors do not depend on L)"
           % (args.cores, receiver.latency(args.cores), receiver.LATENCY_BASE))
+    cases = CASES
+    files = {}
+    if args.extra:
+        build, seed, check, test = EXTRA_CASES[args.extra]
+        cases = {args.extra: (build, seed, check)}
+        files = {args.extra: test}
     misses = []
-    for name, (build, seed, check) in CASES.items():
+    for name, (build, seed, check) in cases.items():
         if args.only and name not in args.only:
             continue
         try:
@@ -679,7 +762,7 @@ def main():
             misses.append("%s not written: %s" % (name, error))
             continue
         outcome = receiver.run(stimulus.cycles, control, args.cores)
-        write_case(args.out, name, case_lines(stimulus, control, outcome))
+        write_case(args.out, files.get(name, name), case_lines(stimulus, control, outcome))
         print(summary(name, stimulus, outcome))
         try:
             check(outcome, args.cores)

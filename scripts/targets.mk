@@ -114,4 +114,11 @@ clock-tree-bad:
 	    ! $(SKEW_BY_BRANCH) $$case --out $(CLOCK_TREE_WORK)/bad/skew_by_branch.txt || exit 1; \
 	done
 
+# CLIP CASE AT CORES = 6
+
+.PHONY: cases-cores6-clip
+
+cases-cores6-clip:
+	python3 model/gen_cases.py --cores 6 --extra clip --out tests/cases/cores6_clip
+
 include tools/latency_cores.mk
