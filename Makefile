@@ -2,8 +2,8 @@
 
 include tools/tools.mk
 
-BUILD ?= build
 CORES ?= 3
+BUILD ?= $(if $(filter 3,$(CORES)),build,build/c$(CORES))
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 export CORES THREADS FLOW_HOME

@@ -3,7 +3,9 @@
 # the flow's own checks, early sign-off on the placed design, the short own simulations and the
 # equivalence proofs.
 
-SIGNOFF_CONFIG = signoff/seedsnipe_fec.toml
+LEVEL = $(if $(filter 6,$(CORES)),seedsnipe_fec_c6,seedsnipe_fec)
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+SIGNOFF_BUILD = $(if $(filter 6,$(CORES)),-D build=$(BUILD))
 CI = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FLOW_CHECK = python3 scripts/flow_check/flow_check.py
@@ -23,7 +25,7 @@ ci-model:
 	$(TIMED) python3 model/selftest.py
 
 ci-function:
-	$(TIMED) signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI)/function
+	$(TIMED) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BUILD) --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI)/function
 
 # The latency bound at CORES = 3 on the L that PARAMS gives, from the registers run on the committed
 # vectors, then a design one cycle over it. The release run checks every core count.
@@ -44,7 +46,7 @@ ci-flow-check: ci-flow check-floorplan check-floorplan-cases check-chains
 	$(TIMED) $(FLOW_CHECK) --reports $(ECO)/reports --stage eco --drc $(ECO)/drc_count.txt
 
 ci-early: ci-flow
-	$(TIMED) signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/6_detail_place.def -j $(CI_JOBS) --out $(CI)/early
+	$(TIMED) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BUILD) --early $(PLACE)/6_detail_place.def -j $(CI_JOBS) --out $(CI)/early
 
 # Proofs of the synthesized and the final netlist against the RTL, and a copy of the final netlist
 # with one gate changed, which must show a difference (runs/007_equivalence.rst).

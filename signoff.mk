@@ -23,19 +23,19 @@ signoff:
 SIGNOFF_RECORD ?=
 
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_RUN)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_RUN)
 
 own-checks: $(OWN_CHECKS)
 
 # Supply feed points of the bump grid, written from the final layout. The committed file must be
 # the one that the final layout gives.
 power-sources: $(FINAL)/seedsnipe_fec.def flow/power_sources.py
-	python3 flow/power_sources.py $< signoff/seedsnipe_fec.sources.toml
+	python3 flow/power_sources.py $< signoff/$(LEVEL).sources.toml
 
 power-sources-check: $(FINAL)/seedsnipe_fec.def flow/power_sources.py
 	@mkdir -p $(BUILD)/signoff
 	python3 flow/power_sources.py $< $(BUILD)/signoff/sources.toml
-	cmp $(BUILD)/signoff/sources.toml signoff/seedsnipe_fec.sources.toml
+	cmp $(BUILD)/signoff/sources.toml signoff/$(LEVEL).sources.toml
 
 # Maps of the static drop of each rail from the voltage files of the last whole sign-off run,
 # written by flow/ir_map.py.

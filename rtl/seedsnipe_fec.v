@@ -1,6 +1,12 @@
 // Seedsnipe-FEC receive decoder top with its reset synchronizers and root clock gates.
+
+// The core count of a build, 3 unless the build defines FEC_CORES.
+`ifndef FEC_CORES
+`define FEC_CORES 3
+`endif
+
 module seedsnipe_fec #(
-    parameter CORES = 3
+    parameter CORES = `FEC_CORES
 ) (
     input  wire         core_clk,
     input  wire         cfg_clk,
