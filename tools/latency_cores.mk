@@ -135,24 +135,3 @@ latency-bound-bad:
 bench-cores6:
 	@$(MAKE) --no-print-directory latency-cores LATENCY_CORES=6 LATENCY_VECTORS=tests/cases/cores6 \
 	    LATENCY_WORK=$(LATENCY_WORK)/bench_cores6
-
-# SIGN-OFF SOURCES AT CORES = 6
-
-# The sign-off command sets no parameter of dut or of the bench, so the configuration in
-# signoff/cores6 reads copies in which only the default of CORES and of VECTOR_CORES is 6. Each copy
-# must differ from its source in that one line.
-CORES6_SOURCES = $(BUILD)/cores6
-CORES6_DESIGN = .files = [$$sources + "/rtl/*.v"] | .bench.files = [$$sources + "/tb/seedsnipe_fec_tb.sv"] \
-    | .bench.data = ["tests/cases/cores6"] | .bench.plusargs |= map(. + " +cases=tests/cases/cores6")
-
-.PHONY: signoff-cores6-sources
-
-signoff-cores6-sources:
-	rm -rf $(CORES6_SOURCES)
-	mkdir -p $(CORES6_SOURCES)/rtl $(CORES6_SOURCES)/tb
-	cp rtl/*.v $(CORES6_SOURCES)/rtl/
-	sed -i 's/^\( *parameter CORES = \)3$$/\16/' $(CORES6_SOURCES)/rtl/seedsnipe_fec.v
-	sed 's/^\( *parameter integer VECTOR_CORES = \)3;.*/\16;/' tb/seedsnipe_fec_tb.sv > $(CORES6_SOURCES)/tb/seedsnipe_fec_tb.sv
-	[ "$$(diff rtl/seedsnipe_fec.v $(CORES6_SOURCES)/rtl/seedsnipe_fec.v | grep -c '^[<>]')" = 2 ]
-	[ "$$(diff tb/seedsnipe_fec_tb.sv $(CORES6_SOURCES)/tb/seedsnipe_fec_tb.sv | grep -c '^[<>]')" = 2 ]
-	jq --arg sources $(CORES6_SOURCES) '$(CORES6_DESIGN)' design.json > $(CORES6_SOURCES)/design.json

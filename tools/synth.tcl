@@ -29,8 +29,9 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 # is lost across the borders.
 set_keep_hierarchy fec_deinterleaver fec_crossbar ldpc_core erasure_marker rs_decoder fec_registers
 
-# KEEP_SUBMODULES names more modules to keep apart, for the area table by module, which reads
-# cell_usage.txt. The release leaves it unset, and its netlist must not change with this block.
+# KEEP_SUBMODULES names more modules to keep apart: for the area table by module, which reads
+# cell_usage.txt, and at CORES = 6 for the floorplan's fences by unit. CORES = 3 leaves it unset, and
+# its netlist must not change with this block.
 set keep_submodules [expr {[info exists ::env(KEEP_SUBMODULES)] ? $::env(KEEP_SUBMODULES) : ""}]
 if {$keep_submodules ne ""} {
     set_keep_hierarchy {*}$keep_submodules
