@@ -1,89 +1,0 @@
-include = ["signoff/seedsnipe_fec.limits.toml"]
-design = "$build/cores6/design.json"
-related_clocks = [["core_clk", "cfg_clk"]]
-
-# The build folder of the CORES = 6 trial, which holds its synthesis, its placement and the copies
-# of the RTL and the bench that make signoff-cores6-sources writes (-D build=FOLDER for another).
-[vars]
-build = "build/cores6"
-
-# The trial stops at placement, so the placed design stands in for the final layout.
-[files]
-synth = "$build/synth/seedsnipe_fec.v"
-def = "$build/place/6_detail_place.def"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["rtl/macros/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.v"]
-lef = "$build/kit/fakeregfile_128x64.lef"
-
-# SCAN
-# The scan ports carry no traffic in functional mode; a short budget keeps them timed there.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.1]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.1]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted by the flow after synthesis"
-
-# RESETS
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, taken into each clock by a two-flop synchronizer and applied synchronously"
-
-[[crossing]]
-scheme = "static"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "both reset pins are held inactive by case analysis in scan shift"
-
-[power]
-workload = "test=sustained +cases=tests/cases/cores6"
-from_ns = "power_start_ns"
-to_ns = "power_end_ns"
-
-[[mutants.keep]]
-module = "fec_clock_gate"
-reason = "the gate's latch and AND must stay the cell model, because a flattened copy reorders the gated clock against its source in simulation"
-
-# COVERAGE
-[[coverage.exclude]]
-module = "ldpc_lane"
-text = ["clamped = (value == 5'b10000)"]
-reason = "the deinterleaver turns lane value -16 into -15 ahead of its input register, so no -16 reaches a decoder core"
-
-[[coverage.exclude]]
-module = "rs_correction_list"
-text = ["(count_sum > 6'd30) ? 5'd30"]
-reason = "the locator has degree 30 at most, so the search finds at most 30 roots and the count never passes 30"
-
-# STRUCTURE
-# The lockup latches of the release configuration come with the clock tree stage, after placement,
-# so they have no allowance here.
-[[allow]]
-what = "unread_input"
-names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[3]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "the registers are 32-bit words at word addresses, so the byte offset of an address is not decoded, and CONTROL holds only NORM (bits 2:0), THRESH (bits 5:4) and ERASE_EN (bit 8); the counters are cleared by any write and take no data (Seedsnipe-FEC interface, section Registers)"
