@@ -52,12 +52,19 @@ $(KIT_COPIES)/fakeregfile_128x64.lef: flow/regfile_lef.py
 	@mkdir -p $(dir $@)
 	python3 flow/regfile_lef.py $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $@
 
+# At CORES = 6 the floorplan fences the RS decoder's units by name, so synthesis keeps them apart.
+ifeq ($(CORES),6)
+SYNTH_KEEP ?= rs_key_equation rs_chien rs_correction_list rs_syndrome rs_erasure_list rs_readout rs_framer \
+    rs_buffer_writer rs_chunk_walker
+endif
+SYNTH_KEEP ?=
+
 $(SYNTH)/inputs.sha: $(KIT_COPIES)/fakeregfile_128x64.lef FORCE
-	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc $(KIT),CORES=$(CORES) $(TOOL_VERSIONS))
+	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc $(KIT),CORES=$(CORES) KEEP=$(SYNTH_KEEP) $(TOOL_VERSIONS))
 
 $(SYNTH)/seedsnipe_fec.v: $(SYNTH)/inputs.sha
 	rm -rf $(SYNTH)/stages
-	$(call synthesize,$(SYNTH),$(RTL))
+	KEEP_SUBMODULES="$(SYNTH_KEEP)" $(call synthesize,$(SYNTH),$(RTL))
 	cp constraints/func.sdc $(SYNTH)/seedsnipe_fec.sdc
 
 $(SYNTH)/cell_counts.txt: $(SYNTH)/seedsnipe_fec.v flow/cell_counts.py

@@ -40,6 +40,22 @@ foreach inst [$block getInsts] {
 
 # BANK PLAN FLOORS
 
+# Up to three cores stand in one row above the spine, and the strip below it holds logic and the
+# odd RS buffer. More cores fill a second row of tiles below the spine.
+set cores [llength [lsort -unique [lmap cell [get_cells -hierarchical *gen_core*u_msg_bank*u_macro] {
+    regexp -inline {gen_core\[\d+\]} [get_full_name $cell]
+}]]]
+if {$cores > 6} {
+    error "$cores cores do not fit two rows of three tiles"
+}
+set lower_row [expr {$cores > 3}]
+
+# Two rows make the West channel twice as tall for the same deinterleaver logic, so it narrows and
+# the width goes to the East column.
+if {$lower_row} {
+    set west_channel $west_channel_two_rows
+}
+
 set bank [$db findMaster fakeram7_64x256]
 set bank_width [expr {double([$bank getWidth]) / $dbu}]
 set bank_height [expr {double([$bank getHeight]) / $dbu}]
@@ -50,17 +66,8 @@ set tile_height [expr {4 * $bank_height + 3 * ($slot_pitch - $bank_height)}]
 set west_width [expr {$west_channel + $bank_width + $column_gap}]
 set min_width [expr {$west_width + 3 * $tile_width + $east_min}]
 
-# Up to three cores stand in one row above the spine, and the strip below it holds logic and the
-# odd RS buffer. More cores fill a second row of tiles below the spine.
-set cores [llength [lsort -unique [lmap cell [get_cells -hierarchical *gen_core*u_msg_bank*u_macro] {
-    regexp -inline {gen_core\[\d+\]} [get_full_name $cell]
-}]]]
-if {$cores > 6} {
-    error "$cores cores do not fit two rows of three tiles"
-}
-set lower_row [expr {$cores > 3}]
 if {$lower_row} {
-    set min_height [expr {2 * $tile_height + $spine_min}]
+    set min_height [expr {2 * $tile_height + $spine_min_two_rows}]
 } else {
     set min_height [expr {$tile_height + $spine_min + $lower_strip_min}]
 }
@@ -88,7 +95,7 @@ if {$width ne "" && $height ne ""} {
     set outline derived
     if {$lower_row} {
         # Two rows of tiles and the spine set the height, so the width follows from the area.
-        set height $min_height
+        set height [expr {ceil($min_height / $outline_grid) * $outline_grid}]
         set width [expr {max($min_width, $core_area / $height)}]
     } else {
         set aspect [expr {$plan_height / $plan_width}]
@@ -162,6 +169,41 @@ set core_top [expr {$core_margin + $height}]
 set spine_top [expr {floor(($core_top - $tile_height) / $macro_y_grid) * $macro_y_grid}]
 if {$lower_row} {
     set spine_bottom [expr {$core_margin + $tile_height}]
+
+    # The upper row drops by M4 tracks until no M6 strap crosses a macro edge with a sliver outside
+    # the macro too thin for a via. Such a strap meets the core M5 straps below the bank only in that
+    # sliver, and the grid generator then left 36 M5 to M6 vias out along slot 2 of the upper tiles.
+    # The even RS buffer stands on the spine too, so its top edge counts.
+    set strap_step [expr {$m6_pitch / 2}]
+    set via_room 0.15
+    set regfile [$db findMaster fakeregfile_128x64]
+    set edges [list [expr {double([$regfile getHeight]) / $dbu}] above]
+    foreach slot {0 1 2 3} {
+        lappend edges [expr {$slot * $slot_pitch}] below [expr {$slot * $slot_pitch + $bank_height}] above
+    }
+    set drop 0.0
+    while 1 {
+        set clear 1
+        foreach {offset side} $edges {
+            set edge [expr {$spine_top - $drop + $offset}]
+            set k [expr {round(($edge - $core_margin) / $strap_step)}]
+            foreach strap [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+                set low [expr {$core_margin + $strap * $strap_step - $m6_width / 2}]
+                set high [expr {$low + $m6_width}]
+                if {$low < $edge && $edge < $high} {
+                    set sliver [expr {$side eq "below" ? $edge - $low : $high - $edge}]
+                    if {$sliver < $via_room} { set clear 0 }
+                }
+            }
+        }
+        if {$clear} break
+        set drop [expr {$drop + $macro_y_grid}]
+        if {$drop > $strap_step} {
+            error "no drop of the upper row clears the M6 straps"
+        }
+    }
+    set spine_top [expr {$spine_top - $drop}]
+    puts [format "upper row %.3f um below the North edge" $drop]
 } else {
     set spine_bottom [expr {$spine_top - $spine_min}]
 }
@@ -261,6 +303,85 @@ if {$placed_macros != $all_macros} {
     error "placed $placed_macros of $all_macros macros"
 }
 
+# RS DECODER REGIONS
+
+# With two rows of tiles the East column holds the erasure marker and the RS decoder alone. Its units
+# are fenced in data-flow order, each sized from its cells at the planned density: the key equation
+# and the search as one block across the spine's East end around the buffer macros, the input side
+# (marker, syndromes, erasure list, framing, buffer writer) North of it, and the correction lists and
+# the readout South of it toward the dec_ pins. The placer spread the unfenced decoder over the whole
+# 406 um column, and the key equation's products then crossed up to 160 um to the search.
+proc unit_cells {units} {
+    global db
+    set cells {}
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        foreach unit $units {
+            if {[string match $unit.* $name] && ![[$inst getMaster] isBlock]} {
+                set master [$inst getMaster]
+                set twin [$db findMaster [regsub {^DFF([HL])QN} [$master getName] {SDF\1}]]
+                if {$twin eq "NULL"} { set twin $master }
+                set area [expr {$area + double([$twin getWidth]) * [$twin getHeight]}]
+                lappend cells $inst
+                break
+            }
+        }
+    }
+    if {$cells eq {}} {
+        error "no cells of $units"
+    }
+    list $cells [expr {$area / [[ord::get_db_block] getDefUnits] ** 2}]
+}
+
+proc fence {name cells x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts [format "fence %s: %.2f x %.2f um at (%.2f, %.2f), %d cells" $name [expr {$x2 - $x1}] [expr {$y2 - $y1}] \
+        $x1 $y1 [llength $cells]]
+}
+
+if {$lower_row} {
+    set east_x [expr {$tiles_x + 3 * $tile_width + $macro_halo_x}]
+    set east_right [expr {$core_margin + $width}]
+    set east_width [expr {$east_right - $east_x}]
+    set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+
+    # The buffer macros and their halos stand inside the search block.
+    set buffer_keepout 0.0
+    foreach cell $buffer_macros {
+        set box [[$block findInst [get_full_name $cell]] getBBox]
+        set buffer_keepout [expr {$buffer_keepout + (double([$box getDX]) / $dbu + $macro_halo_x) \
+            * (double([$box getDY]) / $dbu + 2 * $macro_halo)}]
+    }
+
+    lassign [unit_cells $rs_search_units] search_cells search_area
+    lassign [unit_cells $rs_input_units] input_cells input_area
+    lassign [unit_cells $rs_output_units] output_cells output_area
+    set search_height [expr {($search_area / $rs_density + $buffer_keepout) / $east_width}]
+    set input_height [expr {$input_area / $rs_density / $east_width}]
+    set output_height [expr {$output_area / $rs_density / $east_width}]
+
+    set search_bottom [snap [expr {$spine_middle - $search_height / 2}] 0.27]
+    set search_top [expr {$search_bottom + ceil($search_height / 0.27) * 0.27}]
+    set input_top [expr {$search_top + ceil($input_height / 0.27) * 0.27}]
+    set output_bottom [expr {$search_bottom - ceil($output_height / 0.27) * 0.27}]
+    if {$input_top > $core_top || $output_bottom < $core_margin} {
+        error "the RS decoder's regions do not fit the East column"
+    }
+    fence rs_search $search_cells $east_x $search_bottom $east_right $search_top
+    fence rs_input $input_cells $east_x $search_top $east_right $input_top
+    fence rs_output $output_cells $east_x $output_bottom $east_right $search_bottom
+}
+
 # BLOCKAGES BETWEEN BANKS
 
 # The gaps between stacked banks, and between bank columns that stand back to back, are closed to
@@ -296,6 +417,68 @@ foreach lower $boxes {
 }
 puts "blocked $blocked_gaps gaps between neighbouring macros"
 
+# WEST COLUMN
+
+# Two rows leave slots 2 and 3 of the West column empty above and below the spine. Core 0 and core 3
+# spread their lanes there and crossed their bank columns through the gaps between the banks, which
+# ran out of horizontal tracks at the columns' edges. The rows of both pairs are therefore cut back to
+# the West channel, ahead of the taps, except for a strip along the South edge for the register
+# block beside its AXI pins.
+proc cut_rows_across {left bottom right top} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    lassign [lmap value [list $left $bottom $right $top] { expr {round($value * $dbu)} }] left bottom right top
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $bottom || [$box yMax] > $top || [$box xMin] >= $right || [$box xMax] <= $left} continue
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_left [$box xMin]
+        set row_right [$box xMax]
+        set y [$box yMin]
+        odb::dbRow_destroy $row
+        set left_sites [expr {($left - $row_left) / $site_width}]
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_left $y $orient HORIZONTAL $left_sites $site_width
+        }
+        set east_start [expr {$row_left + int(ceil(double($right - $row_left) / $site_width)) * $site_width}]
+        set right_sites [expr {($row_right - $east_start) / $site_width}]
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $right_sites $site_width
+        }
+        incr cut
+    }
+    return $cut
+}
+
+if {$lower_row} {
+    set closed_left [expr {$west_x - $macro_halo_x}]
+    set closed_right [expr {$tiles_x - $column_gap}]
+    set cut [cut_rows_across $closed_left [expr {[slot_y upper 2] - $bank_gap}] $closed_right $core_top]
+    incr cut [cut_rows_across $closed_left [expr {$core_margin + $register_strip}] $closed_right \
+        [expr {[slot_y lower 1] - $bank_gap}]]
+    puts "cut $cut rows across the free slots of the West column"
+}
+
+# SPINE AND WEST CHANNEL DENSITY
+
+# Between two rows the lane logic next to the spine spread into it, and the buses that turn from
+# the spine into the channels ran out of horizontal tracks at the channel mouths. The narrow West
+# channel crowded the deinterleaver banks' pins the same way. Both are held to a lower cell density,
+# so their wires keep their tracks.
+if {$lower_row} {
+    foreach box [list \
+        [list $tiles_x $spine_bottom [expr {$tiles_x + 3 * $tile_width}] $spine_top] \
+        [list $core_margin $core_margin $west_x $core_top]] {
+        set blockage [odb::dbBlockage_create $block {*}[lmap value $box { expr {round($value * $dbu)} }]]
+        $blockage setMaxDensity $channel_density
+    }
+    puts [format "spine and West channel held to %.0f%% cell density" $channel_density]
+}
+
 # PINS
 
 proc port_names {pattern} {
@@ -321,7 +504,12 @@ if {$lower_row} {
 }
 
 set_io_pin_constraint -pin_names $llr_pins -region left:*
-set_io_pin_constraint -pin_names $dec_pins -region right:*
+# With two rows the outputs leave beside the RS decoder's output region.
+if {$lower_row} {
+    set_io_pin_constraint -pin_names $dec_pins -region right:$output_bottom-$search_bottom
+} else {
+    set_io_pin_constraint -pin_names $dec_pins -region right:*
+}
 set_io_pin_constraint -pin_names $axi_pins -region bottom:$pin_corner_keepout-$axi_pin_end
 set_io_pin_constraint -pin_names $test_pins -region bottom:$test_begin-$test_end
 

@@ -87,9 +87,14 @@ foreach entry $flops {
             $new setDoNotTouch 1
         }
         set module [$old getModule]
+        set group [$old getGroup]
         odb::dbInst_destroy $old
         if {$module ne "NULL" && $module ne [$block getTopModule]} {
             $module addInst $new
+        }
+        # A flop fenced by the floorplan stays in its fence.
+        if {$group ne "NULL"} {
+            $group addInst $new
         }
         $new rename $name
         incr swapped

@@ -15,13 +15,24 @@ set bank_gap 2.0                ;# between stacked banks, blocked for cells
 set column_gap 2.16             ;# between bank columns back to back, blocked for cells
 set tile_channel 23.5           ;# lane logic between the two bank columns of a tile
 set west_channel 30.0           ;# deinterleaver logic and its bank buses at the West edge
+set west_channel_two_rows 15.0  ;# the same, 406 um tall with two rows of tiles
 set spine_min 18.0              ;# crossbar spine below the upper row of tiles
+set spine_min_two_rows 20.0     ;# the same between two rows, where six cores' buses enter their channels
+set channel_density 40.0        ;# percent, the most cell area in the spine and West channel between two rows
+set register_strip 20.0         ;# register block along the South edge of the West column, two rows
 set lower_strip_min 34.0        ;# odd RS buffer (33.6 um high) and logic under a single row of tiles
 set east_min 35.0               ;# erasure marker, RS decoder and RS buffer
 set macro_halo 1.0              ;# rows kept off the top and bottom edge of every macro
 set macro_halo_x 3.0            ;# and off its sides, where the pins need room for their wires and hold buffers
 set macro_x_grid 0.432          ;# common step of sites (0.054) and M5 tracks (0.048)
 set macro_y_grid 0.048           ;# M4 track step
+
+# RS DECODER REGIONS (two rows of tiles)
+
+set rs_density 0.50             ;# planned cell density, scan twins counted
+set rs_search_units {u_rs.u_key_equation u_rs.u_chien}
+set rs_input_units {u_marker u_rs.u_syndrome u_rs.u_erasures u_rs.u_col_walker u_rs.u_mk_walker u_rs.u_framer u_rs.u_writer}
+set rs_output_units {u_rs.u_corrections u_rs.u_readout}
 
 # PINS
 

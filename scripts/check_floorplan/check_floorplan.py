@@ -362,8 +362,12 @@ def check_utilization(report, floorplan, placed, masters, sites):
 
 
 def check_macros(report, design, masters, grid, values, sites):
-    # The planned channels less one macro placement step, which snapping may take.
-    channel = min(float(setting(values, "west_channel")), float(setting(values, "tile_channel")))
+    # The planned channels less one macro placement step, which snapping may take. Two rows of tiles
+    # (more than three cores) have the narrower West channel.
+    cores = {int(match.group(1)) for name in design["components"] if (match := CORE_MACRO.match(name))
+             and "BLOCK" in master_of(design, masters, name)["class"]}
+    west = "west_channel_two_rows" if len(cores) > 3 else "west_channel"
+    channel = min(float(setting(values, west)), float(setting(values, "tile_channel")))
     channel -= float(setting(values, "macro_x_grid"))
     depth = round(channel * DBU)
     step = round(grid * DBU)

@@ -33,9 +33,35 @@ def run_checker(folder, lefs, missing=None, stage="placed"):
     return result.returncode, failed, result.stdout + result.stderr
 
 
+# The deinterleaver banks of a CORES = 6 placement moved 8 um toward the West edge, which leaves
+# their pins less than the two-row West channel and puts the channel's cells in their halos.
+def west_banks_case(folder, placed, floorplan, chains):
+    folder.mkdir(parents=True, exist_ok=True)
+    bank = re.compile(r"^(\s*- u_deinterleaver\.gen_bank\S+ fakeram7_64x256 \+ FIXED \( )(\d+)( \d+ \).*)$")
+    moved = 0
+    with open(placed) as source, open(folder / "placed.def", "w") as target:
+        for line in source:
+            match = bank.match(line)
+            if match:
+                line = f"{match.group(1)}{int(match.group(2)) - 8000}{match.group(3)}\n"
+                moved += 1
+            target.write(line)
+    if moved != 4:
+        sys.exit(f"FAIL: {placed} has {moved} deinterleaver banks, not 4")
+    for name, source in (("floorplan.def", floorplan), ("scan_chains.txt", chains)):
+        (folder / name).unlink(missing_ok=True)
+        (folder / name).symlink_to(source.resolve())
+    (folder / "settings.tcl").write_text((REPOSITORY / "flow" / "settings.tcl").read_text())
+    (folder / "expect.txt").write_text("keepouts macro_pins_face_channel\n")
+    (folder / "message.txt").write_text("from its pins (West) to the core edge\n")
+    return folder
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the floorplan checker on its reference and on every bad input.")
-    parser.add_argument("--work", required=True, type=Path, help="build folder for the generated long-chain case")
+    parser.add_argument("--work", required=True, type=Path, help="build folder for the generated cases")
+    parser.add_argument("--cores6", nargs=3, type=Path, metavar=("PLACED_DEF", "FLOORPLAN_DEF", "CHAINS"),
+                        help="a CORES = 6 placement, from which a case of its own is made")
     options = parser.parse_args()
 
     if "FLOW_HOME" not in os.environ:
@@ -48,6 +74,9 @@ def main():
     long_chain = options.work / "long_chain"
     subprocess.run([sys.executable, str(CASES / "make_cases.py"), "--long-chain", str(long_chain)], check=True)
     folders = sorted(path for path in CASES.iterdir() if path.is_dir() and path.name != "reference") + [long_chain]
+    if options.cores6:
+        folders.append(west_banks_case(options.work / "cores6_west_banks", *options.cores6))
+        lefs.append(lef_dir / "fakeregfile_128x64.lef")
 
     misses = 0
     code, failed, log = run_checker(CASES / "reference", lefs)
