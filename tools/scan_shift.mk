@@ -11,10 +11,12 @@ check-floorplan: $(PLACE)/6_detail_place.odb
 	python3 scripts/check_floorplan/check_floorplan.py \
 	    --placed-def $(PLACE)/6_detail_place.def --floorplan-def $(FLOORPLAN)/1_floorplan.def \
 	    --chains $(PLACE)/scan_chains.txt --settings flow/settings.tcl \
-	    --limits signoff/seedsnipe_fec.limits.toml $(addprefix --lef ,$(KIT_LEFS))
+	    --limits signoff/$(LEVEL).limits.toml $(addprefix --lef ,$(KIT_LEFS))
 
-check-floorplan-cases:
-	python3 scripts/check_floorplan/test_bad_inputs.py --work $(BUILD)/check_floorplan
+# At CORES = 6 a case of its own is made from the placement.
+check-floorplan-cases: $(if $(filter 6,$(CORES)),$(PLACE)/6_detail_place.odb)
+	python3 scripts/check_floorplan/test_bad_inputs.py --work $(BUILD)/check_floorplan \
+	    $(if $(filter 6,$(CORES)),--cores6 $(PLACE)/6_detail_place.def $(FLOORPLAN)/1_floorplan.def $(PLACE)/scan_chains.txt)
 
 # Chain rules on the final layout, lockup latches included, against the map written with the
 # clock tree. It reads the DEF that make final left, because FINAL and CTS are set after this
