@@ -74,11 +74,17 @@ $(SYNTH)/cell_counts.txt: $(SYNTH)/seedsnipe_fec.v flow/cell_counts.py
 
 floorplan: $(FLOORPLAN)/3_pdn.odb
 
-# Core outline in um, frozen at RTL freeze for CORES = 3. Empty values derive it from the netlist.
+# Core outline in um and pin order, frozen at RTL freeze for CORES = 3 and 6. Empty values derive
+# them from the netlist.
 ifeq ($(CORES),3)
 CORE_WIDTH ?= 378.00
 CORE_HEIGHT ?= 246.24
 PIN_ORDER ?= views/pin_order.txt
+endif
+ifeq ($(CORES),6)
+CORE_WIDTH ?= 378.00
+CORE_HEIGHT ?= 408.24
+PIN_ORDER ?= views/pin_order_c6.txt
 endif
 CORE_WIDTH ?=
 CORE_HEIGHT ?=

@@ -11,6 +11,12 @@ synth = "$build/synth/seedsnipe_fec.v"
 def = "$build/final/seedsnipe_fec.def"
 gds = "$build/final/seedsnipe_fec.gds"
 
+# HAND-OFF VIEWS
+# The pin order is the one text view without a tool's header, so it is committed and compared.
+[[rebuilt]]
+committed = "views/pin_order_c6.txt"
+built = "$build/views/pin_order.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -20,6 +20,7 @@ OUTLINE_TOLERANCE = 0.001       # um, one DEF unit
 # floorplan DEF of that netlist.
 FROZEN_OUTLINES = {
     3: {"core_um": (378.00, 246.24), "cells_um2": 17877.5, "macros_um2": 39464.3, "netlist": "release 1.1 netlist of run 021"},
+    6: {"core_um": (378.00, 408.24), "cells_um2": 23433.5, "macros_um2": 72142.4, "netlist": "CORES = 6 netlist of the 2.0 RTL freeze"},
 }
 CORE_MACRO = re.compile(r"gen_core\[(\d+)\]\.")
 CHAINS = 16
