@@ -4,7 +4,9 @@ include tools/tools.mk
 
 CORES ?= 3
 BUILD ?= $(if $(filter 3,$(CORES)),build,build/c$(CORES))
-THREADS := 8
+# Threads of every synthesis and layout step, pinned so that a run repeats: 8 at CORES = 3, and 6 at
+# CORES = 6, whose flow CI runs beside it on the 15 cores.
+THREADS := $(if $(filter 6,$(CORES)),6,8)
 FLOW_HOME ?= /opt/orfs/flow
 export CORES THREADS FLOW_HOME
 
@@ -60,7 +62,7 @@ endif
 SYNTH_KEEP ?=
 
 $(SYNTH)/inputs.sha: $(KIT_COPIES)/fakeregfile_128x64.lef FORCE
-	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc $(KIT),CORES=$(CORES) KEEP=$(SYNTH_KEEP) $(TOOL_VERSIONS))
+	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc $(KIT),CORES=$(CORES) KEEP=$(SYNTH_KEEP) THREADS=$(THREADS) $(TOOL_VERSIONS))
 
 $(SYNTH)/seedsnipe_fec.v: $(SYNTH)/inputs.sha
 	rm -rf $(SYNTH)/stages

@@ -12,14 +12,22 @@ FLOW_CHECK = python3 scripts/flow_check/flow_check.py
 TIMED = /usr/bin/time -f "ci step $@: %e s"
 CI_JOBS = 4                     # jobs of the sign-off command, each a bench build of several GB
 
-.PHONY: ci ci-model ci-function ci-latency ci-flow ci-flow-check ci-early ci-equivalence ci-own ci-layout
+.PHONY: ci ci-model ci-function ci-latency ci-flow ci-flow-check ci-early ci-equivalence ci-own ci-layout \
+    ci-layout-c6
 
-# The function checks read only the sources, so they run beside the flow (make -j 2 ci). The steps
-# on the layout follow the flow one at a time, because each one checks the stage stamps again.
-ci: ci-model ci-function ci-latency ci-layout
+# The function checks read only the sources, so they run beside the flows (make -j 3 ci). The flow of
+# CORES = 3 takes 8 threads, that of CORES = 6 beside it 6, and the function checks 4 jobs. The steps
+# on a layout follow its flow one at a time, because each one checks the stage stamps again.
+ci: ci-model ci-function ci-latency ci-layout ci-layout-c6
 
 ci-layout:
 	$(TIMED) $(MAKE) -j 1 ci-flow-check ci-early ci-own ci-equivalence
+
+# Level seedsnipe_fec_c6: its bench on the locked vectors, then the flow through detailed routing and
+# the ECO stage with the flow and floorplan checks, early sign-off and the equivalence proofs. The
+# release run covers its own checks.
+ci-layout-c6:
+	$(TIMED) $(MAKE) -j 1 CORES=6 CI_FUNCTION_CHECKS=lock,design,bench ci-function ci-flow-check ci-early ci-equivalence
 
 ci-model:
 	$(TIMED) python3 model/selftest.py
