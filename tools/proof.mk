@@ -16,7 +16,7 @@ equivalence: proof proof-changed-gate
 # REFERENCE
 $(EQCHECK_DIR)/ref/ref.v: $(RTL)
 	@mkdir -p $(dir $@)
-	gatesyn ref --top seedsnipe_fec $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix --blackbox ,$(EQCHECK_BOXES)) \
+	gatesyn ref --top seedsnipe_fec $(if $(filter-out 3,$(CORES)),-D FEC_CORES=$(CORES)) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix --blackbox ,$(EQCHECK_BOXES)) \
 	    --remove-port scan_out --findings $(dir $@)findings.txt -o $@ $(RTL) > $(dir $@)ref.log 2>&1
 
 # $(1) run folder, $(2) netlist, $(3) wall budget in s
