@@ -11,7 +11,9 @@ layout of release 1.0 (JR rows), and the work on it added the RL rows (runs
 017 to 021). The plan of release 1.2, which recovers area in the RS decoder
 and the cores and tries CORES = 6, was broken against the 1.1 documents and
 records (RA rows), and the new structure of the RS chapter against the
-requirements alone (RS rows). Each row gives the failing case, its severity, the fix
+requirements alone (RS rows). The plan of release 2.0, which builds the
+planned CORES = 6, was broken against the trial's records and the release
+1.2 figures (RB rows). Each row gives the failing case, its severity, the fix
 now in the specification or the flow, and the test or run that covers it. A
 row whose cover has not run yet says so.
 
@@ -409,3 +411,47 @@ row whose cover has not run yet says so.
      - minor
      - Corrected.
      - none needed
+   * - RB-1
+     - At 62% the trial's core is 382.32 um wide, and the West column
+       (65.4 um) and three tiles (3 x 92.2 um) leave an East column of
+       40.3 um. After the buffer macros it holds about 14,200 um² for about
+       7,800 um² of marker, RS decoder and scan growth, and the key equation
+       and search stand 156 to 170 um tall in it, the trial's failing span.
+       A floor of 53 um at 59.5% starting utilization would relax the
+       requirement.
+     - serious
+     - The West channel narrows to 15 um at two rows, and the width goes to
+       the East column at the same 62%. The marker and the decoder's units
+       are fenced in data-flow order, each sized from its cells.
+     - placed setup 0.0 ps at SS, and the floorplan check at CORES = 6 with
+       its own bad case (run 030)
+   * - RB-2
+     - One level's fit on ASAP7 is about 110,000 cells, and 150,000 ran out
+       of memory. CORES = 6 is 140,129 cells, and no layout group had run at
+       that size, so a whole run might not fit the machine or a session.
+     - serious
+     - Before any redesign, the trial's database was routed as it stood and
+       one whole run of ``seedsnipe_fec_c6`` was made at four jobs, with its
+       wall time and memory. The derivative was to stop on a run out of
+       memory or over five hours.
+     - run 029: 1 h 37 min, 19.7 GB in the largest process, 13.4 GB free at
+       the lowest
+   * - RB-3
+     - The C = 6 trunk runs about 200 um up core 4's channel, so pin to far
+       leaf is about 600 um against 430 um at C = 3 (386.7 ps insertion,
+       67.5 ps between branches). A stage between regions then has about
+       497 ps, and RTL pipelined to 525 ps misses by 28 ps.
+     - minor
+     - The insertion aim at C = 6 is about 400 ps, the skew aims stand, and
+       stages between regions are held to about 490 ps until the tree meets
+       40 ps between branches.
+     - clock scripts at CORES = 6, and placed and routed setup (run 030)
+   * - RB-4
+     - The plan took C = 6 only through placement, while the requirements
+       hold every level's flow in CI through detailed routing with early
+       sign-off and a proof, and C = 3's CI alone takes 20 to 28 minutes.
+     - minor
+     - The two flows run side by side in CI (8 and 6 threads), each with its
+       early sign-off and proofs, beside the C = 6 bench; the time is
+       measured once and aimed at 40 minutes.
+     - CI on the 2.0 commits (run 030)

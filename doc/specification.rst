@@ -7,7 +7,7 @@ decoded by a quasi-cyclic LDPC inner code on ``CORES`` layered min-sum cores,
 checked for unsatisfied parity to mark unreliable symbols, and decoded by an
 RS(544,514) errors-and-erasures decoder over GF(2^10). The block is one flat
 ASAP7 layout clocked at 1.35 GHz. It is built at ``CORES = 3``, with 27 SRAM
-macros, and has 48 at ``CORES = 6``.
+macros, and at the planned ``CORES = 6``, with 48.
 
 The port and register view is in the interface document. This document fixes
 the units, the arithmetic, the schedule and the timing contract between the
@@ -35,12 +35,29 @@ registers              fec_registers       1
 top                    seedsnipe_fec       1
 =====================  ==================  =========  =====================
 
-The sizing parameter is the top parameter ``CORES`` (3 to 6, default 3).
-Each codeword gets ``CORES`` layer passes, so ``CORES = 6`` gives two
-iterations over the three layers and ``CORES = 3`` one. At ``CORES = 6`` the
-design synthesized to 159,420 cells, above what a whole sign-off run fits on
-the build machine, and ``CORES = 3`` gives 108,142, the count in the range
-nearest the planned 85,000 (run 008).
+The sizing parameter is the top parameter ``CORES`` (3 to 6). Its default is
+the define ``FEC_CORES``, and 3 where no build sets it. Each codeword gets
+``CORES`` layer passes, so ``CORES = 6`` gives two iterations over the three
+layers and ``CORES = 3`` one. Two builds stand:
+
+=====  ======================  ====================  =========================  ===========
+CORES  sign-off level          design file           build                      releases
+=====  ======================  ====================  =========================  ===========
+3      ``seedsnipe_fec``       ``design.json``       ``make``, in ``build/``    1.0 to 1.2
+6      ``seedsnipe_fec_c6``    ``design_c6.json``    ``make CORES=6``, in       2.0
+                               (FEC_CORES = 6)       ``build/c6``
+=====  ======================  ====================  =========================  ===========
+
+The plan put the planned ``CORES = 6`` at about 85,000 cells. It synthesizes
+to 140,129 cells (run 027), because a decoder core is about 14,500 cells
+above ``CORES = 3``, where the R(k-3) path is built, and the RS decoder is
+43,666 cells against the 22,000 aimed at, held there by the latency bound of
+480 cycles (run 025). ``CORES = 3`` is 86,340 cells. The requirements put
+the machine's fit for one level's whole sign-off on ASAP7 at about 110,000
+cells, so release 1.2 stands at ``CORES = 3``. A whole sign-off run of the
+routed ``CORES = 6`` trial then took 1 h 37 min at four jobs, with 19.7 GB in
+its largest process and at least 13.4 GB of the machine's 47.2 GB free
+(run 029), so release 2.0 builds the planned ``CORES = 6`` as well.
 
 Inner code
 ----------

@@ -401,17 +401,20 @@ CORES = 3 vectors, on decoded data. On the RTL of 72dfd7e, all 44 runs of
 ``make latency-cores`` and all eleven of ``make bench-cores6`` pass, with L =
 358, 394, 430 and 466 at CORES = 3 to 6.
 
-The sign-off command sets no parameter of dut or of the bench. For a CORES = 6
-build, ``make signoff-cores6-sources`` therefore writes copies of the RTL and of
-the bench into the build folder, which differ from the sources only in the
-default of CORES and of VECTOR_CORES (6), and a design JSON that names them
-and the vectors of ``tests/cases/cores6``. ``signoff/cores6/seedsnipe_fec.toml``
-reads them with the same limits, for the function and logic groups only. That
-build stops at placement, so the placed DEF stands in for the final layout.
-On the RTL of 72dfd7e its design and bench checks passed, 14 of 14 and 15 of
-15 items, with all eleven runs in the sign-off simulator,
-``bench_max_latency_cycles`` 466 and ``bench_codeword_cycles`` 12. The other
-checks of the two groups have not been run at CORES = 6.
+Level ``seedsnipe_fec_c6`` is the block at CORES = 6. Its design file
+``design_c6.json`` sets the define FEC_CORES to 6, which the top's CORES
+default reads, and runs the locked bench ``tb/seedsnipe_fec_c6_tb.sv`` (the
+CORES = 3 bench with VECTOR_CORES = 6) on ``tests/cases/cores6``, with
+``+cases=tests/cases/cores6`` on each of the eleven runs. A twelfth run plays
+``tests/cases/cores6_clip`` under the short test. Its eleven inner codewords
+each make one bit depend on the min tree's clip of a Q of -33 in row 9 of
+lane 2, which the other CORES = 6 vectors never reach in core 1, where the
+mutant check of run 029 left the clip stuck at 0 alive. With that clip stuck
+at 0 in core 1 alone the bench fails on the case (CNT_UNSAT, CNT_ERASED and
+CNT_CORRECTED each 2, want 0), and all eleven runs on ``tests/cases/cores6``
+pass (``tests/cases/cores6_clip/README.rst``). The whole bench of the level
+passed in the sign-off simulator on the RTL of ``e4978e7`` with the eleven
+runs (run 029); the twelfth ran in the simulator alone until run 030.
 
 Not checked by the bench
 ------------------------

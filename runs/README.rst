@@ -64,4 +64,6 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
        d5961e2
 028    release 1.2,           sign-off    +26.6   0           +6.8     0 edges   0 deck  54,800    99,598
        adb9ca5, clean
+029    CORES = 6 trial        sign-off    +7.2    0           +7.5     0 edges   0 deck  98,346    166,946
+       routed, e4978e7
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======

@@ -316,81 +316,94 @@ unit.
 Six cores
 ^^^^^^^^^
 
-At ``CORES = 6`` the block holds 48 macros (42 core banks, four
-deinterleaver banks and two RS buffer macros, 72,142 um²). Only the outline
-of ``CORES = 3`` is frozen, so this outline is derived from the netlist at
-62%. The same scripts build it, with the core count and the outline as make
-variables:
-
-``make place CORES=6 BUILD=<folder>``
+At ``CORES = 6`` (level ``seedsnipe_fec_c6``) the block holds 48 macros: 42
+core banks, four deinterleaver banks and two RS buffer macros, 72,142 um².
+The same scripts build it (``make place CORES=6``), and the outline and pins
+are frozen at the 2.0 RTL freeze as the make variables of ``CORES = 6``.
 
 The plan follows the data flow from the West input to the East output:
 
 - Two rows of three tiles stand on either side of the spine. Cores 0 to 2
-  are flush with the North edge and cores 3 to 5 with the South edge, and
-  core c is in column c mod 3. The lower tiles are the mirror image of the
-  upper ones, so lane 0 of every core is next to the spine.
-- The two rows and the spine set the height (2 x 193.25 + 18 = 404.5 um), and
-  the width follows from the area. The tile channels keep 23.5 um, and the
-  width above the floor goes to the East column, because the RS decoder has
-  no lower strip there.
+  are at the North edge and cores 3 to 5 flush with the South edge, and core
+  c is in column c mod 3. The lower tiles are the mirror image of the upper
+  ones, so lane 0 of every core is next to the spine.
+- The West channel runs the full 408 um for the deinterleaver logic and the
+  LLR input registers, which had a 30 um channel under one row of tiles at
+  ``CORES = 3``. It narrows to 15 um (``west_channel_two_rows``), and the
+  width goes to the East column.
 - The deinterleaver banks take slots 0 and 1 of the West column, two above
-  and two below the spine, so the read bus turns straight into the spine. The
-  free slots under them, in the South-West corner, take the register block.
-- The RS buffer macros stand at the East edge on either side of the spine,
-  pins West toward the decoder logic. No output pin lands in front of them.
-- The AXI pins stay on the South edge under the West column (5 um to
-  60.4 um from the corner), because the lower tiles reach the South edge. The
-  clock, reset and scan pins are under the lane channel of core 4, which is
-  open to the South edge, so the clock trunk runs up that channel to the
-  root gates at the spine's centre.
+  and two below the spine, so the read bus turns straight into the spine.
+  The rows of the free slots 2 and 3 are cut, except a strip of 20 um along
+  the South edge for the register block beside its AXI pins. With those rows
+  in place, core 0 and core 3 spread lane logic there, and its wires crossed
+  the bank columns through the 2 um gaps between banks, which ran out of
+  horizontal tracks at global route.
+- The East column holds the erasure marker and the RS decoder, fenced in
+  data-flow order (below). The RS buffer macros stand at its East edge on
+  either side of the spine, pins West toward the decoder logic.
+- The spine is 21.4 um high (at least 20 um, ``spine_min_two_rows``), because
+  the six channel mouths ran out of horizontal tracks at 19.4 um. The spine
+  and the West channel are held to 40% cell density during global placement
+  by partial blockages, which go before legalization, since the legalizer
+  takes a partial blockage as a hard one for the taps under it.
+- The dec_* pins leave on the East edge beside the RS output region. The
+  AXI pins stay on the South edge under the West column, and the clock,
+  reset and scan pins under the lane channel of core 4, which is open to
+  the South edge, so the clock trunk runs up that channel to the root gates
+  at the spine's centre.
 
-Macros, halos, blockages, taps and pins are placed by the same queries as at
-``CORES = 3``, and the power grid needs no change.
+The outline is derived at 62% from the netlist of the freeze. The two rows
+and the spine set the height (2 x 193.25 + 20 um, rounded up to 408.24 um),
+and the width follows from the area:
 
 ========================  ==========================================
 figure                    value
 ========================  ==========================================
-core                      395.28 x 406.08 um
-die                       399.60 x 410.40 um
-East column               53.39 um
-spine                     19.58 um
-starting utilization      61.5% (24,026 um² of cells, 2,583 um² of
+core                      378.00 x 408.24 um
+die                       382.32 x 412.56 um (157,729.94 um²)
+West channel              15.00 um
+East column               51.0 um (48.1 um of rows)
+spine                     21.4 um
+starting utilization      61.9% (21,155 um² of cells, 2,278 um² of
                           scan growth, 72,142 um² of macros)
-aspect                    1.03 (limit 1.6)
+aspect                    1.08 (limit 1.6)
 ========================  ==========================================
 
-We built the trial from the release 1.1 sources (159,406 cells after
-synthesis) through placement. The timing figures rest on the abstract SRAM
-models and are estimates.
+RS decoder regions
+""""""""""""""""""
 
-- Placed timing at SS in func mode meets with +20.2 ps of setup slack, and
-  hold (ideal clocks) with +26.4 ps. The worst 20 setup paths are in the RS
-  decoder but one, all with 12 to 19 cells of logic. The key equation to
-  Chien paths also carry 27 to 47 ps of wire across 126 to 161 um of the
-  East column, and the column walker paths 54 ps across 160 um of the spine,
-  where the placer put the decoder's input logic beside the crossbar.
-- The floorplan check passes all 12 checks, with 15 core chains of 2,337 or
-  2,338 flops.
-- The power grid connects every shape. The grid generator leaves out 72 M5
-  to M6 vias on VSS where a core M6 strap meets the lower edge of slot 2 in
-  the upper tiles, against six at ``CORES = 3`` at the deinterleaver banks.
-  Static IR drop was not analysed.
+With the decoder unfenced the placer spread it over the whole 406 um of the
+East column, and the key equation's products reached the search registers
+across up to 160 um (run 027, placed setup -48.3 ps). Synthesis at
+``CORES = 6`` therefore keeps the decoder's units apart (140,209 cells
+against 140,045 flat), and the floorplan fences them as exclusive regions,
+each sized from its cells (scan twins counted) at a planned density of 50%.
+The scan swap puts every swapped flop into its fence again, because the new
+instance would otherwise be kept out of it.
 
-The crossbar deals 240 bits a core rather than 512 bits a bank, so the wide
-buses end at the tile channels. The wire lengths below are the sums of the
-Manhattan distances from each driver to its load along the longest
-register-to-register path of each stage, at placement.
+=============  =========================================  =============  ======
+region         units                                      size (um)      cells
+=============  =========================================  =============  ======
+rs_input       erasure marker, syndromes, erasure list,   48.1 x 86.7    12,062
+               column and marker walkers, framer,
+               buffer writer
+rs_search      key equation and search, around the        48.1 x 165.5   24,602
+               buffer macros, across the spine
+rs_output      correction lists and readout, beside the   48.1 x 68.6    8,965
+               dec_* pins
+=============  =========================================  =============  ======
 
-==============================  ========  ========  ======================
-stage                           wire um   slack ps  longest path
-==============================  ========  ========  ======================
-deal 1 to deal 2                65        498       select of core 2
-deal 2 to deal 3                403       193       bus bit 202, upper row
-deal 3 to core input            443       139       first flag to core 2
-core output to collect 1        396       169       valid of core 2
-collect 1 to collect 2          170       210       merge of core 1
-collect 2 to collect 3          183       426       first flag
-collect 3 to RS decoder         264       267       valid
-RS writer to RS buffer          88        410       write enable, odd
-==============================  ========  ========  ======================
+The search block is taller than the plan's 100 um, because the East column
+is 48 um of rows and the block also holds the buffer macros and their halos.
+
+Power grid at six cores
+"""""""""""""""""""""""
+
+The grid is that of ``CORES = 3``. An M6 strap that crosses a macro edge
+with a sliver outside the macro thinner than a via meets the core M5 straps
+only in that sliver, and the grid generator then leaves the M5 to M6 via
+out: 36 such places lay along the lower edge of slot 2 in the upper tiles of
+the trial. The upper row therefore drops by M4 track steps until no M6
+strap crosses a bank edge or the even buffer's top edge with a sliver of
+less than 0.15 um. At the frozen outline it drops 0.336 um, and the grid
+generator leaves no via out.
