@@ -78,19 +78,21 @@ floorplan: $(FLOORPLAN)/3_pdn.odb
 
 # Core outline in um and pin order, frozen at RTL freeze for CORES = 3 and 6. Empty values derive
 # them from the netlist.
+# They are exported to the layout scripts, so plain assignments keep a sub-make for another core
+# count from taking the caller's values; the command line still overrides them.
+CORE_WIDTH =
+CORE_HEIGHT =
+PIN_ORDER =
 ifeq ($(CORES),3)
-CORE_WIDTH ?= 378.00
-CORE_HEIGHT ?= 246.24
-PIN_ORDER ?= views/pin_order.txt
+CORE_WIDTH = 378.00
+CORE_HEIGHT = 246.24
+PIN_ORDER = views/pin_order.txt
 endif
 ifeq ($(CORES),6)
-CORE_WIDTH ?= 378.00
-CORE_HEIGHT ?= 408.24
-PIN_ORDER ?= views/pin_order_c6.txt
+CORE_WIDTH = 378.00
+CORE_HEIGHT = 408.24
+PIN_ORDER = views/pin_order_c6.txt
 endif
-CORE_WIDTH ?=
-CORE_HEIGHT ?=
-PIN_ORDER ?=
 export CORE_WIDTH CORE_HEIGHT PIN_ORDER
 
 $(FLOORPLAN)/1_floorplan.sha: $(SYNTH)/seedsnipe_fec.v FORCE
