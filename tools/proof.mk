@@ -48,12 +48,13 @@ $(EQCHECK_DIR)/netlist/passed: $(PROOF_NETLIST) $(SYNTH)/seedsnipe_fec.v $(EQCHE
 # CHANGED GATE
 # A copy of the netlist with one gate of the crossbar swapped for another function must end in a
 # difference (exit 1). No answer (exit 2) fails here as well, because it would not show that the
-# proof sees a fault. The difference takes about 9 minutes to find, hence the longer budget. The
-# first gate of the register block, used before, gave no answer within 900 s on the 1.2 netlist.
+# proof sees a fault. The difference takes about 9 minutes to find at CORES = 3 and 13 at CORES = 6
+# (798 s), hence the longer budget. The first gate of the register block, used before, gave no answer
+# within 900 s on the 1.2 netlist.
 proof-changed-gate: $(PROOF_NETLIST) $(SYNTH)/seedsnipe_fec.v $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_JOB) \
     tools/eqcheck/change_gate.py
 	@mkdir -p $(EQCHECK_DIR)
 	python3 tools/eqcheck/change_gate.py $< $(EQCHECK_CHANGED_GATE) > $(EQCHECK_DIR)/changed_gate.v
-	$(call eqcheck_prepare,$(EQCHECK_DIR)/changed_gate,$(EQCHECK_DIR)/changed_gate.v,900)
+	$(call eqcheck_prepare,$(EQCHECK_DIR)/changed_gate,$(EQCHECK_DIR)/changed_gate.v,1500)
 	$(call eqcheck_run,$(EQCHECK_DIR)/changed_gate); test $$? -eq 1
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQCHECK_DIR)/changed_gate/log.txt
