@@ -55,9 +55,11 @@ port-latency-bad:
 POWER_NETLIST ?= $(if $(wildcard $(TARGET_FINAL)/seedsnipe_fec.v),$(TARGET_FINAL)/seedsnipe_fec.v,$(SYNTH)/seedsnipe_fec.v)
 POWER_SPEF ?= $(wildcard $(TARGET_FINAL)/seedsnipe_fec.spef)
 IDLE_POWER = python3 scripts/idle_power/idle_power.py --simulator "$(BENCH_BUILD)" --layout "$(LAYOUT_SCRIPT)"
+IDLE_POWER_BENCH = $(if $(filter 6,$(CORES)),--bench tb/seedsnipe_fec_c6_tb.sv --bench-top seedsnipe_fec_c6_tb \
+    --cases tests/cases/cores6)
 
 idle-power:
-	$(IDLE_POWER) --netlist $(POWER_NETLIST) $(addprefix --spef ,$(POWER_SPEF)) --work $(BUILD)/idle_power \
+	$(IDLE_POWER) $(IDLE_POWER_BENCH) --netlist $(POWER_NETLIST) $(addprefix --spef ,$(POWER_SPEF)) --work $(BUILD)/idle_power \
 	    --out $(TARGETS)/idle_power.txt
 
 # The globally routed view, with parasitics estimated from its placement, while no final netlist exists.

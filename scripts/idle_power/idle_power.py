@@ -73,7 +73,7 @@ def build_stamp(simulator, sources, command):
 
 # The netlist is copied first, so that the simulation and the power report
 # read the same file while the flow may write a new one.
-def build(simulator, netlist, work, cell_liberty):
+def build(simulator, netlist, work, cell_liberty, bench, bench_top):
     copy = work / "netlist.v"
     if not copy.is_file() or copy.read_bytes() != netlist.read_bytes():
         shutil.copyfile(netlist, copy)
@@ -84,14 +84,14 @@ def build(simulator, netlist, work, cell_liberty):
         fresh.unlink()
     else:
         fresh.replace(models)
-    sources = [SCRIPT_DIR / "power_harness.sv", BENCH, copy, models] + MACRO_MODELS
+    sources = [SCRIPT_DIR / "power_harness.sv", bench, copy, models] + MACRO_MODELS
     binary = work / "obj" / "Vpower_harness"
 
     # The dump must reach the pins of the cells in tb.dut, which are the
     # fourth level from the harness. At three it holds only the ports of dut.
     command = simulator + ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                            "--trace-saif", "--trace-underscore", "--trace-depth", "4", "-j", "4",
-                           "--top-module", "power_harness", "-Mdir", str(work / "obj")] \
+                           f"-DPOWER_BENCH={bench_top}", "--top-module", "power_harness", "-Mdir", str(work / "obj")] \
         + [str(path) for path in sources]
     stamp = work / "build.sha"
     inputs = build_stamp(simulator, sources, command)
@@ -144,8 +144,8 @@ def window_activity(early, late, window, start_ps, end_ps):
 
 # The first pass runs the whole test for its verdict and window. Two more
 # stop at the ends of the window and write the activity up to there.
-def simulate(binary, work, test):
-    arguments = [str(binary), f"+test={test}", f"+period_ns={PERIOD_NS}"]
+def simulate(binary, work, test, cases):
+    arguments = [str(binary), f"+test={test}", f"+period_ns={PERIOD_NS}"] + ([f"+cases={cases}"] if cases else [])
     code, log = run(arguments, work / f"{test}.log", 1800)
     if code != 0:
         raise PowerError(f"run {test} ended with exit {code}, see {work / f'{test}.log'}")
@@ -243,6 +243,9 @@ def main():
     parser.add_argument("--layout", help="command that runs a layout Tcl script and exits, given the script last")
     parser.add_argument("--reports", type=Path, help="judge sustained.rpt and idle.rpt of this folder alone")
     parser.add_argument("--out", type=Path, help="figure file")
+    parser.add_argument("--bench", type=Path, default=BENCH, help="testbench file (CORES = 3 by default)")
+    parser.add_argument("--bench-top", default="seedsnipe_fec_tb", help="module of the testbench")
+    parser.add_argument("--cases", help="vector folder given to the bench as +cases")
     options = parser.parse_args()
 
     lines = []
@@ -264,7 +267,7 @@ def main():
                 raise PowerError("give --spef or --def, not both")
             if options.def_file and not options.lef:
                 raise PowerError("--def needs the LEF files")
-            inputs = [options.netlist, BENCH] + MACRO_MODELS + [path for path in (options.spef, options.def_file) if path]
+            inputs = [options.netlist, options.bench] + MACRO_MODELS + [path for path in (options.spef, options.def_file) if path]
             for path in inputs + options.lef:
                 if not path.is_file():
                     raise PowerError(f"{path} is missing")
@@ -277,11 +280,12 @@ def main():
                 lines.append(f"parasitics estimated from the placement of {options.def_file} (estimate)")
             else:
                 lines.append("parasitics " + (str(spef) if spef else "none (estimate)"))
-            binary, netlist = build(simulator, options.netlist, options.work, cell_liberty)
+            binary, netlist = build(simulator, options.netlist, options.work, cell_liberty, options.bench,
+                                    options.bench_top)
             lines.insert(0, f"netlist {options.netlist}")
             lines.append("corner TT, macros on their abstract models and left out of the figure")
             for test in WINDOWS:
-                verdict, start, end, activity = simulate(binary, options.work, test)
+                verdict, start, end, activity = simulate(binary, options.work, test, options.cases)
                 lines.append(f"run {test}: {verdict}, window {start:.3f} to {end:.3f} ns")
                 if verdict != "BENCH PASS":
                     raise PowerError(f"run {test} did not pass on the netlist ({verdict})")

@@ -1,8 +1,12 @@
 `timescale 1ns/1ps
 
+`ifndef POWER_BENCH
+`define POWER_BENCH seedsnipe_fec_tb
+`endif
+
 module power_harness;
 
-  seedsnipe_fec_tb tb ();
+  `POWER_BENCH tb ();
 
   // ACTIVITY FROM TIME ZERO
   // The plusargs are held in automatic variables, which no dump records,
