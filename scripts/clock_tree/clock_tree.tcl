@@ -237,13 +237,15 @@ if {$corner eq "slow"} {
     # INSERTION DELAY
 
     # The chip balances its tree to the mean register arrival, so "about 300 ps" is taken as a mean
-    # within 10% of it.
+    # within 10% of it. Two rows of tiles put the far leaves about 600 um from the clock pins against
+    # 430 um, and the plan allows about 400 ps there.
+    set aim [expr {[info exists ::env(CORES)] && $::env(CORES) > 3 ? 400 : 300}]
     foreach clock {core_clk cfg_clk} {
         set pins [dict keys [dict filter $domains value $clock]]
         lassign [summary [arrivals_of $pins]] low mean($clock) high
-        row "insertion $clock" "about 300, mean 270 to 330" \
+        row "insertion $clock" [format "about %d, mean %d to %d" $aim [expr {round(0.9 * $aim)}] [expr {round(1.1 * $aim)}]] \
             [format "min %.1f mean %.1f max %.1f, %d registers" $low $mean($clock) $high [llength $pins]] \
-            [expr {abs($mean($clock) - 300) <= 30}]
+            [expr {abs($mean($clock) - $aim) <= 0.1 * $aim}]
     }
 
     # SKEW
