@@ -66,4 +66,6 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
        adb9ca5, clean
 029    CORES = 6 trial        sign-off    +7.2    0           +7.5     0 edges   0 deck  98,346    166,946
        routed, e4978e7
+030    CORES = 6 frozen       sign-off    +14.9   0           +3.1     0 edges   0 deck  98,642    164,095
+       pass, 95286b5
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======

@@ -334,10 +334,12 @@ The plan follows the data flow from the West input to the East output:
 - The deinterleaver banks take slots 0 and 1 of the West column, two above
   and two below the spine, so the read bus turns straight into the spine.
   The rows of the free slots 2 and 3 are cut, except a strip of 20 um along
-  the South edge for the register block beside its AXI pins. With those rows
-  in place, core 0 and core 3 spread lane logic there, and its wires crossed
-  the bank columns through the 2 um gaps between banks, which ran out of
-  horizontal tracks at global route.
+  the South edge beside the AXI pins. With those rows in place, core 0 and
+  core 3 spread lane logic there, and its wires crossed the bank columns
+  through the 2 um gaps between banks, which ran out of horizontal tracks at
+  global route. The placer puts 87 of the register block's 1,641 cells in
+  the strip, 395 at the South end of core 3's channel and the rest beside
+  the units whose events its counters take.
 - The East column holds the erasure marker and the RS decoder, fenced in
   data-flow order (below). The RS buffer macros stand at its East edge on
   either side of the spine, pins West toward the decoder logic.
