@@ -175,7 +175,9 @@ the same as this pass's, and its CORES = 3 final DEF the same as release
 1.2's. An earlier CI run on ``1ff50c4`` failed: the CORES = 3 make exported
 its frozen outline, and the CORES = 6 sub-make took it from the environment
 (``core 378.00 x 246.24 um is smaller than the bank plan's``). The outline
-variables are plain assignments since ``997c738``.
+variables are plain assignments since ``997c738``. CI on a clean checkout of
+``a871623``, with nothing else running, passed in 27 min 49 s: 1,650 s for
+the CORES = 6 steps and 888 s for the CORES = 3 steps.
 
 Whole sign-off of the pass
 --------------------------
