@@ -4,6 +4,8 @@
 # with its inputs one folder below.
 EQCHECK_DIR = $(shell readlink -f $(BUILD))/eqcheck
 PROOF_NETLIST ?= $(FINAL)/seedsnipe_fec.v
+PROOF_SYNTH ?= $(SYNTH)
+PROOF_RTL ?= $(RTL)
 EQCHECK_LIBS = $(shell tclsh flow/libraries.tcl)
 EQCHECK_BOXES = fakeram7_64x256 fakeregfile_128x64
 EQCHECK_CHANGED_GATE = u_crossbar.
@@ -14,10 +16,10 @@ proof: $(EQCHECK_DIR)/synth/passed $(EQCHECK_DIR)/netlist/passed
 equivalence: proof proof-changed-gate
 
 # REFERENCE
-$(EQCHECK_DIR)/ref/ref.v: $(RTL)
+$(EQCHECK_DIR)/ref/ref.v: $(PROOF_RTL)
 	@mkdir -p $(dir $@)
 	gatesyn ref --top seedsnipe_fec $(if $(filter-out 3,$(CORES)),-D FEC_CORES=$(CORES)) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix --blackbox ,$(EQCHECK_BOXES)) \
-	    --remove-port scan_out --findings $(dir $@)findings.txt -o $@ $(RTL) > $(dir $@)ref.log 2>&1
+	    --remove-port scan_out --findings $(dir $@)findings.txt -o $@ $(PROOF_RTL) > $(dir $@)ref.log 2>&1
 
 # $(1) run folder, $(2) netlist, $(3) wall budget in s
 define eqcheck_prepare
@@ -25,7 +27,7 @@ define eqcheck_prepare
 	mkdir -p $(1)/in
 	cp $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_DIR)/ref/ref.v.boxes $(1)/in/
 	python3 tools/eqcheck/without_scan_out.py $(2) > $(1)/in/net.v
-	cp -r $(SYNTH)/stages $(1)/in/stages
+	cp -r $(PROOF_SYNTH)/stages $(1)/in/stages
 	sed -e "s|@LIBS@|$(foreach lib,$(EQCHECK_LIBS),'$(lib)',)|" -e "s|,]|]|" -e "s|@BUDGET@|$(3)|" tools/eqcheck/job.yaml > $(1)/job.yaml
 endef
 
@@ -33,13 +35,13 @@ eqcheck_run = cd $(1) && /usr/bin/time -f "stage wall %e s, peak %M kB" eqcheck 
 
 # PROOFS
 # Only exit 0 passes: 1 is a difference, 2 no answer (budget_wall_s included), above that a refusal.
-$(EQCHECK_DIR)/synth/passed: $(SYNTH)/seedsnipe_fec.v $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_JOB)
+$(EQCHECK_DIR)/synth/passed: $(PROOF_SYNTH)/seedsnipe_fec.v $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_JOB)
 	$(call eqcheck_prepare,$(dir $@),$<,600)
 	$(call eqcheck_run,$(dir $@))
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $(dir $@)log.txt
 	touch $@
 
-$(EQCHECK_DIR)/netlist/passed: $(PROOF_NETLIST) $(SYNTH)/seedsnipe_fec.v $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_JOB)
+$(EQCHECK_DIR)/netlist/passed: $(PROOF_NETLIST) $(PROOF_SYNTH)/seedsnipe_fec.v $(EQCHECK_DIR)/ref/ref.v $(EQCHECK_JOB)
 	$(call eqcheck_prepare,$(dir $@),$<,600)
 	$(call eqcheck_run,$(dir $@))
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $(dir $@)log.txt
