@@ -31,6 +31,9 @@ include tools/units.mk
 # Clock tree, routing and the equivalence proof
 -include flow/route.mk
 
+# Functional ECO of release 2.1 on the CORES = 6 layout
+include flow/functional_eco.mk
+
 # Continuous integration, the project's own target checks and the sign-off run
 -include ci.mk
 include scripts/targets.mk signoff.mk scripts/views_check/views_check.mk

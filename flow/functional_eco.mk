@@ -1,0 +1,91 @@
+# FUNCTIONAL ECO: BYPASS CORRECTION ON THE CORES = 6 LAYOUT OF RELEASE 2.0
+
+# rtl/, model/ and tb/ stay as frozen at 2.0. The change is a set of patches that are applied to
+# copies here, and the routed 2.0 database is edited by a stage of its own.
+FECO = $(BUILD)/functional_eco
+FECO_PATCHES = $(sort $(wildcard eco/bypass_correct/*.patch))
+FECO_SOURCES = $(FECO)/src
+FECO_RTL = $(sort $(wildcard rtl/*.v))
+FECO_PATCHED_RTL = $(addprefix $(FECO_SOURCES)/,$(FECO_RTL))
+FECO_SYNTH = $(FECO)/synth
+FECO_FINAL = $(FECO)/final
+
+.PHONY: functional-eco-sources functional-eco-synth functional-eco functional-eco-final
+
+functional-eco-sources: $(FECO_SOURCES)/applied
+functional-eco-synth: $(FECO_SYNTH)/seedsnipe_fec.v
+functional-eco: $(FECO)/11_functional_eco.odb $(FECO)/scan_chains.txt $(FECO)/reports/func/summary.txt $(FECO)/reports/shift/summary.txt
+functional-eco-final: $(FECO_FINAL)/seedsnipe_fec.def $(FECO_FINAL)/seedsnipe_fec.v
+
+# PATCHED COPIES
+
+$(FECO_SOURCES)/inputs.sha: FORCE
+	$(call stamp,$(FECO_PATCHES) $(FECO_RTL) $(sort $(wildcard model/*.py model/fec_model/*.py)) tb/seedsnipe_fec_c6_tb.sv,patches)
+
+$(FECO_SOURCES)/applied: $(FECO_SOURCES)/inputs.sha
+	rm -rf $(FECO_SOURCES)/rtl $(FECO_SOURCES)/model $(FECO_SOURCES)/tb
+	mkdir -p $(FECO_SOURCES)
+	cp -r rtl model tb $(FECO_SOURCES)/
+	rm -rf $(FECO_SOURCES)/model/__pycache__ $(FECO_SOURCES)/model/fec_model/__pycache__
+	for patch in $(FECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(FECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+# SYNTHESIS WITH THE 2.0 SETTINGS
+
+$(FECO_SYNTH)/inputs.sha: $(FECO_SOURCES)/applied $(KIT_COPIES)/fakeregfile_128x64.lef FORCE
+	$(call stamp,$(FECO_PATCHED_RTL) tools/synth.tcl constraints/func.sdc $(KIT),CORES=$(CORES) KEEP=$(SYNTH_KEEP) THREADS=$(THREADS) $(TOOL_VERSIONS))
+
+$(FECO_SYNTH)/seedsnipe_fec.v: $(FECO_SYNTH)/inputs.sha
+	rm -rf $(FECO_SYNTH)/stages
+	KEEP_SUBMODULES="$(SYNTH_KEEP)" $(call synthesize,$(FECO_SYNTH),$(FECO_PATCHED_RTL))
+	cp constraints/func.sdc $(FECO_SYNTH)/seedsnipe_fec.sdc
+
+# PLAN OF THE EDITS
+# The database's netlist, the frozen synthesized netlist (whose gate names the database keeps)
+# and the patched one give the cells to add, the pins to rewire and the gates that become dead.
+FECO_PLAN_INPUTS = $(FINAL)/seedsnipe_fec.v $(SYNTH)/seedsnipe_fec.v $(FECO_SYNTH)/seedsnipe_fec.v \
+    eco/bypass_correct/changes.txt flow/functional_eco_plan.py flow/netlist_cones.py
+FECO_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(KIT_COPIES)/fakeregfile_128x64.lef
+
+$(FECO)/plan.tcl: $(FECO_PLAN_INPUTS)
+	python3 flow/functional_eco_plan.py --database $(FINAL)/seedsnipe_fec.v --synth $(SYNTH)/seedsnipe_fec.v \
+	    --patched $(FECO_SYNTH)/seedsnipe_fec.v --changes eco/bypass_correct/changes.txt \
+	    --liberty $(shell tclsh flow/libraries.tcl) --macro-lef $(FECO_MACRO_LEFS) --output $@ > $(FECO)/plan.log
+	@cat $(FECO)/plan.log
+
+# THE STAGE ON THE 2.0 FINAL DATABASE
+
+$(FECO)/11_functional_eco.sha: $(FECO)/plan.tcl FORCE
+	$(call stamp,$(FINAL)/seedsnipe_fec.odb $(FECO)/plan.tcl flow/functional_eco.tcl flow/finish_route.tcl flow/fences.tcl constraints/func.sdc constraints/shift.sdc $(ROUTE_KIT),functional_eco)
+
+$(FECO)/11_functional_eco.odb: $(FECO)/11_functional_eco.sha
+	INPUT_DB=$(FINAL)/seedsnipe_fec.odb PLAN=$(FECO)/plan.tcl SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+	    OUTPUT_DB=$@ REPORT_DIR=$(FECO) $(call layout,flow/functional_eco.tcl,$(FECO)/11_functional_eco.log)
+
+$(FECO)/scan_chains.txt: $(FECO)/11_functional_eco.odb $(CTS)/scan_chains.txt flow/functional_eco_chains.py
+	python3 flow/functional_eco_chains.py $(CTS)/scan_chains.txt $(FECO)/chain_inserts.txt $@
+
+$(FECO)/reports/%/summary.txt: $(FECO)/11_functional_eco.odb constraints/%.sdc $(ROUTE_KIT)
+	@mkdir -p $(dir $@)
+	INPUT_DB=$< SDC=constraints/$*.sdc REPORT_DIR=$(dir $@) \
+	    $(call layout,flow/report_corners.tcl,$(dir $@)report.log)
+
+$(FECO_FINAL)/seedsnipe_fec.odb $(FECO_FINAL)/seedsnipe_fec.def $(FECO_FINAL)/seedsnipe_fec.v &: $(FECO)/11_functional_eco.odb flow/write_final.tcl $(ROUTE_KIT)
+	@mkdir -p $(FECO_FINAL)
+	INPUT_DB=$< SDC=constraints/func.sdc OUTPUT_DIR=$(FECO_FINAL) REPORT_DIR=$(FECO_FINAL) \
+	    $(call layout,flow/write_final.tcl,$(FECO_FINAL)/write_final.log)
+
+# HAND-OFF VIEWS OF THE ECO BUILD
+# The view rules of the flow run on the ECO's final database in a folder of their own.
+FECO_VIEWS = $(FECO)/views
+FECO_VIEW_SETTINGS = VIEWS_FROM=$(FECO_FINAL) VIEWS=$(FECO_VIEWS) VIEWS_GDS=$(FECO_FINAL)/seedsnipe_fec.gds
+
+.PHONY: functional-eco-views functional-eco-proof
+functional-eco-views: $(FECO_FINAL)/seedsnipe_fec.def $(FECO_FINAL)/seedsnipe_fec.v
+	$(MAKE) views $(FECO_VIEW_SETTINGS)
+
+# EQUIVALENCE
+# The patched netlist and the ECO's final netlist against the patched RTL.
+functional-eco-proof: $(FECO_FINAL)/seedsnipe_fec.v $(FECO_SYNTH)/seedsnipe_fec.v
+	$(MAKE) proof PROOF_RTL="$(FECO_PATCHED_RTL)" PROOF_SYNTH=$(FECO_SYNTH) \
+	    PROOF_NETLIST=$(FECO_FINAL)/seedsnipe_fec.v EQCHECK_DIR=$(shell readlink -f $(BUILD))/functional_eco/eqcheck
