@@ -15,6 +15,8 @@ requirements alone (RS rows). The plan of release 2.0, which builds the
 planned CORES = 6, was broken against the trial's records and the release
 1.2 figures (RB rows), and its closure plan, which mends the drop and the
 clock tree of the first CORES = 6 pass, against the figures of run 030 (RC
+rows). The plan of release 2.1, which adds bypass correction to the CORES = 6
+layout as a functional ECO, was broken against the built 2.0 design (RD
 rows). Each row gives the failing case, its severity, the fix
 now in the specification or the flow, and the test or run that covers it. A
 row whose cover has not run yet says so.
@@ -538,3 +540,74 @@ row whose cover has not run yet says so.
        they are legalized. Skew is measured on the routed tree.
      - RS decoder 43.6 ps, marker 14.8 ps, strip VSS 1.31% in the estimate
        (run 031); sign-off drop maps (run 032)
+   * - RD-1
+     - With BYPASS_CORRECT at 1 and the framer locked, a codeword with three
+       symbol errors and no erasures (2e + f = 6) does not fail. A flag that
+       means failed or out of lock stays low on all 68 beats, and the PCS
+       takes three wrong symbols unflagged, while the bypass correction of
+       Clause 91 keeps error detection.
+     - serious
+     - With the bit at 1 the flag is high for every codeword in which the
+       decoder detects an error (it failed, or would change at least one
+       symbol) and for every codeword sent out of lock.
+     - ECO bench run of bypass correction on correctable codewords, each
+       flagged and sent uncorrected (not run yet)
+   * - RD-2
+     - A BYPASS_INDICATE bit as planned, set after a core reset at the worst
+       RS phase, lets about 340 misframed RS codewords leave unflagged during
+       acquisition, and a stream with 14 symbol errors in every codeword never
+       raises the flag. Clause 91 ties bypass indication to a symbol error
+       rate monitor over 8,192 codewords with a hold of 60 to 75 ms.
+     - serious
+     - Bypass indication, an optional ability in Clause 91, is not offered,
+       and the interface says so. Under bypass correction the out-of-lock
+       term always flags.
+     - ECO bench run of an RS codeword sent out of lock with the bit set
+       (not run yet)
+   * - RD-3
+     - The mask term changes the next state of all 80 dec_data registers.
+       Copying each one's fan-in cone from the new netlist (select, XOR and
+       AND, since ASAP7 has no MUX cell) adds at least 320 cells and removes
+       as many, over the goal of 200 added cells.
+     - serious
+     - The one net that selects the mask for all 80 bits gets an AND with the
+       inverted taken copy. Only the small changed registers take their cones
+       from the patched netlist, and equivalence proves the result.
+     - added cells of the frozen check against the goal, and the equivalence
+       proofs of the ECO netlist (not run yet)
+   * - RD-4
+     - Taking the bit when beat 0 is loaded makes 81 output registers depend
+       in the same cycle on the CONTROL flop in the South-West register block,
+       over 250 um away, through logic and into a fanout of 81. The floorplan
+       registers transfers longer than about 60 um, and every 2.0 cell is
+       locked.
+     - serious
+     - The readout takes the bit when it starts to issue the codeword, flop to
+       flop with a registered stage at its fence, and the taken copy serves
+       all 68 beats. The interface states the cycle.
+     - setup at sign-off of the ECO build, and the ECO bench run with a
+       CONTROL write in the middle of a codeword (not run yet)
+   * - RD-5
+     - The locked bench fails at its write of 0xFFFF_FEC8 with every strobe,
+       which sets the new bit and reads it back against a literal 0. It does
+       not fail at the all-ones write, which has strobe 0x1 and still reads
+       0x137.
+     - minor
+     - The bench patch changes the field mask of CONTROL to 0x337 and that
+       literal to 0x200, and no other locked check.
+     - the bench patch in ``eco/bypass_correct/`` and the registers run of
+       the ECO bench (not run yet)
+   * - RD-6
+     - The plan's CI list had no equivalence proof and no early sign-off of
+       the ECO netlist (890 s and 312 s at CORES = 6 in run 030), which every
+       flow needs in CI, so its figure of 45 minutes was not measured.
+     - minor
+     - CI adds both, and its time is measured with them.
+     - CI on the release 2.1 commit (not run yet)
+   * - RD-7
+     - The sign-off allow list gives s_axi_wdata[9] as an unread input, for a
+       reason that no longer holds once CONTROL bit 9 exists.
+     - minor
+     - The allow and exception lists of the ECO configuration are brought up
+       to date.
+     - structure check of the ECO configuration (not run yet)

@@ -17,7 +17,8 @@ needs on top of that. They describe the CORES = 3 build of releases 1.2
 (``adb9ca5``, run 028) and 2.0 (``29b8539``, run 032), which is the same
 layout, with the items of section Estimates and open items left out. The
 CORES = 6 build of release 2.0 differs in the points of section CORES = 6
-at the end.
+at the end, and release 2.1 changes that build as given in the last
+section.
 Releases 1.1 (``a486ba4``, run 021) and 1.0 (``0bd53f5``, run 016) have the
 same ports, pins, outline and constraints, and an RTL of the same function
 with more area, and their figures stand beside those of 1.2 in section
@@ -690,3 +691,43 @@ timing (``s_axi_awaddr[6]`` and ``[11]``, tolerance 1.0 ps), pessimistically,
 for the reason given in section Estimates and open items; the fast model is
 within 0.94 ps.
 
+Release 2.1 at CORES = 6
+------------------------
+
+Release 2.1 changes the CORES = 6 build only, by a functional ECO on the
+routed database of release 2.0 (Seedsnipe-FEC specification, section Bypass
+correction ECO (release 2.1)). The CORES = 3 build stays at release 2.0, and
+bit 9 of CONTROL reads 0 there.
+
+The release adds one control bit, CONTROL bit 9 (BYPASS_CORRECT, reset 0).
+With it set, RS codewords are sent as they were received, and
+dec_uncorrectable flags every codeword in which the decoder detects an error
+and every codeword sent out of lock. The readout takes the bit once for each
+RS codeword, four core_clk cycles before beat 0 is loaded, and a CONTROL
+write applies to the codewords whose dec_start comes six or more core_clk
+cycles after the closing edge of the write (Seedsnipe-FEC interface, section
+Requests that meet). s_axi_wdata[9] is read in this
+build, which leaves 29 AXI inputs unread. The ports, L = 466 and the
+constraints are those of 2.0.
+
+The views of release 2.1 are built by make from the final database of the
+functional ECO under ``build/c6/functional_eco/``. The outline, the pins and
+the pin order are those of 2.0 at CORES = 6, so the 2.0 abstract and
+``views/pin_order_c6.txt`` stand.
+
+=====================================  ========================================
+view                                   release 2.1 at CORES = 6
+=====================================  ========================================
+abstract, pin order                    those of release 2.0
+constraints                            the committed ones, as at 2.0
+layout (GDS), netlist                  the functional ECO build
+parasitics, timing models              the functional ECO build
+scan chain map                         the functional ECO build
+=====================================  ========================================
+
+The netlist, GDS, SPEF, timing models and chain map must be taken together
+from the ECO build and not mixed with those of 2.0. The four new flops are on
+the chains of their clock branches, cfg_bypass_correct on chain 15, which then
+holds 369 flops. The three new core_clk flops join their chains without a new
+cut, so the core chains can differ by more than one flop in this build. The
+measured figures of the ECO build are in the 2.1 column of the README.

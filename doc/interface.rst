@@ -24,7 +24,7 @@ llr_start           in     1      core_clk   first beat of an inner codeword
 dec_data            out    80     core_clk   8 RS symbols, symbol k in bits [10k+9:10k]
 dec_valid           out    1      core_clk   beat present
 dec_start           out    1      core_clk   first beat of an RS codeword
-dec_uncorrectable   out    1      core_clk   the RS codeword is sent uncorrected
+dec_uncorrectable   out    1      core_clk   RS codeword flagged (Decoded output)
 s_axi_awaddr        in     12     cfg_clk    write address
 s_axi_awvalid       in     1      cfg_clk
 s_axi_awready       out    1      cfg_clk
@@ -67,11 +67,24 @@ Decoded output
 Each RS codeword is 68 beats with dec_valid, in consecutive cycles, dec_start
 on the first. The 544 symbols are the 514 message and 30 parity symbols,
 corrected when the codeword decodes. dec_uncorrectable is the same on every
-beat of a codeword: it is 1 when the codeword failed or the RS framer was out
-of lock at its start, and the symbols are then those received. dec_start
-comes exactly L cycles after the accepted llr_start of the inner codeword
-that holds the RS codeword's last bit (L in the PARAMS register). Between
-codewords dec_valid is 0, and dec_data, dec_start and dec_uncorrectable are 0.
+beat of a codeword. With BYPASS_CORRECT at 0 it is 1 when the codeword failed
+or the RS framer was out of lock at its start, and the symbols are then those
+received.
+
+With BYPASS_CORRECT taken as 1 for a codeword (section Requests that meet),
+its symbols are sent exactly as they entered the RS decoder. Syndromes,
+erasures, the key equation, the search and the failure decision run as with
+the bit at 0. dec_uncorrectable is then 1 when the decoder detects an error
+in the codeword, which means that the codeword failed or that at least one
+symbol would change under correction, and also when the framer was out of
+lock at its start. A codeword that would have been corrected is therefore
+flagged rather than passed on silently. An erased symbol whose received
+value is right is not a change, so erasures alone do not raise the flag.
+
+dec_start comes exactly L cycles after the accepted llr_start of the inner
+codeword that holds the RS codeword's last bit (L in the PARAMS register).
+Between codewords dec_valid is 0, and dec_data, dec_start and
+dec_uncorrectable are 0.
 
 The first RS codeword after a core reset starts with the first accepted inner
 codeword. Payload bits of codewords that are still in the decoder when a
@@ -103,7 +116,8 @@ address   name           access     reset        fields
 ========  =============  =========  ===========  ============================================
 0x000     ID             RO         0x5EED_FEC1  identification
 0x004     PARAMS         RO         (build)      [3:0] CORES, [24:16] L in core_clk cycles
-0x008     CONTROL        RW         0x0000_0122  [2:0] NORM n, [5:4] THRESH T, [8] ERASE_EN
+0x008     CONTROL        RW         0x0000_0122  [2:0] NORM n, [5:4] THRESH T, [8] ERASE_EN,
+                                                 [9] BYPASS_CORRECT (release 2.1, CORES = 6)
 0x00C     STATUS         RO         0x0000_0001  [0] RS_LOCKED
 0x010     CNT_INNER      RO, clear  0            inner codewords decoded
 0x014     CNT_UNSAT      RO, clear  0            inner codewords left with unsatisfied checks
@@ -120,11 +134,29 @@ CONTROL fields are NORM (normalization alpha = (8 - n)/8), THRESH (a data bit
 whose count of unsatisfied checks is above T marks its RS symbol as an
 erasure) and ERASE_EN. Bits that are not fields read 0 and ignore writes.
 
+BYPASS_CORRECT (bit 9, reset 0) exists only in the release 2.1 build at
+CORES = 6. It is written with byte strobe 1, like ERASE_EN, and turns the
+correction off under the flag rule of section Decoded output. The readable
+mask of CONTROL is then 0x337. In the CORES = 3 build and in both builds of
+release 2.0, bit 9 is not a field, so it reads 0 and ignores writes, and the
+mask is 0x137. The bit changes neither L, nor the input rate of one inner
+codeword every 12 cycles, nor the timing of dec_*.
+
+IEEE 802.3 Clause 91 (section on the Reed-Solomon decoder) also allows an
+optional bypass indication, which is not offered. The clause ties it to a
+symbol error rate monitor over a window of 8,192 codewords with a hold of 60
+to 75 ms, and that monitor would be a unit of its own. Under bypass
+correction, a codeword sent while the framer is out of lock is always
+flagged.
+
 Counters are 32 bits and stop at 0xFFFF_FFFF.
 
 - An RS codeword is counted in CNT_RS, CNT_ERASED (its erased symbols),
   CNT_FAILED and CNT_OVERFLOW when its first output beat is loaded. Its
   corrections count in CNT_CORRECTED only when it is sent corrected.
+- A codeword sent with BYPASS_CORRECT taken as 1 is not sent corrected, so
+  it adds nothing to CNT_CORRECTED. CNT_RS, CNT_ERASED, CNT_FAILED and
+  CNT_OVERFLOW count it as with the bit at 0.
 - An inner codeword is counted in CNT_INNER and CNT_UNSAT when the erasure
   marker has checked it.
 - The events of one core_clk cycle reach a counter within 6 cfg_clk cycles.
@@ -138,9 +170,17 @@ Requests that meet
   before the increment.
 - Write and read of one register in one cycle: the read returns the value
   before the write.
-- A CONTROL write while a codeword is arriving: the codeword keeps the setting
-  that was sampled at its llr_start; the new value applies from the next
-  accepted llr_start.
+- A CONTROL write while a codeword is arriving: the codeword keeps the NORM,
+  THRESH and ERASE_EN that were sampled at its llr_start; the new values
+  apply from the next accepted llr_start.
+- A CONTROL write and BYPASS_CORRECT: inner and RS codewords do not align,
+  so the rule above cannot apply to this bit. The readout takes it once for
+  each RS codeword, four core_clk cycles before the first beat is loaded
+  into the output register, and keeps it for all 68 beats. Let the write
+  take effect at cfg_clk edge E, the closing edge of the write handshake,
+  which is also a core_clk edge. An RS codeword whose dec_start is 1 in the
+  core_clk cycle that starts at core_clk edge E + k is sent with the new
+  value when k >= 6, and with the old value when k <= 5.
 
 Resets
 ------
@@ -161,6 +201,12 @@ cfg_rst_n   8 cfg_clk cycles        clears the registers to their reset values a
                                     start after it use the reset settings. Events
                                     during it are not counted.
 ==========  ======================  ==============================================
+
+cfg_rst_n alone clears BYPASS_CORRECT with the other CONTROL fields, at the
+cfg_clk edge at which the AXI readies go low. An RS codeword that is being
+sent then keeps the value that it took. The rule of section Requests that
+meet gives the first codeword that is sent with the bit at 0, with E at
+that edge. core_rst_n leaves BYPASS_CORRECT as it is.
 
 First transfers after a reset ends (the pin rises before edge E of its clock):
 

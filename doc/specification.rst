@@ -360,3 +360,4 @@ Units
 .. include:: units/registers.rst
 .. include:: units/clocks_resets.rst
 .. include:: units/floorplan.rst
+.. include:: units/bypass_correct.rst
