@@ -89,3 +89,10 @@ functional-eco-views: $(FECO_FINAL)/seedsnipe_fec.def $(FECO_FINAL)/seedsnipe_fe
 functional-eco-proof: $(FECO_FINAL)/seedsnipe_fec.v $(FECO_SYNTH)/seedsnipe_fec.v
 	$(MAKE) proof PROOF_RTL="$(FECO_PATCHED_RTL)" PROOF_SYNTH=$(FECO_SYNTH) \
 	    PROOF_NETLIST=$(FECO_FINAL)/seedsnipe_fec.v EQCHECK_DIR=$(shell readlink -f $(BUILD))/functional_eco/eqcheck
+
+# Layout picture of the ECO build with its new cells marked, written by flow/picture.py.
+.PHONY: functional-eco-picture
+functional-eco-picture: $(FECO_FINAL)/seedsnipe_fec.def $(FINAL)/seedsnipe_fec.def flow/picture.py
+	python3 flow/picture.py $< doc/images/bypass_eco_layout.png --mark-new $(FINAL)/seedsnipe_fec.def \
+	    --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+	    --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef

@@ -25,6 +25,8 @@ OTHER = (150, 150, 150)
 MACRO = (90, 90, 90)
 MACRO_EDGE = (20, 20, 20)
 BACKGROUND = (255, 255, 255)
+MARK = (230, 0, 0)
+MARK_EDGE = (0, 0, 0)
 SKIP = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -63,6 +65,8 @@ def main():
     parser.add_argument("png_path")
     parser.add_argument("--macro-lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=760)
+    parser.add_argument("--mark-new", metavar="START_DEF",
+                        help="mark the cells that are not in this earlier DEF, such as those of an ECO")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.macro_lef)
@@ -79,6 +83,12 @@ def main():
     image = np.full((height, args.width, 3), BACKGROUND, dtype=np.uint8)
 
     components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    start_names = None
+    if args.mark_new:
+        start = open(args.mark_new).read()
+        start = start[start.index("\nCOMPONENTS"):start.index("\nEND COMPONENTS")]
+        start_names = set(re.findall(r"^\s*-\s+(\S+)", start, re.M))
+    marks = []
     placed = re.compile(r"-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
     macros = []
     cells = 0
@@ -96,6 +106,8 @@ def main():
             continue
         if SKIP.match(master):
             continue
+        if start_names is not None and name not in start_names:
+            marks.append((x, y))
         colour = next((colour for pattern, colour in units if pattern.match(name)), OTHER)
         column = min(args.width - 1, int(x * scale))
         row = min(height - 1, int((die_height - y) * scale))
@@ -111,8 +123,14 @@ def main():
     image[[0, -1], :] = MACRO_EDGE
     image[:, [0, -1]] = MACRO_EDGE
 
+    for x, y in marks:
+        column = min(args.width - 4, max(3, int(x * scale)))
+        row = min(height - 4, max(3, int((die_height - y) * scale)))
+        image[row - 3:row + 4, column - 3:column + 4] = MARK_EDGE
+        image[row - 2:row + 3, column - 2:column + 3] = MARK
+
     write_png(args.png_path, image)
-    print(f"{len(macros)} macros and {cells} cells drawn, {args.width} x {height} pixels")
+    print(f"{len(macros)} macros and {cells} cells drawn, {len(marks)} marked, {args.width} x {height} pixels")
 
 
 if __name__ == "__main__":
