@@ -138,13 +138,26 @@ foreach pair $new_flops {
     lappend chain_inserts [list [$inst getName] [$beside getName]]
 }
 
-# The other new cells start at the centre of the cells that they connect to, placed ones first.
+# A new cell on a port's net starts at the pin, and the other new cells at the centre of the cells
+# that they connect to, placed ones first.
 set unplaced {}
 foreach entry $feco_cells {
     set inst [find_inst [lindex $entry 0]]
-    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
-        lappend unplaced $inst
+    if {[$inst getPlacementStatus] ne "NONE" && [$inst getPlacementStatus] ne "UNPLACED"} {
+        continue
     }
+    set pin_box NULL
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL" && [llength [[$pin getNet] getBTerms]] > 0} {
+            set pin_box [[lindex [[lindex [[$pin getNet] getBTerms] 0] getBPins] 0] getBBox]
+        }
+    }
+    if {$pin_box ne "NULL"} {
+        $inst setLocation [$pin_box xMin] [$pin_box yMin]
+        $inst setPlacementStatus PLACED
+        continue
+    }
+    lappend unplaced $inst
 }
 while {[llength $unplaced] > 0} {
     set waiting {}
@@ -229,7 +242,10 @@ puts "edit: [llength $feco_cells] cells added, [llength $feco_removed] removed, 
 # Cells and nets of the start database are not touched, so repair acts on the new nets alone. The
 # paths judged are those into the new and rewired registers, the data registers behind the select
 # net and the scan inputs that changed.
-set eco_setup_margin 12
+# The setup margin is above the routed repair stage's 12 ps, because the copied cones reach the
+# locked 2.0 gates of their start registers and repair can size only the new ones (+12.7 ps with
+# 12 ps on the readout's take path).
+set eco_setup_margin 20
 set eco_hold_margin 5
 set eco_slew_margin 10
 set eco_rounds 4

@@ -117,6 +117,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macro-lef", nargs="*", default=[])
     parser.add_argument("--scan-master", default="SDFHx1_ASAP7_75t_L")
+    parser.add_argument("--input-buffer", default="BUFx4_ASAP7_75t_R", help="buffer for an input port that had no load")
     parser.add_argument("--prefix", default="feco_")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -269,13 +270,28 @@ def main():
     # registers, ports, constants and the nets already mapped.
     copied = {}
 
+    # Every input port drives one buffer in the database, which new logic shares. A port that had
+    # no load gets a buffer of its own.
+    def port_net(port):
+        loads = database.loads.get(port, [])
+        if len(loads) == 1 and nc.cell_function(database.cells[loads[0][0]][0]) == "BUF":
+            master, pins = database.cells[loads[0][0]]
+            return [n for p, n in pins.items() if p in outputs[master]][0]
+        if loads:
+            sys.exit(f"input port {port} drives {len(loads)} pins, not one buffer")
+        buffered = new_net()
+        name = args.prefix + "input_" + port.replace("[", "_").replace("]", "")
+        new_cells.append((name, args.input_buffer, {"A": port, "Y": buffered}, None))
+        return buffered
+
     def database_net(net):
         if net in net_map:
             return net_map[net]
         if net in CONSTANTS:
             return net
         if net in patched.inputs:
-            return net
+            net_map[net] = port_net(net)
+            return net_map[net]
         instance, pin = patched.driver[net]
         if patched.is_register(instance):
             if instance not in database.cells:
