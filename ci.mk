@@ -18,16 +18,26 @@ CI_JOBS = 4                     # jobs of the sign-off command, each a bench bui
 # The function checks read only the sources, so they run beside the flows (make -j 3 ci). The flow of
 # CORES = 3 takes 8 threads, that of CORES = 6 beside it 6, and the function checks 4 jobs. The steps
 # on a layout follow its flow one at a time, because each one checks the stage stamps again.
-ci: ci-model ci-function ci-latency ci-layout ci-layout-c6
+ci: ci-model ci-function ci-latency ci-layout ci-layout-c6 ci-functional-eco-cores6
+
+# The functional ECO of release 2.1 at CORES = 6: its sources are patched once, ahead of the lanes
+# that read them.
+.PHONY: ci-functional-eco-sources ci-functional-eco-cores6
+ci-functional-eco-sources:
+	$(TIMED) $(MAKE) CORES=6 functional-eco-sources
+
+ci-functional-eco-cores6: ci-functional-eco-sources
+	$(TIMED) $(MAKE) -j 1 CORES=6 functional-eco-cases ci-functional-eco-function
 
 ci-layout:
 	$(TIMED) $(MAKE) -j 1 ci-flow-check ci-early ci-own ci-equivalence
 
 # Level seedsnipe_fec_c6: its bench on the locked vectors, then the flow through detailed routing and
-# the ECO stage with the flow and floorplan checks, early sign-off and the equivalence proofs. The
-# release run covers its own checks.
-ci-layout-c6:
+# the ECO stage with the flow and floorplan checks, early sign-off and the equivalence proofs, and
+# then the functional ECO of release 2.1 on that layout. The release runs cover the own checks.
+ci-layout-c6: ci-functional-eco-sources
 	$(TIMED) $(MAKE) -j 1 CORES=6 CI_FUNCTION_CHECKS=lock,design,bench ci-function ci-flow-check ci-early ci-equivalence
+	$(TIMED) $(MAKE) -j 1 CORES=6 ci-functional-eco
 
 ci-model:
 	$(TIMED) python3 model/selftest.py

@@ -96,3 +96,7 @@ functional-eco-picture: $(FECO_FINAL)/seedsnipe_fec.def $(FINAL)/seedsnipe_fec.d
 	python3 flow/picture.py $< doc/images/bypass_eco_layout.png --mark-new $(FINAL)/seedsnipe_fec.def \
 	    --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
 	    --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+# Vectors of the patched model, the patched bench on the 2.0 RTL, own checks, sign-off run and CI
+# lane of the ECO build
+include eco/bypass_correct/bench.mk flow/functional_eco_checks.mk
