@@ -100,3 +100,12 @@ functional-eco-picture: $(FECO_FINAL)/seedsnipe_fec.def $(FINAL)/seedsnipe_fec.d
 # Vectors of the patched model, the patched bench on the 2.0 RTL, own checks, sign-off run and CI
 # lane of the ECO build
 include eco/bypass_correct/bench.mk flow/functional_eco_checks.mk
+
+# Setup and hold into the changed and new registers on the 2.0 and the ECO final databases.
+.PHONY: functional-eco-changed-paths
+functional-eco-changed-paths: $(FECO_FINAL)/seedsnipe_fec.odb $(FINAL)/seedsnipe_fec.odb flow/changed_paths.tcl
+	INPUT_DB=$(FINAL)/seedsnipe_fec.odb SDC=constraints/func.sdc OUTPUT=$(FECO)/changed_paths_2_0.txt \
+	    $(call layout,flow/changed_paths.tcl,$(FECO)/changed_paths_2_0.log)
+	INPUT_DB=$(FECO_FINAL)/seedsnipe_fec.odb SDC=constraints/func.sdc OUTPUT=$(FECO)/changed_paths_eco.txt \
+	    $(call layout,flow/changed_paths.tcl,$(FECO)/changed_paths_eco.log)
+	paste -d ' ' $(FECO)/changed_paths_2_0.txt $(FECO)/changed_paths_eco.txt
