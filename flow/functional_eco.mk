@@ -15,7 +15,7 @@ FECO_FINAL = $(FECO)/final
 functional-eco-sources: $(FECO_SOURCES)/applied
 functional-eco-synth: $(FECO_SYNTH)/seedsnipe_fec.v
 functional-eco: $(FECO)/11_functional_eco.odb $(FECO)/scan_chains.txt $(FECO)/reports/func/summary.txt $(FECO)/reports/shift/summary.txt
-functional-eco-final: $(FECO_FINAL)/seedsnipe_fec.def $(FECO_FINAL)/seedsnipe_fec.v
+functional-eco-final: $(FECO_FINAL)/seedsnipe_fec.def $(FECO_FINAL)/seedsnipe_fec.v $(FECO)/patched/seedsnipe_fec.v
 
 # PATCHED COPIES
 
@@ -53,6 +53,22 @@ $(FECO)/plan.tcl: $(FECO_PLAN_INPUTS)
 	    --liberty $(shell tclsh flow/libraries.tcl) --macro-lef $(FECO_MACRO_LEFS) --output $@ > $(FECO)/plan.log
 	@cat $(FECO)/plan.log
 
+# PATCHED NETLIST
+# The same edits on the 2.0 synthesized netlist give the netlist that the ECO's final netlist must
+# match gate for gate. The resynthesis of the patched RTL restructures units that the change does
+# not touch (the Chien search's registers among them), which the sign-off equivalence check could
+# not decide on 27 registers.
+FECO_PATCHED = $(FECO)/patched
+
+$(FECO_PATCHED)/seedsnipe_fec.v: $(FECO_PLAN_INPUTS)
+	@mkdir -p $(FECO_PATCHED)
+	python3 flow/functional_eco_plan.py --database $(SYNTH)/seedsnipe_fec.v --synth $(SYNTH)/seedsnipe_fec.v \
+	    --patched $(FECO_SYNTH)/seedsnipe_fec.v --changes eco/bypass_correct/changes.txt \
+	    --liberty $(shell tclsh flow/libraries.tcl) --macro-lef $(FECO_MACRO_LEFS) \
+	    --netlist-output $@ --flop-master DFFHQNx1_ASAP7_75t_L > $(FECO_PATCHED)/plan.log
+	rm -rf $(FECO_PATCHED)/stages
+	cp -r $(SYNTH)/stages $(FECO_PATCHED)/stages
+
 # THE STAGE ON THE 2.0 FINAL DATABASE
 
 $(FECO)/11_functional_eco.sha: $(FECO)/plan.tcl FORCE
@@ -85,10 +101,12 @@ functional-eco-views: $(FECO_FINAL)/seedsnipe_fec.def $(FECO_FINAL)/seedsnipe_fe
 	$(MAKE) views $(FECO_VIEW_SETTINGS)
 
 # EQUIVALENCE
-# The patched netlist and the ECO's final netlist against the patched RTL.
-functional-eco-proof: $(FECO_FINAL)/seedsnipe_fec.v $(FECO_SYNTH)/seedsnipe_fec.v
+# The resynthesized and the patched netlist, and the ECO's final netlist, against the patched RTL.
+functional-eco-proof: $(FECO_FINAL)/seedsnipe_fec.v $(FECO_SYNTH)/seedsnipe_fec.v $(FECO_PATCHED)/seedsnipe_fec.v
 	$(MAKE) proof PROOF_RTL="$(FECO_PATCHED_RTL)" PROOF_SYNTH=$(FECO_SYNTH) \
 	    PROOF_NETLIST=$(FECO_FINAL)/seedsnipe_fec.v EQCHECK_DIR=$(shell readlink -f $(BUILD))/functional_eco/eqcheck
+	$(MAKE) proof PROOF_RTL="$(FECO_PATCHED_RTL)" PROOF_SYNTH=$(FECO_PATCHED) \
+	    PROOF_NETLIST=$(FECO_FINAL)/seedsnipe_fec.v EQCHECK_DIR=$(shell readlink -f $(BUILD))/functional_eco/eqcheck_patched
 
 # Layout picture of the ECO build with its new cells marked, written by flow/picture.py.
 .PHONY: functional-eco-picture

@@ -16,7 +16,7 @@ FECO_BENCH_TOP = seedsnipe_fec_c6_tb
 # SIGN-OFF RUN
 
 functional-eco-signoff:
-	$(MAKE) functional-eco-final functional-eco-views
+	$(MAKE) functional-eco functional-eco-final functional-eco-views
 	status=0; \
 	signoff run $(FECO_SIGNOFF_CONFIG) $(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(FECO)/signoff/run || status=1; \
 	$(MAKE) -k functional-eco-own-checks || status=1; \

@@ -108,6 +108,54 @@ def same_function(before, before_net, after, after_net, after_known, runs=8):
     return result
 
 
+def escaped(name, tokens=None):
+    if tokens and name in tokens:
+        token = tokens[name]
+        return token + " " if token.startswith("\\") else token
+    return name if re.match(r"^[A-Za-z_][A-Za-z0-9_]*$", name) else "\\" + name + " "
+
+
+def write_netlist(path, output, netlist, new_nets, new_cells, rewires, removed, outputs):
+    """The netlist of path with the edits: removed instances left out, rewired pins changed in
+    place, and the new nets and instances added at the end of the module."""
+    with open(path) as stream:
+        text = stream.read()
+    changed = {}
+    for instance, pin, net in rewires:
+        changed.setdefault(instance, {})[pin] = net
+    gone = set(removed)
+    head, body = text[:text.index(");") + 2], text[text.index(");") + 2:]
+    statements = body.split(";")
+    kept = []
+    for statement in statements:
+        stripped = statement.strip()
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\(", stripped)
+        name = netlist._name(match.group(2)) if match and match.group(1) not in ("input", "output", "wire") else None
+        if name in gone:
+            continue
+        if name in changed:
+            master, pins = netlist.cells[name]
+            pins = dict(pins, **changed[name])
+            connections = ",\n".join(f"    .{p}({escaped(n, netlist.tokens)})" for p, n in sorted(pins.items()))
+            statement = f"\n  {master} {escaped(name)} (\n{connections}\n  )"
+        kept.append(statement)
+    end = kept.pop()
+    if not end.strip().startswith("endmodule"):
+        sys.exit(f"{path}: the module does not end where expected")
+    # New wires are declared ahead of every use.
+    wires = [f"\n  wire {escaped(n)}" for n in new_nets]
+    lines = []
+    for name, master, connections, _ in new_cells:
+        pins = ",\n".join(f"    .{p}({escaped(n, netlist.tokens)})" for p, n in sorted(connections.items()))
+        lines.append(f"\n  {master} {escaped(name)} (\n{pins}\n  )")
+    with open(output, "w") as stream:
+        stream.write("/* the synthesized netlist with the functional ECO applied by flow/functional_eco_plan.py */\n")
+        stream.write(head + ";".join(wires + kept + lines) + ";\n" + end)
+    missing = [name for name in gone if name not in netlist.cells]
+    if missing:
+        sys.exit(f"removed instances not in the netlist: {missing[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--database", required=True, help="netlist written from the start database")
@@ -119,7 +167,9 @@ def main():
     parser.add_argument("--scan-master", default="SDFHx1_ASAP7_75t_L")
     parser.add_argument("--input-buffer", default="BUFx4_ASAP7_75t_R", help="buffer for an input port that had no load")
     parser.add_argument("--prefix", default="feco_")
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--output", help="Tcl lists of the edits, for the stage on the database")
+    parser.add_argument("--netlist-output", help="the database netlist with the edits applied, written as Verilog")
+    parser.add_argument("--flop-master", help="master of the new flops in the written netlist (default: the scan master)")
     args = parser.parse_args()
 
     outputs = nc.output_pins(args.liberty, args.macro_lef)
@@ -274,6 +324,8 @@ def main():
     # no load gets a buffer of its own.
     def port_net(port):
         loads = database.loads.get(port, [])
+        if args.netlist_output and not any(nc.cell_function(database.cells[i][0]) == "BUF" for i, _ in loads):
+            return port
         if len(loads) == 1 and nc.cell_function(database.cells[loads[0][0]][0]) == "BUF":
             master, pins = database.cells[loads[0][0]]
             return [n for p, n in pins.items() if p in outputs[master]][0]
@@ -335,7 +387,9 @@ def main():
     for name, beside in new_registers:
         master, pins = patched.cells[name]
         connections = {"D": copy_cone(pins["D"]), "QN": net_map[pins["QN"]]}
-        new_cells.append((name, args.scan_master, connections, beside))
+        if args.netlist_output:
+            connections["CLK"] = database.cells[beside][1]["CLK"]
+        new_cells.append((name, args.flop_master or args.scan_master, connections, beside))
 
     for pattern in changes["cone"]:
         for register in matching(patched, pattern):
@@ -373,6 +427,10 @@ def main():
                 loads[n].discard((instance, p))
                 candidates.add(n)
 
+    if args.netlist_output:
+        write_netlist(args.database, args.netlist_output, database, new_nets, new_cells, rewires, removed, outputs)
+    if not args.output:
+        return
     with open(args.output, "w") as stream:
         stream.write("# functional ECO edits written by flow/functional_eco_plan.py\n")
         stream.write("set feco_nets {\n" + "".join(f"    {{{n}}}\n" for n in new_nets) + "}\n")
@@ -382,7 +440,7 @@ def main():
             stream.write(f"    {{{{{name}}} {master} {{{pairs}}} {{{beside or ''}}}}}\n")
         stream.write("}\n")
         stream.write("set feco_rewires {\n" + "".join(f"    {{{{{i}}} {p} {{{n}}}}}\n" for i, p, n in rewires) + "}\n")
-        stream.write("set feco_removed {\n" + "".join(f"    {{{i}}}\n" for i in removed) + "}\n")
+        stream.write("set feco_removed {\n" + "".join(f"    {{{i}}}\n" for i in sorted(removed)) + "}\n")
 
     flops = sum(1 for c in new_cells if c[3])
     print(f"cells added {len(new_cells)} ({flops} flops), database nets reused {len(set(reused))}, "

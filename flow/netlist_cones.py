@@ -59,6 +59,7 @@ class Netlist:
         self.loads = defaultdict(list)       # net -> [(instance, pin)]
         self.inputs = set()
         self.port_outputs = set()
+        self.tokens = {}                     # net -> its name as the netlist writes it
         self.outputs = outputs
         self._read(path)
 
@@ -89,6 +90,7 @@ class Netlist:
                 else:
                     names = [self._name(declaration)]
                 (self.inputs if head == "input" else self.port_outputs).update(names)
+                self.tokens.update((name, name) for name in names)
                 continue
             if head in ("wire", "inout", "assign", "supply0", "supply1"):
                 if head == "assign":
@@ -102,7 +104,9 @@ class Netlist:
             for pin_match in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\[\d+\])?)?\s*\)", connections):
                 if pin_match.group(2) is None:
                     continue
-                pins[pin_match.group(1)] = self._name(pin_match.group(2))
+                net = self._name(pin_match.group(2))
+                pins[pin_match.group(1)] = net
+                self.tokens.setdefault(net, pin_match.group(2).strip())
             self.cells[instance] = (master, pins)
             outs = self.outputs.get(master)
             if outs is None:

@@ -8,7 +8,8 @@ related_clocks = [["core_clk", "cfg_clk"]]
 build = "build/c6"
 
 [files]
-synth = "$build/functional_eco/synth/seedsnipe_fec.v"
+# The 2.0 synthesized netlist with the ECO's edits (flow/functional_eco.mk, section Patched netlist)
+synth = "$build/functional_eco/patched/seedsnipe_fec.v"
 def = "$build/functional_eco/final/seedsnipe_fec.def"
 gds = "$build/functional_eco/final/seedsnipe_fec.gds"
 
