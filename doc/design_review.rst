@@ -550,8 +550,9 @@ row whose cover has not run yet says so.
      - With the bit at 1 the flag is high for every codeword in which the
        decoder detects an error (it failed, or would change at least one
        symbol) and for every codeword sent out of lock.
-     - ECO bench run of bypass correction on correctable codewords, each
-       flagged and sent uncorrected (not run yet)
+     - ECO bench test bypass (chained to the gaps run): correctable
+       codewords each flagged and sent uncorrected, and a failed one (run
+       033)
    * - RD-2
      - A BYPASS_INDICATE bit as planned, set after a core reset at the worst
        RS phase, lets about 340 misframed RS codewords leave unflagged during
@@ -562,8 +563,8 @@ row whose cover has not run yet says so.
      - Bypass indication, an optional ability in Clause 91, is not offered,
        and the interface says so. Under bypass correction the out-of-lock
        term always flags.
-     - ECO bench run of an RS codeword sent out of lock with the bit set
-       (not run yet)
+     - ECO bench test bypass_lock (chained to the malformed run): an RS
+       codeword sent out of lock with the bit set is flagged (run 033)
    * - RD-3
      - The mask term changes the next state of all 80 dec_data registers.
        Copying each one's fan-in cone from the new netlist (select, XOR and
@@ -573,8 +574,9 @@ row whose cover has not run yet says so.
      - The one net that selects the mask for all 80 bits gets an AND with the
        inverted taken copy. Only the small changed registers take their cones
        from the patched netlist, and equivalence proves the result.
-     - added cells of the frozen check against the goal, and the equivalence
-       proofs of the ECO netlist (not run yet)
+     - frozen check and cells_added goal (92 added, 19 removed, none moved),
+       the sign-off equiv check and the equivalence proofs of the ECO
+       netlists against the patched RTL (run 033)
    * - RD-4
      - Taking the bit when beat 0 is loaded makes 81 output registers depend
        in the same cycle on the CONTROL flop in the South-West register block,
@@ -585,8 +587,8 @@ row whose cover has not run yet says so.
      - The readout takes the bit when it starts to issue the codeword, flop to
        flop with a registered stage at its fence, and the taken copy serves
        all 68 beats. The interface states the cycle.
-     - setup at sign-off of the ECO build, and the ECO bench run with a
-       CONTROL write in the middle of a codeword (not run yet)
+     - sign-off slack of the ECO build, and ECO bench test bypass_write
+       with writes 5 and 6 cycles ahead of a first beat (run 033)
    * - RD-5
      - The locked bench fails at its write of 0xFFFF_FEC8 with every strobe,
        which sets the new bit and reads it back against a literal 0. It does
@@ -595,19 +597,20 @@ row whose cover has not run yet says so.
      - minor
      - The bench patch changes the field mask of CONTROL to 0x337 and that
        literal to 0x200, and no other locked check.
-     - the bench patch in ``eco/bypass_correct/`` and the registers run of
-       the ECO bench (not run yet)
+     - the bench patch in ``eco/bypass_correct/`` (only those two locked
+       lines change) and its registers run, which fails on the 2.0 RTL at
+       that readback (run 033)
    * - RD-6
      - The plan's CI list had no equivalence proof and no early sign-off of
        the ECO netlist (890 s and 312 s at CORES = 6 in run 030), which every
        flow needs in CI, so its figure of 45 minutes was not measured.
      - minor
      - CI adds both, and its time is measured with them.
-     - CI on the release 2.1 commit (not run yet)
+     - CI on the release 2.1 commits with the ECO lane (run 033)
    * - RD-7
      - The sign-off allow list gives s_axi_wdata[9] as an unread input, for a
        reason that no longer holds once CONTROL bit 9 exists.
      - minor
      - The allow and exception lists of the ECO configuration are brought up
        to date.
-     - structure check of the ECO configuration (not run yet)
+     - structure check of the ECO configuration (run 033)

@@ -416,6 +416,60 @@ pass (``tests/cases/cores6_clip/README.rst``). The whole bench of the level
 passed in the sign-off simulator on the RTL of ``e4978e7`` with the eleven
 runs (run 029); the twelfth ran in the simulator alone until run 030.
 
+Bypass correction (release 2.1)
+-------------------------------
+
+The ECO build of release 2.1 is checked by a copy of the CORES = 6 bench that
+``eco/bypass_correct/tb.patch`` changes, on the RTL that
+``eco/bypass_correct/rtl.patch`` changes, with vectors of the reference model
+that ``eco/bypass_correct/model.patch`` changes (``tests/cases/cores6_bypass``,
+written by ``gen_cases.py --bypass``). make applies the patches to copies, so
+``tb/``, ``model/`` and ``rtl/`` stay those of 2.0. Among the locked lines the
+patch changes only CONTROL's field mask (0x137 to 0x337) and the readback of
+the write of 0xFFFF_FEC8 with every strobe (0 to 0x200).
+
+The sign-off design check allows 12 runs, and the 2.0 bench has 12, so the four
+new tests are chained onto four short runs by ``+then=NAME`` with
+``+then_cases=tests/cases/cores6_bypass``. A chained test starts from both
+resets and from the state of a new run, so it makes the checks of a run of its
+own, and the latency figure covers every codeword of the run.
+
+=================  ===========  ==============================================================
+test               chained to   checks
+=================  ===========  ==============================================================
+bypass             gaps         correctable codewords sent uncorrected with the flag on every
+                                beat, a failed codeword, CNT_CORRECTED unchanged, CONTROL kept
+                                through a core reset
+bypass_write       erasures     CONTROL writes placed 5 and 6 cycles ahead of a first beat
+                                (old and new value), never a change inside a codeword
+bypass_lock        malformed    an RS codeword sent out of lock with the bit set is flagged
+bypass_cfgreset    short        cfg_rst_n alone in mid-traffic clears the bit, the codeword
+                                being sent keeps it, later ones are corrected again, counters
+=================  ===========  ==============================================================
+
+- On the patched RTL all 12 runs pass with L = 466 and one codeword every 12
+  cycles, and the 2.0 runs give the 2.0 outputs with the bit at 0.
+- On the 2.0 RTL (``make CORES=6 functional-eco-bench-bad``) exactly the
+  registers run and the four runs that carry a bypass test fail, each first
+  in the part that the change touches (registers: ``0x008 reads 0x00000000,
+  want 0x00000200``; bypass_write: beat 0 of RS codeword 2 flagged 1 against
+  3).
+- The take boundary of the interface (k >= 6) and the cfg reset's clearing
+  edge were held against vectors of model copies that take the write at 5 or
+  7 cycles, or clear 3 or 5 cycles after the reset's first edge. Each of them
+  fails on the patched RTL.
+- The mutant check on the patched RTL caught 28 of 30 and 19 of 20 in control
+  logic, with no mutant drawn in the new logic. Two further draws over the
+  changed modules alone caught every mutant of the new logic (bypass_taken,
+  bypass_stage, bypass_flag, the change count, mask_select,
+  cfg_bypass_correct and ev_corrected). No draw landed on CONTROL's read bit
+  9, which the registers run's 0x200 readback covers.
+
+Not checked for the ECO: bypass at settings other than NORM 2, THRESH 2 and
+ERASE_EN 1; exact counters around a cfg reset (bounds only, as in the resets
+run); the four-state reset check, which cannot see a missing reset on the new
+flops, since each reaches an output only behind dec_valid.
+
 Not checked by the bench
 ------------------------
 

@@ -88,7 +88,8 @@ Crossing to the readout
 
 cfg_bypass_correct stands in the register block at the South-West corner.
 The readout stands in the rs_output fence, the South fence of the RS decoder
-in the East column, about 250 um away. The bit crosses on the cfg_clk to
+in the East column. In the ECO build the two flops stand 288 um apart in x
+and 104 um in y (run 033). The bit crosses on the cfg_clk to
 core_clk path like the other CONTROL fields. It is launched at a cfg_clk
 edge and captured by bypass_stage at the next core_clk edge, one core_clk
 period (740.7 ps), flop to flop with only buffers on the wire. The path
@@ -178,7 +179,12 @@ The ECO build has its own sign-off configuration,
 ``signoff/seedsnipe_fec_c6_bypass.toml``, at CORES = 6. It includes the
 locked limits of the level (``signoff/seedsnipe_fec_c6.limits.toml``) and
 names the patched RTL as the design, the patched netlist as the synthesized
-netlist, and the patched testbench and vectors. Its allow and exception
+netlist, and the patched testbench and vectors. The patched netlist is the
+2.0 synthesized netlist with the same edits as the database, so that the
+final netlist matches it gate for gate. The resynthesis of the patched RTL,
+the source of the copied cones, restructures units that the change does not
+touch (the Chien search's Omega registers), and the sign-off equivalence
+check left 27 of their registers undecided against it (run 033). Its allow and exception
 lists are those of 2.0 brought up to date, since s_axi_wdata[9] is now
 read. Its ``[frozen]`` table starts from the 2.0 final database and keeps
 ports, pins, pin order, outline and placement, with the removed gates
@@ -207,10 +213,10 @@ run.
 Verification
 ^^^^^^^^^^^^
 
-The patched CORES = 6 testbench is planned to run bypass correction on
-correctable codewords (each flagged and sent uncorrected), an RS codeword
-sent out of lock with the bit set, a CONTROL write in the middle of a
-codeword, and the register checks with the readable mask 0x337. The
-equivalence proofs and the sign-off of the ECO configuration cover the
-netlist and the layout. None of these had run when this chapter was
-written.
+The patched CORES = 6 testbench runs the 12 runs of 2.0, with the four
+bypass tests chained onto four of them (Verification, section Bypass
+correction). All pass on the patched RTL with L = 466, and exactly the five
+changed runs fail on the 2.0 RTL. The equivalence checker proves the patched
+netlist and the ECO's final netlist equal to the patched RTL, and the
+sign-off command's equiv and frozen checks compare the final netlist with
+the patched netlist and the layout with the 2.0 one (run 033).
