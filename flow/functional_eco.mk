@@ -60,6 +60,8 @@ $(FECO)/plan.tcl: $(FECO_PLAN_INPUTS)
 # not decide on 27 registers.
 FECO_PATCHED = $(FECO)/patched
 
+# The proof takes its guide from the stages of the patched RTL's synthesis, which the final netlist
+# was proved with; the 2.0 stages left the proof without an answer within its 600 s.
 $(FECO_PATCHED)/seedsnipe_fec.v: $(FECO_PLAN_INPUTS)
 	@mkdir -p $(FECO_PATCHED)
 	python3 flow/functional_eco_plan.py --database $(SYNTH)/seedsnipe_fec.v --synth $(SYNTH)/seedsnipe_fec.v \
@@ -67,7 +69,7 @@ $(FECO_PATCHED)/seedsnipe_fec.v: $(FECO_PLAN_INPUTS)
 	    --liberty $(shell tclsh flow/libraries.tcl) --macro-lef $(FECO_MACRO_LEFS) \
 	    --netlist-output $@ --flop-master DFFHQNx1_ASAP7_75t_L > $(FECO_PATCHED)/plan.log
 	rm -rf $(FECO_PATCHED)/stages
-	cp -r $(SYNTH)/stages $(FECO_PATCHED)/stages
+	cp -r $(FECO_SYNTH)/stages $(FECO_PATCHED)/stages
 
 # THE STAGE ON THE 2.0 FINAL DATABASE
 
