@@ -39,3 +39,23 @@ seedsnipe_fec_c6,setup_slack_ns,0.017436
 seedsnipe_fec_c6,synth_cells,140161
 seedsnipe_fec_c6,timed_endpoints,147102
 seedsnipe_fec_c6,wire_length_um,2.01694e+06
+seedsnipe_fec_c6_bypass,bench_codeword_cycles,12
+seedsnipe_fec_c6_bypass,bench_idle_end_ns,3384.02
+seedsnipe_fec_c6_bypass,bench_idle_start_ns,1016.02
+seedsnipe_fec_c6_bypass,bench_latency_cycles,466
+seedsnipe_fec_c6_bypass,bench_power_end_ns,2154.88
+seedsnipe_fec_c6_bypass,bench_power_start_ns,546.49
+seedsnipe_fec_c6_bypass,cell_area_um2,25767.2
+seedsnipe_fec_c6_bypass,core_area_um2,154315
+seedsnipe_fec_c6_bypass,die_area_um2,157730
+seedsnipe_fec_c6_bypass,excepted_endpoints,4
+seedsnipe_fec_c6_bypass,exceptions,8
+seedsnipe_fec_c6_bypass,hold_slack_ns,0.004646
+seedsnipe_fec_c6_bypass,latency_spread_cycles,0
+seedsnipe_fec_c6_bypass,max_delays_ns,2.2221
+seedsnipe_fec_c6_bypass,period_ns,0.7407
+seedsnipe_fec_c6_bypass,power_mw,409.083
+seedsnipe_fec_c6_bypass,setup_slack_ns,0.017415
+seedsnipe_fec_c6_bypass,synth_cells,140230
+seedsnipe_fec_c6_bypass,timed_endpoints,147118
+seedsnipe_fec_c6_bypass,wire_length_um,2.01991e+06
