@@ -5,6 +5,7 @@ module fec_registers #(
 ) (
     input  wire        cfg_clk,
     input  wire        cfg_rst,
+    input  wire        cfg_rst_early,  // core_clk copy of the pin, ahead of cfg_rst
     input  wire        core_clk,
     input  wire        core_rst,       // unused: the collector empties itself during a core reset
 
@@ -89,7 +90,9 @@ module fec_registers #(
     wire       counter_write;
 
     // Ready is raised only after both valids were seen, and AXI holds them
-    // until the handshake, so the ready cycle is the handshake cycle.
+    // until the handshake, so the ready cycle is the handshake cycle. Ready
+    // is loaded low once cfg_rst_early is seen, so no write handshake can
+    // close at the edge where cfg_rst clears its response.
     assign write_start = s_axi_awvalid & s_axi_wvalid & ~write_ready & (~s_axi_bvalid | s_axi_bready);
     assign s_axi_awready = write_ready;
     assign s_axi_wready = write_ready;
@@ -105,7 +108,7 @@ module fec_registers #(
             write_ready <= 1'b0;
             s_axi_bvalid <= 1'b0;
         end else begin
-            write_ready <= write_start;
+            write_ready <= write_start & ~cfg_rst_early;
             s_axi_bvalid <= write_ready | (s_axi_bvalid & ~s_axi_bready);
         end
     end
@@ -218,6 +221,9 @@ module fec_registers #(
         endcase
     end
 
+    // Read ready stays the inverse of a waiting response up to the edge at
+    // which cfg_rst acts, as the port's contract has it, so it is not gated
+    // by cfg_rst_early. A read that closes at that edge gets no response.
     always @(posedge cfg_clk) begin
         if (cfg_rst) begin
             s_axi_arready <= 1'b0;

@@ -22,8 +22,8 @@ module fec_registers_counter #(
         first_half <= event_q;
     end
 
-    // The pair sum is zero in every cycle in which it is not loaded, so an
-    // event source that stops or is gated can never be added twice.
+    // The pair sum is zero in every cycle in which it is not loaded, so the
+    // cfg side adds each pair of core cycles exactly once.
     always @(posedge core_clk) begin
         if (pair_first) begin
             pair_sum <= {1'b0, first_half} + {1'b0, event_q};

@@ -73,6 +73,20 @@ module seedsnipe_fec #(
 
     assign cfg_rst = ~cfg_rst_sync;
 
+    // The AXI readies must be low before cfg_rst clears the responses, so the
+    // register block also takes the pin on core_clk. This copy is asserted at
+    // cfg_clk edge F or one core_clk cycle later, where cfg_rst follows edge F + 1.
+    wire cfg_rst_core_sync;
+    wire cfg_rst_early;
+
+    fec_sync2 u_cfg_rst_core_sync (
+        .clk (core_clk),
+        .d   (cfg_rst_n),
+        .q   (cfg_rst_core_sync)
+    );
+
+    assign cfg_rst_early = ~cfg_rst_core_sync;
+
     // SCAN
 
     assign scan_out = 16'd0;
@@ -335,6 +349,7 @@ module seedsnipe_fec #(
     ) u_registers (
         .cfg_clk          (cfg_clk),
         .cfg_rst          (cfg_rst),
+        .cfg_rst_early    (cfg_rst_early),
         .core_clk         (core_clk),
         .core_rst         (core_rst_q),
         .s_axi_awaddr     (s_axi_awaddr),

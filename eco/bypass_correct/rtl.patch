@@ -1,7 +1,7 @@
 diff -ru a/rtl/fec_registers.v b/rtl/fec_registers.v
 --- a/rtl/fec_registers.v
 +++ b/rtl/fec_registers.v
-@@ -29,6 +29,7 @@
+@@ -30,6 +30,7 @@
      output reg  [2:0]  cfg_norm,
      output reg  [1:0]  cfg_thresh,
      output reg         cfg_erase_en,
@@ -9,7 +9,7 @@ diff -ru a/rtl/fec_registers.v b/rtl/fec_registers.v
  
      input  wire        ev_inner_decoded,
      input  wire        ev_inner_unsat,
-@@ -123,6 +124,7 @@
+@@ -126,6 +127,7 @@
              cfg_norm <= 3'd2;
              cfg_thresh <= 2'd2;
              cfg_erase_en <= 1'b1;
@@ -17,7 +17,7 @@ diff -ru a/rtl/fec_registers.v b/rtl/fec_registers.v
          end else if (control_write) begin
              if (s_axi_wstrb[0]) begin
                  cfg_norm <= s_axi_wdata[2:0];
-@@ -130,6 +132,7 @@
+@@ -133,6 +135,7 @@
              end
              if (s_axi_wstrb[1]) begin
                  cfg_erase_en <= s_axi_wdata[8];
@@ -25,7 +25,7 @@ diff -ru a/rtl/fec_registers.v b/rtl/fec_registers.v
              end
          end
      end
-@@ -206,7 +209,7 @@
+@@ -209,7 +212,7 @@
          case (read_word)
              WORD_ID:      read_value = ID_VALUE;
              WORD_PARAMS:  read_value = PARAMS_VALUE;
@@ -153,7 +153,7 @@ diff -ru a/rtl/rs_readout.v b/rtl/rs_readout.v
 diff -ru a/rtl/seedsnipe_fec.v b/rtl/seedsnipe_fec.v
 --- a/rtl/seedsnipe_fec.v
 +++ b/rtl/seedsnipe_fec.v
-@@ -82,6 +82,7 @@
+@@ -96,6 +96,7 @@
      wire [2:0] cfg_norm;
      wire [1:0] cfg_thresh;
      wire       cfg_erase_en;
@@ -161,7 +161,7 @@ diff -ru a/rtl/seedsnipe_fec.v b/rtl/seedsnipe_fec.v
  
      wire       ev_framing;
      wire       ev_inner_decoded;
-@@ -313,6 +314,7 @@
+@@ -327,6 +328,7 @@
          .mk_valid          (mk_valid),
          .mk_first          (mk_first),
          .mk_erase          (mk_erase),
@@ -169,7 +169,7 @@ diff -ru a/rtl/seedsnipe_fec.v b/rtl/seedsnipe_fec.v
          .dec_valid         (dec_valid),
          .dec_start         (dec_start),
          .dec_uncorrectable (dec_uncorrectable),
-@@ -357,6 +359,7 @@
+@@ -372,6 +374,7 @@
          .cfg_norm         (cfg_norm),
          .cfg_thresh       (cfg_thresh),
          .cfg_erase_en     (cfg_erase_en),
