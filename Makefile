@@ -39,6 +39,9 @@ include flow/functional_eco.mk
 include scripts/targets.mk signoff.mk scripts/views_check/views_check.mk
 include scripts/hold_buffers/hold_buffers.mk scripts/clock_arrival/clock_arrival.mk
 
+# Reset entry of the AXI port with a master that is not reset (design review RE-1)
+include tests/units/reset_entry.mk
+
 # A stage runs again only when the content of its inputs changes. Its stamp holds the hashes of
 # those files and the settings named on the line, and keeps its date otherwise.
 define stamp

@@ -12,13 +12,13 @@ FLOW_CHECK = python3 scripts/flow_check/flow_check.py
 TIMED = /usr/bin/time -f "ci step $@: %e s"
 CI_JOBS = 4                     # jobs of the sign-off command, each a bench build of several GB
 
-.PHONY: ci ci-model ci-function ci-latency ci-flow ci-flow-check ci-early ci-equivalence ci-own ci-layout \
+.PHONY: ci ci-model ci-reset-entry ci-function ci-latency ci-flow ci-flow-check ci-early ci-equivalence ci-own ci-layout \
     ci-layout-c6
 
 # The function checks read only the sources, so they run beside the flows (make -j 3 ci). The flow of
 # CORES = 3 takes 8 threads, that of CORES = 6 beside it 6, and the function checks 4 jobs. The steps
 # on a layout follow its flow one at a time, because each one checks the stage stamps again.
-ci: ci-model ci-function ci-latency ci-layout ci-layout-c6 ci-functional-eco-cores6
+ci: ci-model ci-function ci-latency ci-layout ci-layout-c6 ci-functional-eco-cores6 ci-reset-entry
 
 # The functional ECO of release 2.1 at CORES = 6: its sources are patched once, ahead of the lanes
 # that read them.
@@ -41,6 +41,11 @@ ci-layout-c6: ci-functional-eco-sources
 
 ci-model:
 	$(TIMED) python3 model/selftest.py
+
+# The write verdict passes, the read verdict is the listed miss of RE-1, and the write verdict fails
+# on the RTL without the write ready's reset term.
+ci-reset-entry:
+	$(TIMED) $(MAKE) reset-entry reset-entry-bad
 
 ci-function:
 	$(TIMED) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BUILD) --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI)/function

@@ -614,3 +614,46 @@ row whose cover has not run yet says so.
      - The allow and exception lists of the ECO configuration are brought up
        to date.
      - structure check of the ECO configuration (run 033)
+
+Faults found after release
+--------------------------
+
+Faults found in a released design are listed here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RE-1
+     - cfg_rst_n falls between cfg_clk edges F - 1 and F. The master raises
+       awvalid and wvalid after F and arvalid after F + 1. The ready flops
+       are loaded at F + 1 from logic that does not see the reset, so
+       awready, wready and arready are high in the cycle after F + 1 and
+       both handshakes close at F + 2. At that edge cfg_rst clears bvalid,
+       rvalid and CONTROL, so the write is not applied, neither response
+       comes and the master waits for ever. It happens whenever a write
+       starts in the cycle after F or a read in the cycle after F + 1, in
+       the CORES = 3 and the CORES = 6 builds.
+     - serious
+     - Write channel: u_cfg_rst_core_sync takes cfg_rst_n into core_clk, and
+       its output cfg_rst_early loads the write ready low at F + 1. The last
+       write handshake then closes at F + 1 and is answered before the clear
+       at F + 2. The pin is bounded to the new first stage by one core_clk
+       period. Read channel: no fix. The top-level testbenches, which are
+       fixed, check at F + 2 that s_axi_arready is the inverse of a waiting
+       read response and that every ready and valid is low from F + 3, so a
+       read handshake at F + 2 can be neither refused nor answered without
+       failing them. With s_axi_arready also loaded low at F + 1, both
+       levels' benches failed with 24 errors each. The interface states
+       that such a read gets no response and that the read channel must be
+       idle when cfg_rst_n falls (Seedsnipe-FEC interface, section Resets).
+     - tests/units/tb_cfg_reset_entry.sv (make reset-entry): its write
+       verdict passes and its read verdict is a listed miss. make
+       reset-entry-bad shows the write verdict failing on the RTL without
+       the write ready's term. The top-level testbenches at both levels
+       (bench check, run 034).

@@ -125,8 +125,8 @@ the setup and hold arcs of the models carry the 5% derates of the
 constraints and the delay arcs carry none, so a top must derate the delays
 and not the checks. The reset pins core_rst_n and cfg_rst_n appear as setup
 arcs against the clock pin that include the first synchronizer stage's clock
-latency. The top must keep their own bound of one period, counted without
-clock latency.
+latency. The top must keep their own bound of one period of the capturing
+clock, counted without clock latency (section Resets).
 
 Pins and abutment
 -----------------
@@ -242,10 +242,11 @@ with no early or late branch, and they do (Measured figures).
 Resets
 ------
 
-Both reset pins are asynchronous and active low. Each is taken into its
-clock by a two-flop synchronizer of plain scan flops, and inside the block
-both resets act synchronously, so both clocks must run through the whole
-reset. A reset of one domain acts on that domain only.
+Both reset pins are asynchronous and active low. They are taken into the
+clocks by two-flop synchronizers of plain scan flops, core_rst_n into
+core_clk and cfg_rst_n into both clocks. Inside the block both resets act
+synchronously, so both clocks must run through the whole reset. A reset of
+one domain acts on that domain only.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +264,7 @@ reset. A reset of one domain acts on that domain only.
        the output goes idle
      - the registers, the AXI port and the counters
    * - cfg_rst_n
-     - cfg_clk
+     - cfg_clk, and core_clk for the AXI write ready
      - 8 cfg_clk cycles
      - the AXI port, CONTROL and the counters, to their reset values
      - decoding, with the reset settings for codewords that start after it
@@ -276,16 +277,30 @@ counted.
 
 With the pin rising before edge E of its clock, the first accepted llr_start
 is the one sampled at core_clk edge E + 3, and the first AXI handshake can be
-at cfg_clk edge E + 3. The AXI master should be idle when cfg_rst_n falls,
-because a handshake at either of the next two cfg_clk edges can lose its
-response.
+at cfg_clk edge E + 3. With the pin falling between cfg_clk edges F - 1 and
+F, every write handshake up to edge F + 1 is answered, later writes wait for
+the end of the reset, and only a response still waiting at F + 2 is dropped
+(Seedsnipe-FEC interface, section Resets). The write channel can therefore
+go on when cfg_rst_n falls, and a master that holds s_axi_bready high loses
+no write response. A read started in the cycle after F + 1 is taken at
+F + 2 and never answered, so the read channel must be idle when cfg_rst_n
+falls.
 
-The constraints bound each pin to its first synchronizer stage by one period
-of its clock, counted without clock latency (740.7 ps for core_rst_n and
-1,481.4 ps for cfg_rst_n), and remove the hold check of the asynchronous
-pins. Two instances on one reset net can therefore leave reset a cycle
-apart. A chip that needs its instances to start in the same cycle has to time
-the release into each first stage itself. In shift mode both pins are held
+The constraints bound each pin to the first stage of each of its
+synchronizers by one period of that stage's clock, counted without clock
+latency, and remove the hold check of the asynchronous pins:
+
+==========  ===================  ==========
+pin         synchronizer         max delay
+==========  ===================  ==========
+core_rst_n  u_core_rst_sync      740.7 ps
+cfg_rst_n   u_cfg_rst_core_sync  740.7 ps
+cfg_rst_n   u_cfg_rst_sync       1,481.4 ps
+==========  ===================  ==========
+
+Two instances on one reset net can therefore leave reset a cycle apart. A
+chip that needs its instances to start in the same cycle has to time the
+release into each first stage itself. In shift mode both pins are held
 at 1.
 
 Port budgets
@@ -331,8 +346,9 @@ tied low and scan_in is not read, so only the final netlist holds the chains.
 ========  ========  =====================================================================
 chains    clock     flops
 ========  ========  =====================================================================
-0 to 14   core_clk  the core_clk flops, leaf by leaf inside each root branch, the
-                    branches from West to East, cut into 15 chains of equal count
+0 to 14   core_clk  the core_clk flops, the two of u_cfg_rst_core_sync among them, leaf
+                    by leaf inside each root branch, the branches from West to East,
+                    cut into 15 chains of equal count
 15        cfg_clk   the cfg_clk flops, 368 in the RTL (366 of fec_registers and the two of
                     u_cfg_rst_sync)
 ========  ========  =====================================================================

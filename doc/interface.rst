@@ -185,8 +185,9 @@ Requests that meet
 Resets
 ------
 
-core_rst_n and cfg_rst_n are asynchronous at the pins, active low, and each is
-taken into its own clock by a two-flop synchronizer. Inside, both act
+core_rst_n and cfg_rst_n are asynchronous at the pins and active low.
+core_rst_n is taken into core_clk by a two-flop synchronizer, and cfg_rst_n
+is taken into both clocks by one each. Inside, both resets act
 synchronously, with the clocks running.
 
 ==========  ======================  ==============================================
@@ -202,19 +203,46 @@ cfg_rst_n   8 cfg_clk cycles        clears the registers to their reset values a
                                     during it are not counted.
 ==========  ======================  ==============================================
 
-cfg_rst_n alone clears BYPASS_CORRECT with the other CONTROL fields, at the
-cfg_clk edge at which the AXI readies go low. An RS codeword that is being
-sent then keeps the value that it took. The rule of section Requests that
-meet gives the first codeword that is sent with the bit at 0, with E at
-that edge. core_rst_n leaves BYPASS_CORRECT as it is.
+The AXI port and the registers follow a cfg reset at these cfg_clk rising
+edges, with cfg_rst_n falling between edges F - 1 and F and rising between
+edges E - 1 and E:
 
-First transfers after a reset ends (the pin rises before edge E of its clock):
+======  ====================================================================
+edge    AXI port and registers
+======  ====================================================================
+F + 1   s_axi_awready and s_axi_wready are loaded low and stay low through
+        the reset. This is the last edge at which a write handshake can
+        close, and a write whose handshake closes here is applied.
+        s_axi_arready is loaded as at any other edge, high unless a read
+        response waits.
+F + 2   s_axi_arready is loaded low and stays low through the reset, so
+        this is the last edge at which a read handshake can close. A read
+        whose handshake closes here gets no response. s_axi_bvalid and
+        s_axi_rvalid are cleared, and CONTROL and the counters take their
+        reset values. A response that the master does not take at or
+        before this edge is dropped.
+E + 3   first handshake after the reset, since the readies can first be
+        high in the cycle after E + 2. A request whose valids were held
+        through the reset is taken here.
+======  ====================================================================
 
-- LLR input: the first accepted llr_start is the one sampled at core_clk edge
-  E + 3.
-- AXI: s_axi_awready, s_axi_wready and s_axi_arready are low from the second
-  cfg_clk edge after cfg_rst_n falls until the reset ends, and can first be high in the cycle after cfg_clk edge E + 2, so the
-  first handshake is at edge E + 3.
+A handshake at F or F + 1 is answered in the next cycle, as at any other
+time. A response raised at F + 1 is taken at F + 2 when s_axi_bready or
+s_axi_rready is high in the cycle after F + 1. A master that is not reset
+with the block can therefore go on writing while cfg_rst_n falls. It must
+expect a response that is still waiting at F + 2 to be dropped, which AXI
+allows for a slave in reset. A read that the master starts in the cycle
+after F + 1 is taken at F + 2 and never answered, so the read channel must
+be idle when cfg_rst_n falls.
+
+A cfg reset alone clears BYPASS_CORRECT with the other CONTROL fields at
+edge F + 2. An RS codeword that is being sent then keeps the value that it
+took. The rule of section Requests that meet gives the first codeword that
+is sent with the bit at 0, with F + 2 as its edge E. core_rst_n leaves
+BYPASS_CORRECT as it is.
+
+After a core reset, with core_rst_n rising between core_clk edges E - 1 and
+E, the first accepted llr_start is the one sampled at core_clk edge E + 3.
 
 Modes
 -----

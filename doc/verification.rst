@@ -470,6 +470,52 @@ ERASE_EN 1; exact counters around a cfg reset (bounds only, as in the resets
 run); the four-state reset check, which cannot see a missing reset on the new
 flops, since each reaches an output only behind dec_valid.
 
+Reset entry of the AXI port
+---------------------------
+
+The top-level bench's master is idle whenever cfg_rst_n falls, so reset entry
+with a master that goes on requesting has a bench of its own,
+``tests/units/tb_cfg_reset_entry.sv`` (design review RE-1), written from the
+rule of the Seedsnipe-FEC interface, section Resets. It instantiates
+seedsnipe_fec at CORES = 3, drives it only through its ports, keeps core_rst_n
+high after the first reset and leaves the LLR inputs idle.
+
+It makes 240 cfg resets of 8 to 10 cfg_clk cycles. cfg_rst_n falls at six
+phases after edge F - 1 (1 ps after it, 1 ps before and after the core_clk
+edge in the cycle, half and one and a half core_clk periods after it, 1 ps
+before F) and rises at the same six phases. For each phase a write of 0x107
+to CONTROL, a read of ID, both, or the read one edge after the write start
+after each edge from F - 3 to F + 1, with the response readies high or held
+low for four cycles. Every cfg_clk edge is checked, and a run fails if any
+category of the sweep (a handshake at F - 1, F and F + 1 on each channel, a
+held request taken at E + 3) was never reached.
+
+=======  ==========================================================================
+verdict  rule
+=======  ==========================================================================
+write    no write handshake from F + 2 to E + 2, each write handshake answered in
+         the next cycle, writes held through the reset taken at E + 3, CONTROL
+         0x107 or 0x122 after the reset; s_axi_arready the inverse of a waiting
+         read response up to the value sampled at F + 2 and low from F + 3, each
+         read handshake up to F + 1 answered, reads held through the reset taken
+         at E + 3
+read     no read handshake from F + 2 to E + 2, each read handshake answered in
+         the next cycle
+=======  ==========================================================================
+
+``make reset-entry`` runs both verdicts. The write verdict passes. The read
+verdict is the listed miss of RE-1: it fails with 36 read handshakes at
+F + 2 that get no response and no other error, and the script fails if that
+changes in either direction. ``make reset-entry-bad`` applies
+``tests/cases/reset_entry_bad/unmend.patch`` (the write ready without
+cfg_rst_early) to a copy of the RTL, and the write verdict fails there with
+write handshakes at F + 2. Both targets run in CI and take about a second.
+The bench runs on ``rtl/`` at CORES = 3 only. The register block is the same
+at every core count and in the patched RTL of the ECO build, where the bench
+was not run. In the zero-delay simulation the six fall phases give two
+behaviours (the pin before or after the core_clk edge inside the cycle), and
+metastability is not modelled.
+
 Not checked by the bench
 ------------------------
 

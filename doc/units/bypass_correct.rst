@@ -78,10 +78,11 @@ S + 4       beat 0 is loaded into the output register, dec_start is 1 in
 The first beat of a codeword that takes the new value is therefore at
 E + 6 or later, and a codeword whose first beat is at E + 5 or earlier was
 started before bypass_stage changed. This gives the count of the interface
-(k >= 6). A cfg reset clears cfg_bypass_correct at the same edge as the rest
-of CONTROL, and the count then runs from that edge. A core reset clears
-bypass_taken and bypass_flag but not cfg_bypass_correct. bypass_stage has
-no reset and follows the CONTROL flop one cycle behind in every case.
+(k >= 6). A cfg reset clears cfg_bypass_correct with the rest of CONTROL at
+cfg_clk edge F + 2 (Seedsnipe-FEC interface, section Resets), and the count
+then runs with that edge as E. A core reset clears bypass_taken and
+bypass_flag but not cfg_bypass_correct. bypass_stage has no reset and
+follows the CONTROL flop one cycle behind in every case.
 
 Crossing to the readout
 ^^^^^^^^^^^^^^^^^^^^^^^

@@ -2,7 +2,7 @@ Clocks, resets and modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block has two clocks from one source and one reset pin for each. The top
-module seedsnipe_fec holds the two reset synchronizers, the register that
+module seedsnipe_fec holds the three reset synchronizers, the register that
 distributes the core reset and the root clock gates of the core units. Every
 other flop is inside a unit.
 
@@ -20,24 +20,27 @@ cfg_clk   1,481.4 ps  675 MHz    core_clk divided by two, same source, rising ed
 The two clocks are timed together, with no clock groups. A path from one to
 the other is checked over one core_clk period, the shortest distance between a
 launching and a capturing edge. The paths between them are the CONTROL
-settings to the deinterleaver, the event collector of fec_registers and the
-rs_locked status read (Registers, section Event path). None of them needs an
-exception.
+settings to the deinterleaver, the event collector of fec_registers, the
+rs_locked status read (Registers, section Event path) and cfg_rst_early to
+the AXI ready flops (section Resets). None of them needs an exception.
 
 Resets
 ^^^^^^
 
-Both reset pins are asynchronous and active low. Each is sampled by a
-fec_sync2, two plain scan flops in series, because ASAP7 scan flops have no
-asynchronous clear (DR-10). Inside, both resets act synchronously with the
-clocks running.
+Both reset pins are asynchronous and active low. They are sampled by
+fec_sync2 instances, two plain scan flops in series, because ASAP7 scan flops
+have no asynchronous clear (DR-10). Inside, both resets act synchronously with
+the clocks running.
 
 - core_rst_n goes through u_core_rst_sync on core_clk. Its output is inverted
   and registered once more in core_rst_q, which is the rst input of every core
   unit, so that every unit sees the reset in the same cycle and the flow can
   buffer one register output across the die.
 - cfg_rst_n goes through u_cfg_rst_sync on cfg_clk. Its inverted output is
-  cfg_rst, which only fec_registers uses.
+  cfg_rst, the reset of the cfg side of fec_registers.
+- cfg_rst_n also goes through u_cfg_rst_core_sync on core_clk. Its inverted
+  output is cfg_rst_early, which only the write ready flop of fec_registers
+  uses.
 
 With the pin rising before edge E of its clock, the first stage takes the new
 level at E and the second at E + 1.
@@ -54,10 +57,21 @@ cfg_rst_n   cycle after cfg_clk edge E + 1   AXI handshake at cfg_clk edge E + 3
 
 Asserting a reset takes as long. With the pin falling before edge F,
 core_rst_q is high from the cycle after F + 2 and the units clear at F + 3.
-cfg_rst is high from the cycle after F + 1 and the AXI port clears at F + 2,
-so the readies can still be high until edge F + 2. A request whose handshake
-is at edge F + 1 or F + 2 can lose its response, and a write at F + 2 is not
-applied.
+cfg_rst is high from the cycle after F + 1 and the AXI port clears at F + 2.
+A write handshake closing at F + 2 would lose its response and its data to
+that clear, so the write ready must already be low in the cycle before it,
+and u_cfg_rst_core_sync sees to that. Its second stage takes the low pin at
+core_clk edge F, which is also cfg_clk edge F, or one core_clk cycle later,
+depending on where the pin falls in the cfg_clk cycle. cfg_rst_early is
+therefore high before cfg_clk edge F + 1, and the write ready is loaded low
+at F + 1 (Seedsnipe-FEC interface, section Resets). s_axi_arready keeps its
+rule up to F + 2, where cfg_rst loads it low, so a read whose handshake
+closes at F + 2 gets no response (Design review, RE-1).
+
+At reset exit cfg_rst_early falls at core_clk edge E or one core_clk cycle
+later, before cfg_rst falls after E + 1, so it does not move the first
+handshake. Its path into the cfg_clk write ready flop is an ordinary path of one
+core_clk period, like the other paths between the clocks.
 
 A reset of one domain alone acts on that domain only:
 
@@ -271,8 +285,10 @@ location, from scan_in[k] to scan_out[k]. In the RTL scan_out is tied to 0
 and scan_in is unread. Chain 15 holds the cfg_clk flops and chains 0 to 14
 the core_clk flops, at most 2,400 flops each, and no chain ends on the first
 stage of a synchronizer. The cfg_clk domain has 368 flops in the RTL (366 in
-fec_registers and the two of u_cfg_rst_sync), so chain 15 is short. The
-planned 30,000 core flops give about 2,000 a chain.
+fec_registers and the two of u_cfg_rst_sync), so chain 15 is short. The two
+flops of u_cfg_rst_core_sync run on core_clk and go on a core chain, the
+first stage stitched just ahead of the second. The planned 30,000 core flops
+give about 2,000 a chain.
 
 Once the clock tree is built, the chains are stitched again in the order of
 the tree. Consecutive flops share a leaf buffer wherever they can, and the

@@ -42,7 +42,8 @@ The read data and response are registered at the closing edge of the address
 handshake, from the register values of that cycle, and s_axi_rvalid is high
 from the next cycle until s_axi_rready. With the response taken at once,
 either channel completes one transfer every two cfg_clk cycles, and the two
-channels run independently.
+channels run independently. Both readies are low through a cfg reset
+(section Resets).
 
 Because the read samples at the same edge at which a write or an increment is
 applied, a read always returns the value before them. A write to a counter
@@ -105,11 +106,12 @@ at the far side of the die, a full core_clk period with no logic behind them.
 
 pair_sum is loaded in one cycle of every two and cleared in the other
 (DR-11). pair_first is never high in two cycles in a row, so first_half has
-always been loaded with the right event when pair_sum takes it. A pair sum is present for exactly one core_clk cycle, the
-one that ends at the cfg_clk edge that samples it, so it is added exactly
-once. An event source that stops or is gated off with a nonzero output can
-never be added twice, and every core cycle lies in exactly one pair, so no
-event is lost.
+always been loaded with the right event when pair_sum takes it. A pair sum is
+present for one core_clk cycle only, the one that ends at the cfg_clk edge
+that samples it, and is zero in every other cycle. The cfg side therefore
+adds each pair of core cycles once, and every core cycle lies in one pair,
+so no event is lost or counted twice. A source held at a nonzero value is
+added in every pair, as it must be.
 
 The paths between the clocks are all of one core_clk period and carry no
 exception:
@@ -119,6 +121,8 @@ exception:
   2m + 4.
 - rs_locked to the read data register, and the CONTROL flops to the
   deinterleaver.
+- cfg_rst_early, from u_cfg_rst_core_sync in the top, to the ready flops
+  (section Resets).
 
 Resets
 ^^^^^^
@@ -129,12 +133,23 @@ running but never loads pair_sum. After the reset the toggle starts again
 and pair_first is right from the second core cycle on. The first events that
 are counted are those of the first cfg_clk cycle in which cfg_rst is low,
 which with cfg_rst_n rising before cfg_clk edge E is the cycle that starts at
-edge E + 1. In
-general an event is counted when cfg_rst is low in its own cfg_clk cycle and
-in the two that follow. This rule needs a reset of at least two cfg_clk
-cycles, which the minimum length gives with margin. Events in the last two
-cfg_clk cycles before a reset never reach a counter, which the reset clears
-in any case.
+edge E + 1. In general an event is counted when cfg_rst is low in its own
+cfg_clk cycle and in the two that follow. This rule needs a reset of at least
+two cfg_clk cycles, which the minimum length gives with margin. Events in the
+last two cfg_clk cycles before a reset never reach a counter, which the reset
+clears in any case.
+
+The unit also takes the pin through the core_clk synchronizer of the top, as
+cfg_rst_early, which is high one cfg_clk edge ahead of cfg_rst. While it is
+high, write_ready (which drives s_axi_awready and s_axi_wready) is loaded
+low. With cfg_rst_n falling between cfg_clk edges F - 1 and F, it is loaded
+low at F + 1, one edge before cfg_rst clears the responses and CONTROL at
+F + 2, so the last write handshake closes at F + 1 and is answered like any
+other (Seedsnipe-FEC interface, section Resets). s_axi_arready stays the
+inverse of a waiting read response until cfg_rst loads it low at F + 2, so
+a read whose handshake closes at F + 2 gets no response (Design review,
+RE-1). At reset exit cfg_rst_early falls before cfg_rst, and cfg_rst alone
+decides when the readies return.
 
 A core reset does not act on the unit. The core units clear their event
 registers at the first edge of their reset, and the collector, which has no
@@ -177,7 +192,14 @@ late, a clear that drops the increment, the increment without its reset, the
 strobe of byte 1 ignored, read data not forced to 0 outside the map, and (in
 the saturation run only) the saturation removed.
 
-Not checked by these runs: a cfg reset of a single cycle, which is shorter than
-the minimum and for which the counting rule does not hold, and the unit inside
-the full design, which the four-state reset check and the top-level testbench
-cover.
+The model loads the write ready low while cfg_rst_early is high, which the
+testbench raises one cfg_clk cycle ahead of cfg_rst at reset entry and exit,
+and seed 1 fails on a copy of the unit without that term. The runs in the
+table were made again with it in the simulator of the sign-off bench, not in
+the four-state simulator. Not checked by these runs: a cfg reset of a single cycle, which is
+shorter than the minimum and for which the counting rule does not hold, and
+the unit inside the full design, which the four-state reset check and the
+top-level testbench cover, and cfg_rst_early at the half cfg_clk cycle of the
+design. The reset entry of the full design, with a master
+that goes on requesting, has its own testbench,
+tests/units/tb_cfg_reset_entry.sv (Design review, RE-1).

@@ -27,6 +27,7 @@ module tb_fec_registers;
     // DESIGN
 
     reg         cfg_rst = 1'b1;
+    reg         cfg_rst_early = 1'b1;   // one cfg cycle ahead of cfg_rst at both ends
     reg         core_rst = 1'b1;
     reg  [11:0] awaddr = 12'd0;
     reg         awvalid = 1'b0;
@@ -59,6 +60,7 @@ module tb_fec_registers;
     ) dut (
         .cfg_clk          (cfg_clk),
         .cfg_rst          (cfg_rst),
+        .cfg_rst_early    (cfg_rst_early),
         .core_clk         (core_clk),
         .core_rst         (core_rst),
         .s_axi_awaddr     (awaddr),
@@ -316,7 +318,8 @@ module tb_fec_registers;
         end
 
         // handshake rules of the interface
-        next_write_ready = !cfg_rst && awvalid && wvalid && !model_write_ready && (!model_bvalid || bready);
+        next_write_ready = !cfg_rst && !cfg_rst_early && awvalid && wvalid && !model_write_ready &&
+                           (!model_bvalid || bready);
         next_bvalid = !cfg_rst && (write_handshake || (model_bvalid && !bready));
         next_rvalid = !cfg_rst && (read_handshake || (model_rvalid && !rready));
         model_write_ready = next_write_ready;
@@ -331,6 +334,8 @@ module tb_fec_registers;
 
     // The master moves just after each cfg_clk edge and holds its valids
     // until the handshake, as AXI requires. A cfg reset drops every request.
+    // cfg_rst_early is scheduled first and cfg_rst follows it one cycle later,
+    // as the top's synchronizers deliver them.
     integer cfg_reset_left = 6;
     integer aw_delay = 0;
     integer w_delay = 0;
@@ -356,12 +361,13 @@ module tb_fec_registers;
 
     always @(posedge cfg_clk) begin : master
         #1;
+        cfg_rst = cfg_rst_early;
         if (cfg_reset_left > 0) begin
             cfg_reset_left = cfg_reset_left - 1;
         end else if (!saturate && $urandom % 400 == 0) begin
             cfg_reset_left = 2 + $urandom % 9;
         end
-        cfg_rst = cfg_reset_left > 0;
+        cfg_rst_early = cfg_reset_left > 0;
 
         if (cfg_rst) begin
             awvalid = 1'b0;
