@@ -72,7 +72,7 @@ def fanout_registers(netlist, outputs, instance):
     return found
 
 
-def same_function(before, before_net, after, after_net, after_known, runs=8):
+def same_function(before, before_net, after, after_net, after_known, runs=64):
     """+1 if the two nets agree on random values of their registers and ports, -1 if they are
     complements, 0 otherwise. after_known maps nets of the patched netlist to nets of the database
     that stand for them (the new registers), which take the same random values."""
@@ -83,11 +83,11 @@ def same_function(before, before_net, after, after_net, after_known, runs=8):
     for _ in range(runs):
         before_values.clear()
         after_values.clear()
-        for net in nc.boundary(before, before_net):
+        for net in sorted(nc.boundary(before, before_net)):
             key = boundary_key(before, net)
             keys.setdefault(key, generator.getrandbits(64))
             before_values[net] = keys[key]
-        for net in nc.boundary(after, after_net):
+        for net in sorted(nc.boundary(after, after_net)):
             key = after_known.get(net) or boundary_key(after, net)
             keys.setdefault(key, generator.getrandbits(64))
             after_values[net] = keys[key]
@@ -267,53 +267,70 @@ def main():
         other_pin = [p for p in pins if p not in outputs[master] and p != new_pin][0]
         other_net = pins[other_pin]
 
-        # database nets in every cone of the group, with the function of the other input
+        # Database nets in the cones of the group with the function of the other input. Timing
+        # repair can restructure the select and split it into copies, each feeding part of the
+        # group, so every register takes the matching net of its own cone with the most loads in
+        # the group, and each such net gets its own gate.
         database_group = matching(database, pattern)
-        common_nets = None
+        register_cells = {}
+        cone_nets = {}
         for register in database_group:
-            cone_nets = set()
-            for cell in database.cone(database.cells[register][1]["D"], set()):
+            register_cells[register] = database.cone(database.cells[register][1]["D"], set())
+            nets = set()
+            for cell in register_cells[register]:
                 cell_master, cell_pins = database.cells[cell]
-                cone_nets.update(n for p, n in cell_pins.items() if p in outputs[cell_master])
-            common_nets = cone_nets if common_nets is None else common_nets & cone_nets
+                nets.update(n for p, n in cell_pins.items() if p in outputs[cell_master])
+            cone_nets[register] = nets
+        group_cells = set()
+        for cells in register_cells.values():
+            group_cells.update(cells)
         polarity = {}
-        for net in sorted(common_nets):
+        for net in sorted(set().union(*cone_nets.values())):
             sense = same_function(database, net, patched, other_net, new_outputs)
             if sense:
                 polarity[net] = sense
         if not polarity:
             sys.exit(f"select group {pattern}: no database net has the function of {other_net}")
-
-        # The loads of the group hang on the net nearest the registers, which may be the complement.
-        group_cells = set()
-        for register in database_group:
-            group_cells.update(database.cone(database.cells[register][1]["D"], set()))
-        loaded = max(polarity, key=lambda n: sum(1 for i, _ in database.loads[n] if i in group_cells))
         true_nets = [n for n, s in polarity.items() if s == 1]
         if not true_nets:
             sys.exit(f"select group {pattern}: no database net of the true polarity")
-        source = loaded if polarity[loaded] == 1 else max(true_nets, key=lambda n: len(database.loads[n]))
-        function = nc.cell_function(master)
-        select_master = master if polarity[loaded] == 1 else master.replace(function, COMPLEMENT[function], 1)
-        select_net = new_net()
-        new_taken = pins[new_pin]
-        new_cells.append((f"{args.prefix}select", select_master,
-                          {other_pin: source, new_pin: net_map[new_taken], "Y": select_net}, None))
-        moved = [(i, p) for i, p in database.loads[loaded] if i in group_cells]
+
+        def group_loads(net):
+            return sum(1 for i, _ in database.loads[net] if i in group_cells)
+
+        chosen = []
+        for register in database_group:
+            matches = [n for n in polarity if n in cone_nets[register]]
+            if not matches:
+                sys.exit(f"select group {pattern}: no net of the function of {other_net} in the cone of {register}")
+            loaded = max(matches, key=lambda n: (group_loads(n), n))
+            if loaded not in chosen:
+                chosen.append(loaded)
+
         # Registers whose cones are replaced below may still hang on the moved loads.
         group_set = set(database_group)
         for cone_pattern in changes["cone"]:
             group_set.update(matching(database, cone_pattern))
-        for instance, _ in moved:
-            reached = fanout_registers(database, outputs, instance)
-            if not reached <= group_set:
-                sys.exit(f"select group {pattern}: {instance} also feeds {sorted(reached - group_set)[:3]}")
-        for instance, pin in moved:
-            rewires.append((instance, pin, select_net))
-        if polarity[loaded] == 1:
-            net_map[select_out] = select_net
-        print(f"select: {gate} ({master}) of the patched netlist; database net {loaded} "
-              f"({'true' if polarity[loaded] == 1 else 'complement'}, {len(moved)} loads moved), source {source}")
+        function = nc.cell_function(master)
+        new_taken = pins[new_pin]
+        for index, loaded in enumerate(chosen):
+            source = loaded if polarity[loaded] == 1 else max(true_nets, key=lambda n: (len(database.loads[n]), n))
+            select_master = master if polarity[loaded] == 1 else master.replace(function, COMPLEMENT[function], 1)
+            select_net = new_net()
+            suffix = "" if index == 0 else f"_{index}"
+            new_cells.append((f"{args.prefix}select{suffix}", select_master,
+                              {other_pin: source, new_pin: net_map[new_taken], "Y": select_net}, None))
+            moved = [(i, p) for i, p in database.loads[loaded] if i in group_cells]
+            for instance, _ in moved:
+                reached = fanout_registers(database, outputs, instance)
+                if not reached <= group_set:
+                    sys.exit(f"select group {pattern}: {instance} also feeds {sorted(reached - group_set)[:3]}")
+            for instance, pin in moved:
+                rewires.append((instance, pin, select_net))
+            if polarity[loaded] == 1 and select_out not in net_map:
+                net_map[select_out] = select_net
+            print(f"select: {gate} ({master}) of the patched netlist; database net {loaded} "
+                  f"({'true' if polarity[loaded] == 1 else 'complement'}, {len(moved)} loads moved), source {source}")
 
     # CONES
     # Cones of the changed and new registers are copied from the patched netlist, back to
