@@ -96,14 +96,17 @@ foreach entry $feco_rewires {
 set removed_nets 0
 foreach name $feco_removed {
     set inst [find_inst $name]
-    set nets {}
+    set net_names {}
     foreach pin [$inst getITerms] {
         if {[$pin getNet] ne "NULL"} {
-            lappend nets [$pin getNet]
+            lappend net_names [[$pin getNet] getName]
         }
     }
     odb::dbInst_destroy $inst
-    foreach net $nets {
+
+    # Two pins of a gate can share a net, which must be destroyed once.
+    foreach net_name [lsort -unique $net_names] {
+        set net [find_net $net_name]
         if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
             odb::dbNet_destroy $net
             incr removed_nets

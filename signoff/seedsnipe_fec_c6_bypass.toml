@@ -3,54 +3,59 @@ design = "design_c6_bypass.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
 # The CORES = 6 build folder of make (BUILD=build/c6 CORES=6); -D build=FOLDER for another. The
-# functional ECO of release 2.1 builds in its functional_eco folder from the 2.0 final database.
+# functional ECO builds in its functional_eco folder from the final database of that build.
 [vars]
 build = "build/c6"
 
 [files]
-# The 2.0 synthesized netlist with the ECO's edits (flow/functional_eco.mk, section Patched netlist)
+# The CORES = 6 synthesized netlist with the ECO's edits (flow/functional_eco.mk, section Patched netlist)
 synth = "$build/functional_eco/patched/seedsnipe_fec.v"
 def = "$build/functional_eco/final/seedsnipe_fec.def"
 gds = "$build/functional_eco/final/seedsnipe_fec.gds"
 
-# FROZEN 2.0 LAYOUT
+# FROZEN CORES = 6 LAYOUT
 # Only the gates that the changed cones no longer use leave the placement, and only the four new
 # flops join the clock tree.
 [frozen]
 start = "$build/final/seedsnipe_fec.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "rebuffer11707",
-    "u_registers._2595_",
-    "u_registers._2596_",
-    "u_registers._2597_",
-    "u_registers._2598_",
-    "u_registers._2599_",
-    "u_rs.u_readout._1937_",
-    "u_rs.u_readout._2077_",
-    "u_rs.u_readout._2079_",
-    "u_rs.u_readout._2242_",
-    "u_rs.u_readout._2243_",
-    "u_rs.u_readout._2244_",
-    "u_rs.u_readout._2245_",
-    "u_rs.u_readout._2246_",
-    "u_rs.u_readout._2247_",
-    "u_rs.u_readout._2248_",
-    "u_rs.u_readout._2249_",
-    "u_rs.u_readout._2250_",
-    "u_rs.u_readout._2251_",
+    "rebuffer11360",
+    "remap41789",
+    "remap41790",
+    "u_registers._2254_",
+    "u_registers._2263_",
+    "u_registers._2398_",
+    "u_registers._2717_",
+    "u_registers._2718_",
+    "u_rs.u_readout._1576_",
+    "u_rs.u_readout._1579_",
+    "u_rs.u_readout._1580_",
+    "u_rs.u_readout._1581_",
+    "u_rs.u_readout._1582_",
+    "u_rs.u_readout._2021_",
+    "u_rs.u_readout._2022_",
+    "u_rs.u_readout._2023_",
+    "u_rs.u_readout._2024_",
+    "u_rs.u_readout._2025_",
+    "u_rs.u_readout._2026_",
+    "u_rs.u_readout._2027_",
+    "u_rs.u_readout._2028_",
+    "u_rs.u_readout._2029_",
+    "u_rs.u_readout._2030_",
+    "u_rs.u_readout._2099_",
     "u_registers.cfg_bypass_correct$_SDFFE_PP0P_",
     "u_rs.u_readout.bypass_stage$_DFF_P_",
     "u_rs.u_readout.bypass_taken$_SDFFE_PP0P_",
     "u_rs.u_readout.bypass_flag$_SDFF_PP0_",
 ]
-reason = "the functional ECO removes the gates of the 2.0 cones of dec_uncorrectable, ev_corrected and s_axi_rdata[9] that its copied cones replace, and adds the flops cfg_bypass_correct, bypass_stage, bypass_taken and bypass_flag on leaves of their neighbours (Seedsnipe-FEC specification, section Bypass correction ECO)"
+reason = "the functional ECO removes the gates of the CORES = 6 layout's cones of dec_uncorrectable, ev_corrected, s_axi_rdata[9] and the mask select that its copied cones and select gates replace, and adds the flops cfg_bypass_correct, bypass_stage, bypass_taken and bypass_flag on leaves of their neighbours (Seedsnipe-FEC specification, section Bypass correction ECO)"
 
 [[goal]]                        # the ECO's own bound on new cells, hold buffers included
 figure = "cells_added"
 max = 200
 
-[[goal]]                        # no cell of the 2.0 layout moves
+[[goal]]                        # no cell of the CORES = 6 layout moves
 figure = "cells_moved"
 max = 0
 
