@@ -197,10 +197,20 @@ def main():
         master, pins = database.cells[instance]
         if nc.cell_function(master) != nc.cell_function(frozen.cells[instance][0]):
             return None
-        return pins.get(pin)
+
+        # Timing repair can rebuild the logic ahead of a gate and keep its name, with the net's
+        # polarity changed and its loads changed to match, so a net is reused only where its
+        # function is that of the patched net.
+        found = pins.get(pin)
+        if found is None or same_function(database, found, patched, net, new_outputs) != 1:
+            rejected.append(found)
+            return None
+        return found
 
     removed_names = set()
     reused = []
+    rejected = []
+    new_outputs = {}
     changes = read_changes(args.changes)
 
     net_map = {}          # patched net -> database net (existing or new)
@@ -243,8 +253,8 @@ def main():
     # of the group, driven by a two-input gate with one input from a new register. The database's
     # net of the same function as the other input gets the same gate, and the group's loads on it
     # move to the gate's output.
-    new_outputs = {pins["QN"]: ("pin", name, "QN") for name, (master, pins) in
-                   ((n, patched.cells[n]) for n, _ in new_registers)}
+    new_outputs.update({pins["QN"]: ("pin", name, "QN") for name, (master, pins) in
+                        ((n, patched.cells[n]) for n, _ in new_registers)})
     for pattern in changes["select"]:
         group = matching(patched, pattern)
         common = None
@@ -460,7 +470,8 @@ def main():
         stream.write("set feco_removed {\n" + "".join(f"    {{{i}}}\n" for i in sorted(removed)) + "}\n")
 
     flops = sum(1 for c in new_cells if c[3])
-    print(f"cells added {len(new_cells)} ({flops} flops), database nets reused {len(set(reused))}, "
+    print(f"cells added {len(new_cells)} ({flops} flops), database nets reused {len(set(reused))} "
+          f"({len(set(rejected))} of the same structure refused for their function), "
           f"pins rewired {len(rewires)}, gates removed {len(removed)}")
 
 
