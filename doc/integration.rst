@@ -17,7 +17,8 @@ needs on top of that. They describe the CORES = 3 build of releases 1.2
 (``adb9ca5``, run 028) and 2.0 (``29b8539``, run 032), which is the same
 layout, with the items of section Estimates and open items left out. The
 CORES = 6 build of release 2.0 differs in the points of section CORES = 6
-at the end, and release 2.1 changes that build as given in the last
+at the end, release 2.1 changes that build as given in section Release 2.1
+at CORES = 6, and release 2.2 changes both builds as given in the last
 section.
 Releases 1.1 (``a486ba4``, run 021) and 1.0 (``0bd53f5``, run 016) have the
 same ports, pins, outline and constraints, and an RTL of the same function
@@ -747,3 +748,29 @@ the chains of their clock branches, cfg_bypass_correct on chain 15, which then
 holds 369 flops. The three new core_clk flops join their chains without a new
 cut, so the core chains can differ by more than one flop in this build. The
 measured figures of the ECO build are in the 2.1 column of the README.
+
+Release 2.2
+-----------
+
+Release 2.2 changes ``rtl/`` at both core counts for the reset entry of the
+AXI port (design review RE-1) and lays both levels out again. The ports,
+pins, pin order, outline, L and the port budgets are unchanged. For the
+chip this changes:
+
+- cfg_rst_n now also enters a synchronizer on core_clk,
+  u_cfg_rst_core_sync, and the constraints bound the pin to its first stage
+  by 740.7 ps, beside the 1,481.4 ps into u_cfg_rst_sync (section Resets).
+  The timing models carry both arcs.
+- The write channel can go on when cfg_rst_n falls. A read started in the
+  cycle after cfg_clk edge F + 1 still gets no response, so the read
+  channel must be idle then (Seedsnipe-FEC interface, section Resets).
+- Every layout view is new at both counts: the GDS, netlist, parasitics,
+  timing models and chain maps of release 2.2 must not be mixed with those
+  of earlier releases. The two new flops are core_clk flops on a core chain.
+  At CORES = 6 the views of the released build come from the functional ECO
+  on the new layout, as at 2.1.
+
+The measured figures of the 2.2 layouts are in the README's table of
+targets and results and in run 034. The tables of sections Measured figures
+and CORES = 6 above give the layouts of releases 1.2 and 2.0, and were not
+measured again at 2.2.

@@ -9,9 +9,13 @@ error. The register, flag, counting and take rules are given in the
 Seedsnipe-FEC interface, sections Registers, Decoded output and Requests
 that meet.
 
-The change is made as a functional ECO on the routed CORES = 6 database of
-release 2.0 (``29b8539``, run 032). The CORES = 3 level stays at release 2.0
-and takes none of it, so bit 9 of CONTROL reads 0 and ignores writes there.
+The change is made as a functional ECO on the routed CORES = 6 database
+that make builds from ``rtl/``. Release 2.1 made it on the database of
+release 2.0 (``29b8539``, run 032). Release 2.2 changed ``rtl/`` for the
+reset entry of the AXI port (design review RE-1), laid both levels out
+again, and ran the same ECO on the new CORES = 6 database (run 034). The
+CORES = 3 level takes none of it, so bit 9 of CONTROL reads 0 and ignores
+writes there.
 
 RTL change
 ^^^^^^^^^^
@@ -114,7 +118,7 @@ into those registers.
 
 Taking the bit when beat 0 is loaded would make 81 output registers
 (dec_data and dec_uncorrectable) depend in the same cycle on a flop 250 um
-away, through logic and into a fanout of 81, while every 2.0 cell is locked
+away, through logic and into a fanout of 81, while every base cell is locked
 (RD-4 of the design review). With the take at the start
 edge, the long wire ends in one flop and no output register's next state
 depends on the CONTROL flop in the same cycle.
@@ -122,39 +126,42 @@ depends on the CONTROL flop in the same cycle.
 What stays frozen
 ^^^^^^^^^^^^^^^^^
 
-- ``rtl/``, ``model/``, ``tb/`` and the flow scripts of release 2.0. make
-  still rebuilds the 2.0 database, and its final DEF stays byte for byte
-  that of run 032. The RTL, reference model and testbench changes are
-  patches in ``eco/bypass_correct/`` that make applies to copies under
+- ``rtl/``, ``model/``, ``tb/`` and the flow scripts of the CORES = 6
+  build, so make rebuilds its database, the base of the ECO. The RTL,
+  reference model and testbench changes are patches in
+  ``eco/bypass_correct/`` that make applies to copies under
   ``build/c6/functional_eco/src``.
 - The outline, the ports, the pins and the pin order of CORES = 6
   (``views/pin_order_c6.txt``).
-- The placement of every 2.0 cell. Only the gates that the edit leaves dead
+- The placement of every base cell. Only the gates that the edit leaves dead
   are removed.
 - The clock tree. The new flops join leaves that already clock their
   neighbours, and no clock gate is added.
 - The constraints, L = 466 and the 12-cycle window.
-- The CORES = 3 level, which stays at release 2.0.
+- The CORES = 3 level, which takes none of the change.
 
 Functional ECO stage
 ^^^^^^^^^^^^^^^^^^^^
 
 The flow's routed timing repair is already called the ECO stage, so this
 stage is the functional ECO (``make functional-eco CORES=6``). It starts
-from the final database of release 2.0 and runs these steps:
+from the final CORES = 6 database and runs these steps:
 
 1. The patches are applied to copies of ``rtl/``, ``model/`` and ``tb/``.
-2. The patched RTL is synthesized with the 2.0 settings.
-3. The mask-select net of the 2.0 netlist gets the AND gate with the
+2. The patched RTL is synthesized with the settings of the base.
+3. The mask-select net of the base netlist gets the AND gate with the
    inverted output of bypass_taken, so the 80 dec_data registers keep
-   their cones.
+   their cones. Timing repair can split the select into copies that each
+   feed part of the 80 registers. Each register then takes the net of the
+   select's function in its own cone with the most loads in the group, and
+   each such net gets its own gate (two on the release 2.2 base, run 034).
 4. The changed small registers take their fan-in cones from the patched
    netlist: dec_uncorrectable, ev_corrected, the read data register
    s_axi_rdata[9] and the four new flops. Registers are matched by name,
    since gate and net names differ between the two netlists.
 5. Gates that are left dead are removed.
 6. New cells are placed in free sites inside the fence of their loads, with
-   every 2.0 cell locked.
+   every base cell locked.
 7. The new flops are stitched into the scan chain of their clock branch
    (cfg_bypass_correct into chain 15) and clocked from a leaf that already
    clocks their neighbours.
@@ -181,13 +188,13 @@ The ECO build has its own sign-off configuration,
 locked limits of the level (``signoff/seedsnipe_fec_c6.limits.toml``) and
 names the patched RTL as the design, the patched netlist as the synthesized
 netlist, and the patched testbench and vectors. The patched netlist is the
-2.0 synthesized netlist with the same edits as the database, so that the
+base's synthesized netlist with the same edits as the database, so that the
 final netlist matches it gate for gate. The resynthesis of the patched RTL,
 the source of the copied cones, restructures units that the change does not
 touch (the Chien search's Omega registers), and the sign-off equivalence
 check left 27 of their registers undecided against it (run 033). Its allow and exception
-lists are those of 2.0 brought up to date, since s_axi_wdata[9] is now
-read. Its ``[frozen]`` table starts from the 2.0 final database and keeps
+lists are those of CORES = 6 brought up to date, since s_axi_wdata[9] is now
+read. Its ``[frozen]`` table starts from the base's final database and keeps
 ports, pins, pin order, outline and placement, with the removed gates
 excepted, and the clock tree, with the new flops excepted.
 
@@ -197,7 +204,7 @@ The ECO build must meet these targets, besides the locked limits:
 figure                                      target              source
 ==========================================  ==================  ====================
 cells added, hold buffers included          at most 200         ECO goal
-2.0 cells moved                             0                   ECO goal
+base cells moved                            0                   ECO goal
 nets rerouted                               at most 2,000       ECO goal
 setup at SS, func and shift modes           at least +10 ps     release 2.0 margin
 hold at FF, func and shift modes            at least +3 ps      release 2.0 margin
@@ -208,16 +215,16 @@ router markers and DRC deck markers         0                   release 2.0 marg
 
 Release 2.0 met the same margins with +17.4 ps of setup, +4.6 ps of hold and
 a drop of 2.33% on VDD and 2.54% on VSS (run 032, estimates on the abstract
-SRAM models). The figures of the ECO build are measured in the release 2.1
-run.
+SRAM models). The figures of the ECO build are in the run records of
+release 2.1 (run 033) and release 2.2 (run 034).
 
 Verification
 ^^^^^^^^^^^^
 
-The patched CORES = 6 testbench runs the 12 runs of 2.0, with the four
+The patched CORES = 6 testbench runs the 12 runs of the level, with the four
 bypass tests chained onto four of them (Verification, section Bypass
 correction). All pass on the patched RTL with L = 466, and exactly the five
-changed runs fail on the 2.0 RTL. The equivalence checker proves the patched
-netlist and the ECO's final netlist equal to the patched RTL, and the
-sign-off command's equiv and frozen checks compare the final netlist with
-the patched netlist and the layout with the 2.0 one (run 033).
+changed runs fail on the unpatched RTL. The equivalence checker proves the
+patched netlist and the ECO's final netlist equal to the patched RTL, and
+the sign-off command's equiv and frozen checks compare the final netlist
+with the patched netlist and the layout with the base (runs 033 and 034).
