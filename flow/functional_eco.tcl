@@ -199,6 +199,56 @@ foreach entry $feco_cells {
 }
 puts "new cells joined to their loads' fence: [join_fences $start_cells] [join_fences $start_cells]"
 
+# A new gate that drives a long net gets the x4 master of its function. The CONTROL bit crosses some
+# 200 um to the readout, which an x1 inverter cannot drive within the slew limit, and a repair buffer
+# there can find no free site near its place and be legalized far away (run 034).
+set long_net_um 60.0
+set dbu [$block getDbUnitsPerMicron]
+set strengthened 0
+foreach entry $feco_cells {
+    set inst [find_inst [lindex $entry 0]]
+    set master [$inst getMaster]
+    if {[$master isSequential] || ![regexp {^(.*)x([0-9]+)(f?_ASAP7_75t_[A-Z]+)$} [$master getName] -> stem drive tail]} {
+        continue
+    }
+    if {$drive >= 4} {
+        continue
+    }
+    set output NULL
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            set output [$pin getNet]
+        }
+    }
+    if {$output eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach other [$output getITerms] {
+        lassign [[$other getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$output getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span <= $long_net_um} {
+        continue
+    }
+    set stronger [[ord::get_db] findMaster "${stem}x4${tail}"]
+    if {$stronger eq "NULL"} {
+        continue
+    }
+    $inst swapMaster $stronger
+    incr strengthened
+    puts "functional ECO: [$inst getName] drives [format %.1f $span] um, [$master getName] -> [$stronger getName]"
+}
+puts "functional ECO: $strengthened new gates on long nets strengthened"
+
 proc legalize_new {} {
     global start_cells block
     foreach inst [$block getInsts] {
