@@ -767,7 +767,7 @@ chip this changes:
 - Every layout view is new at both counts: the GDS, netlist, parasitics,
   timing models and chain maps of release 2.2 must not be mixed with those
   of earlier releases. The two new flops are core_clk flops on a core chain.
-  At CORES = 6 the views of the released build come from the functional ECO
+  At CORES = 6 the views of the ECO build come from the functional ECO
   on the new layout, as at 2.1.
 
 The measured figures of the 2.2 layouts are in the README's table of

@@ -76,4 +76,10 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
 032    release 2.0,           sign-off    +26.6   0           +6.8     0 edges   0 deck  54,800    99,598
        29b8539, CORES = 3,
        clean
+034    release 2.2,           sign-off    +25.2   0           +9.3     0 edges   0 deck  54,900    100,281
+       76aec0e, CORES = 3,
+       clean
+034    ECO build of 2.2,      sign-off    +10.6   0           +6.6     0 edges   0 deck  97,900    163,430
+       acd2ee5, CORES = 6,    (FAIL:
+       clean                  slew)
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======

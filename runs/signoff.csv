@@ -5,20 +5,20 @@ seedsnipe_fec,bench_idle_start_ns,936.1
 seedsnipe_fec,bench_latency_cycles,358
 seedsnipe_fec,bench_power_end_ns,2154.88
 seedsnipe_fec,bench_power_start_ns,466.57
-seedsnipe_fec,cell_area_um2,15335.7
+seedsnipe_fec,cell_area_um2,15406
 seedsnipe_fec,core_area_um2,93078.7
 seedsnipe_fec,die_area_um2,95794.1
-seedsnipe_fec,excepted_endpoints,4
-seedsnipe_fec,exceptions,8
-seedsnipe_fec,hold_slack_ns,0.006828
+seedsnipe_fec,excepted_endpoints,7
+seedsnipe_fec,exceptions,9
+seedsnipe_fec,hold_slack_ns,0.009336
 seedsnipe_fec,latency_spread_cycles,0
 seedsnipe_fec,max_delays_ns,2.2221
 seedsnipe_fec,period_ns,0.7407
-seedsnipe_fec,power_mw,223.96
-seedsnipe_fec,setup_slack_ns,0.026646
-seedsnipe_fec,synth_cells,85639
-seedsnipe_fec,timed_endpoints,80698
-seedsnipe_fec,wire_length_um,1.08262e+06
+seedsnipe_fec,power_mw,224.327
+seedsnipe_fec,setup_slack_ns,0.025182
+seedsnipe_fec,synth_cells,86028
+seedsnipe_fec,timed_endpoints,80707
+seedsnipe_fec,wire_length_um,1.0907e+06
 seedsnipe_fec_c6,bench_codeword_cycles,12
 seedsnipe_fec_c6,bench_idle_end_ns,3384.02
 seedsnipe_fec_c6,bench_idle_start_ns,1016.02
