@@ -73,11 +73,11 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 
-# Both reset pins are asynchronous and enter through two-flop synchronizers, cfg_rst_n on both clocks.
-# Setup is bounded to one period of the capturing clock, counted without clock latency, so that the first
-# stage sees the edge within a cycle. Hold has no meaning for an asynchronous level and is removed.
+# Both reset pins are asynchronous and each enters through one two-flop synchronizer on core_clk
+# (cfg_rst_n's output is then registered on cfg_clk, a timed synchronous path). Setup is bounded to one
+# period of core_clk, counted without clock latency, so that the first stage sees the edge within a
+# cycle. Hold has no meaning for an asynchronous level and is removed.
 set_max_delay 740.7 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 1481.4 -ignore_clock_latency -from [get_ports cfg_rst_n]
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks core_clk]
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]

@@ -5,7 +5,7 @@ module fec_registers #(
 ) (
     input  wire        cfg_clk,
     input  wire        cfg_rst,
-    input  wire        cfg_rst_early,  // core_clk copy of the pin, ahead of cfg_rst
+    input  wire        cfg_rst_early,  // synchronized pin, one cfg_clk edge ahead of cfg_rst
     input  wire        core_clk,
     input  wire        core_rst,       // unused: the collector empties itself during a core reset
 
@@ -221,15 +221,15 @@ module fec_registers #(
         endcase
     end
 
-    // Read ready stays the inverse of a waiting response up to the edge at
-    // which cfg_rst acts, as the port's contract has it, so it is not gated
-    // by cfg_rst_early. A read that closes at that edge gets no response.
+    // Read ready is loaded low once cfg_rst_early is seen, like the write
+    // ready, so no read handshake can close at the edge where cfg_rst clears
+    // its response.
     always @(posedge cfg_clk) begin
         if (cfg_rst) begin
             s_axi_arready <= 1'b0;
             s_axi_rvalid <= 1'b0;
         end else begin
-            s_axi_arready <= ~read_valid_next;
+            s_axi_arready <= ~read_valid_next & ~cfg_rst_early;
             s_axi_rvalid <= read_valid_next;
         end
     end

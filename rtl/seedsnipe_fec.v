@@ -51,8 +51,6 @@ module seedsnipe_fec #(
     // RESETS
 
     wire core_rst_sync;
-    wire cfg_rst_sync;
-    wire cfg_rst;
     reg  core_rst_q;
 
     fec_sync2 u_core_rst_sync (
@@ -65,19 +63,15 @@ module seedsnipe_fec #(
         core_rst_q <= ~core_rst_sync;
     end
 
-    fec_sync2 u_cfg_rst_sync (
-        .clk (cfg_clk),
-        .d   (cfg_rst_n),
-        .q   (cfg_rst_sync)
-    );
-
-    assign cfg_rst = ~cfg_rst_sync;
-
-    // The AXI readies must be low before cfg_rst clears the responses, so the
-    // register block also takes the pin on core_clk. This copy is asserted at
-    // cfg_clk edge F or one core_clk cycle later, where cfg_rst follows edge F + 1.
+    // cfg_rst_n has one synchronizer, on core_clk. Its output cfg_rst_early is
+    // asserted at cfg_clk edge F or one core_clk cycle later, and cfg_rst is its
+    // cfg_clk register, so cfg_rst follows cfg_rst_early by exactly one cfg_clk
+    // edge. The AXI readies are loaded low from cfg_rst_early, one edge before
+    // cfg_rst clears the responses.
     wire cfg_rst_core_sync;
     wire cfg_rst_early;
+    reg  cfg_rst_q;
+    wire cfg_rst;
 
     fec_sync2 u_cfg_rst_core_sync (
         .clk (core_clk),
@@ -86,6 +80,12 @@ module seedsnipe_fec #(
     );
 
     assign cfg_rst_early = ~cfg_rst_core_sync;
+
+    always @(posedge cfg_clk) begin
+        cfg_rst_q <= cfg_rst_early;
+    end
+
+    assign cfg_rst = cfg_rst_q;
 
     // SCAN
 
