@@ -17,6 +17,17 @@ signoff:
 	$(MAKE) -k own-checks SCAN_SHIFT_DB=$(FINAL)/seedsnipe_fec.odb POWER_SPEF=$(VIEWS)/seedsnipe_fec_slow.spef || status=1; \
 	exit $$status
 
+# RELEASE RUN
+# Every released level from one checkout, one after the other because each whole run takes most of
+# the memory: seedsnipe_fec at CORES = 3, then the CORES = 6 layout with the functional ECO of
+# release 2.1 on it (seedsnipe_fec_c6_bypass). Both run to the end, and the target fails if either did.
+.PHONY: release
+release:
+	status=0; \
+	$(MAKE) CORES=3 signoff || status=1; \
+	$(MAKE) CORES=6 functional-eco-signoff || status=1; \
+	exit $$status
+
 # A whole run needs about 40 GB at this size, so it takes four jobs. With SIGNOFF_RECORD=--record
 # it writes its figures to runs/signoff.csv. Without it, the record check compares the run's figures
 # with that file, as a release run must.
