@@ -636,24 +636,22 @@ Faults found in a released design are listed here with the same columns.
        awready, wready and arready are high in the cycle after F + 1 and
        both handshakes close at F + 2. At that edge cfg_rst clears bvalid,
        rvalid and CONTROL, so the write is not applied, neither response
-       comes and the master waits for ever. It happens whenever a write
-       starts in the cycle after F or a read in the cycle after F + 1, in
-       the CORES = 3 and the CORES = 6 builds.
+       comes and the master waits for ever. A second capture of the pin on
+       core_clk that loads only the write ready low leaves the read case,
+       and the write case too wherever that capture takes the pin one edge
+       later than the cfg_clk synchronizer, which no constraint prevents.
      - serious
-     - Write channel: u_cfg_rst_core_sync takes cfg_rst_n into core_clk, and
-       its output cfg_rst_early loads the write ready low at F + 1. The last
-       write handshake then closes at F + 1 and is answered before the clear
-       at F + 2. The pin is bounded to the new first stage by one core_clk
-       period. Read channel: no fix. The top-level testbenches, which are
-       fixed, check at F + 2 that s_axi_arready is the inverse of a waiting
-       read response and that every ready and valid is low from F + 3, so a
-       read handshake at F + 2 can be neither refused nor answered without
-       failing them. With s_axi_arready also loaded low at F + 1, both
-       levels' benches failed with 24 errors each. The interface states
-       that such a read gets no response and that the read channel must be
-       idle when cfg_rst_n falls (Seedsnipe-FEC interface, section Resets).
-     - tests/units/tb_cfg_reset_entry.sv (make reset-entry): its write
-       verdict passes and its read verdict is a listed miss. make
-       reset-entry-bad shows the write verdict failing on the RTL without
-       the write ready's term. The top-level testbenches at both levels
-       (bench check, run 034).
+     - The pin has one synchronizer, u_cfg_rst_core_sync on core_clk, and
+       cfg_rst is the cfg_clk register of its output cfg_rst_early, so
+       cfg_rst follows cfg_rst_early by exactly one cfg_clk edge.
+       cfg_rst_early clears the next state of the write ready and of
+       s_axi_arready. All three readies are loaded low at F + 1, the last
+       handshake on either channel closes at F + 1 and is answered before
+       the clear at F + 2, and a delay of the pin to the synchronizer only
+       moves F. The pin is bounded to the first stage by one core_clk
+       period.
+     - tests/units/tb_cfg_reset_entry.sv (make reset-entry), with a case in
+       which the pin reaches the synchronizer 10 ps late, and make
+       reset-entry-bad, which fails on the RTL with two synchronizers. The
+       top-level testbenches at both levels, which check that every AXI
+       ready is low at the sample of F + 2 (bench check, run 035).

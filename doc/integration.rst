@@ -244,10 +244,13 @@ Resets
 ------
 
 Both reset pins are asynchronous and active low. They are taken into the
-clocks by two-flop synchronizers of plain scan flops, core_rst_n into
-core_clk and cfg_rst_n into both clocks. Inside the block both resets act
-synchronously, so both clocks must run through the whole reset. A reset of
-one domain acts on that domain only.
+clocks by two-flop synchronizers of plain scan flops, each on core_clk, and
+the synchronized cfg reset is registered once more on cfg_clk. Inside the
+block both resets act synchronously, so both clocks must run through the
+whole reset. A reset of one domain acts on that domain only. At power-up
+core_rst_n must have been low for its minimum length before cfg_rst_n rises,
+since a gated unit still in its power-up state can hold an event output high
+and the counters would count it.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +268,7 @@ one domain acts on that domain only.
        the output goes idle
      - the registers, the AXI port and the counters
    * - cfg_rst_n
-     - cfg_clk, and core_clk for the AXI write ready
+     - core_clk, then cfg_clk
      - 8 cfg_clk cycles
      - the AXI port, CONTROL and the counters, to their reset values
      - decoding, with the reset settings for codewords that start after it
@@ -278,25 +281,22 @@ counted.
 
 With the pin rising before edge E of its clock, the first accepted llr_start
 is the one sampled at core_clk edge E + 3, and the first AXI handshake can be
-at cfg_clk edge E + 3. With the pin falling between cfg_clk edges F - 1 and
-F, every write handshake up to edge F + 1 is answered, later writes wait for
-the end of the reset, and only a response still waiting at F + 2 is dropped
-(Seedsnipe-FEC interface, section Resets). The write channel can therefore
-go on when cfg_rst_n falls, and a master that holds s_axi_bready high loses
-no write response. A read started in the cycle after F + 1 is taken at
-F + 2 and never answered, so the read channel must be idle when cfg_rst_n
-falls.
+at cfg_clk edge E + 3. The AXI port's edges at reset entry are given in the
+Seedsnipe-FEC interface (section Resets). Every handshake that closes is
+answered, requests raised during the reset are taken at E + 3, and only a
+response still waiting at F + 2 is dropped, so both channels can go on when
+cfg_rst_n falls, and a master that holds s_axi_bready and s_axi_rready high
+loses no response.
 
-The constraints bound each pin to the first stage of each of its
-synchronizers by one period of that stage's clock, counted without clock
-latency, and remove the hold check of the asynchronous pins:
+The constraints bound each pin to the first stage of its synchronizer by one
+core_clk period, counted without clock latency, and remove the hold check of
+the asynchronous pins:
 
 ==========  ===================  ==========
 pin         synchronizer         max delay
 ==========  ===================  ==========
 core_rst_n  u_core_rst_sync      740.7 ps
 cfg_rst_n   u_cfg_rst_core_sync  740.7 ps
-cfg_rst_n   u_cfg_rst_sync       1,481.4 ps
 ==========  ===================  ==========
 
 Two instances on one reset net can therefore leave reset a cycle apart. A
@@ -347,11 +347,11 @@ tied low and scan_in is not read, so only the final netlist holds the chains.
 ========  ========  =====================================================================
 chains    clock     flops
 ========  ========  =====================================================================
-0 to 14   core_clk  the core_clk flops, the two of u_cfg_rst_core_sync among them, leaf
+0 to 14   core_clk  the core_clk flops, the synchronizers' among them, leaf
                     by leaf inside each root branch, the branches from West to East,
                     cut into 15 chains of equal count
-15        cfg_clk   the cfg_clk flops, 368 in the RTL (366 of fec_registers and the two of
-                    u_cfg_rst_sync)
+15        cfg_clk   the cfg_clk flops, 367 in the RTL (366 of fec_registers and
+                    cfg_rst_q)
 ========  ========  =====================================================================
 
 A chain may hold at most 2,400 flops, and the core chains agree within one
@@ -745,7 +745,7 @@ scan chain map                         the functional ECO build
 The netlist, GDS, SPEF, timing models and chain map must be taken together
 from the ECO build and not mixed with those of 2.0. The four new flops are on
 the chains of their clock branches, cfg_bypass_correct on chain 15, which then
-holds 369 flops. The three new core_clk flops join their chains without a new
+holds 368 flops. The three new core_clk flops join their chains without a new
 cut, so the core chains can differ by more than one flop in this build. The
 measured figures of the ECO build are in the 2.1 column of the README.
 
@@ -757,18 +757,17 @@ AXI port (design review RE-1) and lays both levels out again. The ports,
 pins, pin order, outline, L and the port budgets are unchanged. For the
 chip this changes:
 
-- cfg_rst_n now also enters a synchronizer on core_clk,
-  u_cfg_rst_core_sync, and the constraints bound the pin to its first stage
-  by 740.7 ps, beside the 1,481.4 ps into u_cfg_rst_sync (section Resets).
-  The timing models carry both arcs.
-- The write channel can go on when cfg_rst_n falls. A read started in the
-  cycle after cfg_clk edge F + 1 still gets no response, so the read
-  channel must be idle then (Seedsnipe-FEC interface, section Resets).
+- cfg_rst_n enters one synchronizer, u_cfg_rst_core_sync on core_clk, in
+  place of u_cfg_rst_sync on cfg_clk, and the constraints bound the pin to
+  its first stage by 740.7 ps (section Resets). The timing models carry that
+  arc only.
+- Both AXI channels can go on when cfg_rst_n falls (Seedsnipe-FEC
+  interface, section Resets).
 - Every layout view is new at both counts: the GDS, netlist, parasitics,
   timing models and chain maps of release 2.2 must not be mixed with those
-  of earlier releases. The two new flops are core_clk flops on a core chain.
-  At CORES = 6 the views of the ECO build come from the functional ECO
-  on the new layout, as at 2.1.
+  of earlier releases. Chain 15 holds cfg_rst_q in place of the two flops of
+  u_cfg_rst_sync. At CORES = 6 the views of the ECO build come from the
+  functional ECO on the new layout, as at 2.1.
 
 The measured figures of the 2.2 layouts are in the README's table of
 targets and results and in run 034. The tables of sections Measured figures

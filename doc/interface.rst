@@ -59,7 +59,10 @@ positive for bit 0, and -16 is read as -15. The frame rules (missing beats,
 cut codewords, stray beats) are those of the specification's section on
 deinterleaver frame rules. Codewords may follow each other back to back or
 with gaps of any length. Every beat sampled while the decoder is in reset, or
-before it accepts input after reset, is dropped.
+before it accepts input after reset, is dropped. With core_rst_n falling
+between core_clk edges F - 1 and F and rising between E - 1 and E, beats
+sampled from edge F + 2 to E + 2 are dropped and are not framing errors. A
+stray beat sampled at F + 1 is still one.
 
 Decoded output
 --------------
@@ -88,7 +91,9 @@ dec_uncorrectable are 0.
 
 The first RS codeword after a core reset starts with the first accepted inner
 codeword. Payload bits of codewords that are still in the decoder when a
-core reset starts are lost, and no beat of them is sent after it.
+core reset starts are lost. dec_* are idle from the cycle after core_clk
+edge F + 3 (F as in section LLR input), so a codeword that is being sent
+then ends early.
 
 AXI4-Lite
 ---------
@@ -118,7 +123,7 @@ address   name           access     reset        fields
 0x004     PARAMS         RO         (build)      [3:0] CORES, [24:16] L in core_clk cycles
 0x008     CONTROL        RW         0x0000_0122  [2:0] NORM n, [5:4] THRESH T, [8] ERASE_EN,
                                                  [9] BYPASS_CORRECT (release 2.1, CORES = 6)
-0x00C     STATUS         RO         0x0000_0001  [0] RS_LOCKED
+0x00C     STATUS         RO         0x0000_0001  [0] RS_LOCKED (see below)
 0x010     CNT_INNER      RO, clear  0            inner codewords decoded
 0x014     CNT_UNSAT      RO, clear  0            inner codewords left with unsatisfied checks
 0x018     CNT_ERASED     RO, clear  0            RS symbols erased
@@ -160,6 +165,12 @@ Counters are 32 bits and stop at 0xFFFF_FFFF.
 - An inner codeword is counted in CNT_INNER and CNT_UNSAT when the erasure
   marker has checked it.
 - The events of one core_clk cycle reach a counter within 6 cfg_clk cycles.
+  A framing error is an event of the cycle in which its beat is sampled.
+- RS_LOCKED and a slip (the event of CNT_SLIPS) change when the RS framer
+  applies a result. It does so as the inner codeword ahead of the one that
+  holds the RS codeword boundary enters the RS decoder, so the change leads
+  the boundary in the stream by up to 24 core_clk cycles at full rate, and
+  by any gap between those two inner codewords as well.
 
 Requests that meet
 ------------------
@@ -185,10 +196,10 @@ Requests that meet
 Resets
 ------
 
-core_rst_n and cfg_rst_n are asynchronous at the pins and active low.
-core_rst_n is taken into core_clk by a two-flop synchronizer, and cfg_rst_n
-is taken into both clocks by one each. Inside, both resets act
-synchronously, with the clocks running.
+core_rst_n and cfg_rst_n are asynchronous at the pins and active low. Each
+is taken into core_clk by a two-flop synchronizer, and the synchronized cfg
+reset is registered once more on cfg_clk for the registers and the AXI port.
+Inside, both resets act synchronously, with the clocks running.
 
 ==========  ======================  ==============================================
 reset       minimum length          effect of this reset alone
@@ -203,37 +214,35 @@ cfg_rst_n   8 cfg_clk cycles        clears the registers to their reset values a
                                     during it are not counted.
 ==========  ======================  ==============================================
 
+At power-up core_rst_n must have been low for its minimum length before
+cfg_rst_n rises. A gated unit of the decoder that is still in its power-up
+state can hold an event output high, and the counters would count it.
+
 The AXI port and the registers follow a cfg reset at these cfg_clk rising
 edges, with cfg_rst_n falling between edges F - 1 and F and rising between
-edges E - 1 and E:
+edges E - 1 and E at the synchronizer's input:
 
 ======  ====================================================================
 edge    AXI port and registers
 ======  ====================================================================
-F + 1   s_axi_awready and s_axi_wready are loaded low and stay low through
-        the reset. This is the last edge at which a write handshake can
-        close, and a write whose handshake closes here is applied.
-        s_axi_arready is loaded as at any other edge, high unless a read
-        response waits.
-F + 2   s_axi_arready is loaded low and stays low through the reset, so
-        this is the last edge at which a read handshake can close. A read
-        whose handshake closes here gets no response. s_axi_bvalid and
-        s_axi_rvalid are cleared, and CONTROL and the counters take their
-        reset values. A response that the master does not take at or
-        before this edge is dropped.
+F + 1   s_axi_awready, s_axi_wready and s_axi_arready are loaded low and
+        stay low through the reset. This is the last edge at which a
+        handshake can close on either channel. It is answered in the next
+        cycle, and a write that closes here is applied.
+F + 2   s_axi_bvalid and s_axi_rvalid are cleared, and CONTROL and the
+        counters take their reset values. A response that the master does
+        not take at or before this edge is dropped.
 E + 3   first handshake after the reset, since the readies can first be
         high in the cycle after E + 2. A request whose valids were held
         through the reset is taken here.
 ======  ====================================================================
 
-A handshake at F or F + 1 is answered in the next cycle, as at any other
-time. A response raised at F + 1 is taken at F + 2 when s_axi_bready or
+A response raised at F + 1 is taken at F + 2 when s_axi_bready or
 s_axi_rready is high in the cycle after F + 1. A master that is not reset
-with the block can therefore go on writing while cfg_rst_n falls. It must
-expect a response that is still waiting at F + 2 to be dropped, which AXI
-allows for a slave in reset. A read that the master starts in the cycle
-after F + 1 is taken at F + 2 and never answered, so the read channel must
-be idle when cfg_rst_n falls.
+with the block can therefore go on writing and reading while cfg_rst_n
+falls. A request that it raises during the reset waits with its valids high
+until E + 3. It must expect a response that is still waiting at F + 2 to be
+dropped, which AXI allows for a slave in reset.
 
 A cfg reset alone clears BYPASS_CORRECT with the other CONTROL fields at
 edge F + 2. An RS codeword that is being sent then keeps the value that it

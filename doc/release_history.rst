@@ -1,9 +1,12 @@
 Release history
 ===============
 
-Five releases came before release 2.2. Each was signed off from a clean
-checkout with an empty build folder, and the run records in ``runs/`` hold
-the reports. This page keeps their figures, which the README no longer
+Five releases came before release 2.2. Releases 1.0 to 2.0 were each
+signed off by one run of their release target from a clean checkout with an
+empty build folder. Release 2.1 has no such run: its one clean run of ``make
+functional-eco-signoff`` failed, and its pass comes from the sign-off command
+run again on that run's build folder (below). The run records in ``runs/``
+hold the reports. This page keeps their figures, which the README no longer
 repeats. Layout, timing and power figures rest on
 the abstract SRAM models and are estimates.
 

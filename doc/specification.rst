@@ -298,6 +298,8 @@ At each result that is not stale:
   and the phase moves to candidate(t) at the start of the next codeword
   (one RS frame slip, counted).
 
+Both runs start from zero at every change of lock state.
+
 The candidates are ``candidate(t) = b_L - 528`` when t mod 8 = 1, ``b_L`` when
 t mod 8 = 0, and otherwise the next step of a sweep ``b_L + 528u`` with u
 running 1, 2, ... 338 and then from 1 again (mod 5,440). The retries of b_L

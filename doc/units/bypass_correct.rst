@@ -10,12 +10,9 @@ Seedsnipe-FEC interface, sections Registers, Decoded output and Requests
 that meet.
 
 The change is made as a functional ECO on the routed CORES = 6 database
-that make builds from ``rtl/``. Release 2.1 made it on the database of
-release 2.0 (``29b8539``, run 032). Release 2.2 changed ``rtl/`` for the
-reset entry of the AXI port (design review RE-1), laid both levels out
-again, and ran the same ECO on the new CORES = 6 database (run 034). The
-CORES = 3 level takes none of it, so bit 9 of CONTROL reads 0 and ignores
-writes there.
+that make builds from ``rtl/`` (run 035 for the database of release 2.2).
+The CORES = 3 level takes none of it, so bit 9 of CONTROL reads 0 and
+ignores writes there.
 
 RTL change
 ^^^^^^^^^^

@@ -2,8 +2,9 @@ Clocks, resets and modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block has two clocks from one source and one reset pin for each. The top
-module seedsnipe_fec holds the three reset synchronizers, the register that
-distributes the core reset and the root clock gates of the core units. Every
+module seedsnipe_fec holds the two reset synchronizers, the registers that
+distribute the core and cfg resets and the root clock gates of the core
+units. Every
 other flop is inside a unit.
 
 Clocks
@@ -22,7 +23,7 @@ the other is checked over one core_clk period, the shortest distance between a
 launching and a capturing edge. The paths between them are the CONTROL
 settings to the deinterleaver, the event collector of fec_registers, the
 rs_locked status read (Registers, section Event path) and cfg_rst_early to
-the AXI ready flops (section Resets). None of them needs an exception.
+the AXI ready flops and to cfg_rst (section Resets). None of them needs an exception.
 
 Resets
 ^^^^^^
@@ -36,14 +37,17 @@ the clocks running.
   and registered once more in core_rst_q, which is the rst input of every core
   unit, so that every unit sees the reset in the same cycle and the flow can
   buffer one register output across the die.
-- cfg_rst_n goes through u_cfg_rst_sync on cfg_clk. Its inverted output is
-  cfg_rst, the reset of the cfg side of fec_registers.
-- cfg_rst_n also goes through u_cfg_rst_core_sync on core_clk. Its inverted
-  output is cfg_rst_early, which only the write ready flop of fec_registers
-  uses.
+- cfg_rst_n goes through u_cfg_rst_core_sync on core_clk. Its inverted output
+  is cfg_rst_early, which clears the next state of the AXI ready flops of
+  fec_registers. It is registered once more on cfg_clk in cfg_rst_q, which is
+  cfg_rst, the reset of the cfg side of fec_registers. cfg_rst therefore
+  follows cfg_rst_early by exactly one cfg_clk edge, and the pin has no
+  other capture.
 
-With the pin rising before edge E of its clock, the first stage takes the new
-level at E and the second at E + 1.
+With core_rst_n rising before core_clk edge E, the first stage takes the new
+level at E and the second at E + 1. For cfg_rst_n the second stage takes it
+at cfg_clk edge E or one core_clk cycle later, depending on where the pin
+rises in the cfg_clk cycle, and cfg_rst_q at E + 1.
 
 ==========  ===============================  ======================================
 reset       internal reset low from          first accepted transfer
@@ -57,21 +61,17 @@ cfg_rst_n   cycle after cfg_clk edge E + 1   AXI handshake at cfg_clk edge E + 3
 
 Asserting a reset takes as long. With the pin falling before edge F,
 core_rst_q is high from the cycle after F + 2 and the units clear at F + 3.
-cfg_rst is high from the cycle after F + 1 and the AXI port clears at F + 2.
-A write handshake closing at F + 2 would lose its response and its data to
-that clear, so the write ready must already be low in the cycle before it,
-and u_cfg_rst_core_sync sees to that. Its second stage takes the low pin at
-core_clk edge F, which is also cfg_clk edge F, or one core_clk cycle later,
-depending on where the pin falls in the cfg_clk cycle. cfg_rst_early is
-therefore high before cfg_clk edge F + 1, and the write ready is loaded low
-at F + 1 (Seedsnipe-FEC interface, section Resets). s_axi_arready keeps its
-rule up to F + 2, where cfg_rst loads it low, so a read whose handshake
-closes at F + 2 gets no response (Design review, RE-1).
+For cfg_rst_n, the second stage of u_cfg_rst_core_sync takes the low pin at
+core_clk edge F, which is also cfg_clk edge F, or one core_clk cycle later.
+cfg_rst_early is therefore high before cfg_clk edge F + 1, where it loads
+the three AXI readies low and is taken into cfg_rst_q, and the AXI port
+clears at F + 2. No handshake can close at F + 2, where the clear would lose
+its response (Seedsnipe-FEC interface, section Resets). A delay of the pin to
+the synchronizer only moves edge F, since no other flop samples the pin.
 
-At reset exit cfg_rst_early falls at core_clk edge E or one core_clk cycle
-later, before cfg_rst falls after E + 1, so it does not move the first
-handshake. Its path into the cfg_clk write ready flop is an ordinary path of one
-core_clk period, like the other paths between the clocks.
+The paths from cfg_rst_early into the cfg_clk ready flops and into cfg_rst_q
+are ordinary paths of one core_clk period, like the other paths between the
+clocks.
 
 A reset of one domain alone acts on that domain only:
 
@@ -284,10 +284,10 @@ The flow replaces every flop with its scan twin and stitches 16 chains by
 location, from scan_in[k] to scan_out[k]. In the RTL scan_out is tied to 0
 and scan_in is unread. Chain 15 holds the cfg_clk flops and chains 0 to 14
 the core_clk flops, at most 2,400 flops each, and no chain ends on the first
-stage of a synchronizer. The cfg_clk domain has 368 flops in the RTL (366 in
-fec_registers and the two of u_cfg_rst_sync), so chain 15 is short. The two
-flops of u_cfg_rst_core_sync run on core_clk and go on a core chain, the
-first stage stitched just ahead of the second. The planned 30,000 core flops
+stage of a synchronizer. The cfg_clk domain has 367 flops in the RTL (366 in
+fec_registers and cfg_rst_q), so chain 15 is short. The two flops of each
+synchronizer run on core_clk and go on a core chain, the first stage
+stitched just ahead of the second. The planned 30,000 core flops
 give about 2,000 a chain.
 
 Once the clock tree is built, the chains are stitched again in the order of

@@ -111,7 +111,9 @@ present for one core_clk cycle only, the one that ends at the cfg_clk edge
 that samples it, and is zero in every other cycle. The cfg side therefore
 adds each pair of core cycles once, and every core cycle lies in one pair,
 so no event is lost or counted twice. A source held at a nonzero value is
-added in every pair, as it must be.
+added in every pair. The units give each event for one cycle once the core
+reset has acted, so only a unit still in its power-up state can hold one
+(Seedsnipe-FEC interface, section Resets).
 
 The paths between the clocks are all of one core_clk period and carry no
 exception:
@@ -122,7 +124,7 @@ exception:
 - rs_locked to the read data register, and the CONTROL flops to the
   deinterleaver.
 - cfg_rst_early, from u_cfg_rst_core_sync in the top, to the ready flops
-  (section Resets).
+  and to cfg_rst (section Resets).
 
 Resets
 ^^^^^^
@@ -139,17 +141,15 @@ two cfg_clk cycles, which the minimum length gives with margin. Events in the
 last two cfg_clk cycles before a reset never reach a counter, which the reset
 clears in any case.
 
-The unit also takes the pin through the core_clk synchronizer of the top, as
-cfg_rst_early, which is high one cfg_clk edge ahead of cfg_rst. While it is
-high, write_ready (which drives s_axi_awready and s_axi_wready) is loaded
-low. With cfg_rst_n falling between cfg_clk edges F - 1 and F, it is loaded
-low at F + 1, one edge before cfg_rst clears the responses and CONTROL at
-F + 2, so the last write handshake closes at F + 1 and is answered like any
-other (Seedsnipe-FEC interface, section Resets). s_axi_arready stays the
-inverse of a waiting read response until cfg_rst loads it low at F + 2, so
-a read whose handshake closes at F + 2 gets no response (Design review,
-RE-1). At reset exit cfg_rst_early falls before cfg_rst, and cfg_rst alone
-decides when the readies return.
+cfg_rst_early is the output of u_cfg_rst_core_sync, the one synchronizer of
+cfg_rst_n, and cfg_rst is its cfg_clk register, so cfg_rst follows it by
+exactly one cfg_clk edge at entry and exit. While cfg_rst_early is high,
+write_ready (which drives s_axi_awready and s_axi_wready) and s_axi_arready
+are loaded low. They are loaded low at F + 1, one edge before cfg_rst clears
+the responses and CONTROL at F + 2, so the last handshake on either channel
+closes at F + 1 and is answered like any other (Seedsnipe-FEC interface,
+section Resets). At reset exit cfg_rst alone decides when the readies
+return.
 
 A core reset does not act on the unit. The core units clear their event
 registers at the first edge of their reset, and the collector, which has no

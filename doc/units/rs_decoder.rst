@@ -69,8 +69,10 @@ no result.
 
 Applying a result at the descriptor of n + 1 rather than at the chunk itself
 does not change the framing, because the decode result must exist at the
-boundary either way. rs_locked and ev_slip therefore change up to 24 cycles
-before the boundary passes in the stream. The lock state after a boundary is
+boundary either way. rs_locked and ev_slip therefore change at col_first of
+the inner codeword ahead of the one that holds the boundary, which is up to
+24 cycles before the boundary passes in the stream at full rate, and earlier
+by any gap that precedes the codeword holding it. The lock state after a boundary is
 stored with the codeword that starts there and decides its
 dec_uncorrectable.
 
