@@ -42,8 +42,8 @@ ci-layout-c6: ci-functional-eco-sources
 ci-model:
 	$(TIMED) python3 model/selftest.py
 
-# The write verdict passes, the read verdict is the listed miss of RE-1, and the write verdict fails
-# on the RTL without the write ready's reset term.
+# The reset-entry testbench passes on rtl/ with the pin at the synchronizer and 10 ps late, and fails
+# on the copy with two synchronizers of cfg_rst_n on both of its faults.
 ci-reset-entry:
 	$(TIMED) $(MAKE) reset-entry reset-entry-bad
 

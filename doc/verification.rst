@@ -473,48 +473,94 @@ flops, since each reaches an output only behind dec_valid.
 Reset entry of the AXI port
 ---------------------------
 
-The top-level bench's master is idle whenever cfg_rst_n falls, so reset entry
-with a master that goes on requesting has a bench of its own,
+cfg_rst_n enters the design through one synchronizer, ``u_cfg_rst_core_sync``
+(two flops on core_clk). Its output cfg_rst_early loads the three AXI readies
+low at the next cfg_clk edge, and cfg_rst is registered from it on cfg_clk, so
+cfg_rst clears the responses, CONTROL and the counters exactly one edge later.
+F is the first cfg_clk edge that samples the pin low as the synchronizer sees
+it, and E the first that samples it high again. The port must meet this
+window:
+
+===============  ==============================================================
+cfg_clk edge     rule
+===============  ==============================================================
+F - 1 to F + 1   handshakes close under the AXI rules, each answered in the
+                 next cycle
+F + 1            awready, wready and arready loaded low
+F + 2 to E + 2   every ready low and no handshake
+F + 2            responses, CONTROL and counters cleared, so a response not
+                 taken by then is dropped
+E + 3            a request held through the reset is taken
+===============  ==============================================================
+
+In addition, no handshake may close in a cycle in which cfg_rst is asserted.
+
+The top-level testbench's master is idle whenever cfg_rst_n falls, so we check
+reset entry with a master that goes on requesting in a testbench of its own,
 ``tests/units/tb_cfg_reset_entry.sv`` (design review RE-1), written from the
 rule of the Seedsnipe-FEC interface, section Resets. It instantiates
-seedsnipe_fec at CORES = 3, drives it only through its ports, keeps core_rst_n
-high after the first reset and leaves the LLR inputs idle.
+seedsnipe_fec at CORES = 3, drives it through its ports, keeps core_rst_n high
+after the first reset and leaves the LLR inputs idle. The master is not reset
+with the port.
 
-It makes 240 cfg resets of 8 to 10 cfg_clk cycles. cfg_rst_n falls at six
-phases after edge F - 1 (1 ps after it, 1 ps before and after the core_clk
-edge in the cycle, half and one and a half core_clk periods after it, 1 ps
-before F) and rises at the same six phases. For each phase a write of 0x107
-to CONTROL, a read of ID, both, or the read one edge after the write start
-after each edge from F - 3 to F + 1, with the response readies high or held
-low for four cycles. Every cfg_clk edge is checked, and a run fails if any
-category of the sweep (a handshake at F - 1, F and F + 1 on each channel, a
-held request taken at E + 3) was never reached.
+The testbench makes 240 cfg resets of 8 to 10 cfg_clk cycles in each of two
+cases. cfg_rst_n falls at six phases after edge F - 1 (1 ps after it, 1 ps
+before and after the core_clk edge in the cycle, half and one and a half
+core_clk periods after it, 1 ps before F) and rises at the same six phases.
+For each phase there is a write of 0x107 to CONTROL, a read of ID, both, or
+the read one edge after the write, started after each edge from F - 3 to
+F + 1, with the response readies high or held low for four cycles.
 
-=======  ==========================================================================
-verdict  rule
-=======  ==========================================================================
-write    no write handshake from F + 2 to E + 2, each write handshake answered in
-         the next cycle, writes held through the reset taken at E + 3, CONTROL
-         0x107 or 0x122 after the reset; s_axi_arready the inverse of a waiting
-         read response up to the value sampled at F + 2 and low from F + 3, each
-         read handshake up to F + 1 answered, reads held through the reset taken
-         at E + 3
-read     no read handshake from F + 2 to E + 2, each read handshake answered in
-         the next cycle
-=======  ==========================================================================
+==================  ==========================================================
+case                input of u_cfg_rst_core_sync
+==================  ==========================================================
+pin delay 0 ps      the port cfg_rst_n
+pin delay 10 ps     cfg_rst_n delayed by 10 ps, so a pin that moves 1 ps
+                    before a cfg_clk edge moves F or E one edge later
+==================  ==========================================================
 
-``make reset-entry`` runs both verdicts. The write verdict passes. The read
-verdict is the listed miss of RE-1: it fails with 36 read handshakes at
-F + 2 that get no response and no other error, and the script fails if that
-changes in either direction. ``make reset-entry-bad`` applies
-``tests/cases/reset_entry_bad/unmend.patch`` (the write ready without
-cfg_rst_early) to a copy of the RTL, and the write verdict fails there with
-write handshakes at F + 2. Both targets run in CI and take about a second.
-The bench runs on ``rtl/`` at CORES = 3 only. The register block is the same
-at every core count and in the patched RTL of the ECO build, where the bench
-was not run. In the zero-delay simulation the six fall phases give two
-behaviours (the pin before or after the core_clk edge inside the cycle), and
-metastability is not modelled.
+In the late case the testbench forces the first stage of
+``u_cfg_rst_core_sync`` (``stage1``) to a flop of its own on the same clock,
+fed by the delayed copy. The input ``d`` is not forced, because the simulator
+collapses that port with the net cfg_rst_n, and a force on it would delay the
+pin for every load. At every core_clk edge the testbench checks that the first
+stage took its input of the case, and the late case must make it differ from
+the port at some edges (160 in the run).
+
+Every cfg_clk edge is checked against the window, both channels in full, and
+``dut.cfg_rst`` is read to catch a handshake that closes while it is asserted.
+After each reset CONTROL must read 0x107 if a write was held through the
+reset and 0x122 otherwise. A run fails if any count of the sweep (a handshake
+at F - 1, F and F + 1 on each channel, a response dropped at F + 3, a held
+request taken at E + 3) stays at zero in either case.
+
+``make reset-entry`` runs the testbench on ``rtl/``. ``make reset-entry-bad``
+runs it on a copy of the RTL patched with
+``tests/cases/reset_entry_bad/unmend.patch``, which gives cfg_rst its own
+synchronizer on cfg_clk (``u_cfg_rst_sync``) and takes cfg_rst_early out of
+the read ready. With the pin at the synchronizer the copy lets reads close at
+F + 2, where cfg_rst clears their response. With the pin late, its cfg_clk
+synchronizer sees the pin one edge ahead of ``u_cfg_rst_core_sync``, so a
+write closes at F + 1 with cfg_rst asserted and gets no response. The bad
+target fails unless the testbench fails and both faults are among its errors.
+
+=====================  ==========  ===========================================
+target                 RTL         result
+=====================  ==========  ===========================================
+``reset-entry``        rtl/        pass in both cases, no handshake in the
+                                   reset, none without a response
+``reset-entry-bad``    bad copy    fails as it must, 36 reads at F + 2 without
+                                   a response (pin delay 0 ps), 6 writes at
+                                   F + 1 without a response (pin delay 10 ps)
+=====================  ==========  ===========================================
+
+Both targets run in CI and take about a second each. The testbench runs on
+``rtl/`` at CORES = 3 only. The register block is the same at every core count
+and in the patched RTL of the ECO build, where the testbench was not run. In
+the zero-delay simulation the six phases give two behaviours with the pin at
+the synchronizer (the pin before or after the core_clk edge inside the cycle).
+The late case delays only the input of ``u_cfg_rst_core_sync`` by one value,
+and metastability is not modelled.
 
 Not checked by the bench
 ------------------------

@@ -192,11 +192,13 @@ late, a clear that drops the increment, the increment without its reset, the
 strobe of byte 1 ignored, read data not forced to 0 outside the map, and (in
 the saturation run only) the saturation removed.
 
-The model loads the write ready low while cfg_rst_early is high, which the
-testbench raises one cfg_clk cycle ahead of cfg_rst at reset entry and exit,
-and seed 1 fails on a copy of the unit without that term. The runs in the
-table were made again with it in the simulator of the sign-off bench, not in
-the four-state simulator. Not checked by these runs: a cfg reset of a single cycle, which is
+The model loads both readies low while cfg_rst_early is high, which the
+testbench raises one cfg_clk cycle ahead of cfg_rst at reset entry and exit.
+It fails on a copy of the unit without the write ready's term (seed 1) and
+on a copy without the read ready's term (first error at cfg_clk cycle 637). With
+the read ready's term in the RTL, the runs of the table were made again in
+the four-state simulator and pass; they were not made again in the
+simulator of the sign-off bench. Not checked by these runs: a cfg reset of a single cycle, which is
 shorter than the minimum and for which the counting rule does not hold, and
 the unit inside the full design, which the four-state reset check and the
 top-level testbench cover, and cfg_rst_early at the half cfg_clk cycle of the

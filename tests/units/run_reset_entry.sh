@@ -30,9 +30,8 @@ mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
 # RTL UNDER TEST
-# The bad copy has the write ready's early term taken out, so a write
-# handshake can close at F + 2 and lose its response. The write verdict must
-# fail on it.
+# The bad copy has a second synchronizer of cfg_rst_n, on cfg_clk, that gives
+# cfg_rst, and its read ready does not take cfg_rst_early.
 rtl=$root/rtl
 if [ "$mode" = bad ]; then
     rm -rf "$out/bad"
@@ -57,98 +56,79 @@ done
 printf '%s\n' "$bench" "${sources[@]}" > "$out/$mode.f"
 
 # RUN
-run_verdict() {
-    channel=$1
-    log=$out/${mode}_$channel.log
-    local start=$SECONDS
-    timeout 600 "$simulate" --threads 4 --build-threads 4 --top $top -f "$out/$mode.f" +channel=$channel > "$log" 2>&1
-    status=$?
-    seconds=$((SECONDS - start))
-    grep "^SUMMARY" "$log"
+log=$out/$mode.log
+start=$SECONDS
+timeout 600 "$simulate" --threads 4 --build-threads 4 --top $top -f "$out/$mode.f" > "$log" 2>&1
+status=$?
+seconds=$((SECONDS - start))
+grep "^SUMMARY" "$log"
+
+# One case has the pin at u_cfg_rst_core_sync as the bench drives it, the
+# other has it 10 ps late there.
+late=10
+summary_count() {
+    sed -n -E "s/^SUMMARY pin delay $1 ps, $2: ([0-9]+) writes, ([0-9]+) reads\$/\\1 \\2/p" "$log"
 }
 
 # BAD COPY
-# The write verdict must end on the bench's FAIL line with a write handshake
-# at F + 2 among its errors.
+# The bad run must end on the bench's FAIL line with both faults of the copy
+# among its errors: reads at F + 2 that get no response with the pin at the
+# synchronizer, and writes at F + 1 that get none, or a lost CONTROL write,
+# with the pin late.
 if [ "$mode" = bad ]; then
-    run_verdict write
-    grep -m 5 "^ERROR" "$log"
-    grep -m 4 -E "^ERROR.*\(F\+2, .*write handshake closed" "$log"
-    if grep -q "^FAIL $top" "$log" && ! grep -q "^PASS $top" "$log" &&
-        grep -q -E "^ERROR.*\(F\+2, [^)]*\): write handshake closed during the cfg reset$" "$log"; then
-        echo "ok   write verdict on the copy without the write ready's early term fails, as it must (${seconds} s)"
-        exit 0
+    read_lost='^ERROR at [0-9.]+ ns: cfg edge [0-9]+ \(F\+3, fall [a-z ]+\): no rvalid in the cycle after the read handshake at cfg edge [0-9]+ \(F\+2, fall [a-z ]+\)$'
+    write_lost="^ERROR at [0-9.]+ ns: cfg edge [0-9]+ \\(F\\+2, fall [a-z ]+, pin delay $late ps\\): no bvalid in the cycle after the write handshake at cfg edge [0-9]+ \\(F\\+1, fall [a-z ]+, pin delay $late ps\\)\$"
+    control_lost="^ERROR at [0-9.]+ ns: CONTROL after the cfg reset reads 0x00000122, want 0x00000107 at cfg edge [0-9]+ \\(.*pin delay $late ps\\)\$"
+    grep -m 3 -E "$read_lost" "$log"
+    grep -m 3 -E "$write_lost|$control_lost" "$log"
+    direct=$(summary_count 0 "handshakes without a response")
+    late_count=$(summary_count $late "handshakes without a response")
+    reads_lost=$(grep -c -E "$read_lost" "$log")
+    writes_lost=$(grep -c -E "$write_lost" "$log")
+    controls_lost=$(grep -c -E "$control_lost" "$log")
+    failures=0
+    if ! grep -q "^FAIL $top with [0-9]* errors\$" "$log" || grep -q "^PASS $top" "$log"; then
+        echo "FAIL bad copy did not end on the bench's FAIL line (exit status $status, ${seconds} s, see $log)"
+        failures=$((failures + 1))
     fi
-    echo "FAIL write verdict on the copy without the write ready's early term did not fail on a write handshake at F + 2 (exit status $status, see $log)"
-    exit 1
+    if ! [[ $direct =~ ^[0-9]+\ ([0-9]+)$ ]] || [ "${BASH_REMATCH[1]}" -eq 0 ] || [ "$reads_lost" -eq 0 ]; then
+        echo "FAIL bad copy shows no read handshake at F + 2 without a response with the pin at the synchronizer (summary '$direct', $reads_lost errors printed)"
+        failures=$((failures + 1))
+    fi
+    if ! [[ $late_count =~ ^([0-9]+)\ [0-9]+$ ]]; then
+        echo "FAIL bad copy has no summary of the case with the pin $late ps late"
+        failures=$((failures + 1))
+    elif [ $((writes_lost + controls_lost)) -eq 0 ]; then
+        echo "FAIL bad copy shows neither a write handshake at F + 1 without a response nor CONTROL 0x122 with the pin $late ps late (summary '$late_count')"
+        failures=$((failures + 1))
+    fi
+    if [ $failures -ne 0 ]; then
+        exit 1
+    fi
+    echo "ok   bad copy fails on $reads_lost reads at F + 2 without a response, and with the pin $late ps late on $writes_lost writes at F + 1 without a response and $controls_lost CONTROL reads of 0x122 (${seconds} s)"
+    exit 0
 fi
 
+# RTL
+# A pass needs the exit status, the PASS line, no FAIL or ERROR anywhere and
+# the summary of both cases, so a crash, a time-out or a skipped case fails.
 failures=0
-
-# WRITE VERDICT
-# A pass needs the exit status, the PASS line and no FAIL or ERROR anywhere,
-# so a crash or a time-out fails.
-run_verdict write
-if [ $status -eq 0 ] && grep -q "^PASS $top\$" "$log" && ! grep -q -E "FAIL|ERROR" "$log"; then
-    echo "ok   write verdict on rtl/ passes (${seconds} s)"
-else
+if [ $status -ne 0 ] || ! grep -q "^PASS $top\$" "$log" || grep -q -E "FAIL|ERROR" "$log"; then
     grep -m 10 -E "FAIL|ERROR|error" "$log"
-    echo "FAIL write verdict on rtl/ (exit status $status, ${seconds} s, see $log)"
+    echo "FAIL reset entry on rtl/ (exit status $status, ${seconds} s, see $log)"
     failures=$((failures + 1))
 fi
-
-# READ VERDICT
-# A read handshake at F + 2 gets no response on rtl/, and this verdict is
-# kept as a listed miss. It must fail with these two errors only, each of them
-# printed, because any other error would be a new fault hidden behind the miss.
-run_verdict read
-failures_before_read=$failures
-closed='^ERROR at [0-9.]+ ns: cfg edge [0-9]+ \(F\+2, fall [a-z ]+\): read handshake closed during the cfg reset$'
-lost='^ERROR at [0-9.]+ ns: cfg edge [0-9]+ \(F\+3, fall [a-z ]+\): no rvalid in the cycle after the read handshake at cfg edge [0-9]+ \(F\+2, fall [a-z ]+\)$'
-verdict=$(grep -E "^(PASS|FAIL) $top" "$log")
-entry=$(sed -n -E 's/^SUMMARY read handshakes at F\+2: ([0-9]+), without a response: ([0-9]+)$/\1 \2/p' "$log")
-if grep -q "^PASS $top" "$log"; then
-    echo "FAIL read verdict on rtl/ passes, so the listed miss of the read channel no longer holds and the documents that list it must be updated (${seconds} s)"
-    failures=$((failures + 1))
-elif [ $status -ne 0 ] || ! [[ $verdict =~ ^FAIL\ $top\ with\ ([0-9]+)\ errors$ ]]; then
-    grep -m 10 -E "FAIL|ERROR|error" "$log"
-    echo "FAIL read verdict on rtl/ did not end on its FAIL line (exit status $status, ${seconds} s, see $log)"
-    failures=$((failures + 1))
-else
-    errors=${BASH_REMATCH[1]}
-    printed=$(grep -c "^ERROR" "$log")
-    closed_count=$(grep -c -E "$closed" "$log")
-    lost_count=$(grep -c -E "$lost" "$log")
-    others=$(grep -i -E "error|fail" "$log" | grep -v -E "$closed|$lost|^FAIL $top with [0-9]+ errors\$")
-    if [ -n "$others" ]; then
-        echo "$others" | head -n 10
-        echo "FAIL read verdict on rtl/ has errors besides the listed miss (see $log)"
+for delay in 0 $late; do
+    resets=$(sed -n -E "s/^SUMMARY pin delay $delay ps, ([0-9]+) cfg resets, .*/\\1/p" "$log")
+    lost=$(summary_count $delay "handshakes without a response")
+    closed=$(summary_count $delay "handshakes in the cfg reset")
+    if ! [[ $resets =~ ^[1-9][0-9]*$ ]] || [ "$lost" != "0 0" ] || [ "$closed" != "0 0" ]; then
+        echo "FAIL reset entry on rtl/ with the pin delay $delay ps: resets '$resets', handshakes in the reset '$closed', without a response '$lost'"
         failures=$((failures + 1))
     fi
-    if [ "$printed" -ne "$errors" ]; then
-        echo "FAIL read verdict on rtl/ printed $printed of its $errors errors, so the rest cannot be checked"
-        failures=$((failures + 1))
-    fi
-    if ! [[ $entry =~ ^([0-9]+)\ ([0-9]+)$ ]]; then
-        echo "FAIL read verdict on rtl/ has no single line of read handshakes at F+2"
-        failures=$((failures + 1))
-    else
-        entry_reads=${BASH_REMATCH[1]}
-        entry_lost=${BASH_REMATCH[2]}
-        if [ "$closed_count" -ne "$entry_reads" ] || [ "$lost_count" -ne "$entry_lost" ] || [ "$entry_lost" -eq 0 ]; then
-            echo "FAIL read verdict on rtl/ counts $entry_reads read handshakes at F+2, $entry_lost of them without a response, but prints $closed_count and $lost_count errors of these kinds"
-            failures=$((failures + 1))
-        fi
-    fi
-fi
-if [ $failures -eq $failures_before_read ]; then
-    echo "MISS read channel: $entry_lost read handshakes at F + 2 without a response (listed)"
-    echo "ok   read verdict on rtl/ fails on the listed miss only (${seconds} s)"
-fi
-
+done
 if [ $failures -ne 0 ]; then
-    echo "FAIL reset entry on rtl/, see the lines above"
     exit 1
 fi
-echo "ok   reset entry on rtl/"
+echo "ok   reset entry on rtl/ with the pin at the synchronizer and $late ps late (${seconds} s)"
 exit 0

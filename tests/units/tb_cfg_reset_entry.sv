@@ -10,10 +10,13 @@ module tb_cfg_reset_entry;
 
     localparam integer PHASES = 6;
     localparam integer CATEGORIES = 12;
+    localparam integer CASES = 2;                 // pin at the synchronizer, pin late
     localparam integer FAR = 1 << 30;             // reset end not yet seen
     localparam integer AXI_TIMEOUT = 32;          // cfg_clk cycles
     localparam integer WATCHDOG_CYCLES = 200000;  // core_clk cycles
-    localparam integer ERROR_LIMIT = 100;          // printed
+    localparam integer ERROR_LIMIT = 1000;        // printed per case
+    localparam integer LATE_PS = 10;              // pin to u_cfg_rst_core_sync in the late case
+    localparam realtime LATE_PIN = LATE_PS * 0.001;
     localparam realtime DRIVE_DELAY = 0.100;      // master outputs after a cfg_clk edge
 
     // DUT PORTS
@@ -100,63 +103,46 @@ module tb_cfg_reset_entry;
         end
     end
 
-    // VERDICT
-
-    // +channel=write judges the write channel in full and the read channel
-    // as the top-level testbench fixes it. +channel=read judges the read
-    // channel in full, where a read handshake at F + 2 is an error.
-    string channel = "";
-    reg    write_verdict = 1'b0;
-    reg    read_verdict = 1'b0;
-
     // ERRORS
 
-    // The monitor and the sequence keep their own counts, so that no count
-    // has two writers.
-    integer monitor_errors = 0;
-    integer sequence_errors = 0;
-    integer monitor_unjudged = 0;   // write faults under +channel=read
-    integer sequence_unjudged = 0;
+    // Each process keeps its own counts, so that no count has two writers.
+    integer pin_case = 0;                         // 1: pin LATE_PIN late at the synchronizer
+    integer monitor_errors [0:CASES-1] = '{0, 0};
+    integer sequence_errors [0:CASES-1] = '{0, 0};
+    integer stage_errors [0:CASES-1] = '{0, 0};
+
+    function automatic integer case_errors(input integer which);
+        case_errors = monitor_errors[which] + sequence_errors[which] + stage_errors[which];
+    endfunction
 
     function automatic integer total_errors();
-        total_errors = monitor_errors + sequence_errors;
+        total_errors = case_errors(0) + case_errors(1);
     endfunction
 
     // The run goes on after the last printed error, so that the summary
     // shows how often a fault was hit.
     task automatic print_error(input string message);
-        if (total_errors() <= ERROR_LIMIT) begin
+        if (case_errors(pin_case) <= ERROR_LIMIT) begin
             $display("ERROR at %0.3f ns: %0s", $realtime, message);
         end
-        if (total_errors() == ERROR_LIMIT) begin
-            $display("NOTE no further errors are printed");
+        if (case_errors(pin_case) == ERROR_LIMIT) begin
+            $display("NOTE no further errors of this case are printed");
         end
     endtask
 
     task automatic monitor_fail(input string message);
-        monitor_errors = monitor_errors + 1;
+        monitor_errors[pin_case] = monitor_errors[pin_case] + 1;
         print_error(message);
     endtask
 
     task automatic sequence_fail(input string message);
-        sequence_errors = sequence_errors + 1;
+        sequence_errors[pin_case] = sequence_errors[pin_case] + 1;
         print_error(message);
     endtask
 
-    task automatic monitor_write_fail(input string message);
-        if (write_verdict) begin
-            monitor_fail(message);
-        end else begin
-            monitor_unjudged = monitor_unjudged + 1;
-        end
-    endtask
-
-    task automatic sequence_write_fail(input string message);
-        if (write_verdict) begin
-            sequence_fail(message);
-        end else begin
-            sequence_unjudged = sequence_unjudged + 1;
-        end
+    task automatic stage_fail(input string message);
+        stage_errors[pin_case] = stage_errors[pin_case] + 1;
+        print_error(message);
     endtask
 
     initial begin
@@ -168,7 +154,8 @@ module tb_cfg_reset_entry;
 
     // RESET WINDOW
 
-    // The sequence sets these between clock edges, when the pin moves.
+    // The sequence sets these between clock edges, when the pin moves. F and
+    // E are the edges that first sample the pin as u_cfg_rst_core_sync sees it.
     integer reset_fall = 0;       // F, first cfg_clk edge after the pin falls
     integer reset_rise = FAR;     // E, first cfg_clk edge after the pin rises
     integer reset_phase = 0;
@@ -179,7 +166,7 @@ module tb_cfg_reset_entry;
     string phase_names [0:PHASES-1] = '{"after cfg edge", "first half", "before mid edge",
                                          "after mid edge", "second half", "before cfg edge"};
     string category_names [0:CATEGORIES-1] = '{"W F-1", "W F", "W F+1", "R F-1", "R F", "R F+1",
-                                               "B F+2", "R F+2", "B drop", "R drop", "W E+3", "R E+3"};
+                                               "W rst", "R rst", "B drop", "R drop", "W E+3", "R E+3"};
 
     function automatic string relative(input integer edge_number, input string base, input integer base_edge);
         integer offset;
@@ -194,25 +181,66 @@ module tb_cfg_reset_entry;
     endfunction
 
     function automatic string edge_name(input integer edge_number);
+        string tag;
+        tag = pin_case == 0 ? "" : $sformatf(", pin delay %0d ps", LATE_PS);
         if (edge_number - reset_fall >= -4 && edge_number - reset_fall <= 4) begin
-            edge_name = $sformatf("cfg edge %0d (%0s, fall %0s)", edge_number,
-                                  relative(edge_number, "F", reset_fall), phase_names[reset_phase]);
+            edge_name = $sformatf("cfg edge %0d (%0s, fall %0s%0s)", edge_number,
+                                  relative(edge_number, "F", reset_fall), phase_names[reset_phase], tag);
         end else if (reset_rise != FAR && edge_number - reset_rise >= -4 && edge_number - reset_rise <= 6) begin
-            edge_name = $sformatf("cfg edge %0d (%0s, rise %0s)", edge_number,
-                                  relative(edge_number, "E", reset_rise), phase_names[rise_phase]);
+            edge_name = $sformatf("cfg edge %0d (%0s, rise %0s%0s)", edge_number,
+                                  relative(edge_number, "E", reset_rise), phase_names[rise_phase], tag);
+        end else if (pin_case != 0) begin
+            edge_name = $sformatf("cfg edge %0d (pin delay %0d ps)", edge_number, LATE_PS);
         end else begin
             edge_name = $sformatf("cfg edge %0d", edge_number);
         end
     endfunction
 
+    // SYNCHRONIZER INPUT
+
+    // In the late case the first stage of u_cfg_rst_core_sync is forced to a
+    // copy of that flop fed by the pin LATE_PIN late. Its input d is not
+    // forced, because the simulator collapses d with the port cfg_rst_n and a
+    // force there would delay every load of the pin.
+    wire cfg_rst_late;
+    reg  late_first_stage = 1'b0;
+
+    assign #(LATE_PIN) cfg_rst_late = cfg_rst_n;
+
+    always @(posedge dut.u_cfg_rst_core_sync.clk) begin
+        late_first_stage <= cfg_rst_late;
+    end
+
+    // first stage against its input
+    integer stage_apart [0:CASES-1] = '{0, 0};   // core_clk edges where it differs from the port
+
+    always @(posedge dut.u_cfg_rst_core_sync.clk) begin : stage_check
+        reg port_level;
+        reg late_level;
+        reg want;
+
+        port_level = cfg_rst_n;
+        late_level = cfg_rst_late;
+        #(DRIVE_DELAY / 2.0);
+        want = pin_case == 0 ? port_level : late_level;
+        if (dut.u_cfg_rst_core_sync.stage1 !== want) begin
+            stage_fail($sformatf("first stage of u_cfg_rst_core_sync is %b, want %b%0s", dut.u_cfg_rst_core_sync.stage1,
+                                 want, pin_case == 0 ? "" : $sformatf(" (pin delay %0d ps)", LATE_PS)));
+        end
+        if (dut.u_cfg_rst_core_sync.stage1 !== port_level) begin
+            stage_apart[pin_case] = stage_apart[pin_case] + 1;
+        end
+    end
+
     // AXI MONITOR
 
     // Every output is sampled at the cfg_clk edge, before the design's own
     // registers move, so each value is that of the cycle the edge closes.
-    integer    counts [0:PHASES-1][0:CATEGORIES-1];
-    integer    rise_counts [0:PHASES-1][0:1];     // held write and read taken at E + 3
-    integer    entry_reads = 0;                   // read handshakes at F + 2
-    integer    entry_reads_lost = 0;              // of those, without rvalid at F + 3
+    integer    counts [0:CASES-1][0:PHASES-1][0:CATEGORIES-1];
+    integer    rise_counts [0:CASES-1][0:PHASES-1][0:1];   // held write and read taken at E + 3
+    integer    reset_handshakes [0:CASES-1][0:1];          // write and read from F + 2 to E + 2
+    integer    unanswered [0:CASES-1][0:1];                // no response in the next cycle
+    integer    cfg_rst_handshakes [0:CASES-1][0:1];        // closed with dut.cfg_rst asserted
     reg        write_waiting = 1'b0;
     reg        write_seen = 1'b0;
     integer    write_edge = 0;
@@ -230,86 +258,87 @@ module tb_cfg_reset_entry;
 
     always @(posedge cfg_clk) begin : monitor
         integer x;
+        integer c;
         integer category;
         reg     write_handshake;
         reg     read_handshake;
+        reg     port_reset;
         reg     in_reset;
-        reg     arready_low;
-        reg     write_blocked;
-        reg     read_blocked;
+        reg     blocked;
 
         cfg_edge = cfg_edge + 1;
         x = cfg_edge;
+        c = pin_case;
         write_handshake = s_axi_awvalid && s_axi_awready;
         read_handshake = s_axi_arvalid && s_axi_arready;
+        port_reset = dut.cfg_rst;
 
         if (checking) begin
             // reset entry and exit
-            // The read ready keeps the AXI rule in the cycle that F + 2
-            // closes and is low only from F + 3, as the top-level testbench
-            // checks it. A read handshake at F + 2 is therefore counted in
-            // both verdicts and is an error only under +channel=read.
             in_reset = x >= reset_fall + 2 && x <= reset_rise + 2;
-            arready_low = x >= reset_fall + 3 && x <= reset_rise + 2;
             if (in_reset) begin
                 if (write_handshake) begin
-                    monitor_write_fail($sformatf("%0s: write handshake closed during the cfg reset", edge_name(x)));
-                    counts[reset_phase][6] = counts[reset_phase][6] + 1;
+                    monitor_fail($sformatf("%0s: write handshake closed during the cfg reset", edge_name(x)));
+                    counts[c][reset_phase][6] = counts[c][reset_phase][6] + 1;
+                    reset_handshakes[c][0] = reset_handshakes[c][0] + 1;
                 end
-                if (s_axi_awready || s_axi_wready) begin
-                    monitor_write_fail($sformatf("%0s: awready %b, wready %b during the cfg reset",
-                                                 edge_name(x), s_axi_awready, s_axi_wready));
-                end
-                if (read_handshake && x == reset_fall + 2) begin
-                    entry_reads = entry_reads + 1;
-                    counts[reset_phase][7] = counts[reset_phase][7] + 1;
-                end
-                if (read_handshake && (read_verdict || arready_low)) begin
+                if (read_handshake) begin
                     monitor_fail($sformatf("%0s: read handshake closed during the cfg reset", edge_name(x)));
+                    counts[c][reset_phase][7] = counts[c][reset_phase][7] + 1;
+                    reset_handshakes[c][1] = reset_handshakes[c][1] + 1;
+                end
+                if (s_axi_awready || s_axi_wready || s_axi_arready) begin
+                    monitor_fail($sformatf("%0s: awready %b, wready %b, arready %b during the cfg reset",
+                                           edge_name(x), s_axi_awready, s_axi_wready, s_axi_arready));
                 end
             end
-            if (arready_low && s_axi_arready) begin
-                monitor_fail($sformatf("%0s: arready %b during the cfg reset", edge_name(x), s_axi_arready));
+            if (port_reset !== 1'b0 && write_handshake) begin
+                monitor_fail($sformatf("%0s: write handshake closed with cfg_rst asserted", edge_name(x)));
+                cfg_rst_handshakes[c][0] = cfg_rst_handshakes[c][0] + 1;
+            end
+            if (port_reset !== 1'b0 && read_handshake) begin
+                monitor_fail($sformatf("%0s: read handshake closed with cfg_rst asserted", edge_name(x)));
+                cfg_rst_handshakes[c][1] = cfg_rst_handshakes[c][1] + 1;
             end
             if (x == reset_rise + 3) begin
                 if (write_held && !write_handshake) begin
-                    monitor_write_fail($sformatf("%0s: write held through the cfg reset is not taken", edge_name(x)));
+                    monitor_fail($sformatf("%0s: write held through the cfg reset is not taken", edge_name(x)));
                 end
                 if (read_held && !read_handshake) begin
                     monitor_fail($sformatf("%0s: read held through the cfg reset is not taken", edge_name(x)));
                 end
                 if (write_held && write_handshake) begin
-                    counts[reset_phase][10] = counts[reset_phase][10] + 1;
-                    rise_counts[rise_phase][0] = rise_counts[rise_phase][0] + 1;
+                    counts[c][reset_phase][10] = counts[c][reset_phase][10] + 1;
+                    rise_counts[c][rise_phase][0] = rise_counts[c][rise_phase][0] + 1;
                 end
                 if (read_held && read_handshake) begin
-                    counts[reset_phase][11] = counts[reset_phase][11] + 1;
-                    rise_counts[rise_phase][1] = rise_counts[rise_phase][1] + 1;
+                    counts[c][reset_phase][11] = counts[c][reset_phase][11] + 1;
+                    rise_counts[c][rise_phase][1] = rise_counts[c][rise_phase][1] + 1;
                 end
             end
             category = x - reset_fall + 1;
             if (category >= 0 && category <= 2) begin
-                if (write_handshake) counts[reset_phase][category] = counts[reset_phase][category] + 1;
-                if (read_handshake) counts[reset_phase][category + 3] = counts[reset_phase][category + 3] + 1;
+                if (write_handshake) counts[c][reset_phase][category] = counts[c][reset_phase][category] + 1;
+                if (read_handshake) counts[c][reset_phase][category + 3] = counts[c][reset_phase][category + 3] + 1;
             end
 
             // write channel
             if (s_axi_awready !== s_axi_wready) begin
-                monitor_write_fail($sformatf("%0s: awready %b and wready %b differ", edge_name(x),
-                                             s_axi_awready, s_axi_wready));
+                monitor_fail($sformatf("%0s: awready %b and wready %b differ", edge_name(x), s_axi_awready,
+                                       s_axi_wready));
             end
             if (!in_reset && s_axi_awready !== expect_write_ready) begin
-                monitor_write_fail($sformatf("%0s: write ready is %b, want %b", edge_name(x), s_axi_awready,
-                                             expect_write_ready));
+                monitor_fail($sformatf("%0s: write ready is %b, want %b", edge_name(x), s_axi_awready,
+                                       expect_write_ready));
             end
             if (write_handshake && !s_axi_wvalid) begin
-                monitor_write_fail($sformatf("%0s: address handshake without wvalid", edge_name(x)));
+                monitor_fail($sformatf("%0s: address handshake without wvalid", edge_name(x)));
             end
             if (write_waiting) begin
                 if (s_axi_bvalid === 1'b1) begin
                     write_seen = 1'b1;
                     if (s_axi_bresp !== 2'b00) begin
-                        monitor_write_fail($sformatf("%0s: bresp %0d, want OKAY", edge_name(x), s_axi_bresp));
+                        monitor_fail($sformatf("%0s: bresp %0d, want OKAY", edge_name(x), s_axi_bresp));
                     end
                     if (s_axi_bready) begin
                         write_waiting = 1'b0;
@@ -317,20 +346,21 @@ module tb_cfg_reset_entry;
                     end
                 end else if (write_seen && x == reset_fall + 3) begin
                     write_waiting = 1'b0;
-                    counts[reset_phase][8] = counts[reset_phase][8] + 1;
+                    counts[c][reset_phase][8] = counts[c][reset_phase][8] + 1;
                 end else begin
-                    monitor_write_fail($sformatf("%0s: %0s after the write handshake at %0s", edge_name(x),
-                                                 write_seen ? "bvalid fell before bready" : "no bvalid in the cycle",
-                                                 edge_name(write_edge)));
+                    monitor_fail($sformatf("%0s: %0s after the write handshake at %0s", edge_name(x),
+                                           write_seen ? "bvalid fell before bready" : "no bvalid in the cycle",
+                                           edge_name(write_edge)));
+                    if (!write_seen) unanswered[c][0] = unanswered[c][0] + 1;
                     write_waiting = 1'b0;
                 end
             end else if (s_axi_bvalid !== 1'b0) begin
-                monitor_write_fail($sformatf("%0s: bvalid %b without a write handshake", edge_name(x), s_axi_bvalid));
+                monitor_fail($sformatf("%0s: bvalid %b without a write handshake", edge_name(x), s_axi_bvalid));
             end
             if (write_handshake) begin
                 if (write_waiting) begin
-                    monitor_write_fail($sformatf("%0s: write taken while the response of %0s waits", edge_name(x),
-                                                 edge_name(write_edge)));
+                    monitor_fail($sformatf("%0s: write taken while the response of %0s waits", edge_name(x),
+                                           edge_name(write_edge)));
                 end
                 write_waiting = 1'b1;
                 write_seen = 1'b0;
@@ -338,9 +368,7 @@ module tb_cfg_reset_entry;
             end
 
             // read channel
-            // At F + 2 the read verdict also accepts a ready that is low early.
-            if (!arready_low && s_axi_arready !== expect_arready &&
-                !(read_verdict && x == reset_fall + 2 && s_axi_arready === 1'b0)) begin
+            if (!in_reset && s_axi_arready !== expect_arready) begin
                 monitor_fail($sformatf("%0s: arready is %b, want %b", edge_name(x), s_axi_arready, expect_arready));
             end
             if (read_waiting) begin
@@ -357,18 +385,12 @@ module tb_cfg_reset_entry;
                     end
                 end else if (read_seen && x == reset_fall + 3) begin
                     read_waiting = 1'b0;
-                    counts[reset_phase][9] = counts[reset_phase][9] + 1;
-                end else if (!read_seen && read_edge == reset_fall + 2) begin
-                    entry_reads_lost = entry_reads_lost + 1;
-                    if (read_verdict) begin
-                        monitor_fail($sformatf("%0s: no rvalid in the cycle after the read handshake at %0s",
-                                               edge_name(x), edge_name(read_edge)));
-                    end
-                    read_waiting = 1'b0;
+                    counts[c][reset_phase][9] = counts[c][reset_phase][9] + 1;
                 end else begin
                     monitor_fail($sformatf("%0s: %0s after the read handshake at %0s", edge_name(x),
                                            read_seen ? "rvalid fell before rready" : "no rvalid in the cycle",
                                            edge_name(read_edge)));
+                    if (!read_seen) unanswered[c][1] = unanswered[c][1] + 1;
                     read_waiting = 1'b0;
                 end
             end else if (s_axi_rvalid !== 1'b0) begin
@@ -387,18 +409,16 @@ module tb_cfg_reset_entry;
             end
         end
 
-        // Readies for the next cycle under the AXI rules. The port holds the
-        // write ready low from edge F + 1 and the read ready from F + 2, until
-        // the reset has left both synchronizers.
+        // Readies for the next cycle under the AXI rules. The port loads all
+        // three low from edge F + 1 until cfg_rst has ended.
         if (x == reset_rise + 2) begin
             write_held = s_axi_awvalid;
             read_held = s_axi_arvalid;
         end
-        write_blocked = x >= reset_fall + 1 && x <= reset_rise + 1;
-        read_blocked = x >= reset_fall + 2 && x <= reset_rise + 1;
-        expect_write_ready = !write_blocked && s_axi_awvalid && s_axi_wvalid && !s_axi_awready &&
+        blocked = x >= reset_fall + 1 && x <= reset_rise + 1;
+        expect_write_ready = !blocked && s_axi_awvalid && s_axi_wvalid && !s_axi_awready &&
                              (!s_axi_bvalid || s_axi_bready);
-        expect_arready = !read_blocked && !read_handshake && !(s_axi_rvalid && !s_axi_rready);
+        expect_arready = !blocked && !read_handshake && !(s_axi_rvalid && !s_axi_rready);
     end
 
     // AXI MASTER
@@ -447,12 +467,18 @@ module tb_cfg_reset_entry;
 
     realtime core_period;
     realtime phase_offsets [0:PHASES-1];
-    integer  control_checks [0:1];
-    realtime shortest_reset = 1.0e9;
+    integer  control_checks [0:CASES-1][0:1];
+    realtime shortest_reset [0:CASES-1] = '{1.0e9, 1.0e9};
 
     task automatic wait_edge(input integer edge_number);
         wait (cfg_edge >= edge_number);
     endtask
+
+    // In the late case a pin that moves less than LATE_PIN before a cfg_clk
+    // edge reaches the synchronizer after it, so it moves one edge earlier.
+    function automatic integer late_edges(input integer phase);
+        late_edges = pin_case != 0 && phase_offsets[phase] + LATE_PIN >= 2.0 * core_period;
+    endfunction
 
     task automatic write_control;
         integer count_before;
@@ -466,7 +492,7 @@ module tb_cfg_reset_entry;
         end
         #(DRIVE_DELAY * 2);
         if (write_responses == count_before) begin
-            sequence_write_fail($sformatf("write to CONTROL got no response at cfg edge %0d", cfg_edge));
+            sequence_fail($sformatf("write to CONTROL got no response at %0s", edge_name(cfg_edge)));
         end
     endtask
 
@@ -484,12 +510,12 @@ module tb_cfg_reset_entry;
         #(DRIVE_DELAY * 2);
         read_address = ADDR_ID;
         if (read_responses == count_before) begin
-            sequence_fail($sformatf("read of CONTROL %0s got no response at cfg edge %0d", what, cfg_edge));
+            sequence_fail($sformatf("read of CONTROL %0s got no response at %0s", what, edge_name(cfg_edge)));
         end else if (last_read_data !== want) begin
-            sequence_write_fail($sformatf("CONTROL %0s reads 0x%08h, want 0x%08h (cfg edge %0d)", what,
-                                          last_read_data, want, cfg_edge));
+            sequence_fail($sformatf("CONTROL %0s reads 0x%08h, want 0x%08h at %0s", what, last_read_data, want,
+                                    edge_name(cfg_edge)));
         end else begin
-            control_checks[want == CONTROL_RESET] = control_checks[want == CONTROL_RESET] + 1;
+            control_checks[pin_case][want == CONTROL_RESET] = control_checks[pin_case][want == CONTROL_RESET] + 1;
         end
     endtask
 
@@ -519,25 +545,28 @@ module tb_cfg_reset_entry;
         reset_phase = fall_phase;
         reset_fall = fall_edge;
         reset_rise = FAR;
-        wait_edge(fall_edge - 1);
+        wait_edge(fall_edge - 1 - late_edges(fall_phase));
         #(phase_offsets[fall_phase]);
         cfg_rst_n = 1'b0;
         fall_time = $realtime;
-        if (cfg_edge + 1 != fall_edge) sequence_fail($sformatf("pin fell before cfg edge %0d, planned %0d", cfg_edge + 1, fall_edge));
+        if (cfg_edge + 1 + late_edges(fall_phase) != fall_edge) begin
+            sequence_fail($sformatf("pin fell before cfg edge %0d, planned %0d", cfg_edge + 1 + late_edges(fall_phase),
+                                    fall_edge));
+        end
 
         wait_edge(fall_edge + length - 1);
         #(phase_offsets[pin_rise_phase]);
         rise_phase = pin_rise_phase;
-        reset_rise = cfg_edge + 1;
+        reset_rise = cfg_edge + 1 + late_edges(pin_rise_phase);
         cfg_rst_n = 1'b1;
         low_time = $realtime - fall_time;
-        if (low_time < shortest_reset) shortest_reset = low_time;
+        if (low_time < shortest_reset[pin_case]) shortest_reset[pin_case] = low_time;
         if (low_time < 8 * 2 * core_period) sequence_fail($sformatf("pin low for only %0.3f ns", low_time));
 
         wait_edge(reset_rise + 6);
         while (s_axi_awvalid || s_axi_arvalid || write_waiting || read_waiting) begin
             if (cfg_edge > reset_rise + AXI_TIMEOUT) begin
-                sequence_fail($sformatf("requests of the reset at cfg edge %0d never completed", reset_fall));
+                sequence_fail($sformatf("requests of the reset at %0s never completed", edge_name(reset_fall)));
                 break;
             end
             @(posedge cfg_clk);
@@ -552,6 +581,7 @@ module tb_cfg_reset_entry;
 
     initial begin : sequence_main
         realtime first_rise;
+        integer  which;
         integer  fall_phase;
         integer  start_offset;
         integer  mode;
@@ -560,26 +590,23 @@ module tb_cfg_reset_entry;
         integer  phase;
         integer  category;
         integer  missing;
+        string   prefix;
         string   line;
 
-        for (phase = 0; phase < PHASES; phase = phase + 1) begin
-            for (category = 0; category < CATEGORIES; category = category + 1) begin
-                counts[phase][category] = 0;
+        for (which = 0; which < CASES; which = which + 1) begin
+            for (phase = 0; phase < PHASES; phase = phase + 1) begin
+                for (category = 0; category < CATEGORIES; category = category + 1) begin
+                    counts[which][phase][category] = 0;
+                end
+                rise_counts[which][phase][0] = 0;
+                rise_counts[which][phase][1] = 0;
             end
-            rise_counts[phase][0] = 0;
-            rise_counts[phase][1] = 0;
-        end
-        control_checks[0] = 0;
-        control_checks[1] = 0;
-
-        // verdict
-        if ($value$plusargs("channel=%s", channel)) ;
-        write_verdict = channel == "write";
-        read_verdict = channel == "read";
-        if (!write_verdict && !read_verdict) begin
-            $display("ERROR no verdict chosen, run with +channel=write or +channel=read");
-            $display("FAIL tb_cfg_reset_entry");
-            $finish;
+            for (category = 0; category < 2; category = category + 1) begin
+                control_checks[which][category] = 0;
+                reset_handshakes[which][category] = 0;
+                unanswered[which][category] = 0;
+                cfg_rst_handshakes[which][category] = 0;
+            end
         end
 
         @(posedge core_clk);
@@ -603,60 +630,77 @@ module tb_cfg_reset_entry;
         #(DRIVE_DELAY * 2);
         checking = 1'b1;
 
-        // Each fall phase meets every start, mode and ready pattern, and the
-        // rise phase and the length move on with every reset.
-        resets = 0;
-        for (fall_phase = 0; fall_phase < PHASES; fall_phase = fall_phase + 1) begin
-            for (start_offset = -3; start_offset <= 1; start_offset = start_offset + 1) begin
-                for (mode = 0; mode < 4; mode = mode + 1) begin
-                    for (ready_low = 0; ready_low < 2; ready_low = ready_low + 1) begin
-                        run_reset(fall_phase, resets % PHASES, start_offset, mode, ready_low, 9 + (resets / PHASES) % 2);
-                        resets = resets + 1;
+        // Each case and fall phase meets every start, mode and ready pattern,
+        // and the rise phase and the length move on with every reset.
+        for (which = 0; which < CASES; which = which + 1) begin
+            if (which == 1) begin
+                force dut.u_cfg_rst_core_sync.stage1 = late_first_stage;
+            end
+            pin_case = which;
+            resets = 0;
+            for (fall_phase = 0; fall_phase < PHASES; fall_phase = fall_phase + 1) begin
+                for (start_offset = -3; start_offset <= 1; start_offset = start_offset + 1) begin
+                    for (mode = 0; mode < 4; mode = mode + 1) begin
+                        for (ready_low = 0; ready_low < 2; ready_low = ready_low + 1) begin
+                            run_reset(fall_phase, resets % PHASES, start_offset, mode, ready_low, 9 + (resets / PHASES) % 2);
+                            resets = resets + 1;
+                        end
                     end
                 end
             end
+            repeat (4) @(posedge cfg_clk);
         end
-        repeat (4) @(posedge cfg_clk);
+        release dut.u_cfg_rst_core_sync.stage1;
 
         // SUMMARY
-        $display("SUMMARY verdict of the %0s channel", channel);
-        line = "SUMMARY";
-        for (category = 0; category < CATEGORIES; category = category + 1) begin
-            line = {line, $sformatf(" %7s", category_names[category])};
-        end
-        $display("%0s   fall phase", line);
         missing = 0;
-        for (phase = 0; phase < PHASES; phase = phase + 1) begin
-            line = "SUMMARY";
+        for (which = 0; which < CASES; which = which + 1) begin
+            prefix = $sformatf("SUMMARY pin delay %0d ps", which == 0 ? 0 : LATE_PS);
+            line = prefix;
             for (category = 0; category < CATEGORIES; category = category + 1) begin
-                line = {line, $sformatf(" %7d", counts[phase][category])};
-                // a mended port has no handshake at F + 2, every other count must be reached
-                if (category != 6 && category != 7 && counts[phase][category] == 0) begin
+                line = {line, $sformatf(" %7s", category_names[category])};
+            end
+            $display("%0s   fall phase", line);
+            for (phase = 0; phase < PHASES; phase = phase + 1) begin
+                line = prefix;
+                for (category = 0; category < CATEGORIES; category = category + 1) begin
+                    line = {line, $sformatf(" %7d", counts[which][phase][category])};
+                    // no handshake may close in the reset, every other count must be reached
+                    if (category != 6 && category != 7 && counts[which][phase][category] == 0) begin
+                        missing = missing + 1;
+                    end
+                end
+                $display("%0s   %0s", line, phase_names[phase]);
+            end
+            for (phase = 0; phase < PHASES; phase = phase + 1) begin
+                $display("%0s, held requests taken at E+3 with the rise %0s: %0d writes, %0d reads", prefix,
+                         phase_names[phase], rise_counts[which][phase][0], rise_counts[which][phase][1]);
+                if (rise_counts[which][phase][0] == 0 || rise_counts[which][phase][1] == 0) begin
                     missing = missing + 1;
                 end
             end
-            $display("%0s   %0s", line, phase_names[phase]);
-        end
-        for (phase = 0; phase < PHASES; phase = phase + 1) begin
-            $display("SUMMARY held requests taken at E+3 with the rise %0s: %0d writes, %0d reads",
-                     phase_names[phase], rise_counts[phase][0], rise_counts[phase][1]);
-            if (rise_counts[phase][0] == 0 || rise_counts[phase][1] == 0) begin
-                missing = missing + 1;
+            $display("%0s, %0d cfg resets, shortest %0.3f ns (%0.2f cfg_clk cycles), CONTROL read 0x107 %0d times and 0x122 %0d times",
+                     prefix, resets, shortest_reset[which], shortest_reset[which] / (2 * core_period),
+                     control_checks[which][0], control_checks[which][1]);
+            $display("%0s, handshakes in the cfg reset: %0d writes, %0d reads", prefix, reset_handshakes[which][0],
+                     reset_handshakes[which][1]);
+            $display("%0s, handshakes with cfg_rst asserted: %0d writes, %0d reads", prefix,
+                     cfg_rst_handshakes[which][0], cfg_rst_handshakes[which][1]);
+            $display("%0s, handshakes without a response: %0d writes, %0d reads", prefix, unanswered[which][0],
+                     unanswered[which][1]);
+            $display("%0s, first synchronizer stage apart from the port at %0d core_clk edges", prefix,
+                     stage_apart[which]);
+            if (control_checks[which][0] == 0 || control_checks[which][1] == 0) begin
+                sequence_fail($sformatf("CONTROL was not read back at both values with the pin delay %0d ps",
+                                        which == 0 ? 0 : LATE_PS));
             end
         end
-        $display("SUMMARY %0d cfg resets, shortest %0.3f ns (%0.2f cfg_clk cycles), CONTROL read 0x107 %0d times and 0x122 %0d times",
-                 resets, shortest_reset, shortest_reset / (2 * core_period), control_checks[0], control_checks[1]);
-        $display("SUMMARY read handshakes at F+2: %0d, without a response: %0d%0s", entry_reads, entry_reads_lost,
-                 read_verdict ? "" : " (not judged in this verdict)");
-        if (!write_verdict) begin
-            $display("SUMMARY write channel not judged in this verdict: %0d write faults seen",
-                     monitor_unjudged + sequence_unjudged);
+        // The late case must have moved the first stage away from the port.
+        if (stage_apart[1] == 0) begin
+            sequence_fail("the late pin never changed what the first synchronizer stage took");
         end
         if (missing != 0) begin
             sequence_fail($sformatf("%0d counts of the sweep stayed at zero", missing));
-        end
-        if (control_checks[0] == 0 || control_checks[1] == 0) begin
-            sequence_fail("CONTROL was not read back at both values");
         end
 
         if (total_errors() == 0) begin

@@ -325,7 +325,7 @@ module tb_fec_registers;
         model_write_ready = next_write_ready;
         model_bvalid = next_bvalid;
         model_rvalid = next_rvalid;
-        model_arready = !cfg_rst && !next_rvalid;
+        model_arready = !cfg_rst && !cfg_rst_early && !next_rvalid;
 
         cfg_cycle = cfg_cycle + 1;
     end
@@ -335,7 +335,7 @@ module tb_fec_registers;
     // The master moves just after each cfg_clk edge and holds its valids
     // until the handshake, as AXI requires. A cfg reset drops every request.
     // cfg_rst_early is scheduled first and cfg_rst follows it one cycle later,
-    // as the top's synchronizers deliver them.
+    // as the top's synchronizer and its cfg_clk register deliver them.
     integer cfg_reset_left = 6;
     integer aw_delay = 0;
     integer w_delay = 0;
