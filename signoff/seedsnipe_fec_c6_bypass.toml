@@ -20,30 +20,29 @@ gds = "$build/functional_eco/final/seedsnipe_fec.gds"
 start = "$build/final/seedsnipe_fec.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "rebuffer11360",
-    "remap41789",
-    "remap41790",
-    "u_registers._2254_",
-    "u_registers._2263_",
-    "u_registers._2398_",
-    "u_registers._2717_",
-    "u_registers._2718_",
-    "u_rs.u_readout._1576_",
-    "u_rs.u_readout._1579_",
-    "u_rs.u_readout._1580_",
-    "u_rs.u_readout._1581_",
-    "u_rs.u_readout._1582_",
-    "u_rs.u_readout._2021_",
-    "u_rs.u_readout._2022_",
-    "u_rs.u_readout._2023_",
-    "u_rs.u_readout._2024_",
-    "u_rs.u_readout._2025_",
-    "u_rs.u_readout._2026_",
-    "u_rs.u_readout._2027_",
-    "u_rs.u_readout._2028_",
-    "u_rs.u_readout._2029_",
-    "u_rs.u_readout._2030_",
-    "u_rs.u_readout._2099_",
+    "u_registers._2459_",
+    "u_registers._2460_",
+    "u_registers._2461_",
+    "u_registers._2462_",
+    "u_registers._2463_",
+    "u_rs.u_readout._1788_",
+    "u_rs.u_readout._1792_",
+    "u_rs.u_readout._1793_",
+    "u_rs.u_readout._1794_",
+    "u_rs.u_readout._1915_",
+    "u_rs.u_readout._2015_",
+    "u_rs.u_readout._2088_",
+    "u_rs.u_readout._2199_",
+    "u_rs.u_readout._2200_",
+    "u_rs.u_readout._2265_",
+    "u_rs.u_readout._2266_",
+    "u_rs.u_readout._2267_",
+    "u_rs.u_readout._2268_",
+    "u_rs.u_readout._2269_",
+    "u_rs.u_readout._2270_",
+    "u_rs.u_readout._2271_",
+    "u_rs.u_readout._2272_",
+    "u_rs.u_readout._2340_",
     "u_registers.cfg_bypass_correct$_SDFFE_PP0P_",
     "u_rs.u_readout.bypass_stage$_DFF_P_",
     "u_rs.u_readout.bypass_taken$_SDFFE_PP0P_",
