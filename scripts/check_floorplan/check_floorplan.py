@@ -641,9 +641,9 @@ def check_chains(report, design, masters, chains, crossings_need_latches):
             problems.append(f"{name} is clocked from {source} through {inversions} inverters, not from core_clk or cfg_clk")
         if SYNC_FIRST_STAGE.search(name):
             first_stages.setdefault(domains[name], []).append(name)
-    for clock in ("core_clk", "cfg_clk"):
-        if not first_stages.get(clock):
-            problems.append(f"no synchronizer first stage found by name on {clock}, so chain ends can't be judged")
+    # Both reset synchronizers run on core_clk, so a map with no first stage there has lost their names.
+    if not first_stages.get("core_clk"):
+        problems.append("no synchronizer first stage found by name on core_clk, so chain ends can't be judged")
 
     lengths = []
     lockups = 0
