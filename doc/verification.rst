@@ -292,13 +292,18 @@ c98066e     1,251 of 1,259      559 of 567          the CORES = 3 vectors
             (99.7 %)            (98.8 %)
 adb9ca5     1,334 of 1,338      604 of 608          release 1.2 RTL (runs 026 and 028)
             (99.7 %)            (99.3 %)
+aa4460c     1,338 of 1,342      604 of 608          release 2.2 RTL (run 035)
+            (99.7 %)            (99.3 %)
 ==========  ==================  ==================  ==========================================
 
 The totals differ because the RTL changed between the commits. On the
 release 1.2 RTL the same four points as before are missed, none of them in
 the changed units, and the mutant check catches 28 of 30 over all modules and
 19 of 20 in control logic. Its three survivors only hold a root clock gate
-open (run 026). Constant
+open (run 026). On the release 2.2 RTL the mutant draw catches 29 of 30 and
+19 of 20, and its two survivors (``gate_closed_q`` of the crossbar stuck
+open, ``busy`` of the RS readout stuck at 1) also only hold a root clock
+gate open (run 035). Constant
 functions and code that CORES = 3 switches off (35 points) are not counted.
 No exclusion is set. At 108e37c these points were not reached:
 
