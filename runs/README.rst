@@ -82,4 +82,10 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
 034    ECO build of 2.2,      sign-off    +10.6   0           +6.6     0 edges   0 deck  97,900    163,430
        acd2ee5, CORES = 6,    (FAIL:
        clean                  slew)
+035    release 2.2,           sign-off    +25.1   0           +8.2     0 edges   0 deck  54,900    99,355
+       aa4460c, CORES = 3,
+       clean
+035    release 2.2, ECO       sign-off    +18.2   0           +5.9     0 edges   0 deck  98,000    163,567
+       build, aa4460c,
+       CORES = 6, clean
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
