@@ -770,6 +770,6 @@ chip this changes:
   functional ECO on the new layout, as at 2.1.
 
 The measured figures of the 2.2 layouts are in the README's table of
-targets and results and in run 034. The tables of sections Measured figures
+targets and results and in run 035. The tables of sections Measured figures
 and CORES = 6 above give the layouts of releases 1.2 and 2.0, and were not
 measured again at 2.2.

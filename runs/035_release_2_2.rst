@@ -67,6 +67,9 @@ Layout changes that the RTL asked for
 - The functional ECO ran on the new CORES = 6 base with no change to its
   scripts or patches: 118 planned cells (4 flops), 19 database nets reused
   (one of the same structure refused for its function), 23 gates removed.
+  Timing repair had split the mask select into two database nets (26 and
+  55 loads), so the plan gated each with its own AND2 (``plan.log`` of the
+  stage).
   The gate names come from the new synthesis, so the ECO configuration's
   ``[frozen] except`` list names the 23 new ones (``16d43f4``).
 - With the x4 drivers of the ECO stage the CONTROL bit's crossing meets its

@@ -151,7 +151,7 @@ from the final CORES = 6 database and runs these steps:
    their cones. Timing repair can split the select into copies that each
    feed part of the 80 registers. Each register then takes the net of the
    select's function in its own cone with the most loads in the group, and
-   each such net gets its own gate (two on the release 2.2 base, run 034).
+   each such net gets its own gate (two on the release 2.2 base, run 035).
 4. The changed small registers take their fan-in cones from the patched
    netlist: dec_uncorrectable, ev_corrected, the read data register
    s_axi_rdata[9] and the four new flops. Registers are matched by name,
@@ -213,7 +213,7 @@ router markers and DRC deck markers         0                   release 2.0 marg
 Release 2.0 met the same margins with +17.4 ps of setup, +4.6 ps of hold and
 a drop of 2.33% on VDD and 2.54% on VSS (run 032, estimates on the abstract
 SRAM models). The figures of the ECO build are in the run records of
-release 2.1 (run 033) and release 2.2 (run 034).
+release 2.1 (run 033) and release 2.2 (run 035).
 
 Verification
 ^^^^^^^^^^^^
@@ -224,4 +224,4 @@ correction). All pass on the patched RTL with L = 466, and exactly the five
 changed runs fail on the unpatched RTL. The equivalence checker proves the
 patched netlist and the ECO's final netlist equal to the patched RTL, and
 the sign-off command's equiv and frozen checks compare the final netlist
-with the patched netlist and the layout with the base (runs 033 and 034).
+with the patched netlist and the layout with the base (runs 033 and 035).
