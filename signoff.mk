@@ -1,37 +1,105 @@
-# SIGN-OFF RUN
-# The design is built from its sources to GDS and the hand-off views, then judged by the sign-off
-# command and by the project's own checks of the targets that the command does not measure. Every
-# check runs even when an earlier one fails, and the target fails at the end if any did.
+# SIGN-OFF RUN OF EVERY LEVEL
+# Each level is built from its sources to GDS and the hand-off views, then judged by the sign-off
+# command and by the project's own checks of the targets that the command does not measure:
+# seedsnipe_fec (CORES = 3), seedsnipe_fec_c6 (CORES = 6) and seedsnipe_fec_c6_bypass (the functional
+# ECO of release 2.1 on the CORES = 6 layout). Every step runs even when an earlier one fails, and each
+# writes its output to a log of its own under SIGNOFF_LOGS, so the terminal shows one verdict line a
+# step. The summary at the end names every step that failed, with the signoff/pending row that lists
+# it as a miss, and the target fails unless every step passed or every failure is such a listed miss.
+#
+# A whole sign-off command takes up to 40 GB, so the three run one after the other. The builds and the
+# own checks need far less and run beside them in a second job. Every make below the steps runs one
+# job at a time, as each stage checks its stamps.
 
-SIGNOFF_RUN = $(BUILD)/signoff/run
-SIGNOFF_JOBS = 4
+SIGNOFF_LOGS = build/signoff_logs
+SIGNOFF_LEVELS = seedsnipe_fec seedsnipe_fec_c6 seedsnipe_fec_c6_bypass
+SIGNOFF_STEPS = $(foreach level,$(SIGNOFF_LEVELS),signoff-build-$(level) signoff-command-$(level) signoff-checks-$(level))
+
 OWN_CHECKS = check-floorplan check-chains scan-shift xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
     power-sources-check views-check views-check-bad latency-cores latency-cores-bad
 
-.PHONY: signoff signoff-command own-checks power-sources power-sources-check
+.PHONY: signoff signoff-steps $(SIGNOFF_STEPS) signoff-level signoff-command own-checks power-sources power-sources-check
 
 signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	-$(MAKE) -k -j 2 --no-print-directory signoff-steps
+	python3 flow/signoff_summary.py $(SIGNOFF_LOGS) --pending signoff/pending \
+	    --level seedsnipe_fec $(OWN_CHECKS) --level seedsnipe_fec_c6 $(OWN_CHECKS) \
+	    --level seedsnipe_fec_c6_bypass $(FECO_CHECKS)
+
+signoff-steps: $(SIGNOFF_STEPS)
+
+# $(1) log name, $(2) make arguments. The verdict goes to the log name's .status file, and the step
+# fails on a failure only where later steps need its output (the builds).
+define signoff_step
+	@echo "$(1): started at $$(date -u +%H:%M:%S) UTC, log $(SIGNOFF_LOGS)/$(1).log"
+	@if $(MAKE) -j 1 --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo $$verdict > $(SIGNOFF_LOGS)/$(1).status; \
+	echo "$(1): $$verdict at $$(date -u +%H:%M:%S) UTC"
+endef
+
+# $(1) level, $(2) checks, $(3) make arguments, $(4) prefix of the checks' targets
+define own_checks_step
+	@for check in $(2); do \
+	    if $(MAKE) -j 1 --no-print-directory $(3) $(4)$$check > $(SIGNOFF_LOGS)/$(1).$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	    echo $$verdict > $(SIGNOFF_LOGS)/$(1).$$check.status; \
+	    echo "$(1) $$check: $$verdict at $$(date -u +%H:%M:%S) UTC"; \
+	done
+endef
+
+build_passed = grep -qx PASS $(SIGNOFF_LOGS)/$(1).status
+
+# Level seedsnipe_fec
+signoff-build-seedsnipe_fec:
+	$(call signoff_step,seedsnipe_fec.build,CORES=3 views)
+	@$(call build_passed,seedsnipe_fec.build)
+
+signoff-command-seedsnipe_fec: signoff-build-seedsnipe_fec
+	$(call signoff_step,seedsnipe_fec.signoff,CORES=3 signoff-command)
+
+signoff-checks-seedsnipe_fec: signoff-build-seedsnipe_fec
+	$(call own_checks_step,seedsnipe_fec,$(OWN_CHECKS),CORES=3 SCAN_SHIFT_DB=build/final/seedsnipe_fec.odb \
+	    POWER_SPEF=build/views/seedsnipe_fec_slow.spef)
+
+# Level seedsnipe_fec_c6, whose command waits for that of CORES = 3
+signoff-build-seedsnipe_fec_c6:
+	$(call signoff_step,seedsnipe_fec_c6.build,CORES=6 views)
+	@$(call build_passed,seedsnipe_fec_c6.build)
+
+signoff-command-seedsnipe_fec_c6: signoff-build-seedsnipe_fec_c6 | signoff-command-seedsnipe_fec
+	$(call signoff_step,seedsnipe_fec_c6.signoff,CORES=6 signoff-command)
+
+signoff-checks-seedsnipe_fec_c6: signoff-build-seedsnipe_fec_c6
+	$(call own_checks_step,seedsnipe_fec_c6,$(OWN_CHECKS),CORES=6 SCAN_SHIFT_DB=build/c6/final/seedsnipe_fec.odb \
+	    POWER_SPEF=build/c6/views/seedsnipe_fec_slow.spef)
+
+# Level seedsnipe_fec_c6_bypass, on the final database of seedsnipe_fec_c6
+signoff-build-seedsnipe_fec_c6_bypass: signoff-build-seedsnipe_fec_c6
+	$(call signoff_step,seedsnipe_fec_c6_bypass.build,CORES=6 functional-eco functional-eco-final functional-eco-views)
+	@$(call build_passed,seedsnipe_fec_c6_bypass.build)
+
+signoff-command-seedsnipe_fec_c6_bypass: signoff-build-seedsnipe_fec_c6_bypass | signoff-command-seedsnipe_fec_c6
+	$(call signoff_step,seedsnipe_fec_c6_bypass.signoff,CORES=6 functional-eco-signoff-command)
+
+signoff-checks-seedsnipe_fec_c6_bypass: signoff-build-seedsnipe_fec_c6_bypass
+	$(call own_checks_step,seedsnipe_fec_c6_bypass,$(FECO_CHECKS),CORES=6,functional-eco-)
+
+# ONE LEVEL
+# The level of CORES, in one call and with the output on the terminal, while working on it.
+signoff-level:
 	$(MAKE) views
 	status=0; \
 	$(MAKE) signoff-command || status=1; \
 	$(MAKE) -k own-checks SCAN_SHIFT_DB=$(FINAL)/seedsnipe_fec.odb POWER_SPEF=$(VIEWS)/seedsnipe_fec_slow.spef || status=1; \
 	exit $$status
 
-# RELEASE RUN
-# Every released level from one checkout, one after the other because each whole run takes most of
-# the memory: seedsnipe_fec at CORES = 3, then the CORES = 6 layout with the functional ECO of
-# release 2.1 on it (seedsnipe_fec_c6_bypass). Both run to the end, and the target fails if either did.
-.PHONY: release
-release:
-	status=0; \
-	$(MAKE) CORES=3 signoff || status=1; \
-	$(MAKE) CORES=6 functional-eco-signoff || status=1; \
-	exit $$status
-
 # A whole run needs about 40 GB at this size, so it takes four jobs. With SIGNOFF_RECORD=--record
 # it writes its figures to runs/signoff.csv. Without it, the record check compares the run's figures
 # with that file, as a release run must.
 SIGNOFF_RECORD ?=
+SIGNOFF_RUN = $(BUILD)/signoff/run
+SIGNOFF_JOBS = 4
 
 signoff-command:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_RUN)

@@ -11,16 +11,20 @@ FECO_POWER_SOURCES = signoff/seedsnipe_fec_c6.sources.toml   # included by the E
 FECO_BENCH = $(FECO_SOURCES)/tb/seedsnipe_fec_c6_tb.sv
 FECO_BENCH_TOP = seedsnipe_fec_c6_tb
 
-.PHONY: functional-eco-signoff functional-eco-own-checks $(FECO_OWN_CHECKS)
+.PHONY: functional-eco-signoff functional-eco-signoff-command functional-eco-own-checks $(FECO_OWN_CHECKS)
 
 # SIGN-OFF RUN
 
+# This level alone, as make signoff runs it with the others
 functional-eco-signoff:
 	$(MAKE) functional-eco functional-eco-final functional-eco-views
 	status=0; \
-	signoff run $(FECO_SIGNOFF_CONFIG) $(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(FECO)/signoff/run || status=1; \
+	$(MAKE) functional-eco-signoff-command || status=1; \
 	$(MAKE) -k functional-eco-own-checks || status=1; \
 	exit $$status
+
+functional-eco-signoff-command:
+	signoff run $(FECO_SIGNOFF_CONFIG) $(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(FECO)/signoff/run
 
 functional-eco-own-checks: $(FECO_OWN_CHECKS)
 
