@@ -1,9 +1,9 @@
 Release history
 ===============
 
-Five releases came before release 2.2. Releases 1.0 to 2.0 were each
-signed off by one run of their release target from a clean checkout with an
-empty build folder. Release 2.1 has no such run: its one clean run of ``make
+Five releases came before release 2.2. Releases 1.0 to 2.0 each had
+``SIGNOFF PASS`` from one run of their release target from a clean checkout
+with an empty build folder. Release 2.1 has no such run: its one clean run of ``make
 functional-eco-signoff`` failed, and its pass comes from the sign-off command
 run again on that run's build folder (below). The run records in ``runs/``
 hold the reports. This page keeps their figures, which the README no longer

@@ -25,20 +25,20 @@ seedsnipe_fec_c6,bench_idle_start_ns,1016.02
 seedsnipe_fec_c6,bench_latency_cycles,466
 seedsnipe_fec_c6,bench_power_end_ns,2154.88
 seedsnipe_fec_c6,bench_power_start_ns,546.49
-seedsnipe_fec_c6,cell_area_um2,25758
+seedsnipe_fec_c6,cell_area_um2,25808.5
 seedsnipe_fec_c6,core_area_um2,154315
 seedsnipe_fec_c6,die_area_um2,157730
 seedsnipe_fec_c6,excepted_endpoints,4
 seedsnipe_fec_c6,exceptions,8
-seedsnipe_fec_c6,hold_slack_ns,0.004646
+seedsnipe_fec_c6,hold_slack_ns,0.005866
 seedsnipe_fec_c6,latency_spread_cycles,0
-seedsnipe_fec_c6,max_delays_ns,2.2221
+seedsnipe_fec_c6,max_delays_ns,0.7407
 seedsnipe_fec_c6,period_ns,0.7407
-seedsnipe_fec_c6,power_mw,409.066
-seedsnipe_fec_c6,setup_slack_ns,0.017436
-seedsnipe_fec_c6,synth_cells,140161
-seedsnipe_fec_c6,timed_endpoints,147102
-seedsnipe_fec_c6,wire_length_um,2.01694e+06
+seedsnipe_fec_c6,power_mw,411.438
+seedsnipe_fec_c6,setup_slack_ns,0.018184
+seedsnipe_fec_c6,synth_cells,140297
+seedsnipe_fec_c6,timed_endpoints,147104
+seedsnipe_fec_c6,wire_length_um,1.99106e+06
 seedsnipe_fec_c6_bypass,bench_codeword_cycles,12
 seedsnipe_fec_c6_bypass,bench_idle_end_ns,3384.02
 seedsnipe_fec_c6_bypass,bench_idle_start_ns,1016.02
