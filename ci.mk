@@ -18,7 +18,7 @@ CI_JOBS = 4                     # jobs of the sign-off command, each a bench bui
 # The function checks read only the sources, so they run beside the flows (make -j 3 ci). The flow of
 # CORES = 3 takes 8 threads, that of CORES = 6 beside it 6, and the function checks 4 jobs. The steps
 # on a layout follow its flow one at a time, because each one checks the stage stamps again.
-ci: ci-model ci-function ci-latency ci-layout ci-layout-c6 ci-functional-eco-cores6 ci-reset-entry
+ci: ci-model ci-function ci-latency ci-layout ci-layout-c6 ci-functional-eco-cores6 ci-reset-entry ci-signoff-summary
 
 # The functional ECO of release 2.1 at CORES = 6: its sources are patched once, ahead of the lanes
 # that read them.
@@ -41,6 +41,11 @@ ci-layout-c6: ci-functional-eco-sources
 
 ci-model:
 	$(TIMED) python3 model/selftest.py
+
+# The make signoff summary on its made-up verdict folders, and on the summary that it must reject.
+.PHONY: ci-signoff-summary
+ci-signoff-summary:
+	$(TIMED) $(MAKE) signoff-summary-check signoff-summary-check-bad
 
 # The reset-entry testbench passes on rtl/ with the pin at the synchronizer and 10 ps late, and fails
 # on the copy with two synchronizers of cfg_rst_n on both of its faults.

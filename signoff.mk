@@ -4,8 +4,9 @@
 # seedsnipe_fec (CORES = 3), seedsnipe_fec_c6 (CORES = 6) and seedsnipe_fec_c6_bypass (the functional
 # ECO of release 2.1 on the CORES = 6 layout). Every step runs even when an earlier one fails, and each
 # writes its output to a log of its own under SIGNOFF_LOGS, so the terminal shows one verdict line a
-# step. The summary at the end names every step that failed, with the signoff/pending row that lists
-# it as a miss, and the target fails unless every step passed or every failure is such a listed miss.
+# step. The summary at the end names every step that failed. A failed own check is a listed miss only
+# where each of its failed items is named by a row of signoff/pending, and the target fails unless
+# every step passed or every failure is such a listed miss.
 #
 # A whole sign-off command takes up to 40 GB, so the three run one after the other. The builds and the
 # own checks need far less and run beside them in a second job. Every make below the steps runs one
@@ -24,9 +25,32 @@ signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	-$(MAKE) -k -j 2 --no-print-directory signoff-steps
-	python3 flow/signoff_summary.py $(SIGNOFF_LOGS) --pending signoff/pending \
-	    --level seedsnipe_fec $(OWN_CHECKS) --level seedsnipe_fec_c6 $(OWN_CHECKS) \
-	    --level seedsnipe_fec_c6_bypass $(FECO_CHECKS)
+	python3 flow/signoff_summary.py $(SIGNOFF_LOGS) --pending signoff/pending $(SIGNOFF_SUMMARY_LEVELS)
+
+SIGNOFF_SUMMARY_LEVELS = --level seedsnipe_fec $(OWN_CHECKS) --level seedsnipe_fec_c6 $(OWN_CHECKS) \
+    --level seedsnipe_fec_c6_bypass $(FECO_CHECKS)
+
+# The summary on made-up verdict folders (tests/cases/signoff_summary): the listed slow-model miss
+# must end OPEN, and a failing abstract or fast model, a check that compared nothing, a step whose
+# failure lies outside its items, a row whose item passed and a row that names no item must end FAIL.
+# The bad input is a summary that matches a row to a step by the check's name alone (that of f9f8ab8).
+SUMMARY_CASES = tests/cases/signoff_summary
+SUMMARY_CHECK = python3 flow/signoff_summary_check.py --cases $(SUMMARY_CASES) $(SIGNOFF_SUMMARY_LEVELS)
+
+.PHONY: signoff-summary-check signoff-summary-check-bad
+signoff-summary-check:
+	$(SUMMARY_CHECK) --summary flow/signoff_summary.py --work $(BUILD)/signoff_summary_check
+
+signoff-summary-check-bad:
+	@mkdir -p $(BUILD)/signoff_summary_check_bad
+	cp flow/signoff_summary.py $(BUILD)/signoff_summary_check_bad/signoff_summary.py
+	patch --quiet --no-backup-if-mismatch $(BUILD)/signoff_summary_check_bad/signoff_summary.py \
+	    < $(SUMMARY_CASES)/match_by_check_name.patch
+	! $(SUMMARY_CHECK) --summary $(BUILD)/signoff_summary_check_bad/signoff_summary.py \
+	    --work $(BUILD)/signoff_summary_check_bad/cases > $(BUILD)/signoff_summary_check_bad/check.log
+	grep -x 'lef_and_fast: FAIL, exit 0, expected 1; .*' $(BUILD)/signoff_summary_check_bad/check.log
+	grep -x 'no_comparison: FAIL, exit 0, expected 1; .*' $(BUILD)/signoff_summary_check_bad/check.log
+	grep -x 'signoff summary check: FAIL, .*' $(BUILD)/signoff_summary_check_bad/check.log
 
 signoff-steps: $(SIGNOFF_STEPS)
 
