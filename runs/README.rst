@@ -97,4 +97,13 @@ run    design                 stage       WNS ps  TNS ps      hold ps  overflow 
 036    make signoff, ECO      sign-off    +18.2   0           +5.9     0 edges   0 deck  98,000    163,567
        build, 5298fa3,
        CORES = 6, clean
+037    make signoff,          sign-off    +25.1   0           +8.2     0 edges   0 deck  54,900    99,355
+       07e03d8, CORES = 3,
+       clean
+037    make signoff,          sign-off    +18.2   0           +5.9     0 edges   0 deck  97,900    163,469
+       07e03d8, CORES = 6,
+       clean
+037    make signoff, ECO      sign-off    +18.2   0           +5.9     0 edges   0 deck  98,000    163,567
+       build, 07e03d8,
+       CORES = 6, clean
 =====  =====================  ==========  ======  ==========  =======  ========  ======  ========  =======
